@@ -1,0 +1,373 @@
+Unit interfaces
+===============
+
+This chapter fixes the signals between the units of Azulene-CCE, their timing
+and the encodings they share. Sizes and encodings live in ``rtl/cce_pkg.sv``.
+Edge numbers follow the forward latency table of the specification: the head
+flit H of a chunk is on the ``ring_rx`` pins in cycle 0, edge n ends cycle n-1.
+
+Conventions
+-----------
+
+Every unit registers its outputs. An event is a one-cycle pulse of a ``*_valid``
+signal with its fields valid in the same cycle. A signal that crosses the strip
+(west column to east column, or top to a partition) is registered at the
+sending side and at the receiving side, so each crossing costs exactly one cycle.
+Resets inside the core are synchronous to ``clk`` and active low; the reset
+synchronizers alone assert asynchronously.
+
+Credit class 0 is scatter (root to owner), class 1 is ring (a chunk on its
+allgather lap). Work kinds in the ready list are ``DELIVER`` (host delivery),
+``SCATTER`` (class 0, needs 9 scatter credits), ``LAP_ENTRY`` (class 1 at the
+owner, needs 18 ring credits) and ``CONTINUE`` (class 1, needs 9 ring credits).
+Each grant of a ring-egress kind takes 9 credits of its class.
+
+Top ports
+---------
+
+=====================  ===  ========================================================
+port                   dir  meaning
+=====================  ===  ========================================================
+clk                    in   core clock, 943 ps
+rst_n                  in   core reset, active low
+cfg_clk                in   register ring clock, 5 ns
+cfg_rst_n              in   register ring reset, active low
+scan_en                in   scan shift enable
+test_mode              in   test mode: resets come straight from the pins
+scan_in[15:0]          in   scan chain inputs
+scan_out[15:0]         out  scan chain outputs
+ring_rx_valid          in   a flit is on the link
+ring_rx_head           in   the flit is a head
+ring_rx_tail           in   the flit is a tail (D7)
+ring_rx_class          in   the flit's credit class, 0 scatter, 1 ring
+ring_rx_data[511:0]    in
+ring_rx_crc[31:0]      in   valid with the tail
+ring_rx_credit[1:0]    out  one pulse returns one flit of credit of that class
+ring_rx_up             out  the engine's ingress is up
+ring_tx_valid          out
+ring_tx_head           out
+ring_tx_tail           out
+ring_tx_class          out
+ring_tx_data[511:0]    out
+ring_tx_crc[31:0]      out
+ring_tx_credit[1:0]    in   one pulse grants one flit of credit of that class
+ring_tx_up             in   the transport engine's side of egress is up
+host_in_tvalid         in
+host_in_tready         out
+host_in_tdata[511:0]   in
+host_in_tkeep[63:0]    in
+host_in_tlast          in   end of message
+host_in_tuser[2:0]     in   context, constant through a message
+host_out_tvalid        out
+host_out_tready        in
+host_out_tdata[511:0]  out
+host_out_tkeep[63:0]   out
+host_out_tlast         out  end of chunk
+host_out_tuser[10:0]   out  {error, chunk[6:0], ctx[2:0]}
+cfg_in_valid           in
+cfg_in_data[31:0]      in
+cfg_out_valid          out
+cfg_out_data[31:0]     out
+=====================  ===  ========================================================
+
+Head flit and CRC
+-----------------
+
+The header is in bits [63:0] of the head flit. Bits [511:64] of a head flit are
+sent as zero and ignored on receipt, though the CRC covers them.
+
+============  ======  ===============================================
+bits          name    meaning
+============  ======  ===============================================
+[2:0]         ctx     context, 0 to 7
+[9:3]         chunk   chunk index in the message, 0 to 127
+[14:10]       owner   rank of the chunk's owner
+[19:15]       pos     hops taken: 0 on the scatter hop, 1 after lap entry
+[48:20]       dest    transport address of the receiving peer
+[58:49]       len     bytes of payload in the chunk, 1 to 512
+[63:59]       --      zero
+============  ======  ===============================================
+
+The CRC is CRC-32 as in Ethernet: polynomial 0x04C11DB7, reflected, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF. It is taken over the 9 x 64 bytes of the chunk
+in link order (H, then D0 to D7), each flit from byte 0 (bits [7:0]) to byte 63,
+each byte least significant bit first. It travels on ``ring_*_crc`` with the tail
+flit (D7) and is zero on other flits. A stomped chunk carries the CRC inverted.
+
+Payload byte k of a chunk (k from 0) is byte (k mod 64) of data flit k/64. Bytes
+past ``len`` are zero on the ring link: the chunker clears bytes whose ``tkeep``
+bit is low, and ``cce_ring_tx`` sends zero flits past the last flit that holds
+payload.
+
+Bank rotation
+-------------
+
+Each slice has four single-ported banks. An access command is registered twice
+on its way (the issuing unit's output register at edge i, the slice's input
+register at edge i+1) and the bank is accessed at edge A = i+2. The issuer names
+the bank: at access edge A, ring-in owns bank A mod 4, host-in (A+1) mod 4,
+ring-out (A+2) mod 4 and host-out (A+3) mod 4. Each issuing unit keeps its own
+two-bit edge counter, cleared by the core reset, so all four agree. Flit f
+(0 to 7) of a slot s with phase p lies in bank (p+f) mod 4 at address {s, f[2]}.
+
+Slice commands
+--------------
+
+All slices get the same commands; each takes its own 128-bit lane. Commands and
+lane data are registered at the slice's boundary.
+
+================  =====  ===============================================================
+signal            from   meaning
+================  =====  ===============================================================
+ri_valid          rx     write the e-bus lane registered with it to ``ri_bank`` at ``ri_addr``
+ri_bank[1:0]      rx
+ri_addr[7:0]      rx     {slot, flit[2]}
+hi_push           chk    capture the w-bus lane into host-in buffer entry ``hi_push_idx``
+hi_push_idx[1:0]  chk    (the entry is written at the edge that registers the command)
+hi_write          chk    write host-in buffer entry ``hi_write_idx`` to ``hi_bank`` at ``hi_addr``
+hi_write_idx      chk    [1:0]
+hi_bank[1:0]      chk
+hi_addr[7:0]      chk
+ro_read           tx     read ``ro_bank`` at ``ro_addr``; the data enters ring-out buffer entry ``ro_idx``
+ro_bank[1:0]      tx     one edge after the bank access
+ro_addr[7:0]      tx
+ro_idx[2:0]       tx
+ro_sel[2:0]       tx     the slice drives ring-out buffer entry ``ro_sel`` on its ``w_out`` lane
+ho_read           htx    as ``ro_read``, for the host-out buffer
+ho_bank[1:0]      htx
+ho_addr[7:0]      htx
+ho_idx[2:0]       htx
+ho_sel[2:0]       htx    the slice drives host-out buffer entry ``ho_sel`` on its ``e_out`` lane
+================  =====  ===============================================================
+
+(rx is ``cce_ring_rx``, tx ``cce_ring_tx``, chk ``cce_chunker``, htx
+``cce_host_tx``.) A buffer entry captured at edge n and selected by a
+``*_sel`` registered at the same edge is on the bus lane during cycle n, so an
+early-forwarded flit passes the ring-out buffer without waiting. Two commands
+that name one bank for one access edge are a design error; the slice asserts
+against it.
+
+Buses through the partitions: a slice takes its ring-in lane from
+``e_in[127:0]``, passes ``e_in[511:128]`` to ``e_out[383:0]`` and drives its
+host-out lane on ``e_out[511:384]``. It takes its host-in lane from
+``w_in[127:0]``, passes ``w_in[511:128]`` to ``w_out[383:0]`` and drives its
+ring-out lane on ``w_out[511:384]``. ``cce_sched`` passes all four buses through
+unchanged. The top wires ``e_in`` position j of the first partition from
+``ring_rx`` lane j, takes ``host_out`` lane j from slice 3's ``e_out`` position j,
+drives slice 3's ``w_in`` position j with host-in lane 3-j, and takes ring-out
+lane k from slice 0's ``w_out`` position 3-k (through ``cce_sched``).
+
+Ring ingress to scheduler
+-------------------------
+
+======================  ======  ============================================================
+signal                  dir     meaning
+======================  ======  ============================================================
+rx_slot_valid[1:0]      s->rx   a set-aside slot of class c is ready
+rx_slot_id[c][6:0]      s->rx   that slot
+rx_adv[1:0]             s->rx   pulse: one more slot of class c was set aside, so 9 more credits
+rx_take[1:0]            rx->s   pulse: a head of class c was accepted into ``rx_slot_id[c]``
+rx_arrive_valid         rx->s   a head was accepted (edge 2 for H in cycle 0)
+rx_arrive_slot[6:0]     rx->s
+rx_arrive_class         rx->s   from ``ring_rx_class``
+rx_arrive_phase[1:0]    rx->s   bank of D0
+rx_arrive_hdr[63:0]     rx->s   the header as received
+rx_done_valid           rx->s   the chunk in ``rx_done_slot`` has ended
+rx_done_slot[6:0]       rx->s
+rx_done_bad             rx->s   CRC failed, flit count wrong, or ended by reset of the link
+rx_stray                rx->s   pulse: a flit outside any chunk, or a head with no slot, was dropped
+pool_ready              s->rx   the slot pool is initialised; ``ring_rx_up`` follows it
+======================  ======  ============================================================
+
+``cce_ring_rx`` turns each ``rx_adv[c]`` into nine pulses of
+``ring_rx_credit[c]``, one a cycle, and sends none while ``ring_rx_up`` is low.
+``rx_take`` and ``rx_arrive_valid`` come in the same cycle. ``rx_done`` follows
+every accepted head exactly once, also for bad chunks.
+
+Ring egress and scheduler
+-------------------------
+
+=====================  ======  ============================================================
+signal                 dir     meaning
+=====================  ======  ============================================================
+eg_credit[1:0]         tx->s   registered ``ring_tx_credit``: one flit of credit of class c
+eg_up                  tx->s   registered ``ring_tx_up``
+tx_grant_valid         s->tx   a ring-egress grant (edge 4 for an early forward)
+tx_grant_slot[6:0]     s->tx
+tx_grant_phase[1:0]    s->tx
+tx_grant_class         s->tx
+tx_hdr_valid           s->tx   the outgoing header of the oldest grant without one,
+tx_hdr[63:0]           s->tx   at most three edges after its grant
+tx_free                tx->s   pulse: a grant queue entry was freed (tail sent or chunk dropped)
+tx_done_valid          tx->s   the last bank read of ``tx_done_slot`` was performed
+tx_done_slot[6:0]      tx->s
+=====================  ======  ============================================================
+
+``cce_ring_tx`` holds ``TXQ_DEPTH`` grants. The scheduler keeps the count of free
+entries and grants ring egress only while one is free. ``cce_ring_tx`` keeps a
+bitmap of bad slots, set by ``rx_done_bad`` and cleared by ``rx_take``, and
+inverts the CRC of a chunk whose source slot is marked bad when its tail leaves.
+While ``ring_tx_up`` is low it sends nothing, and drops the queue: every queued
+grant then gives ``tx_done`` and ``tx_free``.
+
+Host path and scheduler
+-----------------------
+
+=======================  ======  ==========================================================
+signal                   dir     meaning
+=======================  ======  ==========================================================
+hi_slot_valid            s->chk  a pre-allocated slot for the next root chunk
+hi_slot_id[6:0]          s->chk
+hi_take                  chk->s  pulse: the chunker took ``hi_slot_id``
+ctx_host_open[7:0]       s->chk  the context is enabled, this peer is its root, and its message is open
+root_chunk_valid         chk->s  all beats of a root chunk are written
+root_chunk_slot[6:0]     chk->s
+root_chunk_ctx[2:0]      chk->s
+root_chunk_len[9:0]      chk->s
+root_chunk_phase[1:0]    chk->s
+root_chunk_last          chk->s  this chunk ends the message (``host_in_tlast``)
+host_reject_valid        chk->s  a message on a closed context was dropped
+host_reject_ctx[2:0]     chk->s
+hx_grant_valid           s->htx  a host delivery grant
+hx_grant_slot[6:0]       s->htx
+hx_grant_phase[1:0]      s->htx
+hx_grant_len[9:0]        s->htx
+hx_grant_user[10:0]      s->htx  {error, chunk, ctx} for ``host_out_tuser``
+hx_free                  htx->s  pulse: a delivery queue entry was freed (last beat accepted)
+hx_done_valid            htx->s  the last bank read of ``hx_done_slot`` was performed
+hx_done_slot[6:0]        htx->s
+=======================  ======  ==========================================================
+
+The scheduler numbers root chunks of each context from 0 and closes the context's
+message after the chunk with ``root_chunk_last``. ``cce_host_tx`` holds
+``HXQ_DEPTH`` grants.
+
+Register access
+---------------
+
+``cce_cfg_node`` crosses register requests into ``clk`` and the scheduler
+answers them; it holds every core register.
+
+====================  ======  =============================================
+signal                dir     meaning
+====================  ======  =============================================
+core_req_valid        n->s    pulse in ``clk``
+core_req_write        n->s
+core_req_addr[15:0]   n->s    word address
+core_req_wdata[31:0]  n->s
+core_rsp_valid        s->n    pulse in ``clk``, one for every request
+core_rsp_rdata[31:0]  s->n
+core_rsp_status[1:0]  s->n    0 done, 2 no such register
+====================  ======  =============================================
+
+The node answers status 1 itself while the core is in reset.
+
+Register ring frames
+--------------------
+
+A frame is two beats on ``cfg_*_data`` with ``cfg_*_valid`` high: an address beat
+and a data beat in the next cycle. One frame is on the ring at a time: the ring
+master sends the next frame only after the last one has come back.
+
+=======  =========  ===========================================================
+beat     bits       meaning
+=======  =========  ===========================================================
+address  [31]       1 write, 0 read
+address  [30]       served: set by the node that answered the frame
+address  [29:28]    status from that node: 0 done, 1 core in reset, 2 no such register
+address  [27:24]    hop count: a node serves a frame whose count is 0 and that is not
+                    served, and otherwise passes it on with the count less one
+                    (a served frame, or a count of 0 already used, passes unchanged)
+address  [15:0]     register word address
+data     [31:0]     write data, or read data on the way back
+=======  =========  ===========================================================
+
+Registers
+---------
+
+============================  ====  ============================================================
+word address                  type  contents
+============================  ====  ============================================================
+0x0000                        RO    identification, 0x4343_4501
+0x0001                        RO    [0] ``ring_rx_up``, [1] ``ring_tx_up``
+0x0002                        RO    [15:0] flits dropped outside any chunk (``rx_stray``)
+0x0003                        RO    [7:0] free slots
+0x0100 + 16c + 0              RW    context c control: [0] enable, [1] this peer is root
+0x0100 + 16c + 1              RW    [5:0] ring size N (1 to 32), [12:8] own rank, [20:16] successor rank
+0x0100 + 16c + 2              RW    [28:0] successor transport address
+0x0100 + 16c + 3              RO    [0] enabled, [1] clearing, [2] message closed (root),
+                                    [15:8] errors (bad chunks, rejected host messages)
+0x0100 + 16c + 4              RO    [15:0] chunks delivered to the host since enable
+0x0100 + 16c + 5              RO    [15:0] chunks sent on the ring since enable
+0x1000 + 2e                   RW    ring order entry e = {ctx, position}: [28:0] transport address
+0x1000 + 2e + 1               RW    [4:0] rank; a write stores the whole entry with the address
+                                    word last written
+0x2000 + {ctx, chunk}         RO    ownership map entry: [4:0] owner, [9:5] position,
+                                    [16:10] slot, [19:17] state, [29:20] length
+============================  ====  ============================================================
+
+Writing 1 to the enable bit clears the context's 128 map entries, its counters
+and its message state; the context is enabled when the clear ends (status bit 1
+falls). Map states: 0 empty, 1 receiving, 2 stored, 3 bad, 4 released.
+
+Module ports
+------------
+
+Each unit's ports carry the names in these tables. Per-class pairs are packed
+into one vector, class c in the c-th field (``rx_slot_id[13:0]`` holds class 0
+in [6:0] and class 1 in [13:7]). The partitions' ports are:
+
+- ``cce_slice``: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``,
+  ``e_in``, ``e_out``, ``w_in``, ``w_out`` (each [511:0]) and the slice commands.
+- ``cce_sched``: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``,
+  the four buses as above (passed through), and the scheduler's side of every
+  table in this chapter.
+
+``rst_n`` of a partition is the core reset after the top's reset synchronizer,
+synchronous to ``clk``. In the RTL the partitions' ``scan_out`` are tied low; scan
+flops and chains are inserted after synthesis. The top's ``scan_in[15:0]`` and
+``scan_out[15:0]`` carry chains 0 to 7 through the slices (two each, slice k on
+chains 2k and 2k+1), 8 and 9 through ``cce_sched``, 10 to 14 through the top's
+``clk`` logic and 15 through its ``cfg_clk`` logic.
+
+Protocol rules the units implement
+----------------------------------
+
+Root. Chunk i of the message on context c goes to the owner at ring position
+q = i mod N. Ring order entry {c, q} gives its rank r and address a. If r is this
+peer's own rank the chunk enters the lap here (``LAP_ENTRY``, class 1, pos 1,
+dest the successor's address); otherwise it is a ``SCATTER`` (class 0, pos 0,
+dest a). The root delivers nothing of its own message.
+
+Peer, on an accepted head. The parse check passes when context c is enabled and
+owner and pos are below N. A head that fails it makes the chunk bad: it is
+stored and dropped, never forwarded or delivered, and counted. A scatter-class
+head whose owner is not this peer's rank fails the same way. A passing head is
+forwarded when the successor's rank is not the owner and pos+1 is at most N-1:
+as ``LAP_ENTRY`` (pos 1) for a scatter-class head, as ``CONTINUE`` (pos+1) for a
+ring-class head. The forward bids in the pick in the cycle the arrival reaches
+the scheduler (edge 3) and wins over the ready list. A good chunk is delivered
+to the host when ``rx_done`` reports it good, unless this peer is the context's
+root. The error bit of ``host_out_tuser`` is set on the first delivery of a
+context after one of its chunks was dropped as bad, and cleared by it. A chunk found bad after its forward was granted leaves with its CRC
+inverted.
+
+Slots. A slot is freed when its chunk has ended and its forward (if any) and its
+delivery (if any) have done their last bank read. The host may take a slot only
+while the free slots exceed the ring and scatter reserves not yet in use; class c
+may set a slot aside only while the free slots exceed the other class's reserve
+not yet in use. At most ``ADV_MAX`` slots of a class are set aside at once.
+
+Ready list. Each kind has ``KIND_RESERVE`` entries that no other kind may fill;
+work that finds no entry waits in its kind's pending bitmap and enters the list
+as entries free, lowest slot first. The scheduler grants at most one chunk a
+cycle: the oldest eligible entry, by an age matrix. ``SCATTER`` needs 9 scatter
+credits, ``CONTINUE`` 9 ring credits, ``LAP_ENTRY`` 18 ring credits, each also a
+free ring-egress queue entry; ``DELIVER`` needs a free delivery queue entry. The
+credit counts and queue counts are updated in the grant cycle, so the next pick
+sees them.
+
+Links. ``ring_rx_up`` rises once the core is out of reset and the scheduler's
+slot pool is ready. The engine holds no egress credit while ``ring_tx_up`` is
+low. A chunk that is open on ingress when the core resets is lost with the
+reset; on egress, a chunk open when ``ring_tx_up`` falls is abandoned.
