@@ -25,50 +25,9 @@ Each grant of a ring-egress kind takes 9 credits of its class.
 Top ports
 ---------
 
-=====================  ===  ========================================================
-port                   dir  meaning
-=====================  ===  ========================================================
-clk                    in   core clock, 943 ps
-rst_n                  in   core reset, active low
-cfg_clk                in   register ring clock, 5 ns
-cfg_rst_n              in   register ring reset, active low
-scan_en                in   scan shift enable
-test_mode              in   test mode: resets come straight from the pins
-scan_in[15:0]          in   scan chain inputs
-scan_out[15:0]         out  scan chain outputs
-ring_rx_valid          in   a flit is on the link
-ring_rx_head           in   the flit is a head
-ring_rx_tail           in   the flit is a tail (D7)
-ring_rx_class          in   the flit's credit class, 0 scatter, 1 ring
-ring_rx_data[511:0]    in
-ring_rx_crc[31:0]      in   valid with the tail
-ring_rx_credit[1:0]    out  one pulse returns one flit of credit of that class
-ring_rx_up             out  the engine's ingress is up
-ring_tx_valid          out
-ring_tx_head           out
-ring_tx_tail           out
-ring_tx_class          out
-ring_tx_data[511:0]    out
-ring_tx_crc[31:0]      out
-ring_tx_credit[1:0]    in   one pulse grants one flit of credit of that class
-ring_tx_up             in   the transport engine's side of egress is up
-host_in_tvalid         in
-host_in_tready         out
-host_in_tdata[511:0]   in
-host_in_tkeep[63:0]    in
-host_in_tlast          in   end of message
-host_in_tuser[2:0]     in   context, constant through a message
-host_out_tvalid        out
-host_out_tready        in
-host_out_tdata[511:0]  out
-host_out_tkeep[63:0]   out
-host_out_tlast         out  end of chunk
-host_out_tuser[10:0]   out  {error, chunk[6:0], ctx[2:0]}
-cfg_in_valid           in
-cfg_in_data[31:0]      in
-cfg_out_valid          out
-cfg_out_data[31:0]     out
-=====================  ===  ========================================================
+The top ports are listed in :ref:`ports`.
+
+.. _head-flit:
 
 Head flit and CRC
 -----------------
@@ -262,53 +221,10 @@ core_rsp_status[1:0]  s->n    0 done, 2 no such register
 
 The node answers status 1 itself while the core is in reset.
 
-Register ring frames
---------------------
+Register ring frames and registers
+----------------------------------
 
-A frame is two beats on ``cfg_*_data`` with ``cfg_*_valid`` high: an address beat
-and a data beat in the next cycle. One frame is on the ring at a time: the ring
-master sends the next frame only after the last one has come back.
-
-=======  =========  ===========================================================
-beat     bits       meaning
-=======  =========  ===========================================================
-address  [31]       1 write, 0 read
-address  [30]       served: set by the node that answered the frame
-address  [29:28]    status from that node: 0 done, 1 core in reset, 2 no such register
-address  [27:24]    hop count: a node serves a frame whose count is 0 and that is not
-                    served, and otherwise passes it on with the count less one
-                    (a served frame, or a count of 0 already used, passes unchanged)
-address  [15:0]     register word address
-data     [31:0]     write data, or read data on the way back
-=======  =========  ===========================================================
-
-Registers
----------
-
-============================  ====  ============================================================
-word address                  type  contents
-============================  ====  ============================================================
-0x0000                        RO    identification, 0x4343_4501
-0x0001                        RO    [0] ``ring_rx_up``, [1] ``ring_tx_up``
-0x0002                        RO    [15:0] flits dropped outside any chunk (``rx_stray``)
-0x0003                        RO    [7:0] free slots
-0x0100 + 16c + 0              RW    context c control: [0] enable, [1] this peer is root
-0x0100 + 16c + 1              RW    [5:0] ring size N (1 to 32), [12:8] own rank, [20:16] successor rank
-0x0100 + 16c + 2              RW    [28:0] successor transport address
-0x0100 + 16c + 3              RO    [0] enabled, [1] clearing, [2] message closed (root),
-                                    [15:8] errors (bad chunks, rejected host messages)
-0x0100 + 16c + 4              RO    [15:0] chunks delivered to the host since enable
-0x0100 + 16c + 5              RO    [15:0] chunks sent on the ring since enable
-0x1000 + 2e                   RW    ring order entry e = {ctx, position}: [28:0] transport address
-0x1000 + 2e + 1               RW    [4:0] rank; a write stores the whole entry with the address
-                                    word last written
-0x2000 + {ctx, chunk}         RO    ownership map entry: [4:0] owner, [9:5] position,
-                                    [16:10] slot, [19:17] state, [29:20] length
-============================  ====  ============================================================
-
-Writing 1 to the enable bit clears the context's 128 map entries, its counters
-and its message state; the context is enabled when the clear ends (status bit 1
-falls). Map states: 0 empty, 1 receiving, 2 stored, 3 bad, 4 released.
+The frame format and the register map are given in :ref:`register-ring`.
 
 Module ports
 ------------
@@ -329,6 +245,8 @@ flops and chains are inserted after synthesis. The top's ``scan_in[15:0]`` and
 ``scan_out[15:0]`` carry chains 0 to 7 through the slices (two each, slice k on
 chains 2k and 2k+1), 8 and 9 through ``cce_sched``, 10 to 14 through the top's
 ``clk`` logic and 15 through its ``cfg_clk`` logic.
+
+.. _protocol-rules:
 
 Protocol rules the units implement
 ----------------------------------

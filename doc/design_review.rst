@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and who read only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. Their findings are R1 to
+R9. A second review of the revised plan found six more cases by reading alone,
+listed as S1 to S6. The plan was fixed wherever a finding held.
+
+A test named ``test=NAME`` is a run of the top-level testbench, and the model
+runs are those of ``make model``. No test or run in this table has been run yet,
+so every fix is still unconfirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 15 8
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - With straight wiring at both columns, ring lane k is stored in slice k but
+       leaves as ``ring_tx`` lane 3-k, and the new CRC covers the scrambled flit,
+       so every forward corrupts data while scatter and delivery look right.
+     - high
+     - The top reverses the w-bus lane order at both ends, so slice k holds lane k
+       for every stream.
+     - ``test=lanes``
+     - fixed in the plan
+   * - R2
+     - Back-to-back root chunks all get the same bank phase, and in-order reads
+       wait three edges for each next D0, so ring egress falls to 750 flits per
+       1,000 cycles.
+     - high
+     - Host-in, host-out and ring-out move four flits at a time in whatever bank
+       order comes round, and lane buffers in the slices restore the order.
+     - ``test=sustained``, root chunks alone and mixed with forwards
+     - fixed in the plan
+   * - R3
+     - A one-cycle DMA bubble inside a chunk costs host-in four cycles, so the
+       root cannot keep egress busy.
+     - medium
+     - As R2, host-in writes whichever buffered beat's bank comes round.
+     - ``test=host_bubbles``
+     - fixed in the plan
+   * - R4
+     - A bit error turns owner 5 into 21 on a ring of 8. The forward is granted
+       before the CRC fails, no successor has rank 21, and the chunk circles the
+       ring for ever. A disabled context in the header does the same.
+     - high
+     - The parse check refuses to forward a head whose context is disabled or
+       whose owner or position is not below the ring size, and no chunk is
+       forwarded more than ring size minus one hops.
+     - ``test=bad_header``
+     - fixed in the plan
+   * - R5
+     - The upstream stops after D1. The granted forward reads D2 to D7 from the
+       slot's previous chunk and sends them with a fresh, valid CRC, and a late
+       flit after a gap is written to the wrong bank.
+     - high
+     - ``cce_ring_rx`` counts the nine flits. A missing flit or a misplaced head or
+       tail makes the chunk bad, its forward leaves with the CRC inverted and it
+       is not delivered.
+     - ``test=truncated``
+     - fixed in the plan
+   * - R6
+     - Three peers each root a context. The hosts fill all but a common reserve,
+       scatter fills the reserve, and every peer then holds a chunk that its
+       successor has no slot for.
+     - high
+     - Two credit classes with a slot reserve each, and bubble flow control on
+       the ring class. The transport engine's part is stated in the integration
+       notes.
+     - ring model, three peers; ``test=three_roots``
+     - fixed in the plan
+   * - R7
+     - ``ring_tx`` holds 6 of 18 credits when the core resets and later gets 12
+       back. Restarting at 0 loses 6 for good and restarting at 18 gives 30 for
+       an 18-flit buffer.
+     - high
+     - Link state signals ``ring_rx_up`` and ``ring_tx_up``. Both counts restart
+       from zero, and credits are advertised again only after the link is up.
+     - ``test=core_reset``, ``test=link_down``
+     - fixed in the plan
+   * - R8
+     - The strip's regions and channels came to 578 um against a 576 um die, the
+       host column could not hold its buffers, and the scheduler came out at
+       52.9% utilization.
+     - medium
+     - Host buffering moved into the slices' lane buffers, the columns were sized
+       from their registers and CRC networks, and the die was derived again as
+       600 x 150 um with every channel counted.
+     - floorplan check in CI
+     - fixed in the plan
+   * - R9
+     - About 218 ps of clock insertion to the ring column would leave the
+       ``ring_tx`` port register 39 ps short of its 300 ps.
+     - none
+     - Rejected. Port delays count from the mean clock arrival at the port
+       registers, so insertion delay is not spent from the 300 ps, and the tree
+       keeps the port registers at both ends close to that mean.
+     - sign-off's check of the port registers, flat timing script
+     - rejected
+   * - S1
+     - Scatter chunks that wait for credit fill the common ready list, so no
+       peer can list a forward or a delivery and every peer deadlocks.
+     - high
+     - Each kind of work has its own reserve of list entries, and work that
+       finds the list full waits in a pending bitmap of its kind.
+     - ``test=ready_full``
+     - fixed in the plan
+   * - S2
+     - Two contexts use different ring orders on one link pair. They share the
+       ring-class credits, so bubble flow control no longer keeps a free buffer
+       on each cycle of peers, and the ring can deadlock.
+     - high
+     - None yet. Per-context ring credits would fix it and are not built, so
+       contexts that run together must use one ring order (integration notes,
+       Restrictions).
+     - ring model, two-order configuration
+     - open
+   * - S3
+     - After a core reset alone the engine restarts its egress count at zero, but
+       the transport engine never returns the credits it already counted as
+       given, so egress stops for good.
+     - high
+     - The integration contract makes the transport engine lower ``ring_tx_up``
+       while ``ring_rx_up`` is low and advertise all its free space after it
+       rises. The testbench's transport model follows the contract.
+     - ``test=core_reset``
+     - fixed in the plan
+   * - S4
+     - Two grants in back-to-back cycles both see the same credits, because the
+       count is updated only when the chunk leaves, and the second chunk is sent
+       without space at the receiver.
+     - high
+     - The credit counts are kept in the scheduler and taken in the grant cycle,
+       so the next pick sees them.
+     - ``test=back_to_back``; ring model, late-credit configuration
+     - fixed in the plan
+   * - S5
+     - The host sends a second message on a context whose first is still being
+       distributed, and its chunks mix with the first in the map.
+     - medium
+     - One message per enable. An enable clears the context's map, and beats on
+       a context that is not open are dropped with an error.
+     - ``test=errors``
+     - fixed in the plan
+   * - S6
+     - A corrupted owner field makes the receiver take a chunk for the wrong
+       class, so its credits are returned to the other class.
+     - high
+     - The class travels on ``ring_rx_class`` and ``ring_tx_class`` beside the
+       chunk, and the header no longer decides it.
+     - ``test=bad_header``
+     - fixed in the plan

@@ -1,0 +1,509 @@
+Design specification
+====================
+
+Azulene-CCE is the scatter-allgather broadcast engine of one network port of
+an HPC NIC, and the NIC carries four of them. The host DMA streams a message in
+on the east edge. At the root the engine cuts it into 512-byte chunks and sends
+chunk i to its owner, peer i, over a credit-based flit link on the west edge.
+Every peer stores the chunks it receives, delivers them to its host and passes
+them on around the ring until all peers hold all chunks. A chunk is passed on
+as soon as its head flit has been parsed, so the allgather overlaps the scatter
+and a chunk's own arrival.
+
+The block runs on one core clock (``clk``, 1.06 GHz) in ASAP7, with a register
+ring on its own clock (``cfg_clk``, 200 MHz) for configuration. What is seen at
+the pins and registers is specified in :doc:`interface`, the signals between the
+units in :doc:`units`, and what the surrounding blocks must do in
+:doc:`integration`.
+
+Protocol
+--------
+
+A context is one broadcast group: a ring of up to 32 peers, a root and a message
+of up to 128 chunks (64 KiB). There are eight contexts. Chunk i is owned by the
+peer at ring position i mod N, where N is the ring size. The root sends each
+chunk straight to its owner (scatter). The owner starts the chunk on its lap
+round the ring, and each peer that receives it stores it, delivers it to its
+host and forwards it to its successor, unless the successor is the chunk's
+owner. A chunk makes at most N-1 hops on its lap, and a peer does not forward a
+chunk beyond that count, so even a corrupted header cannot keep a chunk circling
+the ring.
+
+On the link a chunk is nine flits of 512 bits: a head flit H, whose low 64 bits
+carry the header, and eight data flits D0 to D7. They are sent back to back. A
+CRC-32 covers all nine and travels on a sideband with the tail flit D7. A
+forwarded chunk gets a new header and a new CRC.
+
+The links have two credit classes so that the ring cannot deadlock: scatter
+(root to owner) and ring (a chunk on its lap). A sender starts a chunk only when
+it holds nine credits of the chunk's class, and ingress keeps a slot reserve for
+each class that host traffic cannot take. A chunk entering its lap needs two
+chunks of ring credit and one continuing its lap needs one, so a free chunk
+buffer always remains somewhere on the ring (bubble flow control). This holds
+only if the transport engine returns a class's credits as the receiving peer
+frees space of that class, which :doc:`integration` requires of it.
+
+A chunk is bad when its CRC fails, when a flit is missing or a head or tail
+comes out of place, or when its header fails the parse check. The parse check
+passes when the context is enabled and the owner and ring position are below the
+ring size. A bad chunk is not delivered and its context counts an error. If its
+forward had already been granted, the forwarded copy leaves with its CRC
+inverted, so the next peer drops it too. A head that fails the parse check is
+never forwarded.
+
+Two Murphi models check this protocol before the map's RTL is written: one of
+the ring messages with credit classes and slot reserves, and one of the
+scheduler's map pipeline cycle by cycle. Both run with ``make model``, outside
+CI. The ring model has a configuration in which two contexts use different ring
+orders, and that configuration can deadlock (see :ref:`restrictions`).
+
+Units
+-----
+
+===================  ===============  ==========================================================
+unit                 level            function
+===================  ===============  ==========================================================
+``cce_ring_rx``      top, west        ring ingress port register, head parse, CRC-32 check,
+                                      flit count, write commands, ingress credits
+``cce_ring_tx``      top, west        ring egress: grant queue, header, CRC-32 generation,
+                                      read commands, egress credits
+``cce_chunker``      top, east        host ingress stream, cutting into chunks, write commands
+``cce_host_tx``      top, east        host delivery stream, read commands
+``cce_cfg_node``     top, north band  register ring node on ``cfg_clk``, crossing into ``clk``
+``cce_slice``        partition, x4    one 128-bit lane of every flit: four banks, lane
+                                      registers, lane buffers, bus feedthroughs
+``cce_sched``        partition        slot pool, ready list and pick, ownership map, ring
+                                      order, context registers, bus feedthroughs
+===================  ===============  ==========================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only through
+their wrappers (``cce_sram_*``, ``cce_clock_gate``, ``cce_sync``,
+``cce_reset_sync``). Every register bank wider than a few bits is clock gated by
+its valid or enable.
+
+Pipeline and forward latency
+----------------------------
+
+The forward latency is counted from the cycle in which a flit is on the
+``ring_rx`` pins to the cycle in which it is on the ``ring_tx`` pins, for an
+early-forwarded chunk on an idle ring. The head flit H is on the pins in cycle 0
+and data flit Df in cycle f+1. Edge n ends cycle n-1, so a register loaded at
+edge n drives its output in cycle n.
+
+====  ===================================================  =========================================
+edge  head flit H                                          data flit D0 (Df is f edges later)
+====  ===================================================  =========================================
+1     H in the ``ring_rx`` port register
+2     header parsed, arrival sent to the scheduler         D0 in the port register
+3     arrival registered in the scheduler, bids in the     D0 parsed, write command issued
+      pick
+4     grant registered                                     D0 in the slice lane registers
+5     ``cce_ring_tx`` issues D0's read command             D0 written to its bank
+6     header composed from the grant and the context       read command registered in the slices
+      registers
+7                                                          bank read
+8                                                          D0 in the slice's ring-out buffer
+9     H in the ``ring_tx`` port register                   D0 in the ``ring_tx`` lane register
+10                                                         D0 in the ``ring_tx`` port register
+====  ===================================================  =========================================
+
+Each flit leaves nine cycles after it arrives, two inside the limit of 11
+cycles. We keep the two spare cycles for one register
+station on each way across the strip, in case placed timing asks for one. The
+testbench prints ``FIGURE forward_latency_cycles N``, and the same test runs on
+the signed-off netlists. Ring egress must also sustain one flit per cycle. The
+testbench's sustained workload prints ``FIGURE egress_flits_per_kcycle N``, the
+ring egress flits per 1,000 cycles over its busy window, which must read 1000.
+
+A root chunk follows a different path. The chunker writes the host beats into
+the banks and reports the chunk to the scheduler once all its beats are written.
+The scheduler then queues a scatter or a lap entry for ring egress. Delivery to
+the host is queued when ``cce_ring_rx`` reports that a chunk ended good.
+
+Memories
+--------
+
+=============  ===================  ==============  ====================================================
+memory         macro                count           organisation
+=============  ===================  ==============  ====================================================
+chunk buffer   ``fakeram_256x128``  16, 4 a slice   128 slots of 8 data flits. Slice k holds bits
+                                                    [128k+127:128k] of every flit.
+ownership map  ``fakeram7_256x32``  4               8 contexts x 128 chunks in bank chunk[1:0] at
+                                                    address {context, chunk[6:2]}. An entry holds
+                                                    owner, ring position, slot, state and length.
+ring order     ``fakeram7_256x34``  1               entry {context, position}: the peer's rank and
+                                                    its transport address
+=============  ===================  ==============  ====================================================
+
+Each slice serves four streams at one flit per cycle each: ring-in writes,
+host-in writes, ring-out reads and host-out reads. Its four banks are single
+ported, so we share them in time by a fixed rotation. At access edge A, ring-in
+owns bank A mod 4, host-in (A+1) mod 4, ring-out (A+2) mod 4 and host-out
+(A+3) mod 4. No two streams ever meet on a bank, so there is no arbiter, and all
+four slices act alike because they receive the same commands.
+
+Ring-in writes each flit as it arrives, and the bank that D0 lands in becomes
+the slot's phase p. Flit f of slot s then lies in bank (p+f) mod 4 at address
+{s, f[2]}. The other three streams move a chunk four flits at a time. A group of
+four flits covers every bank once, so at each edge a stream takes whichever flit
+of its group lies in the bank it owns, and eight flits move in eight edges
+whatever the phase. Lane buffers in each slice put the flits back in order:
+eight entries each for ring-out and host-out and four for host-in. They also let
+ring-out read ahead of the link, since a chunk takes eight reads but nine link
+cycles, let host-in absorb a one-cycle DMA bubble at the cost of that cycle, and
+hold host-out reads while ``host_out_tready`` is low.
+
+An example shows the rotation. A chunk arrives into slot 37, and D0 is written
+at edge 5, so the phase is 5 mod 4 = 1. D0 to D3 go to banks 1, 2, 3 and 0 at
+address 74, and D4 to D7 to the same banks at address 75. The early forward
+reads D0 at edge 7, when ring-out owns bank (7+2) mod 4 = 1, two edges after the
+write, and the later flits follow in order. Later the host-out stream starts on
+the same slot at edge 20:
+
+=====  ===============  ==========
+edge   host-out bank    flit read
+=====  ===============  ==========
+20     3                D2
+21     0                D3
+22     1                D0
+23     2                D1
+24     3                D6
+25     0                D7
+26     1                D4
+27     2                D5
+=====  ===============  ==========
+
+The host-out buffer releases D0 to D7 in order onto the bus.
+
+Scheduler
+---------
+
+The scheduler owns the slot pool. Its slots are kept in a free bitmap, with a
+reserve for each ingress class that host traffic cannot take. It sets slots
+aside for ``cce_ring_rx``, and each slot set aside is advertised to the
+transport engine as one chunk of credit of its class. The reserves and limits
+are given in :ref:`slot-pool`. It also hands a slot to ``cce_chunker`` ahead of
+need, so the next root chunk does not wait for one.
+
+Each chunk is recorded in the ownership map by a read-modify-write. Two events
+for one chunk can meet in that pipeline, and the later one then takes the
+earlier one's result from a bypass at the write stage. The successor's rank and
+address are per-context registers, so a forward decision needs no SRAM read. The
+ring order SRAM is read only for the destinations of root chunks.
+
+Work waits in the ready list as an entry holding a slot and its kind: delivery,
+scatter, lap entry or continue. Each cycle the oldest eligible entry is picked
+by an age matrix and granted. The pick, the removal of the winner and the age
+update close in one cycle, so grants come back to back without a bubble. This
+loop cannot be pipelined and is the block's critical logic. An arriving ring
+chunk bids in the pick in the cycle it reaches the scheduler and wins over the
+list, so forwarding comes ahead of new root chunks. A ring-egress grant also
+needs the credits of its class and a free entry in the egress grant queue, and
+the scheduler takes the credits in the grant cycle so that the next pick sees
+them.
+
+Each kind has a reserve of list entries that no other kind may fill. Work that
+finds no entry waits in a pending bitmap of its kind, one bit a slot, and enters
+the list as entries free up, in the order given in :ref:`ready-order`. The list
+has READY_ENTRIES entries, 48 planned, and its size is set from the first
+synthesis (see :ref:`sizing`).
+
+Clocks, resets and modes
+------------------------
+
+==============  =============  =============  ====================  ==========================
+clock           period, func   period, shift  enters                reaches
+==============  =============  =============  ====================  ==========================
+``clk``         943 ps         10 ns          north edge, centre    every partition and the top
+``cfg_clk``     5 ns           10 ns          north edge, west      ``cce_cfg_node`` only
+==============  =============  =============  ====================  ==========================
+
+The two clocks are asynchronous to each other. Each reset asserts asynchronously
+and is released through a reset synchronizer on its own clock. Inside the core,
+registers take the synchronized reset synchronously. What each reset does alone
+and how long it must be held are given in :ref:`resets`.
+
+The modes are ``func`` and ``shift``. In shift both clocks run at the shift
+period with ``scan_en`` and ``test_mode`` high. In test mode the resets come
+straight from their pins, so the tester controls them. Full scan covers both
+clock domains in separate chains. Scan flops replace every flop after synthesis,
+clock gates take ``scan_en`` as their test enable, and SRAM chip enables are
+held low while ``scan_en`` is high.
+
+Partitions and floorplan
+------------------------
+
+The die is a 4:1 strip, and the data flow sets its order from west to east: the
+ring column of top logic, ``u_sched``, ``u_slice0`` to ``u_slice3``, and the
+host column of top logic. A 12 um band of top logic runs along the north edge.
+The planned channel between neighbouring regions is 6 um, against a limit of 12
+um.
+
+=====================  ======================================  =========  ======  =============
+region                 contents                                macros     util.   w x h (um)
+                                                               (um2)
+=====================  ======================================  =========  ======  =============
+``cce_slice`` (each)   18,000 cells, 4 SRAMs                   5,618      52%     114 x 134
+``cce_sched``          18,000 cells, 5 SRAMs                   1,780      54%     57 x 134
+ring column            2,100 flops in four 512-bit stages,     0          60%     28 x 134
+                       two 512-bit CRC-32 networks
+host column            2,350 flops in port and skid            0          60%     20 x 134
+                       registers, chunker and delivery
+                       control
+north band             register ring node, control repeaters,  0          low     600 x 12
+                       clock trunk
+die                    108,000 cells, 21 SRAMs                 24,250             600 x 150
+=====================  ======================================  =========  ======  =============
+
+The regions are 28 + 57 + 4 x 114 + 20 = 561 um wide. With the six 6 um channels
+between them they take 597 um of the 600 um die. The height is 134 um of
+partitions, the 12 um band and 4 um of spacing, 150 um in all, which gives the
+4:1 outline. The sizes are estimates until the first synthesis (see
+:ref:`sizing`).
+
+======  ======================================================
+edge    ports
+======  ======================================================
+west    ``ring_rx_*``, ``ring_tx_*``
+east    ``host_in_*``, ``host_out_*``
+north   ``cfg_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+======  ======================================================
+
+Each slice places its four SRAMs in a row along its south edge, mirrored in
+pairs so that the pins of each pair face a common logic gap with room for hold
+buffers. The macros are 84 um tall, which leaves a 50 um band of logic between
+the row and the slice's north edge. ``cce_sched`` places its five SRAMs in a row
+along its south edge the same way. Macro placement, pin placement and the power
+grid are scripts that find their objects by query.
+
+Bus plan
+~~~~~~~~
+
+The top owns only M7, which is vertical, above the partitions, so the lane buses
+cross the strip through feedthroughs in the partitions. Each slice has four
+512-bit bus ports. ``e_in`` (west edge) and ``e_out`` (east edge) run west to
+east, and ``w_in`` (east edge) and ``w_out`` (west edge) run east to west. A
+slice takes its lane from position 0 of each incoming bus, shifts the other
+three positions down by one and puts its outgoing lane at position 3. All four
+copies are then identical and use all their pins. ``cce_sched`` passes both
+buses through unchanged. The top reverses the lane order of the w bus at both
+ends, so slice k holds lane k for every stream. The exact bit ranges are given
+in :doc:`units`.
+
+===================  ============  ===================  ==========================  ==========================
+bus                  lanes         from, to             stations                    feedthroughs
+===================  ============  ===================  ==========================  ==========================
+ring-in (e)          4 x 128       ring column,         ring column write           ``cce_sched``, slices
+                                   slice k              register, slice lane        0 to k-1
+                                                        register
+host-out (e)         4 x 128       slice k,             slice host-out buffer,      slices k+1 to 3
+                                   host column          host column lane register
+host-in (w)          4 x 128       host column,         host column lane register,  slices k+1 to 3
+                                   slice k              slice host-in buffer
+ring-out (w)         4 x 128       slice k,             slice ring-out buffer,      slices 0 to k-1,
+                                   ring column          ``ring_tx`` lane register   ``cce_sched``
+slice commands       61 bits       columns, all four    registered at both ends     none, north band
+                                   slices
+scheduler            about 380     ``cce_sched``, the   registered at both ends     none, north band
+handshakes           bits          four top units
+===================  ============  ===================  ==========================  ==========================
+
+The lane buses run on M4 and M6 and are registered only at their two ends, so
+each crossing takes one cycle. One repeater is placed in each partition a bus
+crosses, which gives segments of about 120 um. Each slice edge has 1,024 bus
+pins. The macros block M1 to M4, so a bus wire on M4 must lie in the 50 um logic
+band, and M6 takes the rest over the full height. At every second track, and
+after the M6 straps, that is about 480 wires on M4 and 860 on M6 (estimates),
+about 30% more than the buses need. Control between the columns, the scheduler
+and the slices runs in the north band on M4 and M6, with repeaters about every
+120 um, and enters the partitions through pins on their north edges. A script
+checks this plan against the routed database.
+
+Clock plan
+----------
+
+``clk`` enters at the centre of the north edge and runs as a trunk east and west
+along the north band. Each partition takes it through one pin on its north edge,
+and the columns are fed from the ends of the trunk. Port delays count from the
+mean clock arrival at the port registers, so the tree's insertion delay is not
+spent from the port budgets. What is spent is each port register's offset from
+that mean, so the tree balances the port registers at both ends of the strip,
+and the central entry keeps that balanced insertion short. ``cfg_clk`` enters at
+the west end of the north edge and drives only the register ring node in the
+band.
+
+The budgets below are estimates at the slow corner, to be checked on the first
+clock tree. The port register offset is spent from the port budgets, and the
+offset along a crossing from the margin of the longest crossing (see
+:ref:`crossing`).
+
+========================================================  ==========
+item                                                      budget
+========================================================  ==========
+insertion, partition clock pin to every partition sink    180 ps
+insertion, ``clk`` pin to every sink of the block         300 ps
+port register offset from the mean arrival                +/- 15 ps
+offset between launching and capturing sinks of one       40 ps
+strip crossing
+========================================================  ==========
+
+Each partition clock pin is therefore reached at 120 ps, and the top balances
+its own sinks to the partitions' sinks.
+
+Power plan
+----------
+
+The partitions route signals and power on M1 to M6, and their grids end in
+horizontal M6 straps. The top routes signals on M1 to M7. Its vertical M7 straps
+join the partitions' M6 straps and its own grid, and M8 and M9 carry power from
+the supply sources down to M7. Because the drops of the two levels add, the 3%
+static drop allowed on each rail is split: 2% for the top, from the
+sources to the partition straps, and 1% inside a partition. For the drop
+analysis each ``fakeram_256x128`` draws 3 mW and each smaller SRAM 1 mW, which
+is 12 mW of macro power in a slice, 5 mW in the scheduler and 53 mW in all. Cell
+power comes from the activity of the testbench's sustained workload.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold at FF as well.
+Clock uncertainty is 30 ps for setup and 8 ps for hold. The SRAMs have a typical
+view only, so they carry a 10% derate, and every figure that rests on them is an
+estimate.
+
+Top level
+~~~~~~~~~
+
+The port delays of the top follow from the specification's shares of the period.
+
+===========================================  ===========  ============  ===========================
+ports                                        input delay  output delay  left inside after setup
+                                                                        uncertainty
+===========================================  ===========  ============  ===========================
+``ring_rx_*``, ``ring_tx_*``                 613 ps       613 ps        300 ps
+``host_in_*``, ``host_out_*``                377 ps       377 ps        536 ps
+``cfg_*`` and chain 15 (``cfg_clk``)         2.5 ns       2.5 ns        2.47 ns
+chains 0 to 14, ``scan_en``, ``test_mode``   472 ps       472 ps        441 ps
+(func)
+every port (shift)                           5 ns         5 ns          4.97 ns
+===========================================  ===========  ============  ===========================
+
+The ring links keep 65% of the period outside because the transport engine sits
+across the packet buffer, so the ring port registers must sit at the west pins.
+The host streams keep 40% because the DMA abuts, and the register ring 50%. The
+scan ports carry no functional data and are timed at half a cycle. Minimum
+delays are zero at all ports, so hold at a boundary is met inside each level.
+The reset pins assert asynchronously, and only their wire delay is bounded, to
+one period of the clock they reset. Paths between ``clk`` and ``cfg_clk`` pass
+only through the register ring node's synchronizers and the data they qualify,
+and are bounded to one core cycle.
+
+.. _crossing:
+
+Strip crossing
+~~~~~~~~~~~~~~
+
+A signal that crosses the strip is registered at both ends and gets one cycle,
+913 ps after setup uncertainty. The longest crossings run between the ring
+column and slice 3: about 470 um, through ``cce_sched`` and three slices. We
+split the cycle into hops and give each level its share:
+
+=============================================================  ======
+hop                                                            budget
+=============================================================  ======
+launch: clock to output and drive to the region's edge         150 ps
+feedthrough across a slice, pin to pin                         150 ps
+feedthrough across ``cce_sched``, pin to pin                   100 ps
+capture: pin to register, including setup                      150 ps
+=============================================================  ======
+
+The longest crossing then takes 150 + 100 + 3 x 150 + 150 = 850 ps with the 5%
+OCV applied. The 63 ps left cover the clock offset between its two ends. At the
+slow corner the wire and repeaters of that crossing should take about 330 ps,
+well inside the 550 ps that its feedthroughs are given.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A partition's port budget is the hop budget seen from its pins, counted like the
+top's from the mean clock arrival at its port registers. A registered input gets
+the crossing less its capture hop, 913 - 150 = 763 ps, and a registered output
+the crossing less its launch hop, also 763 ps. For a feedthrough only the sum of
+its input and output delay matters, 913 ps less its pin-to-pin hop, and we split
+that sum evenly. The partition's reset comes from the top's reset synchronizer
+without a register and fans out to every register inside, so it gets more of the
+cycle inside than a handshake does. The scan ports take the top's delay plus 100
+ps (func) or 1 ns (shift) for the top's wiring to the partition's north edge.
+Functional ports keep their functional budgets in shift mode.
+
+=============================================================  ===========  ============  ======
+``cce_slice`` ports                                            input delay  output delay  inside
+                                                               (ps)         (ps)          (ps)
+=============================================================  ===========  ============  ======
+``e_in[127:0]``, ``w_in[127:0]``, ``ri_*``, ``hi_*``,          763                        150
+``ro_*``, ``ho_*``
+``e_out[511:384]``, ``w_out[511:384]``                                      763           150
+``e_in[511:128]`` to ``e_out[383:0]``, ``w_in[511:128]`` to    381          382           150
+``w_out[383:0]``
+``rst_n``                                                      400                        513
+``scan_in``, ``scan_en``, ``scan_out`` (func)                  572          572
+``scan_in``, ``scan_en``, ``rst_n``, ``scan_out`` (shift)      6,000        6,000
+=============================================================  ===========  ============  ======
+
+=============================================================  ===========  ============  ======
+``cce_sched`` ports                                            input delay  output delay  inside
+                                                               (ps)         (ps)          (ps)
+=============================================================  ===========  ============  ======
+handshake inputs from the top's units                          763                        150
+handshake outputs to the top's units                                        763           150
+``e_in`` to ``e_out``, ``w_in`` to ``w_out``                   406          407           100
+``rst_n``                                                      400                        513
+``scan_in``, ``scan_en``, ``scan_out`` (func)                  572          572
+``scan_in``, ``scan_en``, ``rst_n``, ``scan_out`` (shift)      6,000        6,000
+=============================================================  ===========  ============  ======
+
+The handshakes between the scheduler and the host column cross four slices in
+the north band and fit the same 763 ps as the lane data.
+
+.. _sizing:
+
+Sizes and margins
+-----------------
+
+The cell counts are estimates. Each partition and the top logic hold about
+18,000 cells, so the block holds about 108,000 placed cells and 21 SRAMs. We
+size a region from its cells at about 0.13 um2 each (a scan flop takes 0.36
+um2), its macros and its utilization. A ``fakeram_256x128`` is 16.72 x 84 um
+(1,404.5 um2), a ``fakeram7_256x32`` 8.36 x 42 um and a ``fakeram7_256x34`` 8.93
+x 42 um.
+
+====================  ===============  ===========  ======  =============  ==========
+region                cells (um2)      macros       util.   area needed    planned
+                                       (um2)                (um2)          (um2)
+====================  ===============  ===========  ======  =============  ==========
+``cce_slice``         2,340            5,618        52%     15,304         15,276
+``cce_sched``         2,340            1,780        54%     7,630          7,638
+====================  ===============  ===========  ======  =============  ==========
+
+Both partitions are 134 um tall, so the slice is 114 um wide and the scheduler
+57 um. The columns are sized for about 60%. The ring column's 3,752 um2 then
+holds 2,251 um2 of cells, of which its 2,100 scan flops take 756 um2 and the CRC
+networks most of the rest. The host column's 2,680 um2 holds 1,608 um2, of which
+its 2,350 scan flops take 846 um2. Each partition is resized from its first
+synthesis so that it sits at its utilization, and the die keeps its size.
+
+The ready list is the scheduler's main lever on size. Its age matrix alone holds
+N(N-1)/2 bits, which is 496 at 32 entries, 1,128 at 48 and 2,016 at 64, and the
+pick logic grows with it. Throughput does not depend on the size within that
+range. The cell count is taken at the first synthesis of each level, and
+READY_ENTRIES is then set between 32 and 64 to come nearest to 108,000 placed
+cells in all. If the complete design is still off, the planned size is corrected
+here, and no logic is added or removed to reach a count. At most 25% of the
+cells of each level may be SLVT cells.
+
+Measured
+--------
+
+Measured cell counts, utilization, timing, drop, latency and throughput are
+entered here from the run records as runs are made. Until then every figure in
+this specification is a plan or an estimate.
