@@ -1,0 +1,197 @@
+// Chunk-buffer slice: one 128-bit lane of every flit in four single-ported banks.
+// The units at the top issue every command with the bank it may use at that edge,
+// so the slice only steers each bank to the stream that names it. Lane buffers
+// take host-in beats ahead of their bank turn and hold read data until the
+// issuing unit selects it onto the bus. The unused bus lanes pass straight through.
+module cce_slice (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]   scan_out,
+
+  input  logic [511:0] e_in,
+  output logic [511:0] e_out,
+  input  logic [511:0] w_in,
+  output logic [511:0] w_out,
+
+  input  logic         ri_valid,
+  input  logic [1:0]   ri_bank,
+  input  logic [7:0]   ri_addr,
+
+  input  logic         hi_push,
+  input  logic [1:0]   hi_push_idx,
+  input  logic         hi_write,
+  input  logic [1:0]   hi_write_idx,
+  input  logic [1:0]   hi_bank,
+  input  logic [7:0]   hi_addr,
+
+  input  logic         ro_read,
+  input  logic [1:0]   ro_bank,
+  input  logic [7:0]   ro_addr,
+  input  logic [2:0]   ro_idx,
+  input  logic [2:0]   ro_sel,
+
+  input  logic         ho_read,
+  input  logic [1:0]   ho_bank,
+  input  logic [7:0]   ho_addr,
+  input  logic [2:0]   ho_idx,
+  input  logic [2:0]   ho_sel
+);
+
+  logic         ri_valid_q;
+  logic [1:0]   ri_bank_q;
+  logic [7:0]   ri_addr_q;
+  logic         hi_write_q;
+  logic [1:0]   hi_write_idx_q;
+  logic [1:0]   hi_bank_q;
+  logic [7:0]   hi_addr_q;
+  logic         ro_read_q;
+  logic [1:0]   ro_bank_q;
+  logic [7:0]   ro_addr_q;
+  logic         ho_read_q;
+  logic [1:0]   ho_bank_q;
+  logic [7:0]   ho_addr_q;
+  logic         ro_fill;
+  logic [1:0]   ro_fill_bank;
+  logic [2:0]   ro_fill_idx;
+  logic         ho_fill;
+  logic [1:0]   ho_fill_bank;
+  logic [2:0]   ho_fill_idx;
+  logic [2:0]   ro_sel_q;
+  logic [2:0]   ho_sel_q;
+  logic         lane_clk;
+  logic [127:0] ring_in_lane;
+  logic [127:0] host_in_data;
+  logic [127:0] ro_fill_data;
+  logic [127:0] ho_fill_data;
+  logic [127:0] ring_out_lane;
+  logic [127:0] host_out_lane;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = 2'b00;
+
+  // feedthroughs
+  assign e_out[383:0] = e_in[511:128];
+  assign w_out[383:0] = w_in[511:128];
+  assign e_out[511:384] = host_out_lane;
+  assign w_out[511:384] = ring_out_lane;
+
+  // commands
+  cce_slice_command u_command (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .ri_valid       (ri_valid),
+    .ri_bank        (ri_bank),
+    .ri_addr        (ri_addr),
+    .hi_write       (hi_write),
+    .hi_write_idx   (hi_write_idx),
+    .hi_bank        (hi_bank),
+    .hi_addr        (hi_addr),
+    .ro_read        (ro_read),
+    .ro_bank        (ro_bank),
+    .ro_addr        (ro_addr),
+    .ro_idx         (ro_idx),
+    .ro_sel         (ro_sel),
+    .ho_read        (ho_read),
+    .ho_bank        (ho_bank),
+    .ho_addr        (ho_addr),
+    .ho_idx         (ho_idx),
+    .ho_sel         (ho_sel),
+    .ri_valid_q     (ri_valid_q),
+    .ri_bank_q      (ri_bank_q),
+    .ri_addr_q      (ri_addr_q),
+    .hi_write_q     (hi_write_q),
+    .hi_write_idx_q (hi_write_idx_q),
+    .hi_bank_q      (hi_bank_q),
+    .hi_addr_q      (hi_addr_q),
+    .ro_read_q      (ro_read_q),
+    .ro_bank_q      (ro_bank_q),
+    .ro_addr_q      (ro_addr_q),
+    .ho_read_q      (ho_read_q),
+    .ho_bank_q      (ho_bank_q),
+    .ho_addr_q      (ho_addr_q),
+    .ro_fill        (ro_fill),
+    .ro_fill_bank   (ro_fill_bank),
+    .ro_fill_idx    (ro_fill_idx),
+    .ho_fill        (ho_fill),
+    .ho_fill_bank   (ho_fill_bank),
+    .ho_fill_idx    (ho_fill_idx),
+    .ro_sel_q       (ro_sel_q),
+    .ho_sel_q       (ho_sel_q)
+  );
+
+  // ring-in lane register
+  cce_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (ri_valid),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    ring_in_lane <= e_in[127:0];
+  end
+
+  // The pushed beat is captured straight from the bus pins, so the
+  // buffer entry is the boundary register for host-in data
+  cce_slice_buffer #(.ENTRIES(4)) u_host_in (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (hi_push),
+    .write_index  (hi_push_idx),
+    .write_data   (w_in[127:0]),
+    .read_index   (hi_write_idx_q),
+    .read_data    (host_in_data)
+  );
+
+  // banks
+  cce_slice_banks u_banks (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .ri_valid     (ri_valid_q),
+    .ri_bank      (ri_bank_q),
+    .ri_addr      (ri_addr_q),
+    .ri_data      (ring_in_lane),
+    .hi_write     (hi_write_q),
+    .hi_bank      (hi_bank_q),
+    .hi_addr      (hi_addr_q),
+    .hi_data      (host_in_data),
+    .ro_read      (ro_read_q),
+    .ro_bank      (ro_bank_q),
+    .ro_addr      (ro_addr_q),
+    .ho_read      (ho_read_q),
+    .ho_bank      (ho_bank_q),
+    .ho_addr      (ho_addr_q),
+    .ro_fill_bank (ro_fill_bank),
+    .ho_fill_bank (ho_fill_bank),
+    .ro_fill_data (ro_fill_data),
+    .ho_fill_data (ho_fill_data)
+  );
+
+  // read buffers
+  cce_slice_buffer #(.ENTRIES(8)) u_ring_out (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (ro_fill),
+    .write_index  (ro_fill_idx),
+    .write_data   (ro_fill_data),
+    .read_index   (ro_sel_q),
+    .read_data    (ring_out_lane)
+  );
+
+  cce_slice_buffer #(.ENTRIES(8)) u_host_out (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (ho_fill),
+    .write_index  (ho_fill_idx),
+    .write_data   (ho_fill_data),
+    .read_index   (ho_sel_q),
+    .read_data    (host_out_lane)
+  );
+
+endmodule

@@ -1,0 +1,420 @@
+// Host delivery: reads granted chunks out of the banks into the slices' host-out
+// buffers and sends them on the host_out stream. Reads take whichever flit of
+// the current group of four lies in the bank host-out owns, and each beat gets
+// the next of eight buffer entries in delivery order. Beats are selected onto
+// the bus ahead of the port register; one that finds the skid register full
+// is selected again later, so the host may stall for any length.
+module cce_host_tx
+  import cce_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // scheduler
+  input  logic                       hx_grant_valid,
+  input  logic [SLOT_W-1:0]          hx_grant_slot,
+  input  logic [1:0]                 hx_grant_phase,
+  input  logic [LEN_W-1:0]           hx_grant_len,
+  input  logic [HOST_OUT_USER_W-1:0] hx_grant_user,
+  output logic                       hx_free,
+  output logic                       hx_done_valid,
+  output logic [SLOT_W-1:0]          hx_done_slot,
+
+  // slices
+  output logic                       ho_read,
+  output logic [1:0]                 ho_bank,
+  output logic [BANK_ADDR_W-1:0]     ho_addr,
+  output logic [2:0]                 ho_idx,
+  output logic [2:0]                 ho_sel,
+  input  logic [FLIT_W-1:0]          e_bus,
+
+  // host delivery
+  output logic                       host_out_tvalid,
+  input  logic                       host_out_tready,
+  output logic [FLIT_W-1:0]          host_out_tdata,
+  output logic [BEAT_BYTES-1:0]      host_out_tkeep,
+  output logic                       host_out_tlast,
+  output logic [HOST_OUT_USER_W-1:0] host_out_tuser
+);
+
+  localparam int QUEUE_W = $clog2(HXQ_DEPTH);
+
+  // edge counter
+  logic [1:0] edge_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_count <= 2'd0;
+    end else begin
+      edge_count <= edge_count + 2'd1;
+    end
+  end
+
+  // grant queue, written straight from the boundary
+  logic [QUEUE_W:0]           grant_pointer;
+  logic [QUEUE_W:0]           read_pointer;
+  logic [QUEUE_W:0]           deliver_pointer;
+  logic [SLOT_W-1:0]          queue_slot       [HXQ_DEPTH];
+  logic [1:0]                 queue_phase      [HXQ_DEPTH];
+  logic [LEN_W-1:0]           queue_len        [HXQ_DEPTH];
+  logic [2:0]                 queue_last_flit  [HXQ_DEPTH];
+  logic [HOST_OUT_USER_W-1:0] queue_user       [HXQ_DEPTH];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEN_W-1:0]           grant_len_less_one;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign grant_len_less_one = hx_grant_len - LEN_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pointer <= '0;
+    end else if (hx_grant_valid) begin
+      grant_pointer <= grant_pointer + 1'b1;
+    end
+  end
+
+  for (genvar q = 0; q < HXQ_DEPTH; q++) begin : g_queue
+    logic                       queue_clk;
+    logic [SLOT_W-1:0]          slot;
+    logic [1:0]                 phase;
+    logic [LEN_W-1:0]           len;
+    logic [2:0]                 last_flit;
+    logic [HOST_OUT_USER_W-1:0] user;
+
+    cce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (hx_grant_valid && grant_pointer[QUEUE_W-1:0] == QUEUE_W'(q)),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      slot      <= hx_grant_slot;
+      phase     <= hx_grant_phase;
+      len       <= hx_grant_len;
+      last_flit <= grant_len_less_one[8:6];
+      user      <= hx_grant_user;
+    end
+
+    assign queue_slot[q]      = slot;
+    assign queue_phase[q]     = phase;
+    assign queue_len[q]       = len;
+    assign queue_last_flit[q] = last_flit;
+    assign queue_user[q]      = user;
+  end
+
+  // read sequencing
+  logic [QUEUE_W-1:0] read_entry;
+  logic               read_active;
+  logic               read_group;
+  logic [3:0]         read_mask;
+  logic [3:0]         read_base;
+  logic [3:0]         head_sequence;
+  logic [1:0]         read_bank;
+  logic [1:0]         read_offset;
+  logic [2:0]         read_flit;
+  logic [2:0]         read_last_flit;
+  logic [3:0]         read_sequence;
+  logic [3:0]         read_distance;
+  logic [3:0]         needed_mask;
+  logic [3:0]         mask_next;
+  logic               read_issue;
+  logic               group_complete;
+  logic               chunk_complete;
+
+  assign read_entry     = read_pointer[QUEUE_W-1:0];
+  assign read_active    = read_pointer != grant_pointer;
+  assign read_last_flit = queue_last_flit[read_entry];
+
+  // host-out owns bank edge_count + 2 at this command's access edge
+  assign read_bank     = edge_count + 2'd2;
+  assign read_offset   = read_bank - queue_phase[read_entry];
+  assign read_flit     = {read_group, read_offset};
+  assign read_sequence = read_base + 4'(read_flit);
+  assign read_distance = read_sequence - head_sequence;
+
+  for (genvar o = 0; o < 4; o++) begin : g_needed
+    assign needed_mask[o] = {read_group, 2'(o)} <= read_last_flit;
+  end
+
+  // A beat may only be read once the beat eight places before it has left
+  // its buffer entry
+  assign read_issue = read_active
+                   && needed_mask[read_offset]
+                   && !read_mask[read_offset]
+                   && read_distance < 4'd8;
+
+  assign mask_next      = read_mask | ({3'b000, read_issue} << read_offset);
+  assign group_complete = read_active && ((mask_next & needed_mask) == needed_mask);
+  assign chunk_complete = group_complete && (read_group || !read_last_flit[2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_group   <= 1'b0;
+      read_mask    <= 4'b0000;
+      read_base    <= 4'd0;
+    end else if (chunk_complete) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_group   <= 1'b0;
+      read_mask    <= 4'b0000;
+      read_base    <= read_base + 4'(read_last_flit) + 4'd1;
+    end else if (group_complete) begin
+      read_group <= 1'b1;
+      read_mask  <= 4'b0000;
+    end else begin
+      read_mask <= mask_next;
+    end
+  end
+
+  // read commands
+  logic command_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ho_read <= 1'b0;
+    end else begin
+      ho_read <= read_issue;
+    end
+  end
+
+  cce_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (read_issue),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    ho_bank <= read_bank;
+    ho_addr <= {queue_slot[read_entry], read_flit[2]};
+    ho_idx  <= read_sequence[2:0];
+  end
+
+  // The last read reaches its bank two edges after the command leaves
+  logic              done_1;
+  logic              done_2;
+  logic [SLOT_W-1:0] done_slot_1;
+  logic [SLOT_W-1:0] done_slot_2;
+  logic              done_clk_1;
+  logic              done_clk_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_1        <= 1'b0;
+      done_2        <= 1'b0;
+      hx_done_valid <= 1'b0;
+    end else begin
+      done_1        <= chunk_complete;
+      done_2        <= done_1;
+      hx_done_valid <= done_2;
+    end
+  end
+
+  cce_clock_gate u_done_gate_1 (
+    .clk       (clk),
+    .enable    (chunk_complete),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk_1)
+  );
+
+  always_ff @(posedge done_clk_1) begin
+    done_slot_1 <= queue_slot[read_entry];
+  end
+
+  cce_clock_gate u_done_gate_2 (
+    .clk       (clk),
+    .enable    (done_1),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk_2)
+  );
+
+  always_ff @(posedge done_clk_2) begin
+    done_slot_2  <= done_slot_1;
+    hx_done_slot <= done_slot_2;
+  end
+
+  // An entry read in cycle c is captured in the slice at the same edge as a
+  // select issued in cycle c+2, so it may be selected from then on
+  logic       fill_valid;
+  logic [2:0] fill_index;
+  logic [7:0] available;
+  logic [7:0] available_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= ho_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_index <= ho_idx;
+  end
+
+  assign available_now = available | ({7'd0, fill_valid} << fill_index);
+
+  // select and capture
+  logic       skid_valid;
+  logic [3:0] select_sequence;
+  logic [3:0] select_candidate;
+  logic [3:0] select_distance;
+  logic       select_issue;
+  logic       tag_valid_1;
+  logic [3:0] tag_sequence_1;
+  logic       tag_valid_2;
+  logic [3:0] tag_sequence_2;
+  logic       tag_is_head;
+  logic       capture;
+  logic       retry;
+
+  assign tag_is_head = tag_valid_2 && (tag_sequence_2 == head_sequence);
+  assign capture     = tag_is_head && !skid_valid;
+  assign retry       = tag_is_head && skid_valid;
+
+  assign select_candidate = retry ? head_sequence : select_sequence;
+  assign select_distance  = select_candidate - head_sequence;
+  assign select_issue     = available_now[select_candidate[2:0]] && select_distance < 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_sequence <= 4'd0;
+      tag_valid_1     <= 1'b0;
+      tag_valid_2     <= 1'b0;
+      ho_sel          <= 3'd0;
+    end else begin
+      tag_valid_1 <= select_issue;
+      tag_valid_2 <= tag_valid_1;
+      if (select_issue) begin
+        select_sequence <= select_candidate + 4'd1;
+        ho_sel          <= select_candidate[2:0];
+      end else begin
+        select_sequence <= select_candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_sequence_1 <= select_candidate;
+    tag_sequence_2 <= tag_sequence_1;
+  end
+
+  // delivery order
+  logic [QUEUE_W-1:0]         deliver_entry;
+  logic [2:0]                 deliver_beat;
+  logic                       deliver_last;
+  logic [6:0]                 tail_bytes;
+  logic [BEAT_BYTES-1:0]      deliver_keep;
+  logic [HOST_OUT_USER_W-1:0] deliver_user;
+
+  assign deliver_entry = deliver_pointer[QUEUE_W-1:0];
+  assign deliver_last  = deliver_beat == queue_last_flit[deliver_entry];
+  assign tail_bytes    = {queue_len[deliver_entry][5:0] == 6'd0, queue_len[deliver_entry][5:0]};
+  assign deliver_user  = queue_user[deliver_entry];
+
+  for (genvar b = 0; b < BEAT_BYTES; b++) begin : g_keep
+    assign deliver_keep[b] = !deliver_last || 7'(b) < tail_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_sequence   <= 4'd0;
+      available       <= 8'd0;
+      deliver_pointer <= '0;
+      deliver_beat    <= 3'd0;
+    end else begin
+      available <= available_now & ~({7'd0, capture} << head_sequence[2:0]);
+      if (capture) begin
+        head_sequence <= head_sequence + 4'd1;
+        if (deliver_last) begin
+          deliver_pointer <= deliver_pointer + 1'b1;
+          deliver_beat    <= 3'd0;
+        end else begin
+          deliver_beat <= deliver_beat + 3'd1;
+        end
+      end
+    end
+  end
+
+  // port and skid registers
+  logic                       main_take;
+  logic                       main_free;
+  logic                       main_load;
+  logic                       skid_load;
+  logic                       main_clk;
+  logic                       skid_clk;
+  logic [FLIT_W-1:0]          skid_data;
+  logic [BEAT_BYTES-1:0]      skid_keep;
+  logic                       skid_last;
+  logic [HOST_OUT_USER_W-1:0] skid_user;
+
+  assign main_take = host_out_tvalid && host_out_tready;
+  assign main_free = !host_out_tvalid || host_out_tready;
+  assign main_load = main_free && (skid_valid || capture);
+  assign skid_load = capture && !main_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_out_tvalid <= 1'b0;
+      skid_valid      <= 1'b0;
+      hx_free         <= 1'b0;
+    end else begin
+      hx_free <= main_take && host_out_tlast;
+      if (main_load) begin
+        host_out_tvalid <= 1'b1;
+      end else if (main_take) begin
+        host_out_tvalid <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (main_free) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  cce_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= e_bus;
+    skid_keep <= deliver_keep;
+    skid_last <= deliver_last;
+    skid_user <= deliver_user;
+  end
+
+  cce_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (skid_valid) begin
+      host_out_tdata <= skid_data;
+      host_out_tkeep <= skid_keep;
+      host_out_tlast <= skid_last;
+      host_out_tuser <= skid_user;
+    end else begin
+      host_out_tdata <= e_bus;
+      host_out_tkeep <= deliver_keep;
+      host_out_tlast <= deliver_last;
+      host_out_tuser <= deliver_user;
+    end
+  end
+
+`ifndef SYNTHESIS
+  queue_room : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    hx_grant_valid |-> (grant_pointer - deliver_pointer) < (QUEUE_W+1)'(HXQ_DEPTH)
+  ) else $error("host delivery grant queue overflow");
+`endif
+
+endmodule
