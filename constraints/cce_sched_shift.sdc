@@ -1,0 +1,59 @@
+# cce_sched partition, scan shift mode (ps and fF)
+
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test controls
+# Shift mode by definition: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# variation
+# The ownership map and ring order SRAMs have a typical view only and take a wider derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_256x34}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_256x34}]
+
+# port groups
+set handshake_inputs [get_ports {rx_take* rx_arrive_* rx_done_* rx_stray eg_credit* eg_up tx_free tx_done_*
+  hi_take root_chunk_* host_reject_* hx_free hx_done_* core_req_*}]
+set handshake_outputs [get_ports {rx_slot_valid* rx_slot_id* rx_adv* pool_ready tx_grant_* tx_hdr*
+  hi_slot_valid hi_slot_id* ctx_host_open* hx_grant_* core_rsp_*}]
+set through_inputs [get_ports {e_in* w_in*}]
+set through_outputs [get_ports {e_out* w_out*}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers, so the
+# SDC is read again once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+# handshakes with the top's units, registered at the boundary
+# Functional ports carry no shift data and keep their functional budgets.
+set_input_delay {*}$core_edge -max 763 $handshake_inputs
+set_input_delay {*}$core_edge -min 0 $handshake_inputs
+set_output_delay {*}$core_edge -max 763 $handshake_outputs
+set_output_delay {*}$core_edge -min 0 $handshake_outputs
+
+# feedthroughs
+# All four buses pass through unchanged. Each bit gets 100 ps from pin to pin,
+# split evenly around it, so that four partitions and both ends fit one crossing.
+set_input_delay {*}$core_edge -max 406 $through_inputs
+set_input_delay {*}$core_edge -min 0 $through_inputs
+set_output_delay {*}$core_edge -max 407 $through_outputs
+set_output_delay {*}$core_edge -min 0 $through_outputs
+
+# scan and reset
+# In shift the tester drives these through the top. They get the top's half cycle
+# and 1 ns more for the top's wiring to the north edge.
+set_input_delay {*}$core_edge -max 6000 [get_ports {scan_in* scan_en rst_n}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in* scan_en rst_n}]
+set_output_delay {*}$core_edge -max 6000 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -1,0 +1,87 @@
+# cce_slice partition, functional mode (ps and fF)
+
+# clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test controls
+# Scan shift is off in this mode. With TIME_SCAN_PATHS set the flow leaves scan_en
+# free, so that its repair also sees the shift paths.
+if {![info exists ::env(TIME_SCAN_PATHS)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# variation
+# The chunk-buffer SRAMs have a typical view only and take a wider derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# port groups
+# Bits [127:0] of e_in and w_in are the slice's own lanes, registered at the pins.
+# The upper bits pass through to e_out[383:0] and w_out[383:0] without a register.
+set lane_inputs {}
+set through_inputs {}
+foreach bus {e_in w_in} {
+  for {set bit 0} {$bit < 512} {incr bit} {
+    if {$bit < 128} {
+      lappend lane_inputs [get_ports "$bus\[$bit\]"]
+    } else {
+      lappend through_inputs [get_ports "$bus\[$bit\]"]
+    }
+  }
+}
+set lane_outputs {}
+set through_outputs {}
+foreach bus {e_out w_out} {
+  for {set bit 0} {$bit < 512} {incr bit} {
+    if {$bit < 384} {
+      lappend through_outputs [get_ports "$bus\[$bit\]"]
+    } else {
+      lappend lane_outputs [get_ports "$bus\[$bit\]"]
+    }
+  }
+}
+set command_inputs [get_ports {ri_* hi_* ro_* ho_*}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers, so the
+# SDC is read again once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+# commands and own lanes, registered at the boundary
+# A strip crossing leaves 150 ps inside the partition at each end.
+set_input_delay {*}$core_edge -max 763 [concat $command_inputs $lane_inputs]
+set_input_delay {*}$core_edge -min 0 [concat $command_inputs $lane_inputs]
+set_output_delay {*}$core_edge -max 763 $lane_outputs
+set_output_delay {*}$core_edge -min 0 $lane_outputs
+
+# feedthroughs
+# Each bus bit that passes through gets 150 ps from pin to pin, split evenly
+# around it, so that four partitions and both ends fit one crossing.
+set_input_delay {*}$core_edge -max 381 $through_inputs
+set_input_delay {*}$core_edge -min 0 $through_inputs
+set_output_delay {*}$core_edge -max 382 $through_outputs
+set_output_delay {*}$core_edge -min 0 $through_outputs
+
+# reset
+# The core reset arrives from the top's reset synchronizer unregistered and fans out
+# to every register here, so it gets more of the cycle inside than a command.
+set_input_delay {*}$core_edge -max 400 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+
+# scan
+# The chains carry no functional data. They get the top's half cycle and 100 ps
+# more for the top's wiring to the north edge.
+set_input_delay {*}$core_edge -max 572 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core_edge -max 572 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

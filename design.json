@@ -1,0 +1,106 @@
+{
+  "top": "azulene_cce",
+  "files": [
+    "rtl/cce_pkg.sv",
+    "rtl/lib/cce_clock_gate.sv",
+    "rtl/lib/cce_reset_sync.sv",
+    "rtl/lib/cce_sram_256x128.sv",
+    "rtl/lib/cce_sram_256x32.sv",
+    "rtl/lib/cce_sram_256x34.sv",
+    "rtl/lib/cce_sync.sv",
+    "rtl/slice/cce_slice_banks.sv",
+    "rtl/slice/cce_slice_buffer.sv",
+    "rtl/slice/cce_slice_command.sv",
+    "rtl/slice/cce_slice.sv",
+    "rtl/sched/cce_sched_ctx.sv",
+    "rtl/sched/cce_sched_egress.sv",
+    "rtl/sched/cce_sched_first.sv",
+    "rtl/sched/cce_sched_map.sv",
+    "rtl/sched/cce_sched_pool.sv",
+    "rtl/sched/cce_sched_ready.sv",
+    "rtl/sched/cce_sched_slot_table.sv",
+    "rtl/sched/cce_sched_work.sv",
+    "rtl/sched/cce_sched.sv",
+    "rtl/top/cce_crc32_pkg.sv",
+    "rtl/top/cce_cfg_node.sv",
+    "rtl/top/cce_chunker.sv",
+    "rtl/top/cce_crc32_data.sv",
+    "rtl/top/cce_crc32_state.sv",
+    "rtl/top/cce_host_tx.sv",
+    "rtl/top/cce_ring_rx.sv",
+    "rtl/top/cce_ring_tx.sv",
+    "rtl/top/azulene_cce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "azulene_cce_tb",
+    "files": [
+      "tb/azulene_cce_tb.sv"
+    ],
+    "inc": [
+      "model"
+    ],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bubbles",
+      "+test=parse",
+      "+test=framing",
+      "+test=contexts",
+      "+test=credits",
+      "+test=stall",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cce_model.svh",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "cce_slice",
+    "cce_sched"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/azulene_cce/config.mk",
+    "sdc": [
+      "constraints/azulene_cce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_forward_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,89 @@
+{
+  "top": "cce_sched",
+  "files": [
+    "rtl/cce_pkg.sv",
+    "rtl/lib/cce_clock_gate.sv",
+    "rtl/lib/cce_sram_256x32.sv",
+    "rtl/lib/cce_sram_256x34.sv",
+    "rtl/sched/cce_sched_ctx.sv",
+    "rtl/sched/cce_sched_egress.sv",
+    "rtl/sched/cce_sched_first.sv",
+    "rtl/sched/cce_sched_map.sv",
+    "rtl/sched/cce_sched_pool.sv",
+    "rtl/sched/cce_sched_ready.sv",
+    "rtl/sched/cce_sched_slot_table.sv",
+    "rtl/sched/cce_sched_work.sv",
+    "rtl/sched/cce_sched.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "azulene_cce_tb",
+    "files": [
+      "rtl/lib/cce_reset_sync.sv",
+      "rtl/lib/cce_sram_256x128.sv",
+      "rtl/lib/cce_sync.sv",
+      "rtl/slice/cce_slice_banks.sv",
+      "rtl/slice/cce_slice_buffer.sv",
+      "rtl/slice/cce_slice_command.sv",
+      "rtl/slice/cce_slice.sv",
+      "rtl/top/cce_crc32_pkg.sv",
+      "rtl/top/cce_cfg_node.sv",
+      "rtl/top/cce_chunker.sv",
+      "rtl/top/cce_crc32_data.sv",
+      "rtl/top/cce_crc32_state.sv",
+      "rtl/top/cce_host_tx.sv",
+      "rtl/top/cce_ring_rx.sv",
+      "rtl/top/cce_ring_tx.sv",
+      "rtl/top/azulene_cce.sv",
+      "tb/azulene_cce_tb.sv"
+    ],
+    "inc": [
+      "model"
+    ],
+    "data": [],
+    "instance": "dut.u_sched",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bubbles",
+      "+test=parse",
+      "+test=framing",
+      "+test=contexts",
+      "+test=credits",
+      "+test=stall",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cce_model.svh",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cce_sched/config.mk",
+    "sdc": [
+      "constraints/cce_sched_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

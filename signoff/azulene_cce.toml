@@ -1,0 +1,106 @@
+# Azulene-CCE top level: sign-off configuration
+include = "signoff/azulene_cce.limits.toml"
+design = "design.json"
+
+# Outputs of the flow for this level, under build/flow/azulene_cce/
+[files]
+synth = "build/flow/azulene_cce/results/asap7/azulene_cce/base/1_2_yosys.v"
+def = "build/flow/azulene_cce/results/asap7/azulene_cce/base/6_final.def"
+gds = "build/flow/azulene_cce/results/asap7/azulene_cce/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/azulene_cce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/azulene_cce_shift.sdc"]
+
+# The scan ports carry no functional data and are timed at half a cycle.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+# hardened partitions, views from their own flows
+[[macro]]
+name = "cce_slice"
+lef = "build/flow/cce_slice/abstract/cce_slice.lef"
+gds = "build/flow/cce_slice/results/asap7/cce_slice/base/6_final.gds"
+lib = { slow = "build/flow/cce_slice/abstract/cce_slice_slow.lib", typical = "build/flow/cce_slice/abstract/cce_slice_typical.lib", fast = "build/flow/cce_slice/abstract/cce_slice_fast.lib" }
+
+[[macro]]
+name = "cce_sched"
+lef = "build/flow/cce_sched/abstract/cce_sched.lef"
+gds = "build/flow/cce_sched/results/asap7/cce_sched/base/6_final.gds"
+lib = { slow = "build/flow/cce_sched/abstract/cce_sched_slow.lib", typical = "build/flow/cce_sched/abstract/cce_sched_typical.lib", fast = "build/flow/cce_sched/abstract/cce_sched_fast.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement; the RTL ties scan_out low"
+
+# Register ring node: the request level crosses into clk, the acknowledge level
+# back into cfg_clk, each through a two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_node.request"]
+to = ["u_cfg_node.u_request_sync.stage1"]
+reason = "four-phase request from the register ring node into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_node.acknowledge"]
+to = ["u_cfg_node.u_ack_sync.stage1"]
+reason = "four-phase acknowledge from the core side back into cfg_clk"
+
+# The node learns whether the core is in reset from the last stage of the core
+# reset synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage3"]
+to = ["u_cfg_node.u_core_up_sync.stage1"]
+reason = "core reset state, read by the register ring node to answer with status 1"
+
+# The frame stays in its registers while the request is up, and the response in
+# its registers while the acknowledge is up. Each is loaded on the far side
+# through a clock gate enabled from the synchronized level.
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_node.frame_address", "u_cfg_node.frame_data"]
+to = ["u_cfg_node.core_req_write", "u_cfg_node.core_req_addr", "u_cfg_node.core_req_wdata"]
+reason = "request fields held while the request is up, loaded when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_node.response_rdata", "u_cfg_node.response_status"]
+to = ["u_cfg_node.reply_data", "u_cfg_node.reply_status"]
+reason = "response fields held while the acknowledge is up, loaded when the synchronized acknowledge is seen"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers are bypassed, so the tester drives both resets straight from the pins"
