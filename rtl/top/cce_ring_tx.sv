@@ -1,0 +1,654 @@
+// Ring egress: grant queue, ring-out reads, head compose, CRC generation and stomp.
+// Grants queue in order. The reader takes one flit a cycle from the bank that
+// ring-out owns, a group of four flits at a time, and starts a chunk only when
+// no read can overwrite a buffer entry that the link has not sent yet. The sender
+// then selects the entries one a cycle, so a chunk leaves as nine back-to-back
+// flits, and the tail carries the CRC, inverted if the source chunk was bad.
+module cce_ring_tx
+  import cce_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  output logic                   ring_tx_valid,
+  output logic                   ring_tx_head,
+  output logic                   ring_tx_tail,
+  output logic                   ring_tx_class,
+  output logic [FLIT_W-1:0]      ring_tx_data,
+  output logic [CRC_W-1:0]       ring_tx_crc,
+  input  logic [1:0]             ring_tx_credit,
+  input  logic                   ring_tx_up,
+
+  output logic [1:0]             eg_credit,
+  output logic                   eg_up,
+  input  logic                   tx_grant_valid,
+  input  logic [SLOT_W-1:0]      tx_grant_slot,
+  input  logic [1:0]             tx_grant_phase,
+  input  logic                   tx_grant_class,
+  input  logic                   tx_hdr_valid,
+  input  logic [HDR_W-1:0]       tx_hdr,
+  output logic                   tx_free,
+  output logic                   tx_done_valid,
+  output logic [SLOT_W-1:0]      tx_done_slot,
+
+  input  logic                   rx_arrive_valid,
+  input  logic [SLOT_W-1:0]      rx_arrive_slot,
+  input  logic                   rx_done_valid,
+  input  logic [SLOT_W-1:0]      rx_done_slot,
+  input  logic                   rx_done_bad,
+
+  output logic                   ro_read,
+  output logic [1:0]             ro_bank,
+  output logic [BANK_ADDR_W-1:0] ro_addr,
+  output logic [2:0]             ro_idx,
+  output logic [2:0]             ro_sel,
+  input  logic [FLIT_W-1:0]      w_bus
+);
+
+  localparam int QUEUE_W = $clog2(TXQ_DEPTH);
+
+  logic [SLOTS-1:0] bad_slots;
+
+  // link state and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eg_credit <= 2'b00;
+      eg_up     <= 1'b0;
+    end else begin
+      eg_credit <= ring_tx_credit;
+      eg_up     <= ring_tx_up;
+    end
+  end
+
+  // bank rotation
+  logic [1:0] edge_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_count <= 2'd0;
+    end else begin
+      edge_count <= edge_count + 2'd1;
+    end
+  end
+
+  // grant queue pointers, one wrap bit above the index
+  logic [QUEUE_W:0] grant_ptr;
+  logic [QUEUE_W:0] hdr_ptr;
+  logic [QUEUE_W:0] read_ptr;
+  logic [QUEUE_W:0] send_ptr;
+  logic [QUEUE_W:0] free_ptr;
+
+  logic [SLOT_W-1:0] queue_slot [TXQ_DEPTH];
+  logic [1:0]        queue_phase [TXQ_DEPTH];
+  logic              queue_class [TXQ_DEPTH];
+  logic [HDR_W-1:0]  queue_hdr [TXQ_DEPTH];
+  logic              queue_bad [TXQ_DEPTH];
+  logic [CRC_W-1:0]  queue_head_crc [TXQ_DEPTH];
+  logic [CRC_W-1:0]  hdr_contribution;
+
+  localparam logic [CRC_W-1:0] CRC_HEAD_BASE = cce_crc32_pkg::init_advanced();
+
+  // the head flit's share of the CRC, taken as its header arrives
+  cce_crc32_data #(.DATA_W(HDR_W)) u_crc_hdr (
+    .data         (tx_hdr),
+    .contribution (hdr_contribution)
+  );
+  logic [TXQ_DEPTH-1:0] queue_read_done;
+
+  for (genvar e = 0; e < TXQ_DEPTH; e++) begin : g_entry
+    logic grant_here;
+    logic hdr_here;
+    logic grant_clk;
+    logic hdr_clk;
+    logic [SLOT_W-1:0] slot_value;
+    logic [1:0]        phase_value;
+    logic              class_value;
+    logic [HDR_W-1:0]  hdr_value;
+    logic [CRC_W-1:0]  head_crc_value;
+    logic              bad_value;
+
+    assign grant_here = tx_grant_valid && grant_ptr[QUEUE_W-1:0] == QUEUE_W'(e);
+    assign hdr_here   = tx_hdr_valid && hdr_ptr[QUEUE_W-1:0] == QUEUE_W'(e);
+
+    cce_clock_gate u_grant_gate (
+      .clk       (clk),
+      .enable    (grant_here),
+      .scan_en   (scan_en),
+      .gated_clk (grant_clk)
+    );
+
+    cce_clock_gate u_hdr_gate (
+      .clk       (clk),
+      .enable    (hdr_here),
+      .scan_en   (scan_en),
+      .gated_clk (hdr_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
+      slot_value  <= tx_grant_slot;
+      phase_value <= tx_grant_phase;
+      class_value <= tx_grant_class;
+    end
+
+    always_ff @(posedge hdr_clk) begin
+      hdr_value      <= tx_hdr;
+      head_crc_value <= CRC_HEAD_BASE ^ hdr_contribution;
+    end
+
+    assign queue_slot[e]  = slot_value;
+    assign queue_phase[e] = phase_value;
+    assign queue_class[e] = class_value;
+    assign queue_hdr[e]   = hdr_value;
+    assign queue_head_crc[e] = head_crc_value;
+    assign queue_bad[e]   = bad_value;
+
+    // Each entry follows its source slot's bad mark, so the stomp decision
+    // needs no lookup in the slot bitmap on its way out. The bitmap is read
+    // in the cycle after the grant, from the entry's own slot register, and
+    // by then it holds a mark made in the grant cycle too.
+    logic fresh;
+    logic marked_now;
+
+    assign marked_now = rx_done_valid && rx_done_bad && rx_done_slot == slot_value;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fresh     <= 1'b0;
+        bad_value <= 1'b0;
+      end else if (grant_here) begin
+        fresh     <= 1'b1;
+        bad_value <= 1'b0;
+      end else begin
+        fresh <= 1'b0;
+        if (fresh) begin
+          bad_value <= bad_slots[slot_value] || marked_now;
+        end else if (marked_now) begin
+          bad_value <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // link down: stop sending and give back every queued grant
+  logic draining;
+  logic drain_pop;
+  logic queue_empty;
+
+  assign queue_empty = free_ptr == grant_ptr;
+  assign drain_pop   = draining && !queue_empty && free_ptr != hdr_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (!eg_up) begin
+      draining <= 1'b1;
+    end else if (queue_empty) begin
+      draining <= 1'b0;
+    end
+  end
+
+  // reader
+  logic              reading;
+  logic [2:0]        read_count;
+  logic [1:0]        read_offset;
+  logic [SLOT_W-1:0] read_slot;
+  logic [QUEUE_W-1:0] read_entry;
+  logic [1:0]        since_head;
+  logic              bypass;
+  logic [SLOT_W-1:0] start_slot;
+  logic [1:0]        start_phase;
+  logic [1:0]        start_offset;
+  logic              start_read;
+  logic              issue_read;
+  logic [2:0]        issue_count;
+  logic [1:0]        issue_offset;
+  logic [SLOT_W-1:0] issue_slot;
+  logic [1:0]        issue_lane;
+  logic [2:0]        issue_flit;
+  logic              last_read;
+
+  // A grant that finds the queue read out is started in its own cycle, which
+  // is what lets an early forward issue D0's read at edge 5.
+  assign bypass       = read_ptr == grant_ptr;
+  assign start_slot   = bypass ? tx_grant_slot : queue_slot[read_ptr[QUEUE_W-1:0]];
+  assign start_phase  = bypass ? tx_grant_phase : queue_phase[read_ptr[QUEUE_W-1:0]];
+  assign start_offset = edge_count + 2'd1 - start_phase;
+
+  // The next chunk's flit f must not reach buffer entry f before the link has
+  // taken the previous chunk's flit f. That holds when the read starts no
+  // earlier than start_offset edges after the previous head entered the sender.
+  assign start_read = !reading && !draining && eg_up
+                   && (!bypass || tx_grant_valid)
+                   && send_ptr == read_ptr
+                   && {1'b0, since_head} + 3'd1 >= {1'b0, start_offset};
+
+  // The read fields are taken whenever no chunk is being read, so that only
+  // the enables wait for the start decision.
+  assign issue_read   = start_read || reading;
+  assign issue_count  = reading ? read_count : 3'd0;
+  assign issue_offset = reading ? read_offset : start_offset;
+  assign issue_slot   = reading ? read_slot : start_slot;
+  assign issue_lane   = issue_offset + issue_count[1:0];
+  assign issue_flit   = {issue_count[2], issue_lane};
+  assign last_read    = reading && read_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading    <= 1'b0;
+      read_count <= 3'd0;
+      ro_read    <= 1'b0;
+    end else if (!eg_up || draining) begin
+      reading    <= 1'b0;
+      read_count <= 3'd0;
+      ro_read    <= 1'b0;
+    end else begin
+      reading    <= issue_read && !last_read;
+      read_count <= reading ? read_count + 3'd1 : 3'd1;
+      ro_read    <= issue_read;
+    end
+  end
+
+  logic start_clk;
+  logic read_clk;
+
+  cce_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start_read),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    read_offset <= start_offset;
+    read_slot   <= start_slot;
+    read_entry  <= read_ptr[QUEUE_W-1:0];
+  end
+
+  cce_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (issue_read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ro_bank <= edge_count + 2'd1;
+    ro_addr <= {issue_slot, issue_count[2]};
+    ro_idx  <= issue_flit;
+  end
+
+  // Reads started on the aligned edge come out in order, so the head may
+  // follow the first read by one edge. Otherwise the latest flit of the first
+  // group is read 3 - offset edges after that.
+  logic [2:0] read_lead;
+  logic       lead_done;
+
+  assign read_lead = read_offset == 2'd0 ? 3'd0 : 3'd4 - {1'b0, read_offset};
+  assign lead_done = !reading || read_count > read_lead;
+
+  // sender stage 0: one item a cycle, the head and then D0 to D7
+  logic              send_valid;
+  logic              send_head;
+  logic [QUEUE_W-1:0] send_entry;
+  logic              send_more;
+  logic              start_send;
+
+  assign send_more  = send_valid && (send_head || ro_sel != 3'd7);
+  assign start_send = !send_more && !draining && eg_up
+                   && send_ptr != read_ptr && lead_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      send_head  <= 1'b0;
+      ro_sel     <= 3'd0;
+      send_entry <= '0;
+      since_head <= 2'd3;
+    end else if (!eg_up || draining) begin
+      send_valid <= 1'b0;
+      send_head  <= 1'b0;
+      since_head <= 2'd3;
+    end else begin
+      if (start_send) begin
+        send_valid <= 1'b1;
+        send_head  <= 1'b1;
+        send_entry <= send_ptr[QUEUE_W-1:0];
+        since_head <= 2'd0;
+      end else begin
+        send_valid <= send_more;
+        send_head  <= 1'b0;
+        if (since_head != 2'd3) begin
+          since_head <= since_head + 2'd1;
+        end
+      end
+      if (send_head) begin
+        ro_sel <= 3'd0;
+      end else if (send_more) begin
+        ro_sel <= ro_sel + 3'd1;
+      end
+    end
+  end
+
+  // stages 1 and 2 follow the selected entry to the lane register
+  logic              stage1_valid;
+  logic              stage1_head;
+  logic [2:0]        stage1_flit;
+  logic [QUEUE_W-1:0] stage1_entry;
+  logic              stage2_valid;
+  logic              stage2_head;
+  logic [2:0]        stage2_flit;
+  logic [QUEUE_W-1:0] stage2_entry;
+  logic              stage2_zero;
+  logic              stage2_class;
+  logic              stage2_stomp;
+  logic [LEN_W-1:0]  stage1_len;
+  logic [3:0]        stage1_last_flit;
+  logic              stage1_zero;
+  logic [FLIT_W-1:0] lane_data;
+  logic              lane_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !eg_up || draining) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= send_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_head  <= send_head;
+    stage1_flit  <= ro_sel;
+    stage1_entry <= send_entry;
+    stage2_head  <= stage1_head;
+    stage2_flit  <= stage1_flit;
+    stage2_entry <= stage1_entry;
+    stage2_zero  <= stage1_zero;
+    stage2_class <= queue_class[stage1_entry];
+    stage2_stomp <= queue_bad[stage1_entry];
+  end
+
+  // The header of a grant is in the queue by the time its head reaches stage 1,
+  // so the length check is made a cycle before the port.
+  assign stage1_len       = queue_hdr[stage1_entry][HDR_LEN_LSB +: LEN_W];
+  assign stage1_last_flit = 4'((stage1_len - LEN_W'(1)) >> 6);
+  assign stage1_zero      = !stage1_head && {1'b0, stage1_flit} > stage1_last_flit;
+
+  cce_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (stage1_valid && !stage1_head),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  // The w bus runs east to west, so lane k sits at position 3 - k. The lane
+  // register also takes the CRC shares of eight 64-bit parts, which splits the
+  // XOR tree across the register and keeps the tail's CRC off the latency.
+  localparam int CRC_PARTS = 8;
+  localparam int PART_W = FLIT_W / CRC_PARTS;
+
+  logic [FLIT_W-1:0] ring_out_data;
+  logic [CRC_W-1:0]  lane_partial [CRC_PARTS];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    assign ring_out_data[LANE_W*k +: LANE_W] = w_bus[LANE_W*(LANES-1-k) +: LANE_W];
+  end
+
+  for (genvar p = 0; p < CRC_PARTS; p++) begin : g_part
+    logic [CRC_W-1:0] share;
+    logic [CRC_W-1:0] partial_value;
+
+    cce_crc32_data #(.DATA_W(PART_W), .OFFSET(PART_W*p)) u_crc_part (
+      .data         (ring_out_data[PART_W*p +: PART_W]),
+      .contribution (share)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      partial_value <= share;
+    end
+
+    assign lane_partial[p] = partial_value;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    lane_data <= ring_out_data;
+  end
+
+  // port register contents
+  logic [HDR_W-1:0]  out_hdr;
+  logic              out_zero;
+  logic              out_tail;
+  logic [FLIT_W-1:0] out_data;
+
+  assign out_hdr       = queue_hdr[stage2_entry];
+  assign out_zero      = stage2_zero;
+  assign out_tail      = !stage2_head && stage2_flit == 3'd7;
+
+  always_comb begin
+    out_data = '0;
+    if (stage2_head) begin
+      out_data[HDR_W-1:0] = out_hdr;
+    end else if (!out_zero) begin
+      out_data = lane_data;
+    end
+  end
+
+  // CRC over the flits as sent
+  logic [CRC_W-1:0] lane_contribution;
+  logic [CRC_W-1:0] lane_term;
+  logic [CRC_W-1:0] crc_state;
+  logic [CRC_W-1:0] crc_advanced;
+  logic [CRC_W-1:0] crc_next;
+  logic [CRC_W-1:0] tail_base;
+  logic             crc_clk;
+
+  always_comb begin
+    lane_contribution = '0;
+    for (int p = 0; p < CRC_PARTS; p++) begin
+      lane_contribution = lane_contribution ^ lane_partial[p];
+    end
+  end
+
+  cce_crc32_state u_crc_state (
+    .state    (crc_state),
+    .advanced (crc_advanced)
+  );
+
+  assign lane_term = lane_contribution & {CRC_W{!out_zero}};
+  assign crc_next  = stage2_head ? queue_head_crc[stage2_entry] : crc_advanced ^ lane_term;
+  assign tail_base = ~crc_advanced ^ {CRC_W{stage2_stomp}};
+
+  cce_clock_gate u_crc_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc_state <= crc_next;
+  end
+
+  // bad source slots, marked by ingress until the slot is taken again
+  logic             bad_clk;
+
+  cce_clock_gate u_bad_gate (
+    .clk       (clk),
+    .enable    (!rst_n || rx_arrive_valid || (rx_done_valid && rx_done_bad)),
+    .scan_en   (scan_en),
+    .gated_clk (bad_clk)
+  );
+
+  always_ff @(posedge bad_clk) begin
+    if (!rst_n) begin
+      bad_slots <= '0;
+    end else begin
+      if (rx_arrive_valid) begin
+        bad_slots[rx_arrive_slot] <= 1'b0;
+      end
+      if (rx_done_valid && rx_done_bad) begin
+        bad_slots[rx_done_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // port register
+  logic port_load;
+  logic data_clk;
+  logic crc_out_clk;
+
+  assign port_load = stage2_valid && eg_up && !draining;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_tx_valid <= 1'b0;
+      ring_tx_head  <= 1'b0;
+      ring_tx_tail  <= 1'b0;
+      ring_tx_class <= 1'b0;
+    end else begin
+      ring_tx_valid <= port_load;
+      ring_tx_head  <= port_load && stage2_head;
+      ring_tx_tail  <= port_load && out_tail;
+      ring_tx_class <= port_load && stage2_class;
+    end
+  end
+
+  cce_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (port_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    ring_tx_data <= out_data;
+  end
+
+  cce_clock_gate u_crc_out_gate (
+    .clk       (clk),
+    .enable    (!rst_n || port_load || ring_tx_tail),
+    .scan_en   (scan_en),
+    .gated_clk (crc_out_clk)
+  );
+
+  always_ff @(posedge crc_out_clk) begin
+    if (!rst_n || !port_load || !out_tail) begin
+      ring_tx_crc <= '0;
+    end else begin
+      ring_tx_crc <= tail_base ^ lane_term;
+    end
+  end
+
+  // queue pointers
+  logic tail_sent;
+
+  assign tail_sent = port_load && out_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_ptr <= '0;
+      hdr_ptr   <= '0;
+      read_ptr  <= '0;
+      send_ptr  <= '0;
+      free_ptr  <= '0;
+    end else begin
+      if (tx_grant_valid) begin
+        grant_ptr <= grant_ptr + 1'b1;
+      end
+      if (tx_hdr_valid) begin
+        hdr_ptr <= hdr_ptr + 1'b1;
+      end
+      if (draining) begin
+        read_ptr <= free_ptr + {{QUEUE_W{1'b0}}, drain_pop};
+        send_ptr <= free_ptr + {{QUEUE_W{1'b0}}, drain_pop};
+      end else begin
+        if (start_read) begin
+          read_ptr <= read_ptr + 1'b1;
+        end
+        if (start_send) begin
+          send_ptr <= send_ptr + 1'b1;
+        end
+      end
+      if (tail_sent || drain_pop) begin
+        free_ptr <= free_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read_done <= '0;
+    end else begin
+      for (int e = 0; e < TXQ_DEPTH; e++) begin
+        if (tx_grant_valid && grant_ptr[QUEUE_W-1:0] == QUEUE_W'(e)) begin
+          queue_read_done[e] <= 1'b0;
+        end else if (last_read && !draining && eg_up && read_entry == QUEUE_W'(e)) begin
+          queue_read_done[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Completion follows the last read by two edges, when its bank access is done.
+  // A drained grant whose reads were cut short reports through the same stages.
+  logic              done_stage1;
+  logic              done_stage2;
+  logic [SLOT_W-1:0] done_slot1;
+  logic [SLOT_W-1:0] done_slot2;
+  logic              drain_done;
+  logic              done_clk1;
+  logic              done_clk2;
+  logic              done_clk3;
+
+  assign drain_done     = drain_pop && !queue_read_done[free_ptr[QUEUE_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_stage1   <= 1'b0;
+      done_stage2   <= 1'b0;
+      tx_done_valid <= 1'b0;
+      tx_free       <= 1'b0;
+    end else begin
+      done_stage1   <= (last_read && !draining && eg_up) || drain_done;
+      done_stage2   <= done_stage1;
+      tx_done_valid <= done_stage2;
+      tx_free       <= tail_sent || drain_pop;
+    end
+  end
+
+  cce_clock_gate u_done_gate1 (
+    .clk       (clk),
+    .enable    (last_read || drain_done),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk1)
+  );
+
+  cce_clock_gate u_done_gate2 (
+    .clk       (clk),
+    .enable    (done_stage1),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk2)
+  );
+
+  always_ff @(posedge done_clk1) begin
+    done_slot1 <= drain_done ? queue_slot[free_ptr[QUEUE_W-1:0]] : issue_slot;
+  end
+
+  always_ff @(posedge done_clk2) begin
+    done_slot2 <= done_slot1;
+  end
+
+  cce_clock_gate u_done_gate3 (
+    .clk       (clk),
+    .enable    (done_stage2),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk3)
+  );
+
+  always_ff @(posedge done_clk3) begin
+    tx_done_slot <= done_slot2;
+  end
+
+endmodule
