@@ -41,27 +41,23 @@ module cce_slice (
   input  logic [2:0]   ho_sel
 );
 
-  logic         ri_valid_q;
-  logic [1:0]   ri_bank_q;
+  localparam int SELECT_COPIES = 8;
+
+  logic [3:0]   ri_hit_q;
   logic [7:0]   ri_addr_q;
-  logic         hi_write_q;
+  logic [3:0]   hi_hit_q;
   logic [1:0]   hi_write_idx_q;
-  logic [1:0]   hi_bank_q;
   logic [7:0]   hi_addr_q;
-  logic         ro_read_q;
-  logic [1:0]   ro_bank_q;
+  logic [3:0]   ro_hit_q;
   logic [7:0]   ro_addr_q;
-  logic         ho_read_q;
-  logic [1:0]   ho_bank_q;
+  logic [3:0]   ho_hit_q;
   logic [7:0]   ho_addr_q;
-  logic         ro_fill;
-  logic [1:0]   ro_fill_bank;
+  logic [3:0]   ro_fill_hit;
   logic [2:0]   ro_fill_idx;
-  logic         ho_fill;
-  logic [1:0]   ho_fill_bank;
+  logic [3:0]   ho_fill_hit;
   logic [2:0]   ho_fill_idx;
-  logic [2:0]   ro_sel_q;
-  logic [2:0]   ho_sel_q;
+  logic [8*SELECT_COPIES-1:0] ro_select_q;
+  logic [8*SELECT_COPIES-1:0] ho_select_q;
   logic         lane_clk;
   logic [127:0] ring_in_lane;
   logic [127:0] host_in_data;
@@ -80,7 +76,7 @@ module cce_slice (
   assign w_out[511:384] = ring_out_lane;
 
   // commands
-  cce_slice_command u_command (
+  cce_slice_command #(.SELECT_COPIES(SELECT_COPIES)) u_command (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -101,27 +97,21 @@ module cce_slice (
     .ho_addr        (ho_addr),
     .ho_idx         (ho_idx),
     .ho_sel         (ho_sel),
-    .ri_valid_q     (ri_valid_q),
-    .ri_bank_q      (ri_bank_q),
+    .ri_hit_q       (ri_hit_q),
     .ri_addr_q      (ri_addr_q),
-    .hi_write_q     (hi_write_q),
+    .hi_hit_q       (hi_hit_q),
     .hi_write_idx_q (hi_write_idx_q),
-    .hi_bank_q      (hi_bank_q),
     .hi_addr_q      (hi_addr_q),
-    .ro_read_q      (ro_read_q),
-    .ro_bank_q      (ro_bank_q),
+    .ro_hit_q       (ro_hit_q),
     .ro_addr_q      (ro_addr_q),
-    .ho_read_q      (ho_read_q),
-    .ho_bank_q      (ho_bank_q),
+    .ho_hit_q       (ho_hit_q),
     .ho_addr_q      (ho_addr_q),
-    .ro_fill        (ro_fill),
-    .ro_fill_bank   (ro_fill_bank),
+    .ro_fill_hit    (ro_fill_hit),
     .ro_fill_idx    (ro_fill_idx),
-    .ho_fill        (ho_fill),
-    .ho_fill_bank   (ho_fill_bank),
+    .ho_fill_hit    (ho_fill_hit),
     .ho_fill_idx    (ho_fill_idx),
-    .ro_sel_q       (ro_sel_q),
-    .ho_sel_q       (ho_sel_q)
+    .ro_select_q    (ro_select_q),
+    .ho_select_q    (ho_select_q)
   );
 
   // ring-in lane register
@@ -144,7 +134,7 @@ module cce_slice (
     .write_enable (hi_push),
     .write_index  (hi_push_idx),
     .write_data   (w_in[127:0]),
-    .read_index   (hi_write_idx_q),
+    .read_select  (4'b0001 << hi_write_idx_q),
     .read_data    (host_in_data)
   );
 
@@ -153,44 +143,40 @@ module cce_slice (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .ri_valid     (ri_valid_q),
-    .ri_bank      (ri_bank_q),
+    .ri_hit       (ri_hit_q),
     .ri_addr      (ri_addr_q),
     .ri_data      (ring_in_lane),
-    .hi_write     (hi_write_q),
-    .hi_bank      (hi_bank_q),
+    .hi_hit       (hi_hit_q),
     .hi_addr      (hi_addr_q),
     .hi_data      (host_in_data),
-    .ro_read      (ro_read_q),
-    .ro_bank      (ro_bank_q),
+    .ro_hit       (ro_hit_q),
     .ro_addr      (ro_addr_q),
-    .ho_read      (ho_read_q),
-    .ho_bank      (ho_bank_q),
+    .ho_hit       (ho_hit_q),
     .ho_addr      (ho_addr_q),
-    .ro_fill_bank (ro_fill_bank),
-    .ho_fill_bank (ho_fill_bank),
+    .ro_fill_hit  (ro_fill_hit),
+    .ho_fill_hit  (ho_fill_hit),
     .ro_fill_data (ro_fill_data),
     .ho_fill_data (ho_fill_data)
   );
 
   // read buffers
-  cce_slice_buffer #(.ENTRIES(8)) u_ring_out (
+  cce_slice_buffer #(.ENTRIES(8), .COPIES(SELECT_COPIES)) u_ring_out (
     .clk          (clk),
     .scan_en      (scan_en),
-    .write_enable (ro_fill),
+    .write_enable (|ro_fill_hit),
     .write_index  (ro_fill_idx),
     .write_data   (ro_fill_data),
-    .read_index   (ro_sel_q),
+    .read_select  (ro_select_q),
     .read_data    (ring_out_lane)
   );
 
-  cce_slice_buffer #(.ENTRIES(8)) u_host_out (
+  cce_slice_buffer #(.ENTRIES(8), .COPIES(SELECT_COPIES)) u_host_out (
     .clk          (clk),
     .scan_en      (scan_en),
-    .write_enable (ho_fill),
+    .write_enable (|ho_fill_hit),
     .write_index  (ho_fill_idx),
     .write_data   (ho_fill_data),
-    .read_index   (ho_sel_q),
+    .read_select  (ho_select_q),
     .read_data    (host_out_lane)
   );
 

@@ -4,23 +4,19 @@ module cce_slice_banks (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         ri_valid,
-  input  logic [1:0]   ri_bank,
+  input  logic [3:0]   ri_hit,
   input  logic [7:0]   ri_addr,
   input  logic [127:0] ri_data,
-  input  logic         hi_write,
-  input  logic [1:0]   hi_bank,
+  input  logic [3:0]   hi_hit,
   input  logic [7:0]   hi_addr,
   input  logic [127:0] hi_data,
-  input  logic         ro_read,
-  input  logic [1:0]   ro_bank,
+  input  logic [3:0]   ro_hit,
   input  logic [7:0]   ro_addr,
-  input  logic         ho_read,
-  input  logic [1:0]   ho_bank,
+  input  logic [3:0]   ho_hit,
   input  logic [7:0]   ho_addr,
 
-  input  logic [1:0]   ro_fill_bank,
-  input  logic [1:0]   ho_fill_bank,
+  input  logic [3:0]   ro_fill_hit,
+  input  logic [3:0]   ho_fill_hit,
   output logic [127:0] ro_fill_data,
   output logic [127:0] ho_fill_data
 );
@@ -28,30 +24,21 @@ module cce_slice_banks (
   logic [127:0] read_data [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic         ring_in_hit;
-    logic         host_in_hit;
-    logic         ring_out_hit;
-    logic         host_out_hit;
     logic         chip_enable;
     logic         write_enable;
     logic [7:0]   address;
     logic [127:0] write_data;
 
-    assign ring_in_hit  = ri_valid && (ri_bank == 2'(b));
-    assign host_in_hit  = hi_write && (hi_bank == 2'(b));
-    assign ring_out_hit = ro_read && (ro_bank == 2'(b));
-    assign host_out_hit = ho_read && (ho_bank == 2'(b));
-
-    assign chip_enable  = ring_in_hit | host_in_hit | ring_out_hit | host_out_hit;
-    assign write_enable = ring_in_hit | host_in_hit;
+    assign chip_enable  = ri_hit[b] | hi_hit[b] | ro_hit[b] | ho_hit[b];
+    assign write_enable = ri_hit[b] | hi_hit[b];
 
     // The hits are one-hot, so an AND-OR mux is enough
-    assign address = ({8{ring_in_hit}} & ri_addr)
-                   | ({8{host_in_hit}} & hi_addr)
-                   | ({8{ring_out_hit}} & ro_addr)
-                   | ({8{host_out_hit}} & ho_addr);
+    assign address = ({8{ri_hit[b]}} & ri_addr)
+                   | ({8{hi_hit[b]}} & hi_addr)
+                   | ({8{ro_hit[b]}} & ro_addr)
+                   | ({8{ho_hit[b]}} & ho_addr);
 
-    assign write_data = ring_in_hit ? ri_data : hi_data;
+    assign write_data = ri_hit[b] ? ri_data : hi_data;
 
     cce_sram_256x128 u_sram (
       .clk          (clk),
@@ -66,13 +53,19 @@ module cce_slice_banks (
 `ifndef SYNTHESIS
     bank_one_access : assert property (
       @(posedge clk) disable iff (!rst_n)
-      $onehot0({ring_in_hit, host_in_hit, ring_out_hit, host_out_hit})
+      $onehot0({ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]})
     ) else $error("bank %0d: two accesses at one edge (ri %b hi %b ro %b ho %b)",
-                  b, ring_in_hit, host_in_hit, ring_out_hit, host_out_hit);
+                  b, ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]);
 `endif
   end
 
-  assign ro_fill_data = read_data[ro_fill_bank];
-  assign ho_fill_data = read_data[ho_fill_bank];
+  always_comb begin
+    ro_fill_data = '0;
+    ho_fill_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      ro_fill_data = ro_fill_data | ({128{ro_fill_hit[b]}} & read_data[b]);
+      ho_fill_data = ho_fill_data | ({128{ho_fill_hit[b]}} & read_data[b]);
+    end
+  end
 
 endmodule

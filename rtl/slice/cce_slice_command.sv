@@ -1,5 +1,7 @@
 // Slice command registers at the partition boundary, and the read-fill stage
-module cce_slice_command (
+module cce_slice_command #(
+  parameter int SELECT_COPIES = 8
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -22,63 +24,61 @@ module cce_slice_command (
   input  logic [2:0] ho_idx,
   input  logic [2:0] ho_sel,
 
-  // access stage, used at the next edge
-  output logic       ri_valid_q,
-  output logic [1:0] ri_bank_q,
+  // access stage: one-hot bank hits, used at the next edge
+  output logic [3:0] ri_hit_q,
   output logic [7:0] ri_addr_q,
-  output logic       hi_write_q,
+  output logic [3:0] hi_hit_q,
   output logic [1:0] hi_write_idx_q,
-  output logic [1:0] hi_bank_q,
   output logic [7:0] hi_addr_q,
-  output logic       ro_read_q,
-  output logic [1:0] ro_bank_q,
+  output logic [3:0] ro_hit_q,
   output logic [7:0] ro_addr_q,
-  output logic       ho_read_q,
-  output logic [1:0] ho_bank_q,
+  output logic [3:0] ho_hit_q,
   output logic [7:0] ho_addr_q,
 
   // fill stage, one edge after the bank access
-  output logic       ro_fill,
-  output logic [1:0] ro_fill_bank,
+  output logic [3:0] ro_fill_hit,
   output logic [2:0] ro_fill_idx,
-  output logic       ho_fill,
-  output logic [1:0] ho_fill_bank,
+  output logic [3:0] ho_fill_hit,
   output logic [2:0] ho_fill_idx,
 
-  // buffer selects
-  output logic [2:0] ro_sel_q,
-  output logic [2:0] ho_sel_q
+  // buffer selects, one-hot, in copies
+  output logic [8*SELECT_COPIES-1:0] ro_select_q,
+  output logic [8*SELECT_COPIES-1:0] ho_select_q
 );
 
   logic [2:0] ro_idx_q;
   logic [2:0] ho_idx_q;
+  logic [2:0] ro_sel_q;
+  logic [2:0] ho_sel_q;
   logic       ri_clk;
   logic       hi_clk;
   logic       ro_clk;
   logic       ho_clk;
   logic       ro_fill_clk;
   logic       ho_fill_clk;
+  logic       ro_select_clk;
+  logic       ho_select_clk;
 
-  // valids and selects
+  // bank hits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ri_valid_q <= 1'b0;
-      hi_write_q <= 1'b0;
-      ro_read_q  <= 1'b0;
-      ho_read_q  <= 1'b0;
-      ro_fill    <= 1'b0;
-      ho_fill    <= 1'b0;
-      ro_sel_q   <= 3'd0;
-      ho_sel_q   <= 3'd0;
+      ri_hit_q    <= 4'b0000;
+      hi_hit_q    <= 4'b0000;
+      ro_hit_q    <= 4'b0000;
+      ho_hit_q    <= 4'b0000;
+      ro_fill_hit <= 4'b0000;
+      ho_fill_hit <= 4'b0000;
+      ro_sel_q    <= 3'd0;
+      ho_sel_q    <= 3'd0;
     end else begin
-      ri_valid_q <= ri_valid;
-      hi_write_q <= hi_write;
-      ro_read_q  <= ro_read;
-      ho_read_q  <= ho_read;
-      ro_fill    <= ro_read_q;
-      ho_fill    <= ho_read_q;
-      ro_sel_q   <= ro_sel;
-      ho_sel_q   <= ho_sel;
+      ri_hit_q    <= {4{ri_valid}} & (4'b0001 << ri_bank);
+      hi_hit_q    <= {4{hi_write}} & (4'b0001 << hi_bank);
+      ro_hit_q    <= {4{ro_read}} & (4'b0001 << ro_bank);
+      ho_hit_q    <= {4{ho_read}} & (4'b0001 << ho_bank);
+      ro_fill_hit <= ro_hit_q;
+      ho_fill_hit <= ho_hit_q;
+      ro_sel_q    <= ro_sel;
+      ho_sel_q    <= ho_sel;
     end
   end
 
@@ -91,7 +91,6 @@ module cce_slice_command (
   );
 
   always_ff @(posedge ri_clk) begin
-    ri_bank_q <= ri_bank;
     ri_addr_q <= ri_addr;
   end
 
@@ -105,7 +104,6 @@ module cce_slice_command (
 
   always_ff @(posedge hi_clk) begin
     hi_write_idx_q <= hi_write_idx;
-    hi_bank_q      <= hi_bank;
     hi_addr_q      <= hi_addr;
   end
 
@@ -118,21 +116,19 @@ module cce_slice_command (
   );
 
   always_ff @(posedge ro_clk) begin
-    ro_bank_q <= ro_bank;
     ro_addr_q <= ro_addr;
     ro_idx_q  <= ro_idx;
   end
 
   cce_clock_gate u_ro_fill_gate (
     .clk       (clk),
-    .enable    (ro_read_q),
+    .enable    (|ro_hit_q),
     .scan_en   (scan_en),
     .gated_clk (ro_fill_clk)
   );
 
   always_ff @(posedge ro_fill_clk) begin
-    ro_fill_bank <= ro_bank_q;
-    ro_fill_idx  <= ro_idx_q;
+    ro_fill_idx <= ro_idx_q;
   end
 
   // host-out fields
@@ -144,21 +140,53 @@ module cce_slice_command (
   );
 
   always_ff @(posedge ho_clk) begin
-    ho_bank_q <= ho_bank;
     ho_addr_q <= ho_addr;
     ho_idx_q  <= ho_idx;
   end
 
   cce_clock_gate u_ho_fill_gate (
     .clk       (clk),
-    .enable    (ho_read_q),
+    .enable    (|ho_hit_q),
     .scan_en   (scan_en),
     .gated_clk (ho_fill_clk)
   );
 
   always_ff @(posedge ho_fill_clk) begin
-    ho_fill_bank <= ho_bank_q;
-    ho_fill_idx  <= ho_idx_q;
+    ho_fill_idx <= ho_idx_q;
+  end
+
+  // Lane selects
+  // The selected entry goes to the partition pins in the same cycle, so the
+  // select is kept decoded and copied, each copy driving one part of the lane.
+  // The copies are loaded only when the select changes.
+  cce_clock_gate u_ro_select_gate (
+    .clk       (clk),
+    .enable    (!rst_n || ro_sel != ro_sel_q),
+    .scan_en   (scan_en),
+    .gated_clk (ro_select_clk)
+  );
+
+  always_ff @(posedge ro_select_clk) begin
+    if (!rst_n) begin
+      ro_select_q <= {SELECT_COPIES{8'b0000_0001}};
+    end else begin
+      ro_select_q <= {SELECT_COPIES{8'b0000_0001 << ro_sel}};
+    end
+  end
+
+  cce_clock_gate u_ho_select_gate (
+    .clk       (clk),
+    .enable    (!rst_n || ho_sel != ho_sel_q),
+    .scan_en   (scan_en),
+    .gated_clk (ho_select_clk)
+  );
+
+  always_ff @(posedge ho_select_clk) begin
+    if (!rst_n) begin
+      ho_select_q <= {SELECT_COPIES{8'b0000_0001}};
+    end else begin
+      ho_select_q <= {SELECT_COPIES{8'b0000_0001 << ho_sel}};
+    end
   end
 
 endmodule

@@ -1,10 +1,10 @@
-// Host chunker: takes the host DMA stream through a skid register, cuts each
-// message into chunks of eight beats and writes them into pre-allocated slots.
-// Each beat is pushed into the host-in buffer entry of the bank it will be
-// written to, and written when the rotation gives host-in that bank, so a
-// delayed beat costs only its own delay. A chunk that starts with the buffer
-// empty takes the bank of its first write as its phase; otherwise it continues
-// the previous chunk's bank sequence, which never meets an occupied entry.
+// Host chunker: takes the host DMA stream through a port register and a skid
+// register, cuts each message into chunks of eight beats and writes them into
+// pre-allocated slots. Each beat is pushed into the host-in buffer entry of the
+// bank it will be written to, and written when the rotation gives host-in that
+// bank, so a delayed beat costs only its own delay. A chunk that starts with the
+// buffer empty takes the bank of its first write as its phase; otherwise it
+// continues the previous chunk's bank sequence, which never meets an occupied entry.
 module cce_chunker
   import cce_pkg::*;
 (
@@ -82,114 +82,88 @@ module cce_chunker
     end
   end
 
-  // skid register
-  logic                  skid_valid;
-  logic [FLIT_W-1:0]     skid_data;
-  logic [BEAT_BYTES-1:0] skid_keep;
-  logic                  skid_last;
-  logic [CTX_W-1:0]      skid_user;
-  logic                  skid_load;
-  logic                  skid_clk;
+  // port and skid registers
+  // Every beat is registered before the chunker looks at it, so no decision
+  // below starts at the pins. The byte count of a beat is taken on the way in,
+  // from the highest keep bit, because tkeep is a run of ones from bit 0.
   logic                  pin_fire;
   logic [FLIT_W-1:0]     pin_data;
+  logic [6:0]            pin_bytes;
+  logic [BEAT_BYTES-1:0] pin_top;
+  logic                  pin_empty;
+  logic                  port_valid;
+  logic [FLIT_W-1:0]     port_data;
+  logic [6:0]            port_bytes;
+  logic                  port_empty;
+  logic                  port_open;
+  logic                  port_last;
+  logic [CTX_W-1:0]      port_user;
+  logic                  skid_valid;
+  logic [FLIT_W-1:0]     skid_data;
+  logic [6:0]            skid_bytes;
+  logic                  skid_empty;
+  logic                  skid_last;
+  logic [CTX_W-1:0]      skid_user;
+  logic                  advance;
+  logic                  port_free;
+  logic                  port_load;
+  logic                  skid_load;
+  logic                  skid_next;
+  logic                  port_clk;
+  logic                  skid_clk;
 
-  assign pin_fire = host_in_tvalid && host_in_tready;
+  assign pin_fire  = host_in_tvalid && host_in_tready;
+  assign pin_top   = host_in_tkeep & ~{1'b0, host_in_tkeep[BEAT_BYTES-1:1]};
+  assign pin_empty = host_in_tlast && host_in_tkeep == '0;
+
+  always_comb begin
+    pin_bytes = 7'd0;
+    for (int b = 0; b < BEAT_BYTES; b++) begin
+      pin_bytes = pin_bytes | ({7{pin_top[b]}} & 7'(b + 1));
+    end
+  end
 
   for (genvar b = 0; b < BEAT_BYTES; b++) begin : g_clear
     assign pin_data[8*b +: 8] = host_in_tdata[8*b +: 8] & {8{host_in_tkeep[b]}};
   end
 
-  // beat offered to the chunker this cycle
-  logic                  beat_valid;
-  logic [FLIT_W-1:0]     beat_data;
-  logic [BEAT_BYTES-1:0] beat_keep;
-  logic                  beat_last;
-  logic [CTX_W-1:0]      beat_ctx;
-
-  assign beat_valid = skid_valid || pin_fire;
-  assign beat_data  = skid_valid ? skid_data : pin_data;
-  assign beat_keep  = skid_valid ? skid_keep : host_in_tkeep;
-  assign beat_last  = skid_valid ? skid_last : host_in_tlast;
-  assign beat_ctx   = skid_valid ? skid_user : host_in_tuser;
-
-  // message and chunk state
-  logic               in_message;
-  logic               rejecting;
-  logic [2:0]         beat_index;
-  logic [CTX_W-1:0]   message_ctx;
-  logic [SLOT_W-1:0]  chunk_slot;
-  logic [1:0]         next_bank;
-  logic [CONTEXTS-1:0] ctx_done;
-  logic               slot_held;
-  logic [SLOT_W-1:0]  held_slot;
-  logic [3:0]         entry_valid;
-  logic [BANK_ADDR_W-1:0] entry_addr [4];
-  logic               entry_end [4];
-  logic [2:0]         record_write;
-  logic [2:0]         record_read;
-  logic               records_full;
-
-  // beat decision
-  logic                   first_beat;
-  logic                   chunk_start;
-  logic                   chunk_end;
-  logic                   context_open;
-  logic                   drop;
-  logic                   need_slot;
-  logic                   advance;
-  logic                   push;
-  logic [1:0]             push_bank;
-  logic [SLOT_W-1:0]      push_slot;
-  logic [BANK_ADDR_W-1:0] push_addr;
-  logic [CTX_W-1:0]       push_ctx;
-
-  assign first_beat   = !in_message;
-  assign chunk_start  = (beat_index == 3'd0);
-  assign chunk_end    = beat_last || (beat_index == 3'd7);
-  assign context_open = ctx_open_q[beat_ctx] && !ctx_done[beat_ctx];
-  assign drop         = first_beat ? !context_open : rejecting;
-  assign records_full = (record_write - record_read) == 3'd4;
-
-  // The first beat of every message waits for a slot, even one that is then
-  // rejected, so the stall does not depend on the context lookup
-  assign need_slot = chunk_start && (first_beat || !rejecting);
-  assign advance   = beat_valid && (!need_slot || (slot_held && !records_full));
-  assign push      = advance && !drop;
-
-  assign push_bank = (chunk_start && entry_valid == 4'b0000) ? edge_count : next_bank;
-  assign push_slot = chunk_start ? held_slot : chunk_slot;
-  assign push_addr = {push_slot, beat_index[2]};
-  assign push_ctx  = first_beat ? beat_ctx : message_ctx;
-
-  // write decision: host-in owns bank edge_count at this command's access edge
-  logic                   stored_hit;
-  logic                   new_hit;
-  logic                   write;
-  logic [BANK_ADDR_W-1:0] write_addr;
-  logic                   write_end;
-
-  assign stored_hit = entry_valid[edge_count];
-  assign new_hit    = push && (push_bank == edge_count);
-  assign write      = stored_hit || new_hit;
-  assign write_addr = stored_hit ? entry_addr[edge_count] : push_addr;
-  assign write_end  = stored_hit ? entry_end[edge_count] : chunk_end;
-
-  // skid and main registers
-  logic                  skid_next;
-  logic [FLIT_W-1:0]     main_data;
-  logic [BEAT_BYTES-1:0] main_keep;
-  logic                  main_clk;
-
-  assign skid_load = pin_fire && !skid_valid && !advance;
-  assign skid_next = skid_valid ? !advance : skid_load;
+  assign port_free = !port_valid || advance;
+  assign port_load = port_free && (skid_valid || pin_fire);
+  assign skid_load = pin_fire && !port_free;
+  assign skid_next = skid_valid ? !port_free : skid_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_valid     <= 1'b0;
       skid_valid     <= 1'b0;
       host_in_tready <= 1'b0;
     end else begin
+      port_valid     <= port_load || !port_free;
       skid_valid     <= skid_next;
       host_in_tready <= !skid_next;
+    end
+  end
+
+  cce_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_load),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (skid_valid) begin
+      port_data  <= skid_data;
+      port_bytes <= skid_bytes;
+      port_empty <= skid_empty;
+      port_last  <= skid_last;
+      port_user  <= skid_user;
+    end else begin
+      port_data  <= pin_data;
+      port_bytes <= pin_bytes;
+      port_empty <= pin_empty;
+      port_last  <= host_in_tlast;
+      port_user  <= host_in_tuser;
     end
   end
 
@@ -201,22 +175,104 @@ module cce_chunker
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= pin_data;
-    skid_keep <= host_in_tkeep;
-    skid_last <= host_in_tlast;
-    skid_user <= host_in_tuser;
+    skid_data  <= pin_data;
+    skid_bytes <= pin_bytes;
+    skid_empty <= pin_empty;
+    skid_last  <= host_in_tlast;
+    skid_user  <= host_in_tuser;
   end
+
+  // message and chunk state
+  logic                   in_message;
+  logic                   rejecting;
+  logic [2:0]             beat_index;
+  logic [CHUNK_W-1:0]     chunk_count;
+  logic                   end_pending;
+  logic                   end_full;
+  logic [CTX_W-1:0]       message_ctx;
+  logic [SLOT_W-1:0]      chunk_slot;
+  logic [1:0]             next_bank;
+  logic [CONTEXTS-1:0]    ctx_done;
+  logic                   slot_held;
+  logic [SLOT_W-1:0]      held_slot;
+  logic [3:0]             entry_valid;
+  logic [BANK_ADDR_W-1:0] entry_addr [4];
+  logic [2:0]             record_write;
+  logic [2:0]             record_read;
+  logic                   records_full;
+
+  // beat decision
+  logic                   first_beat;
+  logic                   chunk_start;
+  logic                   chunk_end;
+  logic                   empty_last;
+  logic                   context_open;
+  logic                   overflow;
+  logic                   slot_ready;
+  logic                   drop;
+  logic                   push;
+  logic                   reject;
+  logic                   message_close;
+  logic                   pending_done;
+  logic [1:0]             push_bank;
+  logic [SLOT_W-1:0]      push_slot;
+  logic [BANK_ADDR_W-1:0] push_addr;
+  logic [CTX_W-1:0]       push_ctx;
+
+  assign first_beat   = !in_message;
+  assign chunk_start  = (beat_index == 3'd0);
+  assign chunk_end    = port_last || (beat_index == 3'd7);
+  assign empty_last   = port_empty;
+  assign context_open = port_open;
+  assign records_full = (record_write - record_read) == 3'd4;
+
+  // A last beat without bytes ends the message at the beat before it, and
+  // a beat after the 128th chunk is dropped with the rest of its message
+  assign overflow   = !first_beat && end_pending && end_full && !empty_last;
+  assign drop       = empty_last || (first_beat ? !context_open : (rejecting || (end_pending && end_full)));
+  assign slot_ready = !chunk_start || (slot_held && !records_full);
+  assign advance    = port_valid && (drop || slot_ready);
+  assign push       = port_valid && !drop && slot_ready;
+  assign reject   = advance && (first_beat ? drop : overflow);
+
+  // The chunk that ended on its eighth beat learns from the next beat of the
+  // message whether it was the last
+  assign pending_done  = port_valid && end_pending;
+  assign message_close = (push && port_last)
+                      || (advance && !first_beat && !rejecting && (empty_last || overflow));
+
+  assign push_bank = (chunk_start && entry_valid == 4'b0000) ? edge_count : next_bank;
+  assign push_slot = chunk_start ? held_slot : chunk_slot;
+  assign push_addr = {push_slot, beat_index[2]};
+  assign push_ctx  = first_beat ? port_user : message_ctx;
+
+  // write decision: host-in owns bank edge_count at this command's access edge
+  logic                   stored_hit;
+  logic                   new_hit;
+  logic                   write;
+  logic [BANK_ADDR_W-1:0] write_addr;
+
+  assign stored_hit = entry_valid[edge_count];
+  assign new_hit    = push && (push_bank == edge_count);
+  assign write      = stored_hit || new_hit;
+  assign write_addr = stored_hit ? entry_addr[edge_count] : push_addr;
+
+  // w-bus register
+  // The slices take the w bus only with hi_push, so this register and the
+  // other wide ones below load whenever a beat waits, not only when it is
+  // pushed. Their gates then need no part of the push decision.
+  logic [FLIT_W-1:0] main_data;
+  logic              main_clk;
 
   cce_clock_gate u_main_gate (
     .clk       (clk),
-    .enable    (push),
+    .enable    (port_valid),
     .scan_en   (scan_en),
     .gated_clk (main_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    main_data <= beat_data;
-    main_keep <= beat_keep;
+    main_data <= port_data;
   end
 
   // The w bus runs east to west, so lane order is reversed here
@@ -227,23 +283,41 @@ module cce_chunker
   // message state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_message <= 1'b0;
-      rejecting  <= 1'b0;
-      beat_index <= 3'd0;
-      next_bank  <= 2'd0;
+      in_message  <= 1'b0;
+      rejecting   <= 1'b0;
+      beat_index  <= 3'd0;
+      chunk_count <= '0;
+      end_pending <= 1'b0;
+      end_full    <= 1'b0;
+      next_bank   <= 2'd0;
     end else begin
       if (advance) begin
-        in_message <= !beat_last;
+        in_message <= !port_last;
         if (first_beat) begin
-          rejecting <= drop && !beat_last;
-        end else if (beat_last) begin
+          rejecting <= drop && !port_last;
+        end else if (overflow) begin
+          rejecting <= !port_last;
+        end else if (port_last) begin
           rejecting <= 1'b0;
         end
-        if (beat_last || drop) begin
-          beat_index <= 3'd0;
-        end else begin
+        if (push && !port_last) begin
           beat_index <= beat_index + 3'd1;
+        end else begin
+          beat_index <= 3'd0;
         end
+        if (push && !port_last) begin
+          if (beat_index == 3'd7) begin
+            chunk_count <= chunk_count + 1'b1;
+          end
+        end else begin
+          chunk_count <= '0;
+        end
+      end
+      if (push && beat_index == 3'd7 && !port_last) begin
+        end_pending <= 1'b1;
+        end_full    <= chunk_count == '1;
+      end else if (pending_done) begin
+        end_pending <= 1'b0;
       end
       if (push) begin
         next_bank <= push_bank + 2'd1;
@@ -251,17 +325,24 @@ module cce_chunker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && first_beat) begin
-      message_ctx <= beat_ctx;
-    end
+  logic message_clk;
+
+  cce_clock_gate u_message_gate (
+    .clk       (clk),
+    .enable    (port_valid && first_beat),
+    .scan_en   (scan_en),
+    .gated_clk (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    message_ctx <= port_user;
   end
 
   logic chunk_clk;
 
   cce_clock_gate u_chunk_gate (
     .clk       (clk),
-    .enable    (push && chunk_start),
+    .enable    (port_valid && chunk_start),
     .scan_en   (scan_en),
     .gated_clk (chunk_clk)
   );
@@ -278,7 +359,7 @@ module cce_chunker
       ctx_done <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (push && beat_last && push_ctx == CTX_W'(c)) begin
+        if (message_close && push_ctx == CTX_W'(c)) begin
           ctx_done[c] <= 1'b1;
         end else if (!ctx_open_q[c]) begin
           ctx_done[c] <= 1'b0;
@@ -287,17 +368,45 @@ module cce_chunker
     end
   end
 
+  // The context of the beat in the port register is looked up a cycle ahead.
+  // A beat loaded as the message before it on the same context closes sees
+  // that close, which ctx_done shows only from the next edge.
+  logic [CONTEXTS-1:0] ctx_usable;
+  logic [CTX_W-1:0]    load_user;
+
+  assign ctx_usable = ctx_open_q & ~ctx_done;
+  assign load_user  = skid_valid ? skid_user : host_in_tuser;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else if (port_load) begin
+      port_open <= ctx_usable[load_user] && !(message_close && push_ctx == load_user);
+    end else begin
+      port_open <= ctx_usable[port_user];
+    end
+  end
+
   // rejected messages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_reject_valid <= 1'b0;
     end else begin
-      host_reject_valid <= advance && first_beat && drop;
+      host_reject_valid <= reject;
     end
   end
 
-  always_ff @(posedge clk) begin
-    host_reject_ctx <= beat_ctx;
+  logic reject_clk;
+
+  cce_clock_gate u_reject_gate (
+    .clk       (clk),
+    .enable    (port_valid),
+    .scan_en   (scan_en),
+    .gated_clk (reject_clk)
+  );
+
+  always_ff @(posedge reject_clk) begin
+    host_reject_ctx <= push_ctx;
   end
 
   // Slot pre-allocation. After a take the scheduler's slot signals are stale
@@ -359,22 +468,19 @@ module cce_chunker
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic                   entry_clk;
     logic [BANK_ADDR_W-1:0] addr;
-    logic                   last;
 
     cce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && push_bank == 2'(e)),
+      .enable    (port_valid && push_bank == 2'(e) && !entry_valid[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       addr <= push_addr;
-      last <= chunk_end;
     end
 
     assign entry_addr[e] = addr;
-    assign entry_end[e]  = last;
   end
 
   // slice commands
@@ -396,7 +502,7 @@ module cce_chunker
 
   cce_clock_gate u_command_gate (
     .clk       (clk),
-    .enable    (write),
+    .enable    (stored_hit || (port_valid && push_bank == edge_count)),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
   );
@@ -407,39 +513,54 @@ module cce_chunker
     hi_addr      <= write_addr;
   end
 
-  // Chunk records, opened with the chunk's first beat and completed one
-  // cycle after its last, when the beat's keep is in the main register
+  // Chunk records, opened with the chunk's first beat and closed with its
+  // length once its end is known
   logic [SLOT_W-1:0] record_slot  [4];
   logic [CTX_W-1:0]  record_ctx   [4];
   logic [1:0]        record_phase [4];
   logic [LEN_W-1:0]  record_len   [4];
   logic              record_last  [4];
-  logic              close_pending;
-  logic [1:0]        close_index;
-  logic [2:0]        close_beats;
-  logic              close_last;
-  logic [1:0]        open_index;
   logic              open_record;
+  logic [1:0]        open_index;
+  logic              close_record;
+  logic [1:0]        close_index;
+  logic [LEN_W-1:0]  close_len;
+  logic              close_last;
+  logic              empty_end;
+  logic [1:0]        done_count;
 
   assign open_record = push && chunk_start;
-  assign open_index  = chunk_start ? record_write[1:0] : record_write[1:0] - 2'd1;
+  assign open_index  = record_write[1:0];
+  assign empty_end   = advance && !first_beat && !rejecting && empty_last && !end_pending;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_write  <= 3'd0;
-      close_pending <= 1'b0;
-    end else begin
-      if (open_record) begin
-        record_write <= record_write + 3'd1;
-      end
-      close_pending <= push && chunk_end;
+  // A pending chunk that turns out to be the last is closed again with its
+  // last flag set; one that is not needs no write
+  always_comb begin
+    close_record = 1'b0;
+    close_index  = record_write[1:0] - 2'd1;
+    close_len    = LEN_W'(512);
+    close_last   = 1'b1;
+    if (push && chunk_end) begin
+      close_record = 1'b1;
+      close_index  = chunk_start ? record_write[1:0] : record_write[1:0] - 2'd1;
+      close_len    = LEN_W'({beat_index, 6'd0}) + (port_last ? LEN_W'(port_bytes) : LEN_W'(64));
+      close_last   = port_last;
+    end else if (empty_end) begin
+      close_record = 1'b1;
+      close_len    = LEN_W'({beat_index, 6'd0});
+    end else if (pending_done && (empty_last || end_full)) begin
+      close_record = 1'b1;
     end
   end
 
+  assign done_count = 2'(push && port_last) + 2'(empty_end) + 2'(pending_done);
+
   always_ff @(posedge clk) begin
-    close_index <= open_index;
-    close_beats <= beat_index;
-    close_last  <= beat_last;
+    if (!rst_n) begin
+      record_write <= 3'd0;
+    end else if (open_record) begin
+      record_write <= record_write + 3'd1;
+    end
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_record
@@ -453,7 +574,7 @@ module cce_chunker
 
     cce_clock_gate u_open_gate (
       .clk       (clk),
-      .enable    (open_record && record_write[1:0] == 2'(r)),
+      .enable    (port_valid && chunk_start && !records_full && open_index == 2'(r)),
       .scan_en   (scan_en),
       .gated_clk (open_clk)
     );
@@ -466,14 +587,16 @@ module cce_chunker
 
     cce_clock_gate u_close_gate (
       .clk       (clk),
-      .enable    (close_pending && close_index == 2'(r)),
+      .enable    (port_valid && (open_index == 2'(r) || open_index == 2'(r + 1))),
       .scan_en   (scan_en),
       .gated_clk (close_clk)
     );
 
     always_ff @(posedge close_clk) begin
-      len  <= {close_beats, 6'd0} + LEN_W'($countones(main_keep));
-      last <= close_last;
+      if (close_record && close_index == 2'(r)) begin
+        len  <= close_len;
+        last <= close_last;
+      end
     end
 
     assign record_slot[r]  = slot;
@@ -483,22 +606,33 @@ module cce_chunker
     assign record_last[r]  = last;
   end
 
-  // Root chunk event once the last write of the chunk has reached its bank
-  logic write_done_1;
-  logic write_done_2;
-  logic root_clk;
+  // Root chunk events
+  // A beat pushed in cycle c reaches its bank by edge c+6 at the latest, so a
+  // chunk is reported six edges after its end is known. Ends are counted
+  // rather than flagged because two chunks can end in one cycle.
+  logic [1:0] done_delay [4];
+  logic [2:0] done_ready;
+  logic       report;
+  logic       root_clk;
+
+  assign report = done_ready != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_done_1     <= 1'b0;
-      write_done_2     <= 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        done_delay[d] <= 2'd0;
+      end
+      done_ready       <= 3'd0;
       root_chunk_valid <= 1'b0;
       record_read      <= 3'd0;
     end else begin
-      write_done_1     <= write && write_end;
-      write_done_2     <= write_done_1;
-      root_chunk_valid <= write_done_2;
-      if (write_done_2) begin
+      done_delay[0]    <= done_count;
+      for (int d = 1; d < 4; d++) begin
+        done_delay[d] <= done_delay[d-1];
+      end
+      done_ready       <= done_ready + 3'(done_delay[3]) - 3'(report);
+      root_chunk_valid <= report;
+      if (report) begin
         record_read <= record_read + 3'd1;
       end
     end
@@ -506,7 +640,7 @@ module cce_chunker
 
   cce_clock_gate u_root_gate (
     .clk       (clk),
-    .enable    (write_done_2),
+    .enable    (report),
     .scan_en   (scan_en),
     .gated_clk (root_clk)
   );

@@ -51,25 +51,57 @@ module cce_host_tx
     end
   end
 
-  // grant queue, written straight from the boundary
+  // grant boundary register
+  logic                       grant_valid_q;
+  logic [SLOT_W-1:0]          grant_slot_q;
+  logic [1:0]                 grant_phase_q;
+  logic [LEN_W-1:0]           grant_len_q;
+  logic [HOST_OUT_USER_W-1:0] grant_user_q;
+  logic                       grant_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= 1'b0;
+    end else begin
+      grant_valid_q <= hx_grant_valid;
+    end
+  end
+
+  cce_clock_gate u_grant_gate (
+    .clk       (clk),
+    .enable    (hx_grant_valid),
+    .scan_en   (scan_en),
+    .gated_clk (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    grant_slot_q  <= hx_grant_slot;
+    grant_phase_q <= hx_grant_phase;
+    grant_len_q   <= hx_grant_len;
+    grant_user_q  <= hx_grant_user;
+  end
+
+  // grant queue
   logic [QUEUE_W:0]           grant_pointer;
-  logic [QUEUE_W:0]           read_pointer;
+  logic [QUEUE_W:0]           load_pointer;
   logic [QUEUE_W:0]           deliver_pointer;
   logic [SLOT_W-1:0]          queue_slot       [HXQ_DEPTH];
   logic [1:0]                 queue_phase      [HXQ_DEPTH];
-  logic [LEN_W-1:0]           queue_len        [HXQ_DEPTH];
   logic [2:0]                 queue_last_flit  [HXQ_DEPTH];
+  logic [6:0]                 queue_tail_bytes [HXQ_DEPTH];
   logic [HOST_OUT_USER_W-1:0] queue_user       [HXQ_DEPTH];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LEN_W-1:0]           grant_len_less_one;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]                 grant_tail_bytes;
 
-  assign grant_len_less_one = hx_grant_len - LEN_W'(1);
+  assign grant_len_less_one = grant_len_q - LEN_W'(1);
+  assign grant_tail_bytes   = {grant_len_q[5:0] == 6'd0, grant_len_q[5:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer <= '0;
-    end else if (hx_grant_valid) begin
+    end else if (grant_valid_q) begin
       grant_pointer <= grant_pointer + 1'b1;
     end
   end
@@ -78,58 +110,90 @@ module cce_host_tx
     logic                       queue_clk;
     logic [SLOT_W-1:0]          slot;
     logic [1:0]                 phase;
-    logic [LEN_W-1:0]           len;
     logic [2:0]                 last_flit;
+    logic [6:0]                 tail_bytes;
     logic [HOST_OUT_USER_W-1:0] user;
 
     cce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (hx_grant_valid && grant_pointer[QUEUE_W-1:0] == QUEUE_W'(q)),
+      .enable    (grant_valid_q && grant_pointer[QUEUE_W-1:0] == QUEUE_W'(q)),
       .scan_en   (scan_en),
       .gated_clk (queue_clk)
     );
 
     always_ff @(posedge queue_clk) begin
-      slot      <= hx_grant_slot;
-      phase     <= hx_grant_phase;
-      len       <= hx_grant_len;
-      last_flit <= grant_len_less_one[8:6];
-      user      <= hx_grant_user;
+      slot       <= grant_slot_q;
+      phase      <= grant_phase_q;
+      last_flit  <= grant_len_less_one[8:6];
+      tail_bytes <= grant_tail_bytes;
+      user       <= grant_user_q;
     end
 
-    assign queue_slot[q]      = slot;
-    assign queue_phase[q]     = phase;
-    assign queue_len[q]       = len;
-    assign queue_last_flit[q] = last_flit;
-    assign queue_user[q]      = user;
+    assign queue_slot[q]       = slot;
+    assign queue_phase[q]      = phase;
+    assign queue_last_flit[q]  = last_flit;
+    assign queue_tail_bytes[q] = tail_bytes;
+    assign queue_user[q]       = user;
   end
 
   // read sequencing
-  logic [QUEUE_W-1:0] read_entry;
-  logic               read_active;
-  logic               read_group;
-  logic [3:0]         read_mask;
-  logic [3:0]         read_base;
-  logic [3:0]         head_sequence;
-  logic [1:0]         read_bank;
-  logic [1:0]         read_offset;
-  logic [2:0]         read_flit;
-  logic [2:0]         read_last_flit;
-  logic [3:0]         read_sequence;
-  logic [3:0]         read_distance;
-  logic [3:0]         needed_mask;
-  logic [3:0]         mask_next;
-  logic               read_issue;
-  logic               group_complete;
-  logic               chunk_complete;
+  // The chunk being read is copied out of the queue into its own registers,
+  // so the read decision never passes through the queue's entry select.
+  logic                 read_valid;
+  logic [SLOT_W-1:0]    read_slot;
+  logic [1:0]           read_phase;
+  logic [2:0]           read_last_flit;
+  logic                 read_load;
+  logic                 read_load_clk;
+  logic [QUEUE_W-1:0]   load_entry;
+  logic                 read_group;
+  logic [3:0]           read_mask;
+  logic [3:0]           read_base;
+  logic [3:0]           head_sequence;
+  logic [1:0]           read_bank;
+  logic [1:0]           read_offset;
+  logic [2:0]           read_flit;
+  logic [3:0]           read_sequence;
+  logic [3:0]           read_distance;
+  logic [3:0]           needed_mask;
+  logic [3:0]           mask_next;
+  logic                 read_issue;
+  logic                 group_complete;
+  logic                 chunk_complete;
 
-  assign read_entry     = read_pointer[QUEUE_W-1:0];
-  assign read_active    = read_pointer != grant_pointer;
-  assign read_last_flit = queue_last_flit[read_entry];
+  assign load_entry = load_pointer[QUEUE_W-1:0];
+  assign read_load  = (!read_valid || chunk_complete) && load_pointer != grant_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      load_pointer <= '0;
+    end else begin
+      if (read_load) begin
+        read_valid   <= 1'b1;
+        load_pointer <= load_pointer + 1'b1;
+      end else if (chunk_complete) begin
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+  cce_clock_gate u_read_load_gate (
+    .clk       (clk),
+    .enable    (read_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_load_clk)
+  );
+
+  always_ff @(posedge read_load_clk) begin
+    read_slot      <= queue_slot[load_entry];
+    read_phase     <= queue_phase[load_entry];
+    read_last_flit <= queue_last_flit[load_entry];
+  end
 
   // host-out owns bank edge_count + 2 at this command's access edge
   assign read_bank     = edge_count + 2'd2;
-  assign read_offset   = read_bank - queue_phase[read_entry];
+  assign read_offset   = read_bank - read_phase;
   assign read_flit     = {read_group, read_offset};
   assign read_sequence = read_base + 4'(read_flit);
   assign read_distance = read_sequence - head_sequence;
@@ -140,26 +204,24 @@ module cce_host_tx
 
   // A beat may only be read once the beat eight places before it has left
   // its buffer entry
-  assign read_issue = read_active
+  assign read_issue = read_valid
                    && needed_mask[read_offset]
                    && !read_mask[read_offset]
                    && read_distance < 4'd8;
 
   assign mask_next      = read_mask | ({3'b000, read_issue} << read_offset);
-  assign group_complete = read_active && ((mask_next & needed_mask) == needed_mask);
+  assign group_complete = read_valid && ((mask_next & needed_mask) == needed_mask);
   assign chunk_complete = group_complete && (read_group || !read_last_flit[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      read_group   <= 1'b0;
-      read_mask    <= 4'b0000;
-      read_base    <= 4'd0;
+      read_group <= 1'b0;
+      read_mask  <= 4'b0000;
+      read_base  <= 4'd0;
     end else if (chunk_complete) begin
-      read_pointer <= read_pointer + 1'b1;
-      read_group   <= 1'b0;
-      read_mask    <= 4'b0000;
-      read_base    <= read_base + 4'(read_last_flit) + 4'd1;
+      read_group <= 1'b0;
+      read_mask  <= 4'b0000;
+      read_base  <= read_base + 4'(read_last_flit) + 4'd1;
     end else if (group_complete) begin
       read_group <= 1'b1;
       read_mask  <= 4'b0000;
@@ -188,7 +250,7 @@ module cce_host_tx
 
   always_ff @(posedge command_clk) begin
     ho_bank <= read_bank;
-    ho_addr <= {queue_slot[read_entry], read_flit[2]};
+    ho_addr <= {read_slot, read_flit[2]};
     ho_idx  <= read_sequence[2:0];
   end
 
@@ -199,6 +261,7 @@ module cce_host_tx
   logic [SLOT_W-1:0] done_slot_2;
   logic              done_clk_1;
   logic              done_clk_2;
+  logic              done_clk_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,7 +283,7 @@ module cce_host_tx
   );
 
   always_ff @(posedge done_clk_1) begin
-    done_slot_1 <= queue_slot[read_entry];
+    done_slot_1 <= read_slot;
   end
 
   cce_clock_gate u_done_gate_2 (
@@ -231,7 +294,17 @@ module cce_host_tx
   );
 
   always_ff @(posedge done_clk_2) begin
-    done_slot_2  <= done_slot_1;
+    done_slot_2 <= done_slot_1;
+  end
+
+  cce_clock_gate u_done_gate_3 (
+    .clk       (clk),
+    .enable    (done_2),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk_3)
+  );
+
+  always_ff @(posedge done_clk_3) begin
     hx_done_slot <= done_slot_2;
   end
 
@@ -302,30 +375,56 @@ module cce_host_tx
   end
 
   // delivery order
-  logic [QUEUE_W-1:0]         deliver_entry;
+  // The chunk being delivered also has its own copy of its queue entry. The
+  // copy of the next chunk is loaded as the last beat of this one is captured.
+  logic                       deliver_valid;
+  logic [2:0]                 deliver_last_flit;
+  logic [6:0]                 deliver_tail_bytes;
+  logic [HOST_OUT_USER_W-1:0] deliver_user;
+  logic [QUEUE_W:0]           deliver_source;
+  logic                       deliver_finish;
+  logic                       deliver_load;
+  logic                       deliver_load_clk;
   logic [2:0]                 deliver_beat;
   logic                       deliver_last;
-  logic [6:0]                 tail_bytes;
   logic [BEAT_BYTES-1:0]      deliver_keep;
-  logic [HOST_OUT_USER_W-1:0] deliver_user;
 
-  assign deliver_entry = deliver_pointer[QUEUE_W-1:0];
-  assign deliver_last  = deliver_beat == queue_last_flit[deliver_entry];
-  assign tail_bytes    = {queue_len[deliver_entry][5:0] == 6'd0, queue_len[deliver_entry][5:0]};
-  assign deliver_user  = queue_user[deliver_entry];
+  assign deliver_last   = deliver_beat == deliver_last_flit;
+  assign deliver_finish = capture && deliver_last;
+  assign deliver_source = deliver_valid ? deliver_pointer + 1'b1 : deliver_pointer;
+  assign deliver_load   = (!deliver_valid || deliver_finish) && deliver_source != grant_pointer;
 
   for (genvar b = 0; b < BEAT_BYTES; b++) begin : g_keep
-    assign deliver_keep[b] = !deliver_last || 7'(b) < tail_bytes;
+    assign deliver_keep[b] = !deliver_last || 7'(b) < deliver_tail_bytes;
+  end
+
+  cce_clock_gate u_deliver_load_gate (
+    .clk       (clk),
+    .enable    (deliver_load),
+    .scan_en   (scan_en),
+    .gated_clk (deliver_load_clk)
+  );
+
+  always_ff @(posedge deliver_load_clk) begin
+    deliver_last_flit  <= queue_last_flit[deliver_source[QUEUE_W-1:0]];
+    deliver_tail_bytes <= queue_tail_bytes[deliver_source[QUEUE_W-1:0]];
+    deliver_user       <= queue_user[deliver_source[QUEUE_W-1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_sequence   <= 4'd0;
       available       <= 8'd0;
+      deliver_valid   <= 1'b0;
       deliver_pointer <= '0;
       deliver_beat    <= 3'd0;
     end else begin
       available <= available_now & ~({7'd0, capture} << head_sequence[2:0]);
+      if (deliver_load) begin
+        deliver_valid <= 1'b1;
+      end else if (deliver_finish) begin
+        deliver_valid <= 1'b0;
+      end
       if (capture) begin
         head_sequence <= head_sequence + 4'd1;
         if (deliver_last) begin
@@ -413,8 +512,13 @@ module cce_host_tx
 `ifndef SYNTHESIS
   queue_room : assert property (
     @(posedge clk) disable iff (!rst_n)
-    hx_grant_valid |-> (grant_pointer - deliver_pointer) < (QUEUE_W+1)'(HXQ_DEPTH)
+    grant_valid_q |-> (grant_pointer - deliver_pointer) < (QUEUE_W+1)'(HXQ_DEPTH)
   ) else $error("host delivery grant queue overflow");
+
+  delivery_known : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    capture |-> deliver_valid
+  ) else $error("host delivery beat captured before its grant was loaded");
 `endif
 
 endmodule
