@@ -1,0 +1,41 @@
+# Azulene-CCE build, checks and sign-off
+
+SHELL := /bin/bash
+LEVELS := cce_slice cce_sched azulene_cce
+PARTITIONS := cce_slice cce_sched
+CI_OUT := build/ci
+SIGNOFF_CORES ?= 4
+
+.PHONY: all ci ci-function ci-floorplan-cases ci-early ci-floorplan model signoff clean
+
+all: ci
+
+-include tools/tools.mk
+-include tools/ci.mk
+-include protocol/model.mk
+
+# Continuous integration: function checks per level, the main partition
+# through placement with its checks and equivalence, early sign-off of every
+# level and the floorplan targets.
+ci: ci-function ci-floorplan-cases ci-place-checks ci-equiv ci-early ci-floorplan
+
+ci-function:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	    --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+
+ci-floorplan-cases:
+	bash tests/cases/floorplan/run.sh
+
+# Early sign-off reads the placed partition and the other levels' synthesized netlists.
+ci-early: place-cce_slice synth-cce_sched synth-azulene_cce
+	signoff run signoff/cce_slice.toml -j $(SIGNOFF_CORES) --out $(CI_OUT)/cce_slice-early \
+	  --early build/flow/cce_slice/results/asap7/cce_slice/base/3_place.def
+	signoff run signoff/cce_sched.toml -j $(SIGNOFF_CORES) --out $(CI_OUT)/cce_sched-early \
+	  --early build/flow/cce_sched/synth/cce_sched.v
+	signoff run signoff/azulene_cce.toml -j $(SIGNOFF_CORES) --out $(CI_OUT)/azulene_cce-early \
+	  --early build/flow/azulene_cce/synth/azulene_cce.v
+
+ci-floorplan: place-cce_slice
+	python3 scripts/check_floorplan.py cce_slice build/flow/cce_slice/results/asap7/cce_slice/base/3_place.def
