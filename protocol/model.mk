@@ -1,0 +1,76 @@
+# Protocol models, run by make model (outside CI)
+
+MODEL_OUT := build/protocol
+MODEL_THREADS := 4
+MODEL_SECONDS := 300
+
+# Each run is a model file with some constants changed and the outcome the
+# checker must report: pass, deadlock, or an error message (a grep pattern).
+MODEL_RUNS := ring ring_mixed ring_late map_pipeline map_as_stated map_no_bypass
+
+model_source_ring := protocol/ring.m
+model_set_ring :=
+model_expect_ring := pass
+
+model_source_ring_mixed := protocol/ring.m
+model_set_ring_mixed := MIXED_ORDER=1 CONTEXTS=2
+model_expect_ring_mixed := deadlock
+
+model_source_ring_late := protocol/ring.m
+model_set_ring_late := LATE_CREDIT=1
+model_expect_ring_late := egress started a chunk with no credit left
+
+model_source_map_pipeline := protocol/map_pipeline.m
+model_set_map_pipeline :=
+model_expect_map_pipeline := pass
+
+model_source_map_as_stated := protocol/map_pipeline.m
+model_set_map_as_stated := READ_STALL=0
+model_expect_map_as_stated := read and write of one single-port bank in one cycle
+
+# Without the bypass either a read-back or a later write sees the old entry,
+# whichever the threads reach first.
+model_source_map_no_bypass := protocol/map_pipeline.m
+model_set_map_no_bypass := WRITE_BYPASS=0
+model_expect_map_no_bypass := stale entry|equals the result of its event sequence
+
+define model_run
+	@echo "model $(1): $(or $(model_set_$(1)),as written), expecting $(model_expect_$(1))"
+	@command -v rumur > /dev/null || { echo "model $(1): FAIL, rumur is not installed"; exit 1; }
+	@command -v cc > /dev/null || { echo "model $(1): FAIL, no C compiler"; exit 1; }
+	@mkdir -p $(MODEL_OUT)
+	@cp $(model_source_$(1)) $(MODEL_OUT)/$(1).m
+	@for setting in $(model_set_$(1)); do \
+	  name=$${setting%%=*}; \
+	  value=$${setting#*=}; \
+	  grep -q "^  $$name: .*;" $(MODEL_OUT)/$(1).m || { echo "model $(1): FAIL, no constant $$name"; exit 1; }; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $(MODEL_OUT)/$(1).m; \
+	done
+	@rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck \
+	  --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m
+	@cc -O2 -mcx16 -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
+	@start=$$(date +%s); \
+	timeout $(MODEL_SECONDS) $(MODEL_OUT)/$(1) > $(MODEL_OUT)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	summary=$$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' $(MODEL_OUT)/$(1).log | tail -1); \
+	expect='$(model_expect_$(1))'; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model $(1): FAIL, no verdict within $(MODEL_SECONDS) s"; exit 1; \
+	elif [ "$$expect" = pass ]; then \
+	  [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_OUT)/$(1).log || { \
+	    echo "model $(1): FAIL, see $(MODEL_OUT)/$(1).log"; exit 1; }; \
+	elif [ "$$expect" = deadlock ]; then \
+	  [ $$status -ne 0 ] && grep -Eq '^[[:space:]]+deadlock$$' $(MODEL_OUT)/$(1).log || { \
+	    echo "model $(1): FAIL, the expected deadlock was not reported"; exit 1; }; \
+	else \
+	  [ $$status -ne 0 ] && grep -Eq "$$expect" $(MODEL_OUT)/$(1).log || { \
+	    echo "model $(1): FAIL, the expected error was not reported"; exit 1; }; \
+	fi; \
+	echo "model $(1): ok, $$summary in $$seconds s"
+
+endef
+
+.PHONY: model
+model:
+	$(foreach run,$(MODEL_RUNS),$(call model_run,$(run)))
