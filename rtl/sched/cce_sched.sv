@@ -1,0 +1,640 @@
+// Overlap scheduler partition, with the slot pool, ready list and pick, ownership map,
+// ring order and context registers. Every handshake is registered at the pins, and the
+// four ring buses pass straight through.
+module cce_sched
+  import cce_pkg::FLIT_W;
+  import cce_pkg::PART_CHAINS;
+  import cce_pkg::SLOT_W;
+  import cce_pkg::HDR_W;
+  import cce_pkg::CONTEXTS;
+  import cce_pkg::CTX_W;
+  import cce_pkg::CHUNK_W;
+  import cce_pkg::RANK_W;
+  import cce_pkg::ADDR_W;
+  import cce_pkg::LEN_W;
+  import cce_pkg::HOST_OUT_USER_W;
+#(
+  parameter int READY_ENTRIES = cce_pkg::READY_ENTRIES
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic [PART_CHAINS-1:0]     scan_in,
+  output logic [PART_CHAINS-1:0]     scan_out,
+
+  input  logic [FLIT_W-1:0]          e_in,
+  output logic [FLIT_W-1:0]          e_out,
+  input  logic [FLIT_W-1:0]          w_in,
+  output logic [FLIT_W-1:0]          w_out,
+
+  output logic [1:0]                 rx_slot_valid,
+  output logic [2*SLOT_W-1:0]        rx_slot_id,
+  output logic [1:0]                 rx_adv,
+  input  logic [1:0]                 rx_take,
+  input  logic                       rx_arrive_valid,
+  input  logic [SLOT_W-1:0]          rx_arrive_slot,
+  input  logic                       rx_arrive_class,
+  input  logic [1:0]                 rx_arrive_phase,
+  input  logic [HDR_W-1:0]           rx_arrive_hdr,
+  input  logic                       rx_done_valid,
+  input  logic [SLOT_W-1:0]          rx_done_slot,
+  input  logic                       rx_done_bad,
+  input  logic                       rx_stray,
+  output logic                       pool_ready,
+
+  input  logic [1:0]                 eg_credit,
+  input  logic                       eg_up,
+  output logic                       tx_grant_valid,
+  output logic [SLOT_W-1:0]          tx_grant_slot,
+  output logic [1:0]                 tx_grant_phase,
+  output logic                       tx_grant_class,
+  output logic                       tx_hdr_valid,
+  output logic [HDR_W-1:0]           tx_hdr,
+  input  logic                       tx_free,
+  input  logic                       tx_done_valid,
+  input  logic [SLOT_W-1:0]          tx_done_slot,
+
+  output logic                       hi_slot_valid,
+  output logic [SLOT_W-1:0]          hi_slot_id,
+  input  logic                       hi_take,
+  output logic [CONTEXTS-1:0]        ctx_host_open,
+  input  logic                       root_chunk_valid,
+  input  logic [SLOT_W-1:0]          root_chunk_slot,
+  input  logic [CTX_W-1:0]           root_chunk_ctx,
+  input  logic [LEN_W-1:0]           root_chunk_len,
+  input  logic [1:0]                 root_chunk_phase,
+  input  logic                       root_chunk_last,
+  input  logic                       host_reject_valid,
+  input  logic [CTX_W-1:0]           host_reject_ctx,
+  output logic                       hx_grant_valid,
+  output logic [SLOT_W-1:0]          hx_grant_slot,
+  output logic [1:0]                 hx_grant_phase,
+  output logic [LEN_W-1:0]           hx_grant_len,
+  output logic [HOST_OUT_USER_W-1:0] hx_grant_user,
+  input  logic                       hx_free,
+  input  logic                       hx_done_valid,
+  input  logic [SLOT_W-1:0]          hx_done_slot,
+
+  input  logic                       core_req_valid,
+  input  logic                       core_req_write,
+  input  logic [15:0]                core_req_addr,
+  input  logic [31:0]                core_req_wdata,
+  output logic                       core_rsp_valid,
+  output logic [31:0]                core_rsp_rdata,
+  output logic [1:0]                 core_rsp_status
+);
+
+  // feedthroughs and scan
+  assign e_out = e_in;
+  assign w_out = w_in;
+  assign scan_out = '0;
+
+  // input registers: pulses and levels
+  logic [1:0] take_q;
+  logic       arrive_q;
+  logic       done_q;
+  logic       stray_q;
+  logic [1:0] credit_q;
+  logic       up_q;
+  logic       tx_free_q;
+  logic       tx_done_q;
+  logic       hi_take_q;
+  logic       root_q;
+  logic       reject_q;
+  logic       hx_free_q;
+  logic       hx_done_q;
+  logic       req_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= '0;
+      arrive_q <= 1'b0;
+      done_q <= 1'b0;
+      stray_q <= 1'b0;
+      credit_q <= '0;
+      up_q <= 1'b0;
+      tx_free_q <= 1'b0;
+      tx_done_q <= 1'b0;
+      hi_take_q <= 1'b0;
+      root_q <= 1'b0;
+      reject_q <= 1'b0;
+      hx_free_q <= 1'b0;
+      hx_done_q <= 1'b0;
+      req_q <= 1'b0;
+    end else begin
+      take_q <= rx_take;
+      arrive_q <= rx_arrive_valid;
+      done_q <= rx_done_valid;
+      stray_q <= rx_stray;
+      credit_q <= eg_credit;
+      up_q <= eg_up;
+      tx_free_q <= tx_free;
+      tx_done_q <= tx_done_valid;
+      hi_take_q <= hi_take;
+      root_q <= root_chunk_valid;
+      reject_q <= host_reject_valid;
+      hx_free_q <= hx_free;
+      hx_done_q <= hx_done_valid;
+      req_q <= core_req_valid;
+    end
+  end
+
+  // input registers: fields, loaded with their valid
+  logic [SLOT_W-1:0]  arrive_slot_q;
+  logic               arrive_class_q;
+  logic [1:0]         arrive_phase_q;
+  logic [HDR_W-1:0]   arrive_hdr_q;
+  logic               arrive_clk;
+
+  cce_clock_gate u_arrive_gate (
+    .clk       (clk),
+    .enable    (rx_arrive_valid),
+    .scan_en   (scan_en),
+    .gated_clk (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    arrive_slot_q <= rx_arrive_slot;
+    arrive_class_q <= rx_arrive_class;
+    arrive_phase_q <= rx_arrive_phase;
+    arrive_hdr_q <= rx_arrive_hdr;
+  end
+
+  logic [SLOT_W-1:0] done_slot_q;
+  logic              done_bad_q;
+  logic              done_clk;
+
+  cce_clock_gate u_done_gate (
+    .clk       (clk),
+    .enable    (rx_done_valid),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_slot_q <= rx_done_slot;
+    done_bad_q <= rx_done_bad;
+  end
+
+  logic [SLOT_W-1:0] tx_done_slot_q;
+  logic              tx_done_clk;
+
+  cce_clock_gate u_tx_done_gate (
+    .clk       (clk),
+    .enable    (tx_done_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tx_done_clk)
+  );
+
+  always_ff @(posedge tx_done_clk) begin
+    tx_done_slot_q <= tx_done_slot;
+  end
+
+  logic [SLOT_W-1:0] hx_done_slot_q;
+  logic              hx_done_clk;
+
+  cce_clock_gate u_hx_done_gate (
+    .clk       (clk),
+    .enable    (hx_done_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hx_done_clk)
+  );
+
+  always_ff @(posedge hx_done_clk) begin
+    hx_done_slot_q <= hx_done_slot;
+  end
+
+  logic [SLOT_W-1:0] root_slot_q;
+  logic [CTX_W-1:0]  root_ctx_q;
+  logic [LEN_W-1:0]  root_len_q;
+  logic [1:0]        root_phase_q;
+  logic              root_last_q;
+  logic              root_clk;
+
+  cce_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (root_chunk_valid),
+    .scan_en   (scan_en),
+    .gated_clk (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    root_slot_q <= root_chunk_slot;
+    root_ctx_q <= root_chunk_ctx;
+    root_len_q <= root_chunk_len;
+    root_phase_q <= root_chunk_phase;
+    root_last_q <= root_chunk_last;
+  end
+
+  logic [CTX_W-1:0] reject_ctx_q;
+  logic             reject_clk;
+
+  cce_clock_gate u_reject_gate (
+    .clk       (clk),
+    .enable    (host_reject_valid),
+    .scan_en   (scan_en),
+    .gated_clk (reject_clk)
+  );
+
+  always_ff @(posedge reject_clk) begin
+    reject_ctx_q <= host_reject_ctx;
+  end
+
+  // The request fields stay in their register until the next request, and the
+  // register sequence reads them there while it waits for an SRAM.
+  logic        req_write_q;
+  logic [15:0] req_addr_q;
+  logic [31:0] req_wdata_q;
+  logic        req_clk;
+
+  cce_clock_gate u_req_gate (
+    .clk       (clk),
+    .enable    (core_req_valid),
+    .scan_en   (scan_en),
+    .gated_clk (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_write_q <= core_req_write;
+    req_addr_q <= core_req_addr;
+    req_wdata_q <= core_req_wdata;
+  end
+
+  // context state
+  logic [CONTEXTS-1:0]              ctx_enabled;
+  logic [CONTEXTS-1:0]              ctx_root;
+  logic [CONTEXTS-1:0][5:0]         ctx_ring_size;
+  logic [CONTEXTS-1:0][RANK_W-1:0]  ctx_own_rank;
+  logic [CONTEXTS-1:0][RANK_W-1:0]  ctx_succ_rank;
+  logic [CONTEXTS-1:0][ADDR_W-1:0]  ctx_succ_addr;
+  logic [CONTEXTS-1:0][CHUNK_W-1:0] ctx_next_chunk;
+  logic [CONTEXTS-1:0][RANK_W-1:0]  ctx_next_position;
+  logic [CONTEXTS-1:0]              ctx_error_pending;
+
+  // connections
+  logic                     root_advance;
+  logic [CTX_W-1:0]         root_advance_ctx;
+  logic                     root_advance_last;
+  logic                     error_valid;
+  logic [CTX_W-1:0]         error_ctx;
+  logic                     sent_valid;
+  logic [CTX_W-1:0]         sent_ctx;
+  logic                     delivered_valid;
+  logic [CTX_W-1:0]         delivered_ctx;
+  logic                     error_taken;
+  logic [CTX_W-1:0]         error_taken_ctx;
+
+  logic                     header_read;
+  logic [7:0]               header_address;
+  logic                     root_read;
+  logic [7:0]               root_address;
+  logic                     root_read_grant;
+  logic [33:0]              order_data;
+
+  logic [CONTEXTS-1:0]      clear_start;
+  logic [CONTEXTS-1:0]      clearing;
+  logic                     map_read_valid;
+  logic [CTX_W+CHUNK_W-1:0] map_read_key;
+  logic                     map_read_done;
+  logic [31:0]              map_read_data;
+
+  logic                     bid_valid;
+  logic [1:0]               bid_kind;
+  logic [SLOT_W-1:0]        bid_slot;
+  logic [1:0]               bid_phase;
+  logic                     bid_granted;
+  logic [3:0]               admit;
+  logic                     insert_valid;
+  logic [1:0]               insert_kind;
+  logic [SLOT_W-1:0]        insert_slot;
+  logic [1:0]               insert_phase;
+  logic                     deliver_grant_valid;
+  logic [SLOT_W-1:0]        deliver_grant_slot;
+  logic [1:0]               deliver_grant_phase;
+
+  logic                     table_arrive_write;
+  logic [CTX_W-1:0]         table_arrive_ctx;
+  logic [CHUNK_W-1:0]       table_arrive_chunk;
+  logic [RANK_W-1:0]        table_arrive_owner;
+  logic [RANK_W-1:0]        table_arrive_pos;
+  logic [LEN_W-1:0]         table_arrive_len;
+  logic                     table_root_write;
+  logic [SLOT_W-1:0]        table_root_slot;
+  logic [CTX_W-1:0]         table_root_ctx;
+  logic [CHUNK_W-1:0]       table_root_chunk;
+  logic [RANK_W-1:0]        table_root_owner;
+  logic [RANK_W-1:0]        table_root_pos;
+  logic [LEN_W-1:0]         table_root_len;
+  logic [1:0]               table_root_phase;
+  logic [SLOT_W-1:0]        grant_table_slot;
+  logic [CTX_W-1:0]         grant_table_ctx;
+  logic [CHUNK_W-1:0]       grant_table_chunk;
+  logic [RANK_W-1:0]        grant_table_owner;
+  logic [RANK_W-1:0]        grant_table_pos;
+  logic [LEN_W-1:0]         grant_table_len;
+  logic [SLOT_W-1:0]        event_slot;
+  logic [CTX_W-1:0]         event_ctx;
+  logic [CHUNK_W-1:0]       event_chunk;
+  logic [1:0]               event_phase;
+  logic [SLOT_W-1:0]        refill_slot;
+  logic [1:0]               refill_phase;
+
+  logic                     release_valid;
+  logic [SLOT_W-1:0]        release_slot;
+  logic [7:0]               free_count;
+
+  logic                     map_arrive_valid;
+  logic [CTX_W+CHUNK_W-1:0] map_arrive_key;
+  logic [29:0]              map_arrive_entry;
+  logic                     map_root_valid;
+  logic [CTX_W+CHUNK_W-1:0] map_root_key;
+  logic [29:0]              map_root_entry;
+  logic                     map_done_valid;
+  logic [CTX_W+CHUNK_W-1:0] map_done_key;
+  logic [2:0]               map_done_state;
+  logic                     map_release_valid;
+  logic [CTX_W+CHUNK_W-1:0] map_release_key;
+  logic                     map_release_ready;
+
+  // units
+  cce_sched_pool u_pool (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .rx_take       (take_q),
+    .hi_take       (hi_take_q),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .pool_ready    (pool_ready),
+    .rx_slot_valid (rx_slot_valid),
+    .rx_slot_id    (rx_slot_id),
+    .rx_adv        (rx_adv),
+    .hi_slot_valid (hi_slot_valid),
+    .hi_slot_id    (hi_slot_id),
+    .free_count    (free_count)
+  );
+
+  cce_sched_ready #(
+    .ENTRIES (READY_ENTRIES)
+  ) u_ready (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .eg_credit           (credit_q),
+    .eg_up               (up_q),
+    .tx_free             (tx_free_q),
+    .hx_free             (hx_free_q),
+    .bid_valid           (bid_valid),
+    .bid_kind            (bid_kind),
+    .bid_slot            (bid_slot),
+    .bid_phase           (bid_phase),
+    .bid_granted         (bid_granted),
+    .admit               (admit),
+    .insert_valid        (insert_valid),
+    .insert_kind         (insert_kind),
+    .insert_slot         (insert_slot),
+    .insert_phase        (insert_phase),
+    .tx_grant_valid      (tx_grant_valid),
+    .tx_grant_slot       (tx_grant_slot),
+    .tx_grant_phase      (tx_grant_phase),
+    .tx_grant_class      (tx_grant_class),
+    .deliver_grant_valid (deliver_grant_valid),
+    .deliver_grant_slot  (deliver_grant_slot),
+    .deliver_grant_phase (deliver_grant_phase)
+  );
+
+  cce_sched_work u_work (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .arrive_valid       (arrive_q),
+    .arrive_slot        (arrive_slot_q),
+    .arrive_class       (arrive_class_q),
+    .arrive_phase       (arrive_phase_q),
+    .arrive_hdr         (arrive_hdr_q),
+    .done_valid         (done_q),
+    .done_slot          (done_slot_q),
+    .done_bad           (done_bad_q),
+    .root_valid         (root_q),
+    .root_slot          (root_slot_q),
+    .root_ctx           (root_ctx_q),
+    .root_len           (root_len_q),
+    .root_phase         (root_phase_q),
+    .root_last          (root_last_q),
+    .tx_done_valid      (tx_done_q),
+    .tx_done_slot       (tx_done_slot_q),
+    .hx_done_valid      (hx_done_q),
+    .hx_done_slot       (hx_done_slot_q),
+    .ctx_enabled        (ctx_enabled),
+    .ctx_root           (ctx_root),
+    .ctx_ring_size      (ctx_ring_size),
+    .ctx_own_rank       (ctx_own_rank),
+    .ctx_succ_rank      (ctx_succ_rank),
+    .ctx_next_chunk     (ctx_next_chunk),
+    .ctx_next_position  (ctx_next_position),
+    .root_advance       (root_advance),
+    .root_advance_ctx   (root_advance_ctx),
+    .root_advance_last  (root_advance_last),
+    .error_valid        (error_valid),
+    .error_ctx          (error_ctx),
+    .order_request      (root_read),
+    .order_address      (root_address),
+    .order_grant        (root_read_grant),
+    .order_rank         (order_data[33:29]),
+    .bid_valid          (bid_valid),
+    .bid_kind           (bid_kind),
+    .bid_slot           (bid_slot),
+    .bid_phase          (bid_phase),
+    .bid_granted        (bid_granted),
+    .admit              (admit),
+    .insert_valid       (insert_valid),
+    .insert_kind        (insert_kind),
+    .insert_slot        (insert_slot),
+    .insert_phase       (insert_phase),
+    .table_arrive_write (table_arrive_write),
+    .table_arrive_ctx   (table_arrive_ctx),
+    .table_arrive_chunk (table_arrive_chunk),
+    .table_arrive_owner (table_arrive_owner),
+    .table_arrive_pos   (table_arrive_pos),
+    .table_arrive_len   (table_arrive_len),
+    .table_root_write   (table_root_write),
+    .table_root_slot    (table_root_slot),
+    .table_root_ctx     (table_root_ctx),
+    .table_root_chunk   (table_root_chunk),
+    .table_root_owner   (table_root_owner),
+    .table_root_pos     (table_root_pos),
+    .table_root_len     (table_root_len),
+    .table_root_phase   (table_root_phase),
+    .event_slot         (event_slot),
+    .event_ctx          (event_ctx),
+    .event_chunk        (event_chunk),
+    .event_phase        (event_phase),
+    .refill_slot        (refill_slot),
+    .refill_phase       (refill_phase),
+    .release_valid      (release_valid),
+    .release_slot       (release_slot),
+    .map_arrive_valid   (map_arrive_valid),
+    .map_arrive_key     (map_arrive_key),
+    .map_arrive_entry   (map_arrive_entry),
+    .map_root_valid     (map_root_valid),
+    .map_root_key       (map_root_key),
+    .map_root_entry     (map_root_entry),
+    .map_done_valid     (map_done_valid),
+    .map_done_key       (map_done_key),
+    .map_done_state     (map_done_state),
+    .map_release_valid  (map_release_valid),
+    .map_release_key    (map_release_key),
+    .map_release_ready  (map_release_ready)
+  );
+
+  cce_sched_slot_table u_table (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .arrive_write (table_arrive_write),
+    .arrive_slot  (arrive_slot_q),
+    .arrive_ctx   (table_arrive_ctx),
+    .arrive_chunk (table_arrive_chunk),
+    .arrive_owner (table_arrive_owner),
+    .arrive_pos   (table_arrive_pos),
+    .arrive_len   (table_arrive_len),
+    .arrive_phase (arrive_phase_q),
+    .root_write   (table_root_write),
+    .root_slot    (table_root_slot),
+    .root_ctx     (table_root_ctx),
+    .root_chunk   (table_root_chunk),
+    .root_owner   (table_root_owner),
+    .root_pos     (table_root_pos),
+    .root_len     (table_root_len),
+    .root_phase   (table_root_phase),
+    .grant_slot   (grant_table_slot),
+    .grant_ctx    (grant_table_ctx),
+    .grant_chunk  (grant_table_chunk),
+    .grant_owner  (grant_table_owner),
+    .grant_pos    (grant_table_pos),
+    .grant_len    (grant_table_len),
+    .event_slot   (event_slot),
+    .event_ctx    (event_ctx),
+    .event_chunk  (event_chunk),
+    .event_phase  (event_phase),
+    .refill_slot  (refill_slot),
+    .refill_phase (refill_phase)
+  );
+
+  cce_sched_egress u_egress (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .tx_grant_valid      (tx_grant_valid),
+    .tx_grant_slot       (tx_grant_slot),
+    .tx_grant_class      (tx_grant_class),
+    .deliver_grant_valid (deliver_grant_valid),
+    .deliver_grant_slot  (deliver_grant_slot),
+    .deliver_grant_phase (deliver_grant_phase),
+    .table_slot          (grant_table_slot),
+    .table_ctx           (grant_table_ctx),
+    .table_chunk         (grant_table_chunk),
+    .table_owner         (grant_table_owner),
+    .table_pos           (grant_table_pos),
+    .table_len           (grant_table_len),
+    .order_read          (header_read),
+    .order_address       (header_address),
+    .order_addr          (order_data[ADDR_W-1:0]),
+    .ctx_succ_addr       (ctx_succ_addr),
+    .ctx_error_pending   (ctx_error_pending),
+    .sent_valid          (sent_valid),
+    .sent_ctx            (sent_ctx),
+    .delivered_valid     (delivered_valid),
+    .delivered_ctx       (delivered_ctx),
+    .error_taken         (error_taken),
+    .error_taken_ctx     (error_taken_ctx),
+    .tx_hdr_valid        (tx_hdr_valid),
+    .tx_hdr              (tx_hdr),
+    .hx_grant_valid      (hx_grant_valid),
+    .hx_grant_slot       (hx_grant_slot),
+    .hx_grant_phase      (hx_grant_phase),
+    .hx_grant_len        (hx_grant_len),
+    .hx_grant_user       (hx_grant_user)
+  );
+
+  cce_sched_ctx u_ctx (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .req_valid         (req_q),
+    .req_write         (req_write_q),
+    .req_addr          (req_addr_q),
+    .req_wdata         (req_wdata_q),
+    .core_rsp_valid    (core_rsp_valid),
+    .core_rsp_rdata    (core_rsp_rdata),
+    .core_rsp_status   (core_rsp_status),
+    .pool_ready        (pool_ready),
+    .eg_up             (up_q),
+    .free_count        (free_count),
+    .stray             (stray_q),
+    .clear_start       (clear_start),
+    .clearing          (clearing),
+    .map_read_valid    (map_read_valid),
+    .map_read_key      (map_read_key),
+    .map_read_done     (map_read_done),
+    .map_read_data     (map_read_data),
+    .ctx_enabled       (ctx_enabled),
+    .ctx_root          (ctx_root),
+    .ctx_ring_size     (ctx_ring_size),
+    .ctx_own_rank      (ctx_own_rank),
+    .ctx_succ_rank     (ctx_succ_rank),
+    .ctx_succ_addr     (ctx_succ_addr),
+    .ctx_next_chunk    (ctx_next_chunk),
+    .ctx_next_position (ctx_next_position),
+    .ctx_error_pending (ctx_error_pending),
+    .ctx_host_open     (ctx_host_open),
+    .root_advance      (root_advance),
+    .root_advance_ctx  (root_advance_ctx),
+    .root_advance_last (root_advance_last),
+    .error_valid       (error_valid),
+    .error_ctx         (error_ctx),
+    .host_reject_valid (reject_q),
+    .host_reject_ctx   (reject_ctx_q),
+    .sent_valid        (sent_valid),
+    .sent_ctx          (sent_ctx),
+    .delivered_valid   (delivered_valid),
+    .delivered_ctx     (delivered_ctx),
+    .error_taken       (error_taken),
+    .error_taken_ctx   (error_taken_ctx),
+    .header_read       (header_read),
+    .header_address    (header_address),
+    .root_read         (root_read),
+    .root_address      (root_address),
+    .root_read_grant   (root_read_grant),
+    .order_data        (order_data)
+  );
+
+  cce_sched_map u_map (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .arrive_valid  (map_arrive_valid),
+    .arrive_key    (map_arrive_key),
+    .arrive_entry  (map_arrive_entry),
+    .done_valid    (map_done_valid),
+    .done_key      (map_done_key),
+    .done_state    (map_done_state),
+    .root_valid    (map_root_valid),
+    .root_key      (map_root_key),
+    .root_entry    (map_root_entry),
+    .release_valid (map_release_valid),
+    .release_key   (map_release_key),
+    .release_ready (map_release_ready),
+    .read_valid    (map_read_valid),
+    .read_key      (map_read_key),
+    .read_done     (map_read_done),
+    .read_data     (map_read_data),
+    .clear_start   (clear_start),
+    .clearing      (clearing)
+  );
+
+  // scan chains are stitched after synthesis
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in;
+
+endmodule

@@ -1,0 +1,393 @@
+// Ready list and pick. Every cycle the oldest eligible entry, by an age matrix, is
+// granted, unless the arriving forward bids and is eligible, in which case it wins.
+// An entry is eligible when the credits and queue space of its kind are there, and
+// those counts move in the grant cycle, so the next pick already sees them. We work
+// out the eligibility flags of every kind for each possible grant ahead of the pick
+// and let the pick only select them, which keeps the loop to the age compare.
+module cce_sched_ready
+  import cce_pkg::*;
+#(
+  parameter int ENTRIES = cce_pkg::READY_ENTRIES
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [1:0]        eg_credit,
+  input  logic              eg_up,
+  input  logic              tx_free,
+  input  logic              hx_free,
+
+  input  logic              bid_valid,
+  input  logic [1:0]        bid_kind,
+  input  logic [SLOT_W-1:0] bid_slot,
+  input  logic [1:0]        bid_phase,
+  output logic              bid_granted,
+
+  output logic [3:0]        admit,
+  input  logic              insert_valid,
+  input  logic [1:0]        insert_kind,
+  input  logic [SLOT_W-1:0] insert_slot,
+  input  logic [1:0]        insert_phase,
+
+  output logic              tx_grant_valid,
+  output logic [SLOT_W-1:0] tx_grant_slot,
+  output logic [1:0]        tx_grant_phase,
+  output logic              tx_grant_class,
+  output logic              deliver_grant_valid,
+  output logic [SLOT_W-1:0] deliver_grant_slot,
+  output logic [1:0]        deliver_grant_phase
+);
+
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int COUNT_W = $clog2(ENTRIES + 1);
+  localparam int QUEUE_W = 3;
+  localparam int SUM_W = COUNT_W + 2;
+
+  // bit of the age matrix for entries low < high: set when low is the older one
+  function automatic int pair(input int low, input int high);
+    return low * ENTRIES - (low * (low + 1)) / 2 + (high - low - 1);
+  endfunction
+
+  // entries
+  // entry_kind is one-hot by kind and all zero for an empty entry
+  logic [ENTRIES-1:0][3:0]        entry_kind;
+  logic [ENTRIES-1:0][SLOT_W-1:0] entry_slot;
+  logic [ENTRIES-1:0][1:0]        entry_phase;
+  logic [PAIRS-1:0]               older;
+  logic [3:0]                     kind_ok;
+
+  logic [ENTRIES-1:0] occupied;
+  logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] winner;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      occupied[i] = |entry_kind[i];
+      eligible[i] = |(entry_kind[i] & kind_ok);
+    end
+  end
+
+  // age compare
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      blocked[i] = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < i) begin
+          blocked[i] = blocked[i] | (eligible[j] & older[pair(j, i)]);
+        end else if (j > i) begin
+          blocked[i] = blocked[i] | (eligible[j] & ~older[pair(i, j)]);
+        end
+      end
+      winner[i] = eligible[i] & ~blocked[i];
+    end
+  end
+
+  // winner's fields
+  logic [3:0]        won_kind;
+  logic [SLOT_W-1:0] won_slot;
+  logic [1:0]        won_phase;
+
+  always_comb begin
+    won_kind = '0;
+    won_slot = '0;
+    won_phase = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      won_kind = won_kind | (winner[i] ? entry_kind[i] : 4'b0);
+      won_slot = won_slot | (winner[i] ? entry_slot[i] : '0);
+      won_phase = won_phase | (winner[i] ? entry_phase[i] : 2'b0);
+    end
+  end
+
+  // arriving forward
+  logic [3:0] bid_onehot;
+  logic [3:0] grant_kind;
+  logic [3:0] removed_kind;
+  logic       grant_any;
+
+  assign bid_onehot = 4'b0001 << bid_kind;
+  assign bid_granted = bid_valid & |(bid_onehot & kind_ok);
+  assign grant_kind = bid_granted ? bid_onehot : won_kind;
+  assign removed_kind = bid_granted ? 4'b0 : won_kind;
+  assign grant_any = bid_granted | (|eligible);
+
+  logic grant_scatter;
+  logic grant_ring;
+  logic grant_deliver;
+
+  assign grant_scatter = grant_kind[KIND_SCATTER];
+  assign grant_ring = grant_kind[KIND_LAP_ENTRY] | grant_kind[KIND_CONTINUE];
+  assign grant_deliver = grant_kind[KIND_DELIVER];
+
+  // credits and queue space
+  logic [CREDIT_W-1:0] scatter_credit;
+  logic [CREDIT_W-1:0] ring_credit;
+  logic [QUEUE_W-1:0]  txq_space;
+  logic [QUEUE_W-1:0]  hxq_space;
+
+  logic [CREDIT_W-1:0] scatter_plus;
+  logic [CREDIT_W-1:0] ring_plus;
+  logic [QUEUE_W-1:0]  txq_plus;
+  logic [QUEUE_W-1:0]  hxq_plus;
+
+  assign scatter_plus = eg_up ? scatter_credit + CREDIT_W'(eg_credit[CLASS_SCATTER]) : '0;
+  assign ring_plus = eg_up ? ring_credit + CREDIT_W'(eg_credit[CLASS_RING]) : '0;
+  assign txq_plus = txq_space + QUEUE_W'(tx_free);
+  assign hxq_plus = hxq_space + QUEUE_W'(hx_free);
+
+  // eligibility for each outcome, before the pick
+  localparam int ONE_CHUNK = FLITS_PER_CHUNK;
+  localparam int TWO_CHUNKS = 2 * FLITS_PER_CHUNK;
+  localparam int THREE_CHUNKS = 3 * FLITS_PER_CHUNK;
+
+  logic scatter_one;
+  logic scatter_two;
+  logic ring_one;
+  logic ring_two;
+  logic ring_three;
+  logic txq_one;
+  logic txq_two;
+  logic hxq_one;
+  logic hxq_two;
+
+  assign scatter_one = scatter_plus >= CREDIT_W'(ONE_CHUNK);
+  assign scatter_two = scatter_plus >= CREDIT_W'(TWO_CHUNKS);
+  assign ring_one = ring_plus >= CREDIT_W'(ONE_CHUNK);
+  assign ring_two = ring_plus >= CREDIT_W'(TWO_CHUNKS);
+  assign ring_three = ring_plus >= CREDIT_W'(THREE_CHUNKS);
+  assign txq_one = txq_plus >= QUEUE_W'(1);
+  assign txq_two = txq_plus >= QUEUE_W'(2);
+  assign hxq_one = hxq_plus >= QUEUE_W'(1);
+  assign hxq_two = hxq_plus >= QUEUE_W'(2);
+
+  logic [3:0] ok_after_none;
+  logic [3:0] ok_after_scatter;
+  logic [3:0] ok_after_ring;
+  logic [3:0] ok_after_deliver;
+  logic [3:0] kind_ok_next;
+
+  always_comb begin
+    ok_after_none[KIND_DELIVER] = hxq_one;
+    ok_after_none[KIND_SCATTER] = scatter_one & txq_one;
+    ok_after_none[KIND_LAP_ENTRY] = ring_two & txq_one;
+    ok_after_none[KIND_CONTINUE] = ring_one & txq_one;
+
+    ok_after_scatter[KIND_DELIVER] = hxq_one;
+    ok_after_scatter[KIND_SCATTER] = scatter_two & txq_two;
+    ok_after_scatter[KIND_LAP_ENTRY] = ring_two & txq_two;
+    ok_after_scatter[KIND_CONTINUE] = ring_one & txq_two;
+
+    ok_after_ring[KIND_DELIVER] = hxq_one;
+    ok_after_ring[KIND_SCATTER] = scatter_one & txq_two;
+    ok_after_ring[KIND_LAP_ENTRY] = ring_three & txq_two;
+    ok_after_ring[KIND_CONTINUE] = ring_two & txq_two;
+
+    ok_after_deliver[KIND_DELIVER] = hxq_two;
+    ok_after_deliver[KIND_SCATTER] = scatter_one & txq_one;
+    ok_after_deliver[KIND_LAP_ENTRY] = ring_two & txq_one;
+    ok_after_deliver[KIND_CONTINUE] = ring_one & txq_one;
+  end
+
+  always_comb begin
+    kind_ok_next = ({4{grant_scatter}} & ok_after_scatter)
+                 | ({4{grant_ring}} & ok_after_ring)
+                 | ({4{grant_deliver}} & ok_after_deliver)
+                 | ({4{~grant_any}} & ok_after_none);
+  end
+
+  // The counters and flags close the pick loop, so they are left ungated: a clock
+  // gate enable would sit at the very end of that path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scatter_credit <= '0;
+      ring_credit <= '0;
+      txq_space <= QUEUE_W'(TXQ_DEPTH);
+      hxq_space <= QUEUE_W'(HXQ_DEPTH);
+      kind_ok <= 4'b0001 << KIND_DELIVER;
+    end else begin
+      scatter_credit <= grant_scatter ? scatter_plus - CREDIT_W'(ONE_CHUNK) : scatter_plus;
+      ring_credit <= grant_ring ? ring_plus - CREDIT_W'(ONE_CHUNK) : ring_plus;
+      txq_space <= (grant_scatter | grant_ring) ? txq_plus - QUEUE_W'(1) : txq_plus;
+      hxq_space <= grant_deliver ? hxq_plus - QUEUE_W'(1) : hxq_plus;
+      kind_ok <= kind_ok_next;
+    end
+  end
+
+  // occupancy by kind and admission
+  // Admission is registered from the counts of the cycle before, so it keeps one
+  // entry in hand for the insertion that the counts do not show yet. A removal can
+  // only make room.
+  logic [3:0][COUNT_W-1:0] kind_count;
+  logic [3:0]              insert_onehot;
+  logic [3:0][1:0]         reserve_left;
+  logic [SUM_W-1:0]        reserve_total;
+  logic [SUM_W-1:0]        free_entries;
+  logic [3:0]              admit_next;
+
+  always_comb begin
+    reserve_total = '0;
+    free_entries = SUM_W'(ENTRIES);
+    for (int k = 0; k < 4; k++) begin
+      reserve_left[k] = (kind_count[k] >= COUNT_W'(KIND_RESERVE)) ? 2'd0 : 2'(KIND_RESERVE) - kind_count[k][1:0];
+      reserve_total = reserve_total + SUM_W'(reserve_left[k]);
+      free_entries = free_entries - SUM_W'(kind_count[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      admit_next[k] = free_entries > (reserve_total - SUM_W'(reserve_left[k]) + SUM_W'(1));
+    end
+  end
+
+  assign insert_onehot = insert_valid ? (4'b0001 << insert_kind) : 4'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_count <= '0;
+      admit <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        kind_count[k] <= kind_count[k] + COUNT_W'(insert_onehot[k]) - COUNT_W'(removed_kind[k]);
+      end
+      admit <= admit_next;
+    end
+  end
+
+  // insertion into the lowest empty entry
+  logic [ENTRIES-1:0]         empty_first;
+  logic [ENTRIES-1:0]         allocate;
+  logic                       empty_found;
+  logic [$clog2(ENTRIES)-1:0] empty_index;
+
+  cce_sched_first #(
+    .WIDTH (ENTRIES)
+  ) u_empty (
+    .bits   (~occupied),
+    .found  (empty_found),
+    .onehot (empty_first),
+    .index  (empty_index)
+  );
+
+  assign allocate = insert_valid ? empty_first : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_kind <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (allocate[i]) begin
+          entry_kind[i] <= insert_onehot;
+        end else if (winner[i] & ~bid_granted) begin
+          entry_kind[i] <= 4'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic              entry_clk;
+    logic [SLOT_W-1:0] slot_q;
+    logic [1:0]        phase_q;
+
+    cce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (allocate[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot_q <= insert_slot;
+      phase_q <= insert_phase;
+    end
+
+    assign entry_slot[i] = slot_q;
+    assign entry_phase[i] = phase_q;
+  end
+
+  // age update
+  // A new entry becomes younger than every other, and a removal leaves the matrix alone.
+  logic age_clk;
+
+  cce_clock_gate u_age_gate (
+    .clk       (clk),
+    .enable    (insert_valid),
+    .scan_en   (scan_en),
+    .gated_clk (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (allocate[i]) begin
+          older[pair(i, j)] <= 1'b0;
+        end else if (allocate[j]) begin
+          older[pair(i, j)] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // grant registers
+  logic [SLOT_W-1:0] grant_slot;
+  logic [1:0]        grant_phase;
+  logic              grant_clk;
+
+  assign grant_slot = bid_granted ? bid_slot : won_slot;
+  assign grant_phase = bid_granted ? bid_phase : won_phase;
+
+  cce_clock_gate u_grant_gate (
+    .clk       (clk),
+    .enable    (grant_any),
+    .scan_en   (scan_en),
+    .gated_clk (grant_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_grant_valid <= 1'b0;
+      deliver_grant_valid <= 1'b0;
+    end else begin
+      tx_grant_valid <= grant_scatter | grant_ring;
+      deliver_grant_valid <= grant_deliver;
+    end
+  end
+
+  always_ff @(posedge grant_clk) begin
+    tx_grant_slot <= grant_slot;
+    tx_grant_phase <= grant_phase;
+    tx_grant_class <= grant_ring;
+    deliver_grant_slot <= grant_slot;
+    deliver_grant_phase <= grant_phase;
+  end
+
+  // checks
+  logic unused_empty;
+
+  assign unused_empty = ^empty_index;
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner))
+    else $error("ready list: more than one winner");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({grant_scatter, grant_ring, grant_deliver}))
+    else $error("ready list: more than one grant in a cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) grant_any |=> (tx_grant_valid | deliver_grant_valid))
+    else $error("ready list: an eligible entry or bid was not granted");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   grant_scatter |-> scatter_credit >= CREDIT_W'(ONE_CHUNK))
+    else $error("ready list: scatter credit below zero");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   grant_kind[KIND_CONTINUE] |-> ring_credit >= CREDIT_W'(ONE_CHUNK))
+    else $error("ready list: ring credit below zero");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   grant_kind[KIND_LAP_ENTRY] |-> ring_credit >= CREDIT_W'(TWO_CHUNKS))
+    else $error("ready list: lap entry granted without two chunks of ring credit");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (grant_scatter | grant_ring) |-> txq_space != '0)
+    else $error("ready list: ring egress queue overrun");
+  assert property (@(posedge clk) disable iff (!rst_n) grant_deliver |-> hxq_space != '0)
+    else $error("ready list: delivery queue overrun");
+  assert property (@(posedge clk) disable iff (!rst_n) insert_valid |-> empty_found)
+    else $error("ready list: insertion into a full list");
+  assert property (@(posedge clk) disable iff (!rst_n) insert_valid |-> admit[insert_kind])
+    else $error("ready list: insertion past the kind reserves");
+
+endmodule

@@ -1,0 +1,114 @@
+// What the scheduler knows of the chunk in each slot
+module cce_sched_slot_table
+  import cce_pkg::*;
+(
+  input  logic               clk,
+  input  logic               scan_en,
+
+  input  logic               arrive_write,
+  input  logic [SLOT_W-1:0]  arrive_slot,
+  input  logic [CTX_W-1:0]   arrive_ctx,
+  input  logic [CHUNK_W-1:0] arrive_chunk,
+  input  logic [RANK_W-1:0]  arrive_owner,
+  input  logic [RANK_W-1:0]  arrive_pos,
+  input  logic [LEN_W-1:0]   arrive_len,
+  input  logic [1:0]         arrive_phase,
+
+  input  logic               root_write,
+  input  logic [SLOT_W-1:0]  root_slot,
+  input  logic [CTX_W-1:0]   root_ctx,
+  input  logic [CHUNK_W-1:0] root_chunk,
+  input  logic [RANK_W-1:0]  root_owner,
+  input  logic [RANK_W-1:0]  root_pos,
+  input  logic [LEN_W-1:0]   root_len,
+  input  logic [1:0]         root_phase,
+
+  input  logic [SLOT_W-1:0]  grant_slot,
+  output logic [CTX_W-1:0]   grant_ctx,
+  output logic [CHUNK_W-1:0] grant_chunk,
+  output logic [RANK_W-1:0]  grant_owner,
+  output logic [RANK_W-1:0]  grant_pos,
+  output logic [LEN_W-1:0]   grant_len,
+
+  input  logic [SLOT_W-1:0]  event_slot,
+  output logic [CTX_W-1:0]   event_ctx,
+  output logic [CHUNK_W-1:0] event_chunk,
+  output logic [1:0]         event_phase,
+
+  input  logic [SLOT_W-1:0]  refill_slot,
+  output logic [1:0]         refill_phase
+);
+
+  logic [SLOTS-1:0][CTX_W-1:0]   slot_ctx;
+  logic [SLOTS-1:0][CHUNK_W-1:0] slot_chunk;
+  logic [SLOTS-1:0][RANK_W-1:0]  slot_owner;
+  logic [SLOTS-1:0][RANK_W-1:0]  slot_pos;
+  logic [SLOTS-1:0][LEN_W-1:0]   slot_len;
+  logic [SLOTS-1:0][1:0]         slot_phase;
+
+  // rows
+  for (genvar s = 0; s < SLOTS; s++) begin : g_row
+    logic               from_arrival;
+    logic               from_root;
+    logic               row_clk;
+    logic [CTX_W-1:0]   row_ctx;
+    logic [CHUNK_W-1:0] row_chunk;
+    logic [RANK_W-1:0]  row_owner;
+    logic [RANK_W-1:0]  row_pos;
+    logic [LEN_W-1:0]   row_len;
+    logic [1:0]         row_phase;
+
+    assign from_arrival = arrive_write & (arrive_slot == SLOT_W'(s));
+    assign from_root = root_write & (root_slot == SLOT_W'(s));
+
+    cce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (from_arrival | from_root),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (from_arrival) begin
+        row_ctx <= arrive_ctx;
+        row_chunk <= arrive_chunk;
+        row_owner <= arrive_owner;
+        row_pos <= arrive_pos;
+        row_len <= arrive_len;
+        row_phase <= arrive_phase;
+      end else begin
+        row_ctx <= root_ctx;
+        row_chunk <= root_chunk;
+        row_owner <= root_owner;
+        row_pos <= root_pos;
+        row_len <= root_len;
+        row_phase <= root_phase;
+      end
+    end
+
+    assign slot_ctx[s] = row_ctx;
+    assign slot_chunk[s] = row_chunk;
+    assign slot_owner[s] = row_owner;
+    assign slot_pos[s] = row_pos;
+    assign slot_len[s] = row_len;
+    assign slot_phase[s] = row_phase;
+  end
+
+  // read ports
+  assign grant_ctx = slot_ctx[grant_slot];
+  assign grant_chunk = slot_chunk[grant_slot];
+  assign grant_owner = slot_owner[grant_slot];
+  assign grant_pos = slot_pos[grant_slot];
+  assign grant_len = slot_len[grant_slot];
+
+  assign event_ctx = slot_ctx[event_slot];
+  assign event_chunk = slot_chunk[event_slot];
+  assign event_phase = slot_phase[event_slot];
+
+  assign refill_phase = slot_phase[refill_slot];
+
+  // checks
+  assert property (@(posedge clk) !(arrive_write & root_write & (arrive_slot == root_slot)))
+    else $error("slot table: two writes to slot %0d", arrive_slot);
+
+endmodule
