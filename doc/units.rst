@@ -100,8 +100,10 @@ ho_sel[2:0]       htx    the slice drives host-out buffer entry ``ho_sel`` on it
 ================  =====  ===============================================================
 
 (rx is ``cce_ring_rx``, tx ``cce_ring_tx``, chk ``cce_chunker``, htx
-``cce_host_tx``.) A buffer entry captured at edge n and selected by a
-``*_sel`` registered at the same edge is on the bus lane during cycle n, so an
+``cce_host_tx``.) A ``*_sel`` value that the issuing unit registers at edge
+n-2 is registered by the slice at edge n-1, and the slice's lane output register
+then holds buffer entry ``*_sel`` during cycle n. When that entry is captured at
+edge n itself, the lane register loads the captured data at the same edge, so an
 early-forwarded flit passes the ring-out buffer without waiting. Two commands
 that name one bank for one access edge are a design error; the slice asserts
 against it.

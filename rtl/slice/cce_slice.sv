@@ -2,7 +2,8 @@
 // The units at the top issue every command with the bank it may use at that edge,
 // so the slice only steers each bank to the stream that names it. Lane buffers
 // take host-in beats ahead of their bank turn and hold read data until the
-// issuing unit selects it onto the bus. The unused bus lanes pass straight through.
+// issuing unit selects it into a lane register that drives the bus. The unused
+// bus lanes pass straight through.
 module cce_slice (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,8 +42,6 @@ module cce_slice (
   input  logic [2:0]   ho_sel
 );
 
-  localparam int SELECT_COPIES = 8;
-
   logic [3:0]   ri_hit_q;
   logic [7:0]   ri_addr_q;
   logic [3:0]   hi_hit_q;
@@ -56,15 +55,23 @@ module cce_slice (
   logic [2:0]   ro_fill_idx;
   logic [3:0]   ho_fill_hit;
   logic [2:0]   ho_fill_idx;
-  logic [8*SELECT_COPIES-1:0] ro_select_q;
-  logic [8*SELECT_COPIES-1:0] ho_select_q;
+  logic [2:0]   ro_sel_q;
+  logic         ro_sel_changed;
+  logic [2:0]   ho_sel_q;
+  logic         ho_sel_changed;
   logic         lane_clk;
   logic [127:0] ring_in_lane;
   logic [127:0] host_in_data;
   logic [127:0] ro_fill_data;
   logic [127:0] ho_fill_data;
+  logic [127:0] ring_out_entry;
+  logic [127:0] host_out_entry;
   logic [127:0] ring_out_lane;
   logic [127:0] host_out_lane;
+  logic         ro_bypass;
+  logic         ho_bypass;
+  logic         ro_lane_clk;
+  logic         ho_lane_clk;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
@@ -76,7 +83,7 @@ module cce_slice (
   assign w_out[511:384] = ring_out_lane;
 
   // commands
-  cce_slice_command #(.SELECT_COPIES(SELECT_COPIES)) u_command (
+  cce_slice_command u_command (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -110,8 +117,10 @@ module cce_slice (
     .ro_fill_idx    (ro_fill_idx),
     .ho_fill_hit    (ho_fill_hit),
     .ho_fill_idx    (ho_fill_idx),
-    .ro_select_q    (ro_select_q),
-    .ho_select_q    (ho_select_q)
+    .ro_sel_q       (ro_sel_q),
+    .ro_sel_changed (ro_sel_changed),
+    .ho_sel_q       (ho_sel_q),
+    .ho_sel_changed (ho_sel_changed)
   );
 
   // ring-in lane register
@@ -160,24 +169,53 @@ module cce_slice (
   );
 
   // read buffers
-  cce_slice_buffer #(.ENTRIES(8), .COPIES(SELECT_COPIES)) u_ring_out (
+  cce_slice_buffer #(.ENTRIES(8)) u_ring_out (
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (|ro_fill_hit),
     .write_index  (ro_fill_idx),
     .write_data   (ro_fill_data),
-    .read_select  (ro_select_q),
-    .read_data    (ring_out_lane)
+    .read_select  (8'b0000_0001 << ro_sel_q),
+    .read_data    (ring_out_entry)
   );
 
-  cce_slice_buffer #(.ENTRIES(8), .COPIES(SELECT_COPIES)) u_host_out (
+  cce_slice_buffer #(.ENTRIES(8)) u_host_out (
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (|ho_fill_hit),
     .write_index  (ho_fill_idx),
     .write_data   (ho_fill_data),
-    .read_select  (ho_select_q),
-    .read_data    (host_out_lane)
+    .read_select  (8'b0000_0001 << ho_sel_q),
+    .read_data    (host_out_entry)
   );
+
+  // Lane output registers
+  // Each loads when its select changes or its selected entry is written. An
+  // entry written at this edge is loaded from the bank data directly, so an
+  // early-forwarded flit reaches the bus in the cycle after its capture.
+  assign ro_bypass = |ro_fill_hit && ro_fill_idx == ro_sel_q;
+  assign ho_bypass = |ho_fill_hit && ho_fill_idx == ho_sel_q;
+
+  cce_clock_gate u_ro_lane_gate (
+    .clk       (clk),
+    .enable    (ro_sel_changed || ro_bypass),
+    .scan_en   (scan_en),
+    .gated_clk (ro_lane_clk)
+  );
+
+  always_ff @(posedge ro_lane_clk) begin
+    ring_out_lane <= ro_bypass ? ro_fill_data : ring_out_entry;
+  end
+
+  cce_clock_gate u_ho_lane_gate (
+    .clk       (clk),
+    .enable    (ho_sel_changed || ho_bypass),
+    .scan_en   (scan_en),
+    .gated_clk (ho_lane_clk)
+  );
+
+  always_ff @(posedge ho_lane_clk) begin
+    host_out_lane <= ho_bypass ? ho_fill_data : host_out_entry;
+  end
 
 endmodule

@@ -1,19 +1,16 @@
-// Slice lane buffer: one write port, read through one-hot selects
+// Slice lane buffer: one write port, read through a one-hot select
 module cce_slice_buffer #(
   parameter int ENTRIES = 8,
-  parameter int INDEX_W = $clog2(ENTRIES),
-  parameter int COPIES = 1
+  parameter int INDEX_W = $clog2(ENTRIES)
 ) (
   input  logic                        clk,
   input  logic                        scan_en,
   input  logic                        write_enable,
   input  logic [INDEX_W-1:0]          write_index,
   input  logic [127:0]                write_data,
-  input  logic [COPIES*ENTRIES-1:0]   read_select,
+  input  logic [ENTRIES-1:0]          read_select,
   output logic [127:0]                read_data
 );
-
-  localparam int PART_W = 128 / COPIES;
 
   logic [127:0] entries [ENTRIES];
 
@@ -38,15 +35,11 @@ module cce_slice_buffer #(
     assign entries[e] = value;
   end
 
-  // Each copy of the select drives its own part of the lane, to keep the
-  // select fan-out low on the path to the partition pins
-  for (genvar c = 0; c < COPIES; c++) begin : g_part
-    always_comb begin
-      read_data[PART_W*c +: PART_W] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        read_data[PART_W*c +: PART_W] = read_data[PART_W*c +: PART_W]
-                                      | ({PART_W{read_select[ENTRIES*c + e]}} & entries[e][PART_W*c +: PART_W]);
-      end
+  // one-hot read
+  always_comb begin
+    read_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_data = read_data | ({128{read_select[e]}} & entries[e]);
     end
   end
 

@@ -1,7 +1,5 @@
 // Slice command registers at the partition boundary, and the read-fill stage
-module cce_slice_command #(
-  parameter int SELECT_COPIES = 8
-) (
+module cce_slice_command (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -41,23 +39,21 @@ module cce_slice_command #(
   output logic [3:0] ho_fill_hit,
   output logic [2:0] ho_fill_idx,
 
-  // buffer selects, one-hot, in copies
-  output logic [8*SELECT_COPIES-1:0] ro_select_q,
-  output logic [8*SELECT_COPIES-1:0] ho_select_q
+  // lane selects, a cycle ahead of the lane registers
+  output logic [2:0] ro_sel_q,
+  output logic       ro_sel_changed,
+  output logic [2:0] ho_sel_q,
+  output logic       ho_sel_changed
 );
 
   logic [2:0] ro_idx_q;
   logic [2:0] ho_idx_q;
-  logic [2:0] ro_sel_q;
-  logic [2:0] ho_sel_q;
   logic       ri_clk;
   logic       hi_clk;
   logic       ro_clk;
   logic       ho_clk;
   logic       ro_fill_clk;
   logic       ho_fill_clk;
-  logic       ro_select_clk;
-  logic       ho_select_clk;
 
   // bank hits
   always_ff @(posedge clk) begin
@@ -68,8 +64,6 @@ module cce_slice_command #(
       ho_hit_q    <= 4'b0000;
       ro_fill_hit <= 4'b0000;
       ho_fill_hit <= 4'b0000;
-      ro_sel_q    <= 3'd0;
-      ho_sel_q    <= 3'd0;
     end else begin
       ri_hit_q    <= {4{ri_valid}} & (4'b0001 << ri_bank);
       hi_hit_q    <= {4{hi_write}} & (4'b0001 << hi_bank);
@@ -77,8 +71,6 @@ module cce_slice_command #(
       ho_hit_q    <= {4{ho_read}} & (4'b0001 << ho_bank);
       ro_fill_hit <= ro_hit_q;
       ho_fill_hit <= ho_hit_q;
-      ro_sel_q    <= ro_sel;
-      ho_sel_q    <= ho_sel;
     end
   end
 
@@ -155,37 +147,20 @@ module cce_slice_command #(
     ho_fill_idx <= ho_idx_q;
   end
 
-  // Lane selects
-  // The selected entry goes to the partition pins in the same cycle, so the
-  // select is kept decoded and copied, each copy driving one part of the lane.
-  // The copies are loaded only when the select changes.
-  cce_clock_gate u_ro_select_gate (
-    .clk       (clk),
-    .enable    (!rst_n || ro_sel != ro_sel_q),
-    .scan_en   (scan_en),
-    .gated_clk (ro_select_clk)
-  );
-
-  always_ff @(posedge ro_select_clk) begin
+  // lane selects
+  // The changed flags are set in reset so that the lane registers load at
+  // every edge of reset and follow their selected entries from then on.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ro_select_q <= {SELECT_COPIES{8'b0000_0001}};
+      ro_sel_q       <= 3'd0;
+      ro_sel_changed <= 1'b1;
+      ho_sel_q       <= 3'd0;
+      ho_sel_changed <= 1'b1;
     end else begin
-      ro_select_q <= {SELECT_COPIES{8'b0000_0001 << ro_sel}};
-    end
-  end
-
-  cce_clock_gate u_ho_select_gate (
-    .clk       (clk),
-    .enable    (!rst_n || ho_sel != ho_sel_q),
-    .scan_en   (scan_en),
-    .gated_clk (ho_select_clk)
-  );
-
-  always_ff @(posedge ho_select_clk) begin
-    if (!rst_n) begin
-      ho_select_q <= {SELECT_COPIES{8'b0000_0001}};
-    end else begin
-      ho_select_q <= {SELECT_COPIES{8'b0000_0001 << ho_sel}};
+      ro_sel_q       <= ro_sel;
+      ro_sel_changed <= ro_sel != ro_sel_q;
+      ho_sel_q       <= ho_sel;
+      ho_sel_changed <= ho_sel != ho_sel_q;
     end
   end
 

@@ -308,63 +308,68 @@ module cce_host_tx
     hx_done_slot <= done_slot_2;
   end
 
-  // An entry read in cycle c is captured in the slice at the same edge as a
-  // select issued in cycle c+2, so it may be selected from then on
-  logic       fill_valid;
-  logic [2:0] fill_index;
-  logic [7:0] available;
-  logic [7:0] available_now;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= 1'b0;
-    end else begin
-      fill_valid <= ho_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fill_index <= ho_idx;
-  end
-
-  assign available_now = available | ({7'd0, fill_valid} << fill_index);
-
   // select and capture
   logic       skid_valid;
-  logic [3:0] select_sequence;
-  logic [3:0] select_candidate;
-  logic [3:0] select_distance;
+  logic       main_free;
+  logic       skid_load;
+  logic [7:0] available;
   logic       select_issue;
+  logic [3:0] select_candidate;
   logic       tag_valid_1;
   logic [3:0] tag_sequence_1;
   logic       tag_valid_2;
   logic [3:0] tag_sequence_2;
   logic       tag_is_head;
   logic       capture;
-  logic       retry;
 
   assign tag_is_head = tag_valid_2 && (tag_sequence_2 == head_sequence);
   assign capture     = tag_is_head && !skid_valid;
-  assign retry       = tag_is_head && skid_valid;
 
-  assign select_candidate = retry ? head_sequence : select_sequence;
-  assign select_distance  = select_candidate - head_sequence;
-  assign select_issue     = available_now[select_candidate[2:0]] && select_distance < 4'd8;
+  // The slices register ho_sel an edge before their lane registers load, so
+  // the select for the next cycle is made in this one, from the values that
+  // the head, skid and tag registers take at the coming edge. host_out_tready
+  // enters through the skid register's next state, at the end of the path.
+  logic [3:0] head_next;
+  logic       skid_next;
+  logic [3:0] sequence_next;
+  logic [7:0] available_next;
+  logic       retry_next;
+  logic       retry_ready;
+  logic       sequence_ready;
+  logic       issue_next;
+  logic [3:0] candidate_next;
+
+  assign head_next      = head_sequence + {3'd0, capture};
+  assign skid_next      = skid_load || (skid_valid && !main_free);
+  assign sequence_next  = select_issue ? select_candidate + 4'd1 : select_candidate;
+  assign retry_next     = tag_valid_1 && tag_sequence_1 == head_next && skid_next;
+  assign retry_ready    = available_next[head_next[2:0]];
+  assign sequence_ready = available_next[sequence_next[2:0]] && sequence_next - head_next < 4'd8;
+  assign issue_next     = retry_next ? retry_ready : sequence_ready;
+  assign candidate_next = retry_next ? head_next : sequence_next;
+
+  // An entry whose read command is on ho_read in cycle c is written at the
+  // edge that ends cycle c+2, where the select made in cycle c loads the lane
+  // register, so it may be selected from cycle c on.
+  assign available_next = (available & ~({7'd0, capture} << head_sequence[2:0]))
+                        | ({7'd0, ho_read} << ho_idx);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_sequence <= 4'd0;
-      tag_valid_1     <= 1'b0;
-      tag_valid_2     <= 1'b0;
-      ho_sel          <= 3'd0;
+      available        <= 8'd0;
+      select_issue     <= 1'b0;
+      select_candidate <= 4'd0;
+      tag_valid_1      <= 1'b0;
+      tag_valid_2      <= 1'b0;
+      ho_sel           <= 3'd0;
     end else begin
-      tag_valid_1 <= select_issue;
-      tag_valid_2 <= tag_valid_1;
-      if (select_issue) begin
-        select_sequence <= select_candidate + 4'd1;
-        ho_sel          <= select_candidate[2:0];
-      end else begin
-        select_sequence <= select_candidate;
+      available        <= available_next;
+      select_issue     <= issue_next;
+      select_candidate <= candidate_next;
+      tag_valid_1      <= select_issue;
+      tag_valid_2      <= tag_valid_1;
+      if (issue_next) begin
+        ho_sel <= candidate_next[2:0];
       end
     end
   end
@@ -414,12 +419,10 @@ module cce_host_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_sequence   <= 4'd0;
-      available       <= 8'd0;
       deliver_valid   <= 1'b0;
       deliver_pointer <= '0;
       deliver_beat    <= 3'd0;
     end else begin
-      available <= available_now & ~({7'd0, capture} << head_sequence[2:0]);
       if (deliver_load) begin
         deliver_valid <= 1'b1;
       end else if (deliver_finish) begin
@@ -439,9 +442,7 @@ module cce_host_tx
 
   // port and skid registers
   logic                       main_take;
-  logic                       main_free;
   logic                       main_load;
-  logic                       skid_load;
   logic                       main_clk;
   logic                       skid_clk;
   logic [FLIT_W-1:0]          skid_data;

@@ -290,11 +290,12 @@ module cce_ring_tx
   // sender stage 0: one item a cycle, the head and then D0 to D7
   logic              send_valid;
   logic              send_head;
+  logic [2:0]        send_flit;
   logic [QUEUE_W-1:0] send_entry;
   logic              send_more;
   logic              start_send;
 
-  assign send_more  = send_valid && (send_head || ro_sel != 3'd7);
+  assign send_more  = send_valid && (send_head || send_flit != 3'd7);
   assign start_send = !send_more && !draining && eg_up
                    && send_ptr != read_ptr && lead_done;
 
@@ -322,11 +323,21 @@ module cce_ring_tx
           since_head <= since_head + 2'd1;
         end
       end
-      if (send_head) begin
+      if (start_send) begin
         ro_sel <= 3'd0;
-      end else if (send_more) begin
+      end else if (send_more && ro_sel != 3'd7) begin
         ro_sel <= ro_sel + 3'd1;
       end
+    end
+  end
+
+  // The slices register ro_sel an edge before their lane registers load, so
+  // ro_sel runs one edge ahead of stage 0 and holds the flit it sends next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_flit <= 3'd0;
+    end else begin
+      send_flit <= ro_sel;
     end
   end
 
@@ -360,7 +371,7 @@ module cce_ring_tx
 
   always_ff @(posedge clk) begin
     stage1_head  <= send_head;
-    stage1_flit  <= ro_sel;
+    stage1_flit  <= send_flit;
     stage1_entry <= send_entry;
     stage2_head  <= stage1_head;
     stage2_flit  <= stage1_flit;
