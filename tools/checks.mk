@@ -1,0 +1,98 @@
+# Reset and scan simulations in Poppy, with the scan netlists written by laypnr
+
+CHECKS_THREADS := 3
+CHECKS_BUILD := $(CURDIR)/build/own_checks
+CHECKS_TIMEOUT := 900
+CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
+
+.PHONY: four-state four-state-rtl scan-shift
+
+# kit cell models
+# The kit models only the RVT cells, and the other thresholds behave the same, so the
+# LVT and SLVT models are copies under their own names.
+CHECKS_KIT_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
+CHECKS_MACROS = $(wildcard $(CURDIR)/tb/models/fakeram*.sv)
+
+$(CHECKS_CELLS): $(CHECKS_KIT_CELLS) tools/checks.mk
+	@test -n "$(CHECKS_KIT_CELLS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	for threshold in R L SL; do \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $(CHECKS_KIT_CELLS) || exit 1; \
+	done > $@.new
+	mv $@.new $@
+
+# four-state reset simulation
+# The RTL run takes design.json's files with the bench models. A netlist run replaces the
+# level's own RTL with the netlist that synth-LEVEL left, and the top's run is all netlists.
+FOUR_STATE_BENCH := tests/four_state/azulene_cce_reset_tb.sv
+FOUR_STATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  $(wildcard tb/models/*.sv)
+four_state_netlist = $(FLOW_BUILD)/$(1)/synth/$(1).v
+four_state_files.cce_slice = $(filter-out rtl/slice/% %/ICGx1_ASAP7_75t_R.sv,$(FOUR_STATE_RTL)) $(CHECKS_CELLS) \
+  $(call four_state_netlist,cce_slice)
+four_state_files.cce_sched = $(filter-out rtl/sched/% %/ICGx1_ASAP7_75t_R.sv,$(FOUR_STATE_RTL)) $(CHECKS_CELLS) \
+  $(call four_state_netlist,cce_sched)
+four_state_files.azulene_cce = rtl/cce_pkg.sv $(CHECKS_MACROS) $(CHECKS_CELLS) \
+  $(foreach level,$(FLOW_LEVELS),$(call four_state_netlist,$(level)))
+
+# $(1) run name, $(2) files
+define four_state_run
+	mkdir -p $(CHECKS_BUILD)/four_state
+	@$(CHECKS_SIM) --top azulene_cce_reset_tb $(2) $(FOUR_STATE_BENCH) \
+	  > $(CHECKS_BUILD)/four_state/$(1).log 2>&1; status=$$?; \
+	grep -v ': warning: ' $(CHECKS_BUILD)/four_state/$(1).log | tail -12; \
+	if [ $$status -ne 0 ] || ! grep -q '^four-state check passed$$' $(CHECKS_BUILD)/four_state/$(1).log; then \
+	  echo "four-state $(1) failed (exit $$status), see $(CHECKS_BUILD)/four_state/$(1).log"; exit 1; fi
+endef
+
+four-state: four-state-rtl $(foreach level,$(FLOW_LEVELS),four-state-$(level))
+
+four-state-rtl:
+	$(call four_state_run,rtl,$(FOUR_STATE_RTL))
+
+define four_state_level
+.PHONY: four-state-$(1)
+four-state-$(1): $$(four_state_files.$(1)) $(FOUR_STATE_BENCH)
+	$$(call four_state_run,$(1),$$(four_state_files.$(1)))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call four_state_level,$(level))))
+
+# scan shift simulation
+# The netlist is written from the placed database, with the chains as stitched. The top's
+# chains 0 to 9 run through the partitions, so its run also takes their placed netlists.
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+scan_partitions.azulene_cce = $(FLOW_PARTITIONS)
+
+define scan_level
+.PHONY: scan-shift-$(1)
+SCAN_NETLIST.$(1) ?= $(CHECKS_BUILD)/scan/$(1)/$(1).v
+
+$(CHECKS_BUILD)/scan/$(1)/$(1).v: $$($(1)_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+	mkdir -p $$(@D)
+	$$(call flow_session,$(1)) SCAN_DB=$$< SCAN_NETLIST=$$@.new \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(CHECKS_THREADS) $(CURDIR)/tests/scan/write_netlist.tcl \
+	  > $$(@D)/write_netlist.log 2>&1 || { tail -5 $$(@D)/write_netlist.log; exit 1; }
+	mv $$@.new $$@
+
+scan-shift-$(1): $$(SCAN_NETLIST.$(1)) $$(foreach part,$$(scan_partitions.$(1)),$$(SCAN_NETLIST.$$(part))) \
+  $(CHECKS_CELLS) $(SCAN_BENCH) tests/scan/scan_chains.py
+	@python3 tests/scan/scan_chains.py $(1) $$(SCAN_NETLIST.$(1)) \
+	  $$(foreach part,$$(scan_partitions.$(1)),$$(SCAN_NETLIST.$$(part))) --cells $(CHECKS_CELLS) $$(CHECKS_MACROS) \
+	  --dut $(CHECKS_BUILD)/scan/$(1)/scan_dut.svh --table $(CHECKS_BUILD)/scan/$(1)/scan_table.svh \
+	  > $(CHECKS_BUILD)/scan/$(1)/chains.txt; traced=$$$$?; \
+	cat $(CHECKS_BUILD)/scan/$(1)/chains.txt; \
+	if [ $$$$traced -gt 1 ]; then echo "scan chains of $(1) could not be traced"; exit 1; fi; \
+	$$(CHECKS_SIM) --top scan_shift_tb -I$(CHECKS_BUILD)/scan/$(1) $(SCAN_BENCH) $$(SCAN_NETLIST.$(1)) \
+	  $$(foreach part,$$(scan_partitions.$(1)),$$(SCAN_NETLIST.$$(part))) $(CHECKS_CELLS) $$(CHECKS_MACROS) \
+	  > $(CHECKS_BUILD)/scan/$(1)/shift.log 2>&1; status=$$$$?; \
+	grep -v ': warning: ' $(CHECKS_BUILD)/scan/$(1)/shift.log | tail -24; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^scan shift done' $(CHECKS_BUILD)/scan/$(1)/shift.log; then \
+	  echo "scan shift of $(1) failed (exit $$$$status), see $(CHECKS_BUILD)/scan/$(1)/shift.log"; exit 1; fi; \
+	if [ $$$$traced -ne 0 ]; then echo "scan chains of $(1) are broken, see chains.txt"; exit 1; fi
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call scan_level,$(level))))
+
+scan-shift: $(foreach level,$(FLOW_LEVELS),scan-shift-$(level))
