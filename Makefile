@@ -12,6 +12,7 @@ all: ci
 
 -include tools/tools.mk
 -include tools/ci.mk
+-include tools/checks.mk
 -include protocol/model.mk
 
 # Continuous integration: function checks per level, the main partition
@@ -39,3 +40,10 @@ ci-early: place-cce_slice synth-cce_sched synth-azulene_cce
 
 ci-floorplan: place-cce_slice
 	python3 scripts/check_floorplan.py cce_slice build/flow/cce_slice/results/asap7/cce_slice/base/3_place.def
+
+# Threshold mix of every placed level
+vt-share:
+	@for level in $(LEVELS); do \
+	  python3 scripts/check_vt_share.py build/flow/$$level/results/asap7/$$level/base/3_place.def || exit 1; \
+	done
+	bash tests/cases/vt_share/run.sh
