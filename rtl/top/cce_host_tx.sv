@@ -458,12 +458,14 @@ module cce_host_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_out_tvalid <= 1'b0;
+      host_out_tlast  <= 1'b0;
       skid_valid      <= 1'b0;
       hx_free         <= 1'b0;
     end else begin
       hx_free <= main_take && host_out_tlast;
       if (main_load) begin
         host_out_tvalid <= 1'b1;
+        host_out_tlast  <= skid_valid ? skid_last : deliver_last;
       end else if (main_take) begin
         host_out_tvalid <= 1'b0;
       end
@@ -500,12 +502,10 @@ module cce_host_tx
     if (skid_valid) begin
       host_out_tdata <= skid_data;
       host_out_tkeep <= skid_keep;
-      host_out_tlast <= skid_last;
       host_out_tuser <= skid_user;
     end else begin
       host_out_tdata <= e_bus;
       host_out_tkeep <= deliver_keep;
-      host_out_tlast <= deliver_last;
       host_out_tuser <= deliver_user;
     end
   end
