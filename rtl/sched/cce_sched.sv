@@ -13,6 +13,8 @@ module cce_sched
   import cce_pkg::ADDR_W;
   import cce_pkg::LEN_W;
   import cce_pkg::HOST_OUT_USER_W;
+  import cce_pkg::HDR_DEST_LSB;
+  import cce_pkg::HDR_LEN_LSB;
 #(
   parameter int READY_ENTRIES = cce_pkg::READY_ENTRIES
 ) (
@@ -140,11 +142,19 @@ module cce_sched
   end
 
   // input registers: fields, loaded with their valid
-  logic [SLOT_W-1:0]  arrive_slot_q;
-  logic               arrive_class_q;
-  logic [1:0]         arrive_phase_q;
-  logic [HDR_W-1:0]   arrive_hdr_q;
-  logic               arrive_clk;
+  // Only the header fields that the scheduler reads are registered. The destination
+  // and the spare bits are rewritten by every forward.
+  localparam int HDR_LOW_W = HDR_DEST_LSB;
+
+  logic [SLOT_W-1:0]    arrive_slot_q;
+  logic                 arrive_class_q;
+  logic [1:0]           arrive_phase_q;
+  logic [HDR_LOW_W-1:0] arrive_low_q;
+  logic [HDR_LOW_W-1:0] arrive_check_q;
+  logic [LEN_W-1:0]     arrive_len_q;
+  logic [HDR_W-1:0]     arrive_hdr_q;
+  logic                 arrive_clk;
+  logic                 unused_hdr;
 
   cce_clock_gate u_arrive_gate (
     .clk       (clk),
@@ -157,8 +167,13 @@ module cce_sched
     arrive_slot_q <= rx_arrive_slot;
     arrive_class_q <= rx_arrive_class;
     arrive_phase_q <= rx_arrive_phase;
-    arrive_hdr_q <= rx_arrive_hdr;
+    arrive_low_q <= rx_arrive_hdr[HDR_LOW_W-1:0];
+    arrive_check_q <= rx_arrive_hdr[HDR_LOW_W-1:0];
+    arrive_len_q <= rx_arrive_hdr[HDR_LEN_LSB +: LEN_W];
   end
+
+  assign arrive_hdr_q = {(HDR_W - HDR_LEN_LSB - LEN_W)'(0), arrive_len_q, ADDR_W'(0), arrive_low_q};
+  assign unused_hdr = (^rx_arrive_hdr[HDR_LEN_LSB-1:HDR_LOW_W]) ^ (^rx_arrive_hdr[HDR_W-1:HDR_LEN_LSB+LEN_W]);
 
   logic [SLOT_W-1:0] done_slot_q;
   logic              done_bad_q;
@@ -242,10 +257,12 @@ module cce_sched
 
   // The request fields stay in their register until the next request, and the
   // register sequence reads them there while it waits for an SRAM.
-  logic        req_write_q;
-  logic [15:0] req_addr_q;
-  logic [31:0] req_wdata_q;
-  logic        req_clk;
+  logic              req_write_q;
+  logic [15:0]       req_addr_q;
+  logic [ADDR_W-1:0] req_data_q;
+  logic [31:0]       req_wdata_q;
+  logic              req_clk;
+  logic              unused_wdata;
 
   cce_clock_gate u_req_gate (
     .clk       (clk),
@@ -257,8 +274,11 @@ module cce_sched
   always_ff @(posedge req_clk) begin
     req_write_q <= core_req_write;
     req_addr_q <= core_req_addr;
-    req_wdata_q <= core_req_wdata;
+    req_data_q <= core_req_wdata[ADDR_W-1:0];
   end
+
+  assign req_wdata_q = 32'(req_data_q);
+  assign unused_wdata = ^core_req_wdata[31:ADDR_W];
 
   // context state
   logic [CONTEXTS-1:0]              ctx_enabled;
@@ -308,9 +328,14 @@ module cce_sched
   logic [1:0]               insert_kind;
   logic [SLOT_W-1:0]        insert_slot;
   logic [1:0]               insert_phase;
+  logic [1:0]               event_phase;
+  logic [SLOT_W-1:0]        refill_slot;
+  logic [1:0]               refill_phase;
+  logic                     ring_grant_valid;
+  logic                     ring_grant_class;
   logic                     deliver_grant_valid;
-  logic [SLOT_W-1:0]        deliver_grant_slot;
-  logic [1:0]               deliver_grant_phase;
+  logic [SLOT_W-1:0]        grant_slot;
+  logic [1:0]               grant_phase;
 
   logic                     table_arrive_write;
   logic [CTX_W-1:0]         table_arrive_ctx;
@@ -335,13 +360,11 @@ module cce_sched
   logic [SLOT_W-1:0]        event_slot;
   logic [CTX_W-1:0]         event_ctx;
   logic [CHUNK_W-1:0]       event_chunk;
-  logic [1:0]               event_phase;
-  logic [SLOT_W-1:0]        refill_slot;
-  logic [1:0]               refill_phase;
 
   logic                     release_valid;
   logic [SLOT_W-1:0]        release_slot;
   logic [7:0]               free_count;
+  logic                     pool_up;
 
   logic                     map_arrive_valid;
   logic [CTX_W+CHUNK_W-1:0] map_arrive_key;
@@ -366,6 +389,7 @@ module cce_sched
     .release_valid (release_valid),
     .release_slot  (release_slot),
     .pool_ready    (pool_ready),
+    .pool_up       (pool_up),
     .rx_slot_valid (rx_slot_valid),
     .rx_slot_id    (rx_slot_id),
     .rx_adv        (rx_adv),
@@ -398,9 +422,11 @@ module cce_sched
     .tx_grant_slot       (tx_grant_slot),
     .tx_grant_phase      (tx_grant_phase),
     .tx_grant_class      (tx_grant_class),
+    .ring_grant_valid    (ring_grant_valid),
+    .ring_grant_class    (ring_grant_class),
     .deliver_grant_valid (deliver_grant_valid),
-    .deliver_grant_slot  (deliver_grant_slot),
-    .deliver_grant_phase (deliver_grant_phase)
+    .grant_slot_q        (grant_slot),
+    .grant_phase_q       (grant_phase)
   );
 
   cce_sched_work u_work (
@@ -412,6 +438,7 @@ module cce_sched
     .arrive_class       (arrive_class_q),
     .arrive_phase       (arrive_phase_q),
     .arrive_hdr         (arrive_hdr_q),
+    .arrive_check       (arrive_check_q),
     .done_valid         (done_q),
     .done_slot          (done_slot_q),
     .done_bad           (done_bad_q),
@@ -524,12 +551,11 @@ module cce_sched
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .tx_grant_valid      (tx_grant_valid),
-    .tx_grant_slot       (tx_grant_slot),
-    .tx_grant_class      (tx_grant_class),
+    .ring_grant_valid    (ring_grant_valid),
+    .ring_grant_class    (ring_grant_class),
     .deliver_grant_valid (deliver_grant_valid),
-    .deliver_grant_slot  (deliver_grant_slot),
-    .deliver_grant_phase (deliver_grant_phase),
+    .grant_slot          (grant_slot),
+    .grant_phase         (grant_phase),
     .table_slot          (grant_table_slot),
     .table_ctx           (grant_table_ctx),
     .table_chunk         (grant_table_chunk),
@@ -567,7 +593,7 @@ module cce_sched
     .core_rsp_valid    (core_rsp_valid),
     .core_rsp_rdata    (core_rsp_rdata),
     .core_rsp_status   (core_rsp_status),
-    .pool_ready        (pool_ready),
+    .pool_ready        (pool_up),
     .eg_up             (up_q),
     .free_count        (free_count),
     .stray             (stray_q),

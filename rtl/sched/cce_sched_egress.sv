@@ -8,12 +8,11 @@ module cce_sched_egress
   input  logic                            rst_n,
   input  logic                            scan_en,
 
-  input  logic                            tx_grant_valid,
-  input  logic [SLOT_W-1:0]               tx_grant_slot,
-  input  logic                            tx_grant_class,
+  input  logic                            ring_grant_valid,
+  input  logic                            ring_grant_class,
   input  logic                            deliver_grant_valid,
-  input  logic [SLOT_W-1:0]               deliver_grant_slot,
-  input  logic [1:0]                      deliver_grant_phase,
+  input  logic [SLOT_W-1:0]               grant_slot,
+  input  logic [1:0]                      grant_phase,
 
   output logic [SLOT_W-1:0]               table_slot,
   input  logic [CTX_W-1:0]                table_ctx,
@@ -47,8 +46,8 @@ module cce_sched_egress
   // slot table lookup
   logic scatter;
 
-  assign table_slot = tx_grant_valid ? tx_grant_slot : deliver_grant_slot;
-  assign scatter = tx_grant_valid & (tx_grant_class == CLASS_SCATTER);
+  assign table_slot = grant_slot;
+  assign scatter = ring_grant_valid & (ring_grant_class == CLASS_SCATTER);
 
   assign order_read = scatter;
   assign order_address = {table_ctx, table_pos};
@@ -56,8 +55,6 @@ module cce_sched_egress
   // events for the context counters
   assign sent_valid = compose_valid;
   assign sent_ctx = compose_ctx;
-  assign delivered_valid = hx_grant_valid;
-  assign delivered_ctx = hx_grant_user[CTX_W-1:0];
   assign error_taken = deliver_grant_valid;
   assign error_taken_ctx = table_ctx;
 
@@ -73,7 +70,7 @@ module cce_sched_egress
 
   cce_clock_gate u_compose_gate (
     .clk       (clk),
-    .enable    (tx_grant_valid),
+    .enable    (ring_grant_valid),
     .scan_en   (scan_en),
     .gated_clk (compose_clk)
   );
@@ -82,7 +79,7 @@ module cce_sched_egress
     if (!rst_n) begin
       compose_valid <= 1'b0;
     end else begin
-      compose_valid <= tx_grant_valid;
+      compose_valid <= ring_grant_valid;
     end
   end
 
@@ -120,6 +117,7 @@ module cce_sched_egress
   end
 
   // host grant
+  // The port registers drive their pins alone, and the context counters read a copy.
   logic host_clk;
 
   cce_clock_gate u_host_gate (
@@ -132,20 +130,23 @@ module cce_sched_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hx_grant_valid <= 1'b0;
+      delivered_valid <= 1'b0;
     end else begin
       hx_grant_valid <= deliver_grant_valid;
+      delivered_valid <= deliver_grant_valid;
     end
   end
 
   always_ff @(posedge host_clk) begin
-    hx_grant_slot <= deliver_grant_slot;
-    hx_grant_phase <= deliver_grant_phase;
+    hx_grant_slot <= grant_slot;
+    hx_grant_phase <= grant_phase;
     hx_grant_len <= table_len;
     hx_grant_user <= {ctx_error_pending[table_ctx], table_chunk, table_ctx};
+    delivered_ctx <= table_ctx;
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(tx_grant_valid & deliver_grant_valid))
+  assert property (@(posedge clk) disable iff (!rst_n) !(ring_grant_valid & deliver_grant_valid))
     else $error("egress: ring and host grant in one cycle");
 
 endmodule

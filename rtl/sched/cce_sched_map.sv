@@ -1,8 +1,9 @@
 // Ownership map in four 256x32 banks, with bank chunk[1:0] at address {ctx, chunk[6:2]}.
-// Every event is a read-modify-write. It reads at the first edge, registers the read
-// data at the second and writes the new entry at the third. An event that reads a bank which
-// the write stage is writing in the same cycle waits, and an event for the same
-// chunk one stage behind a write takes that write's entry from the bypass instead.
+// Every event is a read-modify-write in three stages after its holding register: the
+// read stage reads the bank, the data stage registers the word and the write stage
+// writes the new entry. The read stage waits while the write stage writes its bank,
+// and an event one stage behind a write to the same chunk takes that write's entry
+// from a bypass.
 module cce_sched_map
   import cce_pkg::*;
 (
@@ -38,22 +39,17 @@ module cce_sched_map
   localparam logic [1:0] OP_READ = 2'd2;
   localparam logic [2:0] STATE_RELEASED = 3'd4;
   localparam int STATE_LSB = 17;
+  localparam logic [SOURCES-1:0][1:0] SOURCE_OP = {OP_READ, OP_STATE, OP_WRITE, OP_STATE, OP_WRITE};
 
   // one holding register per source, served in this order
+  // A source's operation is fixed, and only the arrival, the end of a chunk and the
+  // root chunk carry data, so only those hold it.
   logic [SOURCES-1:0]             in_valid;
-  logic [SOURCES-1:0][1:0]        in_op;
   logic [SOURCES-1:0][KEY_W-1:0]  in_key;
-  logic [SOURCES-1:0][29:0]       in_data;
 
   always_comb begin
     in_valid = {read_valid, release_valid, root_valid, done_valid, arrive_valid};
-    in_op = {OP_READ, OP_STATE, OP_WRITE, OP_STATE, OP_WRITE};
     in_key = {read_key, release_key, root_key, done_key, arrive_key};
-    in_data[0] = arrive_entry;
-    in_data[1] = 30'(done_state) << STATE_LSB;
-    in_data[2] = root_entry;
-    in_data[3] = 30'(STATE_RELEASED) << STATE_LSB;
-    in_data[4] = '0;
   end
 
   logic [SOURCES-1:0]             held;
@@ -63,17 +59,71 @@ module cce_sched_map
   logic [SOURCES-1:0]             held_drop;
   logic [SOURCES-1:0]             candidate;
   logic [SOURCES-1:0]             issue;
+  logic [SOURCES-1:0]             holder_clk;
 
   // Writes of a context that is being cleared are dropped, since the clear wipes
   // them anyway and must not be overwritten afterwards.
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
+      held_op[i] = SOURCE_OP[i];
       held_drop[i] = held[i] & (held_op[i] != OP_READ) & clearing[held_key[i][KEY_W-1 -: CTX_W]];
       candidate[i] = held[i] & ~held_drop[i];
     end
   end
 
-  // write stage, ahead of its use in the issue check
+  for (genvar i = 0; i < SOURCES; i++) begin : g_source
+    logic [KEY_W-1:0] key_q;
+
+    cce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_valid[i]),
+      .scan_en   (scan_en),
+      .gated_clk (holder_clk[i])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[i] <= 1'b0;
+      end else begin
+        held[i] <= in_valid[i] | (held[i] & ~issue[i] & ~held_drop[i]);
+      end
+    end
+
+    always_ff @(posedge holder_clk[i]) begin
+      key_q <= in_key[i];
+    end
+
+    assign held_key[i] = key_q;
+
+    assert property (@(posedge clk) disable iff (!rst_n) in_valid[i] |-> !held[i] | issue[i] | held_drop[i])
+      else $error("ownership map: event of source %0d lost", i);
+  end
+
+  logic [29:0] arrive_held;
+  logic [2:0]  done_held;
+  logic [29:0] root_held;
+
+  always_ff @(posedge holder_clk[0]) begin
+    arrive_held <= arrive_entry;
+  end
+
+  always_ff @(posedge holder_clk[1]) begin
+    done_held <= done_state;
+  end
+
+  always_ff @(posedge holder_clk[2]) begin
+    root_held <= root_entry;
+  end
+
+  always_comb begin
+    held_data[0] = arrive_held;
+    held_data[1] = 30'(done_held) << STATE_LSB;
+    held_data[2] = root_held;
+    held_data[3] = 30'(STATE_RELEASED) << STATE_LSB;
+    held_data[4] = '0;
+  end
+
+  // write stage, ahead of its use in the stall check
   logic              write_valid;
   logic [1:0]        write_op;
   logic [KEY_W-1:0]  write_key;
@@ -95,16 +145,26 @@ module cce_sched_map
   assign write_bank = write_key[1:0];
   assign write_bank_busy = write_valid & (write_op != OP_READ) & ~clearing[write_key[KEY_W-1 -: CTX_W]];
 
-  // issue
-  // While a clear runs, events and clear writes take alternate cycles.
+  // read stage
+  // The read stage holds its event for a cycle while the write stage writes the same
+  // bank, since a bank has one port, and the sources hold with it. An event one
+  // stage behind a write to its own entry takes the written entry from the bypass
+  // below. While a clear runs, events and clear writes take alternate cycles.
   logic              sweep_active;
   logic              sweep_turn;
   logic [SOURCES-1:0] first;
-  logic              issue_any;
   logic [1:0]        issue_op;
   logic [KEY_W-1:0]  issue_key;
   logic [29:0]       issue_data;
-  logic [1:0]        issue_bank;
+  logic              lookup_valid;
+  logic [1:0]        lookup_op;
+  logic [KEY_W-1:0]  lookup_key;
+  logic [29:0]       lookup_data;
+  logic [1:0]        lookup_bank;
+  logic              lookup_stall;
+  logic              lookup_go;
+  logic              lookup_load;
+  logic              lookup_clk;
 
   always_comb begin
     first = '0;
@@ -125,74 +185,56 @@ module cce_sched_map
     end
   end
 
-  assign issue_bank = issue_key[1:0];
-  assign issue_any = (|first) & ~(write_bank_busy & (write_bank == issue_bank)) & ~(sweep_active & sweep_turn);
-  assign issue = issue_any ? first : '0;
+  assign lookup_bank = lookup_key[1:0];
+  assign lookup_stall = write_bank_busy & (write_bank == lookup_bank);
+  assign lookup_go = lookup_valid & ~lookup_stall & ~(sweep_active & sweep_turn);
+  assign lookup_load = (|first) & (~lookup_valid | lookup_go);
+  assign issue = lookup_load ? first : '0;
   assign release_ready = ~held[3];
 
-  for (genvar i = 0; i < SOURCES; i++) begin : g_source
-    logic             holder_clk;
-    logic [1:0]       op_q;
-    logic [KEY_W-1:0] key_q;
-    logic [29:0]      data_q;
+  cce_clock_gate u_lookup_gate (
+    .clk       (clk),
+    .enable    (lookup_load),
+    .scan_en   (scan_en),
+    .gated_clk (lookup_clk)
+  );
 
-    cce_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (in_valid[i]),
-      .scan_en   (scan_en),
-      .gated_clk (holder_clk)
-    );
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        held[i] <= 1'b0;
-      end else begin
-        held[i] <= in_valid[i] | (held[i] & ~issue[i] & ~held_drop[i]);
-      end
-    end
-
-    always_ff @(posedge holder_clk) begin
-      op_q <= in_op[i];
-      key_q <= in_key[i];
-      data_q <= in_data[i];
-    end
-
-    assign held_op[i] = op_q;
-    assign held_key[i] = key_q;
-    assign held_data[i] = data_q;
-
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid[i] |-> !held[i] | issue[i] | held_drop[i])
-      else $error("ownership map: event of source %0d lost", i);
+  always_ff @(posedge lookup_clk) begin
+    lookup_op <= issue_op;
+    lookup_key <= issue_key;
+    lookup_data <= issue_data;
   end
 
-  // read stage
-  logic              read_stage_valid;
-  logic [1:0]        read_stage_op;
-  logic [KEY_W-1:0]  read_stage_key;
-  logic [29:0]       read_stage_data;
-  logic              read_stage_clk;
+  // data stage
+  logic              data_valid;
+  logic [1:0]        data_op;
+  logic [KEY_W-1:0]  data_key;
+  logic [29:0]       data_data;
+  logic              data_clk;
 
-  cce_clock_gate u_read_gate (
+  cce_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (issue_any),
+    .enable    (lookup_go),
     .scan_en   (scan_en),
-    .gated_clk (read_stage_clk)
+    .gated_clk (data_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_stage_valid <= 1'b0;
+      lookup_valid <= 1'b0;
+      data_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      read_stage_valid <= issue_any;
-      write_valid <= read_stage_valid;
+      lookup_valid <= lookup_load | (lookup_valid & ~lookup_go);
+      data_valid <= lookup_go;
+      write_valid <= data_valid;
     end
   end
 
-  always_ff @(posedge read_stage_clk) begin
-    read_stage_op <= issue_op;
-    read_stage_key <= issue_key;
-    read_stage_data <= issue_data;
+  always_ff @(posedge data_clk) begin
+    data_op <= lookup_op;
+    data_key <= lookup_key;
+    data_data <= lookup_data;
   end
 
   // bypass into the write stage
@@ -201,20 +243,20 @@ module cce_sched_map
   logic             bypass;
   logic             write_clk;
 
-  assign bypass = write_bank_busy & (write_key == read_stage_key);
-  assign read_entry = bypass ? write_entry : bank_read[read_stage_key[1:0]];
+  assign bypass = write_bank_busy & (write_key == data_key);
+  assign read_entry = bypass ? write_entry : bank_read[data_key[1:0]];
 
   cce_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (read_stage_valid),
+    .enable    (data_valid),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_op <= read_stage_op;
-    write_key <= read_stage_key;
-    write_data <= read_stage_data;
+    write_op <= data_op;
+    write_key <= data_key;
+    write_data <= data_data;
     write_old <= read_entry;
   end
 
@@ -280,7 +322,7 @@ module cce_sched_map
     logic [7:0] address;
     logic [31:0] data_in;
 
-    assign bank_read_now = issue_any & (issue_bank == 2'(b));
+    assign bank_read_now = lookup_go & (lookup_bank == 2'(b));
     assign bank_write_now = write_bank_busy & (write_bank == 2'(b));
     assign chip_enable = bank_read_now | bank_write_now | sweep_write;
     assign write_enable = bank_write_now | sweep_write;
@@ -293,7 +335,7 @@ module cce_sched_map
         address = write_key[KEY_W-1:2];
         data_in = write_entry;
       end else begin
-        address = issue_key[KEY_W-1:2];
+        address = lookup_key[KEY_W-1:2];
         data_in = write_entry;
       end
     end
@@ -314,7 +356,9 @@ module cce_sched_map
 
   assign unused_first = ^request_first;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_any & write_bank_busy & (issue_bank == write_bank)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_go & write_bank_busy & (lookup_bank == write_bank)))
     else $error("ownership map: read and write on one bank");
+  assert property (@(posedge clk) disable iff (!rst_n) lookup_valid & lookup_stall |=> lookup_valid & $stable(lookup_key))
+    else $error("ownership map: read stage moved while its bank was being written");
 
 endmodule

@@ -16,6 +16,7 @@ module cce_sched_pool
   input  logic [SLOT_W-1:0]   release_slot,
 
   output logic                pool_ready,
+  output logic                pool_up,
   output logic [1:0]          rx_slot_valid,
   output logic [2*SLOT_W-1:0] rx_slot_id,
   output logic [1:0]          rx_adv,
@@ -23,8 +24,6 @@ module cce_sched_pool
   output logic [SLOT_W-1:0]   hi_slot_id,
   output logic [7:0]          free_count
 );
-
-  localparam int ASIDE_W = $clog2(ADV_MAX + 1);
 
   // free bitmap
   logic [SLOTS-1:0]  free_map;
@@ -42,23 +41,21 @@ module cce_sched_pool
   );
 
   // set-aside slots, the head of each class in position 0
+  // The queues fill from position 0 without gaps, so the last position alone tells
+  // whether a class has ADV_MAX slots set aside.
   logic [1:0][ADV_MAX-1:0]             aside_valid;
   logic [1:0][ADV_MAX-1:0][SLOT_W-1:0] aside_slot;
-  logic [1:0][ASIDE_W-1:0]             aside_count;
+  logic [1:0]                          aside_full;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      aside_count[c] = '0;
-      for (int p = 0; p < ADV_MAX; p++) begin
-        aside_count[c] = aside_count[c] + ASIDE_W'(aside_valid[c][p]);
-      end
+      aside_full[c] = aside_valid[c][ADV_MAX-1];
     end
   end
 
   // slots holding a chunk that came in on the ring, by class
   logic [SLOTS-1:0]  held;
   logic [SLOTS-1:0]  held_class;
-  logic [1:0][7:0]   held_count;
   logic [1:0]        held_release;
   logic [SLOTS-1:0]  take_onehot;
   logic              held_clk;
@@ -85,12 +82,8 @@ module cce_sched_pool
   always_ff @(posedge held_clk) begin
     if (!rst_n) begin
       held <= '0;
-      held_count <= '0;
     end else begin
       held <= (held & ~(release_valid ? (SLOTS'(1) << release_slot) : '0)) | take_onehot;
-      for (int c = 0; c < 2; c++) begin
-        held_count[c] <= held_count[c] + 8'(rx_take[c]) - 8'(held_release[c]);
-      end
     end
   end
 
@@ -103,14 +96,28 @@ module cce_sched_pool
   end
 
   // reserves not yet in use
+  // A class's count of slots in use moves when a slot is set aside for it or freed
+  // from one of its chunks. A take only moves a slot from set aside to held.
   logic [1:0][7:0] in_use;
   logic [2:0]      scatter_unused;
   logic [2:0]      ring_unused;
   logic [3:0]      reserve_unused;
+  logic            use_clk;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      in_use[c] = held_count[c] + 8'(aside_count[c]);
+  cce_clock_gate u_use_gate (
+    .clk       (clk),
+    .enable    ((|to_aside) | release_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (use_clk)
+  );
+
+  always_ff @(posedge use_clk) begin
+    if (!rst_n) begin
+      in_use <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        in_use[c] <= in_use[c] + 8'(to_aside[c]) - 8'(held_release[c]);
+      end
     end
   end
 
@@ -119,21 +126,24 @@ module cce_sched_pool
   assign reserve_unused = 4'(scatter_unused) + 4'(ring_unused);
 
   // who gets the lowest free slot
-  logic ring_may;
-  logic scatter_may;
-  logic host_may;
+  logic       ring_may;
+  logic       scatter_may;
+  logic       host_may;
+  logic       host_offered;
+  logic       free_any;
   logic [1:0] to_aside;
-  logic to_host;
-  logic allocate;
+  logic       to_host;
+  logic       allocate;
 
-  assign ring_may = (aside_count[CLASS_RING] < ASIDE_W'(ADV_MAX)) & (free_count > 8'(scatter_unused));
-  assign scatter_may = (aside_count[CLASS_SCATTER] < ASIDE_W'(ADV_MAX)) & (free_count > 8'(ring_unused));
-  assign host_may = ~hi_slot_valid & (free_count > 8'(reserve_unused));
+  assign ring_may = ~aside_full[CLASS_RING] & (free_count > 8'(scatter_unused));
+  assign scatter_may = ~aside_full[CLASS_SCATTER] & (free_count > 8'(ring_unused));
+  assign host_may = ~host_offered & (free_count > 8'(reserve_unused));
+  assign free_any = free_count != 8'd0;
 
   always_comb begin
     to_aside = 2'b00;
     to_host = 1'b0;
-    if (pool_ready & free_found) begin
+    if (pool_up & free_any) begin
       if (ring_may) begin
         to_aside[CLASS_RING] = 1'b1;
       end else if (scatter_may) begin
@@ -172,8 +182,10 @@ module cce_sched_pool
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_ready <= 1'b0;
+      pool_up <= 1'b0;
     end else begin
       pool_ready <= 1'b1;
+      pool_up <= 1'b1;
     end
   end
 
@@ -186,6 +198,8 @@ module cce_sched_pool
     logic                           queue_clk;
     logic [ADV_MAX-1:0]             valid_q;
     logic [ADV_MAX-1:0][SLOT_W-1:0] slot_q;
+    logic                           port_valid_q;
+    logic [SLOT_W-1:0]              port_slot_q;
 
     always_comb begin
       shifted_valid = aside_valid[c];
@@ -210,22 +224,26 @@ module cce_sched_pool
     always_ff @(posedge queue_clk) begin
       if (!rst_n) begin
         valid_q <= '0;
+        port_valid_q <= 1'b0;
       end else begin
         valid_q <= shifted_valid | push_place;
+        port_valid_q <= shifted_valid[0] | push_place[0];
       end
     end
 
+    // The head of the queue has a second register for the pins.
     always_ff @(posedge queue_clk) begin
       for (int p = 0; p < ADV_MAX; p++) begin
         slot_q[p] <= push_place[p] ? free_index : shifted_slot[p];
       end
+      port_slot_q <= push_place[0] ? free_index : shifted_slot[0];
     end
 
     assign aside_valid[c] = valid_q;
     assign aside_slot[c] = slot_q;
 
-    assign rx_slot_valid[c] = aside_valid[c][0];
-    assign rx_slot_id[c*SLOT_W +: SLOT_W] = aside_slot[c][0];
+    assign rx_slot_valid[c] = port_valid_q;
+    assign rx_slot_id[c*SLOT_W +: SLOT_W] = port_slot_q;
   end
 
   always_ff @(posedge clk) begin
@@ -249,10 +267,13 @@ module cce_sched_pool
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hi_slot_valid <= 1'b0;
+      host_offered <= 1'b0;
     end else if (to_host) begin
       hi_slot_valid <= 1'b1;
+      host_offered <= 1'b1;
     end else if (hi_take) begin
       hi_slot_valid <= 1'b0;
+      host_offered <= 1'b0;
     end
   end
 
@@ -271,5 +292,13 @@ module cce_sched_pool
     else $error("slot pool: ring slot taken while none was set aside");
   assert property (@(posedge clk) disable iff (!rst_n) hi_take |-> hi_slot_valid)
     else $error("slot pool: host took a slot that was not offered");
+  assert property (@(posedge clk) disable iff (!rst_n) free_found == free_any)
+    else $error("slot pool: free count out of step with the bitmap");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   in_use[CLASS_SCATTER] == 8'($countones(held & ~held_class)) + 8'($countones(aside_valid[CLASS_SCATTER])))
+    else $error("slot pool: scatter slots in use miscounted");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   in_use[CLASS_RING] == 8'($countones(held & held_class)) + 8'($countones(aside_valid[CLASS_RING])))
+    else $error("slot pool: ring slots in use miscounted");
 
 endmodule

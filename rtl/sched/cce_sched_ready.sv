@@ -1,9 +1,10 @@
 // Ready list and pick. Every cycle the oldest eligible entry, by an age matrix, is
 // granted, unless the arriving forward bids and is eligible, in which case it wins.
 // An entry is eligible when the credits and queue space of its kind are there, and
-// those counts move in the grant cycle, so the next pick already sees them. We work
-// out the eligibility flags of every kind for each possible grant ahead of the pick
-// and let the pick only select them, which keeps the loop to the age compare.
+// those counts move in the grant cycle, so the next pick already sees them. We keep
+// each entry's eligibility in a flop, work out its next value for every possible
+// grant ahead of the pick, and let the grant only select it, so the loop holds no
+// more than the age compare and the winner's kind.
 module cce_sched_ready
   import cce_pkg::*;
 #(
@@ -28,15 +29,18 @@ module cce_sched_ready
   input  logic              insert_valid,
   input  logic [1:0]        insert_kind,
   input  logic [SLOT_W-1:0] insert_slot,
+
   input  logic [1:0]        insert_phase,
 
   output logic              tx_grant_valid,
   output logic [SLOT_W-1:0] tx_grant_slot,
   output logic [1:0]        tx_grant_phase,
   output logic              tx_grant_class,
+  output logic              ring_grant_valid,
+  output logic              ring_grant_class,
   output logic              deliver_grant_valid,
-  output logic [SLOT_W-1:0] deliver_grant_slot,
-  output logic [1:0]        deliver_grant_phase
+  output logic [SLOT_W-1:0] grant_slot_q,
+  output logic [1:0]        grant_phase_q
 );
 
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
@@ -65,7 +69,6 @@ module cce_sched_ready
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       occupied[i] = |entry_kind[i];
-      eligible[i] = |(entry_kind[i] & kind_ok);
     end
   end
 
@@ -136,7 +139,7 @@ module cce_sched_ready
   assign txq_plus = txq_space + QUEUE_W'(tx_free);
   assign hxq_plus = hxq_space + QUEUE_W'(hx_free);
 
-  // eligibility for each outcome, before the pick
+  // eligibility by kind for each outcome, before the pick
   localparam int ONE_CHUNK = FLITS_PER_CHUNK;
   localparam int TWO_CHUNKS = 2 * FLITS_PER_CHUNK;
   localparam int THREE_CHUNKS = 3 * FLITS_PER_CHUNK;
@@ -151,11 +154,42 @@ module cce_sched_ready
   logic hxq_one;
   logic hxq_two;
 
-  assign scatter_one = scatter_plus >= CREDIT_W'(ONE_CHUNK);
-  assign scatter_two = scatter_plus >= CREDIT_W'(TWO_CHUNKS);
-  assign ring_one = ring_plus >= CREDIT_W'(ONE_CHUNK);
-  assign ring_two = ring_plus >= CREDIT_W'(TWO_CHUNKS);
-  assign ring_three = ring_plus >= CREDIT_W'(THREE_CHUNKS);
+  // credit thresholds
+  // Each count keeps flags for "at least n" and "at least n-1" at every threshold,
+  // worked out from the next count in both grant outcomes and selected by the grant,
+  // which keeps the credit adders out of the pick. A flit of credit arriving in this
+  // cycle lowers each threshold by one.
+  localparam int SCATTER_FLAGS = 4;
+  localparam int RING_FLAGS = 6;
+  localparam int SCATTER_LEVEL [SCATTER_FLAGS] = '{ONE_CHUNK - 1, ONE_CHUNK, TWO_CHUNKS - 1, TWO_CHUNKS};
+  localparam int RING_LEVEL [RING_FLAGS] = '{ONE_CHUNK - 1, ONE_CHUNK, TWO_CHUNKS - 1, TWO_CHUNKS,
+                                             THREE_CHUNKS - 1, THREE_CHUNKS};
+
+  logic [SCATTER_FLAGS-1:0] scatter_at;
+  logic [RING_FLAGS-1:0]    ring_at;
+  logic [SCATTER_FLAGS-1:0] scatter_at_next;
+  logic [RING_FLAGS-1:0]    ring_at_next;
+  logic                     scatter_in;
+  logic                     ring_in;
+
+  always_comb begin
+    for (int n = 0; n < SCATTER_FLAGS; n++) begin
+      scatter_at_next[n] = grant_scatter ? (scatter_plus >= CREDIT_W'(SCATTER_LEVEL[n] + ONE_CHUNK))
+                                         : (scatter_plus >= CREDIT_W'(SCATTER_LEVEL[n]));
+    end
+    for (int n = 0; n < RING_FLAGS; n++) begin
+      ring_at_next[n] = grant_ring ? (ring_plus >= CREDIT_W'(RING_LEVEL[n] + ONE_CHUNK))
+                                   : (ring_plus >= CREDIT_W'(RING_LEVEL[n]));
+    end
+  end
+
+  assign scatter_in = eg_credit[CLASS_SCATTER];
+  assign ring_in = eg_credit[CLASS_RING];
+  assign scatter_one = eg_up & (scatter_at[1] | (scatter_in & scatter_at[0]));
+  assign scatter_two = eg_up & (scatter_at[3] | (scatter_in & scatter_at[2]));
+  assign ring_one = eg_up & (ring_at[1] | (ring_in & ring_at[0]));
+  assign ring_two = eg_up & (ring_at[3] | (ring_in & ring_at[2]));
+  assign ring_three = eg_up & (ring_at[5] | (ring_in & ring_at[4]));
   assign txq_one = txq_plus >= QUEUE_W'(1);
   assign txq_two = txq_plus >= QUEUE_W'(2);
   assign hxq_one = hxq_plus >= QUEUE_W'(1);
@@ -196,21 +230,54 @@ module cce_sched_ready
                  | ({4{~grant_any}} & ok_after_none);
   end
 
+  // eligibility of each entry for each outcome
+  // The kind an entry holds next cycle is known before the pick, except for the
+  // winner's removal, which clears its flag at the end.
+  logic [3:0]         insert_onehot;
+  logic [ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] next_if_none;
+  logic [ENTRIES-1:0] next_if_scatter;
+  logic [ENTRIES-1:0] next_if_ring;
+  logic [ENTRIES-1:0] next_if_deliver;
+  logic [ENTRIES-1:0] eligible_next;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [3:0] kind_next;
+      kind_next = allocate[i] ? insert_onehot : entry_kind[i];
+      next_if_none[i] = |(kind_next & ok_after_none);
+      next_if_scatter[i] = |(kind_next & ok_after_scatter);
+      next_if_ring[i] = |(kind_next & ok_after_ring);
+      next_if_deliver[i] = |(kind_next & ok_after_deliver);
+      eligible_next[i] = ~(winner[i] & ~bid_granted)
+                       & ((grant_scatter & next_if_scatter[i])
+                        | (grant_ring & next_if_ring[i])
+                        | (grant_deliver & next_if_deliver[i])
+                        | (~grant_any & next_if_none[i]));
+    end
+  end
+
   // The counters and flags close the pick loop, so they are left ungated: a clock
   // gate enable would sit at the very end of that path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scatter_credit <= '0;
       ring_credit <= '0;
+      scatter_at <= '0;
+      ring_at <= '0;
       txq_space <= QUEUE_W'(TXQ_DEPTH);
       hxq_space <= QUEUE_W'(HXQ_DEPTH);
       kind_ok <= 4'b0001 << KIND_DELIVER;
+      eligible <= '0;
     end else begin
       scatter_credit <= grant_scatter ? scatter_plus - CREDIT_W'(ONE_CHUNK) : scatter_plus;
       ring_credit <= grant_ring ? ring_plus - CREDIT_W'(ONE_CHUNK) : ring_plus;
+      scatter_at <= scatter_at_next;
+      ring_at <= ring_at_next;
       txq_space <= (grant_scatter | grant_ring) ? txq_plus - QUEUE_W'(1) : txq_plus;
       hxq_space <= grant_deliver ? hxq_plus - QUEUE_W'(1) : hxq_plus;
       kind_ok <= kind_ok_next;
+      eligible <= eligible_next;
     end
   end
 
@@ -219,7 +286,6 @@ module cce_sched_ready
   // entry in hand for the insertion that the counts do not show yet. A removal can
   // only make room.
   logic [3:0][COUNT_W-1:0] kind_count;
-  logic [3:0]              insert_onehot;
   logic [3:0][1:0]         reserve_left;
   logic [SUM_W-1:0]        reserve_total;
   logic [SUM_W-1:0]        free_entries;
@@ -254,7 +320,6 @@ module cce_sched_ready
 
   // insertion into the lowest empty entry
   logic [ENTRIES-1:0]         empty_first;
-  logic [ENTRIES-1:0]         allocate;
   logic                       empty_found;
   logic [$clog2(ENTRIES)-1:0] empty_index;
 
@@ -328,6 +393,8 @@ module cce_sched_ready
   end
 
   // grant registers
+  // The port copies drive their pins alone, and the scheduler's own logic reads a
+  // second set, so that no pin waits for an internal load.
   logic [SLOT_W-1:0] grant_slot;
   logic [1:0]        grant_phase;
   logic              grant_clk;
@@ -345,9 +412,11 @@ module cce_sched_ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_grant_valid <= 1'b0;
+      ring_grant_valid <= 1'b0;
       deliver_grant_valid <= 1'b0;
     end else begin
       tx_grant_valid <= grant_scatter | grant_ring;
+      ring_grant_valid <= grant_scatter | grant_ring;
       deliver_grant_valid <= grant_deliver;
     end
   end
@@ -356,8 +425,9 @@ module cce_sched_ready
     tx_grant_slot <= grant_slot;
     tx_grant_phase <= grant_phase;
     tx_grant_class <= grant_ring;
-    deliver_grant_slot <= grant_slot;
-    deliver_grant_phase <= grant_phase;
+    ring_grant_class <= grant_ring;
+    grant_slot_q <= grant_slot;
+    grant_phase_q <= grant_phase;
   end
 
   // checks
@@ -389,5 +459,20 @@ module cce_sched_ready
     else $error("ready list: insertion into a full list");
   assert property (@(posedge clk) disable iff (!rst_n) insert_valid |-> admit[insert_kind])
     else $error("ready list: insertion past the kind reserves");
+
+  for (genvar n = 0; n < SCATTER_FLAGS; n++) begin : g_scatter_check
+    assert property (@(posedge clk) disable iff (!rst_n) scatter_at[n] == (scatter_credit >= CREDIT_W'(SCATTER_LEVEL[n])))
+      else $error("ready list: scatter credit flag %0d out of step with the count", n);
+  end
+
+  for (genvar n = 0; n < RING_FLAGS; n++) begin : g_ring_check
+    assert property (@(posedge clk) disable iff (!rst_n) ring_at[n] == (ring_credit >= CREDIT_W'(RING_LEVEL[n])))
+      else $error("ready list: ring credit flag %0d out of step with the count", n);
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) eligible[i] == |(entry_kind[i] & kind_ok))
+      else $error("ready list: eligibility of entry %0d out of step with its kind", i);
+  end
 
 endmodule

@@ -16,6 +16,7 @@ module cce_sched_work
   input  logic                           arrive_class,
   input  logic [1:0]                     arrive_phase,
   input  logic [HDR_W-1:0]               arrive_hdr,
+  input  logic [HDR_POS_LSB+RANK_W-1:0]  arrive_check,
   input  logic                           done_valid,
   input  logic [SLOT_W-1:0]              done_slot,
   input  logic                           done_bad,
@@ -124,25 +125,34 @@ module cce_sched_work
 
   // parse check and forward decision
   // Each context checks the header against its own registers and the context field
-  // only selects the result, which keeps the context select off the bid's path.
+  // only selects the result, which keeps the context select off the bid's path. The
+  // check reads its own copy of the header fields, since the slot table and the map
+  // load the other copy into every row.
+  logic [CTX_W-1:0]    check_ctx;
+  logic [RANK_W-1:0]   check_owner;
+  logic [RANK_W-1:0]   check_pos;
   logic [CONTEXTS-1:0] parse_by_ctx;
   logic [CONTEXTS-1:0] forward_by_ctx;
   logic                parse_ok;
   logic                forward;
   logic [RANK_W-1:0]   forward_pos;
 
+  assign check_ctx = arrive_check[HDR_CTX_LSB +: CTX_W];
+  assign check_owner = arrive_check[HDR_OWNER_LSB +: RANK_W];
+  assign check_pos = arrive_check[HDR_POS_LSB +: RANK_W];
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       parse_by_ctx[c] = ctx_enabled[c]
-                      & ({1'b0, head_owner} < ctx_ring_size[c])
-                      & ({1'b0, head_pos} < ctx_ring_size[c])
-                      & ((arrive_class == CLASS_RING) | (head_owner == ctx_own_rank[c]));
-      forward_by_ctx[c] = (ctx_succ_rank[c] != head_owner) & (({1'b0, head_pos} + 6'd1) < ctx_ring_size[c]);
+                      & ({1'b0, check_owner} < ctx_ring_size[c])
+                      & ({1'b0, check_pos} < ctx_ring_size[c])
+                      & ((arrive_class == CLASS_RING) | (check_owner == ctx_own_rank[c]));
+      forward_by_ctx[c] = (ctx_succ_rank[c] != check_owner) & (({1'b0, check_pos} + 6'd1) < ctx_ring_size[c]);
     end
   end
 
-  assign parse_ok = parse_by_ctx[head_ctx];
-  assign forward = parse_ok & forward_by_ctx[head_ctx];
+  assign parse_ok = parse_by_ctx[check_ctx];
+  assign forward = parse_ok & forward_by_ctx[check_ctx];
   assign forward_pos = (arrive_class == CLASS_RING) ? head_pos + RANK_W'(1) : RANK_W'(1);
 
   assign bid_valid = arrive_valid & forward;
@@ -433,7 +443,9 @@ module cce_sched_work
   assign refill_slot = stage_slot;
 
   assign take_refill = stage_ready & admit[stage_kind] & ~stage_drop & ~take_arrive & ~take_root & ~take_done;
-  assign stage_drop = stage_valid & done_valid & ~done_good & (stage_slot == done_slot) & stage_kind[1];
+  // A slot with a forward was never marked bad at its arrival, so only the end
+  // report can make it bad here, and the bad flag lookup stays off the insertion.
+  assign stage_drop = stage_valid & done_valid & done_bad & (stage_slot == done_slot) & stage_kind[1];
   assign stage_return = stage_valid & ~admit[stage_kind] & ~stage_drop;
   assign stage_load = (|refill_ready) & (~stage_valid | take_refill);
 
@@ -498,10 +510,29 @@ module cce_sched_work
   end
 
   // pending bitmaps
-  // A chunk found bad before its forward left the bitmap loses the forward here.
+  // A chunk found bad before its forward left the bitmap loses the forward here,
+  // unless the refill takes that slot in the same cycle. The refill takes it when no
+  // lower slot of its kind is pending, and we test that against the end report's own
+  // slot, which keeps the refill search off the drop.
   logic [3:0][SLOTS-1:0] pending_set;
   logic [3:0][SLOTS-1:0] pending_clear;
   logic [SLOTS-1:0]      drop_forward;
+  logic [SLOTS-1:0]      below_done;
+  logic [3:0]            lowest_pending;
+  logic [3:0]            forward_drop;
+
+  assign below_done = (SLOTS'(1) << done_slot) - SLOTS'(1);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lowest_pending[k] = ~|(pending[k] & below_done);
+      forward_drop[k] = 1'b0;
+    end
+    for (int k = 2; k < 4; k++) begin
+      forward_drop[k] = done_valid & done_bad & pending[k][done_slot]
+                      & ~(stage_load & (refill_kind == 2'(k)) & lowest_pending[k]);
+    end
+  end
 
   always_comb begin
     pending_set = '0;
@@ -525,14 +556,29 @@ module cce_sched_work
     if (stage_drop) begin
       drop_forward[done_slot] = 1'b1;
     end
-    if (done_valid & ~done_good) begin
-      for (int k = 2; k < 4; k++) begin
-        if (pending[k][done_slot] & ~pending_clear[k][done_slot]) begin
-          pending_clear[k][done_slot] = 1'b1;
-          drop_forward[done_slot] = 1'b1;
-        end
+    for (int k = 2; k < 4; k++) begin
+      if (forward_drop[k]) begin
+        pending_clear[k][done_slot] = 1'b1;
+        drop_forward[done_slot] = 1'b1;
       end
     end
+  end
+
+  // The gate enables come from the events themselves, not from the wide set and
+  // clear vectors, which settle late.
+  logic [3:0] pending_touch;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pending_touch[k] = (late_arrive & ~take_arrive & (late_arrive_kind == 2'(k)))
+                       | (late_root & ~take_root & (late_root_kind == 2'(k)))
+                       | (stage_load & (refill_kind == 2'(k)))
+                       | (stage_return & (stage_kind == 2'(k)))
+                       | ~rst_n;
+    end
+    pending_touch[KIND_DELIVER] = pending_touch[KIND_DELIVER] | (late_done & ~take_done);
+    pending_touch[KIND_LAP_ENTRY] = pending_touch[KIND_LAP_ENTRY] | (done_valid & done_bad);
+    pending_touch[KIND_CONTINUE] = pending_touch[KIND_CONTINUE] | (done_valid & done_bad);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_pending
@@ -541,7 +587,7 @@ module cce_sched_work
 
     cce_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((|pending_set[k]) | (|pending_clear[k]) | ~rst_n),
+      .enable    (pending_touch[k]),
       .scan_en   (scan_en),
       .gated_clk (pending_clk)
     );
@@ -555,6 +601,9 @@ module cce_sched_work
     end
 
     assign pending[k] = bits_q;
+
+    assert property (@(posedge clk) disable iff (!rst_n) (|pending_set[k]) | (|pending_clear[k]) |-> pending_touch[k])
+      else $error("work: pending bitmap %0d changed with its clock gated", k);
   end
 
   // release, one slot a cycle, when the lookup port is free
@@ -658,7 +707,7 @@ module cce_sched_work
   // checks
   logic unused_fields;
 
-  assign unused_fields = refill_found ^ (^release_first) ^ (^arrive_hdr[HDR_W-1:HDR_LEN_LSB+LEN_W]) ^ (^arrive_hdr[HDR_DEST_LSB +: ADDR_W]);
+  assign unused_fields = (^arrive_check[HDR_CHUNK_LSB +: CHUNK_W]) ^ refill_found ^ (^release_first) ^ (^arrive_hdr[HDR_W-1:HDR_LEN_LSB+LEN_W]) ^ (^arrive_hdr[HDR_DEST_LSB +: ADDR_W]);
 
   assert property (@(posedge clk) disable iff (!rst_n) arrive_valid |-> !active[arrive_slot])
     else $error("work: chunk arrived in slot %0d, which is in use", arrive_slot);
@@ -672,5 +721,9 @@ module cce_sched_work
     else $error("work: host delivery finished slot %0d, which had no delivery", hx_done_slot);
   assert property (@(posedge clk) disable iff (!rst_n) root_valid |-> !hold_valid | hold_leave)
     else $error("work: root chunk while the last one still waits for the ring order");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   done_valid & (pending[KIND_LAP_ENTRY][done_slot] | pending[KIND_CONTINUE][done_slot]
+                                 | (stage_valid & stage_kind[1] & (stage_slot == done_slot))) |-> !bad[done_slot])
+    else $error("work: slot %0d holds a forward but was marked bad at its arrival", done_slot);
 
 endmodule
