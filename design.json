@@ -61,22 +61,21 @@
     "files": [
       "tb/azulene_cce_tb.sv"
     ],
-    "inc": [
-      "model"
-    ],
+    "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=bubbles",
-      "+test=parse",
-      "+test=framing",
-      "+test=contexts",
-      "+test=credits",
-      "+test=stall",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=registers"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=grants +seed=1",
+      "+test=bubbles +seed=2",
+      "+test=parse +seed=3",
+      "+test=framing +seed=4",
+      "+test=contexts +seed=5",
+      "+test=credits +seed=6",
+      "+test=stall +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=registers +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

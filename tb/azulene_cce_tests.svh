@@ -1,0 +1,1062 @@
+// Runs of the top-level testbench, included in azulene_cce_tb
+
+  localparam int CHUNK_BYTES = DATA_FLITS * BEAT_BYTES;
+
+  task automatic wait_until_flits(longint count, int limit, string what);
+    int waited = 0;
+    while (tx_flits < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: only %0d egress flits after %0d cycles", what, tx_flits, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_and_settle(RingJob job, string phase);
+    rx_jobs.push_back(job);
+    wait_quiet(3000, phase);
+  endtask
+
+  // the same chunk with another header; the CRC is recomputed only when asked
+  function automatic RingJob with_header(RingJob base, header_t header, logic cls, bit fix_crc);
+    RingJob job = RingJob::chunk(header, cls, base.payload);
+    if (!fix_crc) begin
+      job.crc[FLITS_PER_CHUNK-1] = base.crc[FLITS_PER_CHUNK-1];
+      job.good = 0;
+    end
+    return job;
+  endfunction
+
+  function automatic header_t set_field(header_t header, int lsb, int width, int value);
+    header_t changed = header;
+    for (int i = 0; i < width; i++) begin
+      changed[lsb + i] = value[i];
+    end
+    return changed;
+  endfunction
+
+  // a full chunk of a message rooted elsewhere
+  function automatic RingJob forwarded_chunk(int ctx, int chunk, int message);
+    return arriving_chunk(ctx, chunk, CHUNK_BYTES, message, 0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload: back-to-back root chunks, then forwards mixed in
+
+  task automatic test_workload();
+    int rate;
+    bring_up();
+    plan_ring(4, 0, 1);
+    program_context(0, 0);
+    program_context(1, 2);
+    read_baseline();
+
+    measure_start();
+    host_queue.push_back(host_message(0, 64 * CHUNK_BYTES - 100, 1, 0, 0));
+    wait_until_flits(180, 2000, "root chunks");
+    queue_ring_message(1, 48, CHUNK_BYTES, 2, 0);
+    wait_quiet(30000, "workload");
+
+    rate = egress_rate();
+    $display("workload: %0d egress flits from cycle %0d to %0d", tx_flits, tx_first_cycle, tx_last_cycle);
+    $display("FIGURE egress_flits_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("ring egress carried %0d flits per 1000 cycles, the specification requires 1000", rate));
+    end
+    check_counters(0, "workload");
+    check_counters(1, "workload");
+    check_slots_and_strays("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Idle-ring latency, lanes, back-to-back grants
+
+  task automatic test_latency();
+    RingJob job;
+    int first;
+    bring_up();
+    plan_ring(4, 3, 1);
+    program_context(0, 0);
+    program_context(1, 3);
+    read_baseline();
+
+    // a continuing chunk and a lap entry, each alone on the ring, lanes marked
+    job = arriving_chunk(0, 2, CHUNK_BYTES, 1, 1);
+    job.idle_ring = 1;
+    send_and_settle(job, "forward of a continuing chunk");
+    job = arriving_chunk(0, 3, CHUNK_BYTES, 1, 1);
+    job.idle_ring = 1;
+    send_and_settle(job, "forward of a lap entry");
+    job = arriving_chunk(0, 6, 130, 1, 0);
+    job.idle_ring = 1;
+    send_and_settle(job, "forward of a short chunk");
+    if (tx_latency_max < 0) begin
+      fail("no forward latency was measured");
+    end
+    $display("FIGURE forward_latency_cycles %0d", tx_latency_max);
+    if (tx_latency_max > 11) begin
+      fail($sformatf("forward latency %0d cycles, the specification's limit is 11", tx_latency_max));
+    end
+
+    // root scatter with marked lanes
+    host_queue.push_back(host_message(1, 2 * CHUNK_BYTES, 3, 0, 1));
+    wait_quiet(3000, "root scatter");
+
+    check_counters(0, "latency");
+    check_counters(1, "latency");
+    check_slots_and_strays("latency");
+  endtask
+
+  task automatic check_contiguous(int first, int count, string what);
+    if (tx_log.size() != first + count) begin
+      fail($sformatf("%s: %0d egress chunks, expected %0d", what, tx_log.size() - first, count));
+      return;
+    end
+    for (int i = first + 1; i < first + count; i++) begin
+      if (tx_log[i].head_cycle != tx_log[i-1].tail_cycle + 1) begin
+        fail($sformatf("%s: %0d idle cycles between %s and %s", what, tx_log[i].head_cycle - tx_log[i-1].tail_cycle - 1,
+                       ChunkFormat::text(tx_log[i-1].header), ChunkFormat::text(tx_log[i].header)));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-to-back grants
+
+  task automatic test_grants();
+    int first;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(0, 1);
+    program_context(1, 3);
+    read_baseline();
+
+    // The host writes a chunk in eight cycles and egress takes nine, so from the
+    // fourth chunk on each is ready before the one ahead of it has left.
+    first = tx_log.size();
+    host_queue.push_back(host_message(0, 12 * CHUNK_BYTES, 1, 0, 0));
+    wait_quiet(3000, "root chunks");
+    if (tx_log.size() == first + 12) begin
+      check_contiguous(first + 3, 9, "ready root chunks");
+      for (int i = 0; i < 12; i++) begin
+        if (header_chunk(tx_log[first + i].header) != i) begin
+          fail($sformatf("root chunk %0d left in place %0d, not in grant order", header_chunk(tx_log[first + i].header),
+                         i));
+        end
+      end
+    end else begin
+      fail($sformatf("root chunks: %0d egress chunks, expected 12", tx_log.size() - first));
+    end
+
+    // root chunks granted while early forwards hold the egress leave without a gap
+    enable_context(0);
+    first = tx_log.size();
+    for (int i = 0; i < 6; i++) begin
+      rx_jobs.push_back(forwarded_chunk(1, 4 * i, 2));
+    end
+    host_queue.push_back(host_message(0, 2 * CHUNK_BYTES, 3, 0, 0));
+    wait_quiet(3000, "forwards and root chunks");
+    check_contiguous(first, 8, "forwards and root chunks");
+
+    check_counters(0, "grants");
+    check_counters(1, "grants");
+    check_slots_and_strays("grants");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DMA bubbles inside root chunks, egress throughput held
+
+  task automatic test_bubbles();
+    HostMessage message;
+    int rate;
+    bring_up();
+    plan_ring(4, 2, 1);
+    program_context(0, 2);
+    read_baseline();
+
+    // The first six chunks come without bubbles, which leaves five cycles of
+    // slack for the bank phase of later chunks; a bubble in most chunks after
+    // that keeps the host exactly as fast as the egress.
+    measure_start();
+    message = host_message(0, 64 * CHUNK_BYTES, 4, 80, 0);
+    for (int beat = 0; beat < 6 * DATA_FLITS; beat++) begin
+      message.idle_before[beat] = 0;
+    end
+    host_queue.push_back(message);
+    wait_quiet(20000, "bubbles");
+
+    rate = egress_rate();
+    $display("bubbles: %0d egress flits from cycle %0d to %0d, %0d flits per 1000 cycles", tx_flits,
+             tx_first_cycle, tx_last_cycle, rate);
+    if (rate < 1000) begin
+      fail($sformatf("with DMA bubbles ring egress carried %0d flits per 1000 cycles, not 1000", rate));
+    end
+    check_counters(0, "bubbles");
+    check_slots_and_strays("bubbles");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Parse check: corrupted context, owner and position
+
+  task automatic test_parse();
+    RingJob base;
+    header_t header;
+    int other_owner;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(0, 3);
+    program_context(1, 2);
+    read_baseline();
+
+    base = forwarded_chunk(0, 0, 1);
+    send_and_settle(base, "good chunk");
+
+    // a disabled context in the head
+    base = forwarded_chunk(0, 40, 1);
+    header = set_field(base.header, HDR_CTX_LSB, CTX_W, 5);
+    send_and_settle(with_header(base, header, CLASS_RING, 1), "context 5 not enabled");
+
+    // owner beyond the ring size, then a good chunk that carries the error bit
+    base = forwarded_chunk(0, 44, 1);
+    header = set_field(base.header, HDR_OWNER_LSB, RANK_W, ring_size + 3);
+    send_and_settle(with_header(base, header, CLASS_RING, 1), "owner beyond the ring");
+    send_and_settle(forwarded_chunk(0, 4, 1), "good chunk after a bad owner");
+    send_and_settle(forwarded_chunk(0, 8, 1), "second good chunk");
+
+    // position beyond the ring size
+    base = forwarded_chunk(0, 48, 1);
+    header = set_field(base.header, HDR_POS_LSB, RANK_W, ring_size);
+    send_and_settle(with_header(base, header, CLASS_RING, 1), "position beyond the ring");
+    send_and_settle(forwarded_chunk(0, 12, 1), "good chunk after a bad position");
+
+    // a scatter head that names another owner
+    other_owner = rank_at[(dut_position + 2) % ring_size];
+    base = forwarded_chunk(0, 52, 1);
+    header = set_field(set_field(base.header, HDR_OWNER_LSB, RANK_W, other_owner), HDR_POS_LSB, RANK_W, 0);
+    send_and_settle(with_header(base, header, CLASS_SCATTER, 1), "scatter head for another owner");
+    send_and_settle(forwarded_chunk(0, 16, 1), "good chunk after a misdirected scatter");
+
+    // a ring chunk whose owner took a bit error: its slot and credit stay in the ring class
+    base = forwarded_chunk(0, 56, 1);
+    header = set_field(base.header, HDR_OWNER_LSB, RANK_W, 31);
+    send_and_settle(with_header(base, header, CLASS_RING, 0), "ring chunk with a corrupted owner");
+    send_and_settle(forwarded_chunk(0, 20, 1), "good chunk after a corrupted owner");
+
+    // the hop limit and the successor as owner end the lap here
+    header = set_field(forwarded_chunk(0, 24, 1).header, HDR_POS_LSB, RANK_W, ring_size - 1);
+    header = set_field(header, HDR_OWNER_LSB, RANK_W, rank_at[(dut_position + 3) % ring_size]);
+    send_and_settle(with_header(forwarded_chunk(0, 24, 1), header, CLASS_RING, 1), "last hop");
+    header = set_field(forwarded_chunk(0, 25, 1).header, HDR_OWNER_LSB, RANK_W, rank_at[successor_position()]);
+    send_and_settle(with_header(forwarded_chunk(0, 25, 1), header, CLASS_RING, 1), "successor is the owner");
+
+    // a scatter chunk this peer owns enters its lap here
+    send_and_settle(forwarded_chunk(0, 1, 1), "scatter chunk owned here");
+
+    // the other context counts its own error
+    base = forwarded_chunk(1, 4, 2);
+    header = set_field(base.header, HDR_OWNER_LSB, RANK_W, 17);
+    send_and_settle(with_header(base, header, CLASS_RING, 0), "context 1 corrupted owner");
+    send_and_settle(forwarded_chunk(1, 8, 2), "context 1 good chunk");
+
+    check_counters(0, "parse");
+    check_counters(1, "parse");
+    reg_expect(context_register(5, 3), 32'h0000_FF00, 32'(model.errors[5]) << 8, "parse: context 5 errors");
+    check_slots_and_strays("parse");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Framing faults: CRC, truncation, gap, head inside, tail early and late
+
+  task automatic test_framing();
+    RingJob job;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(0, 3);
+    read_baseline();
+
+    // CRC error in D3
+    job = forwarded_chunk(0, 0, 1);
+    job.data[4][77] = ~job.data[4][77];
+    job.good = 0;
+    send_and_settle(job, "CRC error");
+    send_and_settle(forwarded_chunk(0, 4, 1), "good chunk after a CRC error");
+
+    // the upstream stops after D1
+    job = forwarded_chunk(0, 8, 1);
+    for (int i = 0; i < 6; i++) begin
+      void'(job.data.pop_back());
+      void'(job.head.pop_back());
+      void'(job.tail.pop_back());
+      void'(job.crc.pop_back());
+      void'(job.gap_before.pop_back());
+    end
+    job.good = 0;
+    send_and_settle(job, "truncated after D1");
+    send_and_settle(forwarded_chunk(0, 12, 1), "good chunk after a truncated one");
+
+    // a two-cycle gap before D4; D4 to D7 then fall outside any chunk
+    job = forwarded_chunk(0, 16, 1);
+    job.gap_before[5] = 2;
+    job.good = 0;
+    expected_strays += 4;
+    send_and_settle(job, "gap before D4");
+    send_and_settle(forwarded_chunk(0, 20, 1), "good chunk after a gap");
+
+    // a head after D3 ends the open chunk and starts its own
+    job = forwarded_chunk(0, 24, 1);
+    for (int i = 0; i < 4; i++) begin
+      void'(job.data.pop_back());
+      void'(job.head.pop_back());
+      void'(job.tail.pop_back());
+      void'(job.crc.pop_back());
+      void'(job.gap_before.pop_back());
+    end
+    job.good = 0;
+    rx_jobs.push_back(job);
+    rx_jobs.push_back(forwarded_chunk(0, 28, 1));
+    wait_quiet(3000, "head inside a chunk");
+    send_and_settle(forwarded_chunk(0, 32, 1), "good chunk after a head inside");
+
+    // tail on D6
+    job = forwarded_chunk(0, 36, 1);
+    job.tail[7] = 1;
+    job.crc[7] = job.crc[8];
+    void'(job.data.pop_back());
+    void'(job.head.pop_back());
+    void'(job.tail.pop_back());
+    void'(job.crc.pop_back());
+    void'(job.gap_before.pop_back());
+    job.good = 0;
+    send_and_settle(job, "tail on D6");
+    send_and_settle(forwarded_chunk(0, 40, 1), "good chunk after an early tail");
+
+    // no tail on D7, and one more flit with the tail
+    job = forwarded_chunk(0, 44, 1);
+    job.add_flit(job.data[8], 0, 1, job.crc[8], 0);
+    job.tail[8] = 0;
+    job.crc[8] = '0;
+    job.good = 0;
+    expected_strays += 1;
+    send_and_settle(job, "tail after D7");
+    send_and_settle(forwarded_chunk(0, 48, 1), "good chunk after a late tail");
+
+    // lone flits outside any chunk
+    rx_jobs.push_back(stray_job(0, 0, CLASS_RING));
+    rx_jobs.push_back(stray_job(0, 1, CLASS_SCATTER));
+    expected_strays += 2;
+    wait_quiet(2000, "lone flits");
+
+    // a scatter chunk owned here, with a CRC error, is forwarded stomped
+    job = forwarded_chunk(0, 1, 1);
+    job.data[8][300] = ~job.data[8][300];
+    job.good = 0;
+    send_and_settle(job, "CRC error in a lap entry");
+    send_and_settle(forwarded_chunk(0, 52, 1), "good chunk after a bad lap entry");
+
+    check_counters(0, "framing");
+    check_slots_and_strays("framing");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Three contexts rooted at different peers, hosts saturating
+
+  task automatic test_contexts();
+    bring_up();
+    plan_ring(3, 0, 1);
+    program_context(0, 0);
+    program_context(1, 1);
+    program_context(2, 2);
+    read_baseline();
+
+    echo_context[0] = 1;
+    host_queue.push_back(host_message(0, 96 * CHUNK_BYTES, 5, 10, 0));
+    queue_ring_message(1, 48, CHUNK_BYTES, 6, 0);
+    queue_ring_message(2, 48, 300, 7, 1);
+    wait_quiet(40000, "three roots");
+    echo_context[0] = 0;
+
+    check_counters(0, "three roots");
+    check_counters(1, "three roots");
+    check_counters(2, "three roots");
+    check_slots_and_strays("three roots");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Credits per class, full slot pool and ready list
+
+  task automatic wait_delivered(int c, int limit, string phase);
+    int waited = 0;
+    while (model.host_required_for(c) != 0 || rx_jobs.size() != 0 || rx_job != null) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d deliveries of context %0d still due after %0d cycles", phase,
+                       model.host_required_for(c), c, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_credits();
+    int ring_before;
+    int first;
+    int waited;
+    logic [31:0] value;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(0, 1);
+    program_context(1, 3);
+    program_context(2, 2);
+    read_baseline();
+
+    // two lap entries wait while exactly 18 ring credits are granted
+    egress_budget[CLASS_RING] = 0;
+    egress_up_request = 0;
+    wait_cycles(12);
+    egress_up_request = 1;
+    wait_cycles(60);
+    host_queue.push_back(host_message(0, 6 * CHUNK_BYTES, 8, 0, 0));
+    waited = 0;
+    while (tx_chunks_class[CLASS_SCATTER] < 4 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    ring_before = tx_chunks_class[CLASS_RING];
+    first = tx_log.size();
+    egress_budget[CLASS_RING] = 18;
+    wait_cycles(400);
+    if (tx_chunks_class[CLASS_RING] - ring_before != 1) begin
+      fail($sformatf("%0d lap entries left on 18 ring credits, expected 1",
+                     tx_chunks_class[CLASS_RING] - ring_before));
+    end else if (header_chunk(tx_log[first].header) != 1) begin
+      fail($sformatf("lap entry of chunk %0d left first, chunk 1 is older", header_chunk(tx_log[first].header)));
+    end
+    egress_budget[CLASS_RING] = -1;
+    wait_quiet(3000, "lap entries on 18 credits");
+    check_counters(0, "lap entries on 18 credits");
+
+    // scatter credits withheld under a scatter-heavy root: ring chunks still reach the host
+    enable_context(0);
+    egress_budget[CLASS_SCATTER] = 0;
+    host_queue.push_back(host_message(0, 48 * CHUNK_BYTES, 9, 0, 0));
+    wait_cycles(500);
+    queue_ring_message(1, 24, CHUNK_BYTES, 10, 0);
+    wait_delivered(1, 5000, "scatter credits withheld");
+    if (model.tx_required_for(1) != 0) begin
+      fail($sformatf("%0d forwards of context 1 stuck behind withheld scatter credits", model.tx_required_for(1)));
+    end
+    if (model.tx_required_for(0) == 0) begin
+      fail("scatter chunks did not wait for credit, so the withheld case was not reached");
+    end
+    egress_budget[CLASS_SCATTER] = -1;
+    wait_quiet(6000, "scatter credits withheld");
+    check_counters(0, "scatter credits withheld");
+    check_counters(1, "scatter credits withheld");
+
+    // ring credits withheld: forwards wait, deliveries go on
+    egress_budget[CLASS_RING] = 0;
+    queue_ring_message(2, 24, CHUNK_BYTES, 11, 0);
+    wait_cycles(100);
+    waited = 0;
+    while ((model.host_required_for(2) != 0 || rx_jobs.size() != 0) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.host_required_for(2) != 0) begin
+      fail($sformatf("%0d deliveries of context 2 stuck behind withheld ring credits", model.host_required_for(2)));
+    end
+    if (model.tx_required_for(2) == 0) begin
+      fail("forwards did not wait for ring credit, so the withheld case was not reached");
+    end
+    egress_budget[CLASS_RING] = -1;
+    wait_quiet(6000, "ring credits withheld");
+    check_counters(2, "ring credits withheld");
+
+    // every slot the host may take is in use, the ready list overflows
+    enable_context(0);
+    enable_context(1);
+    egress_budget[CLASS_SCATTER] = 0;
+    egress_budget[CLASS_RING] = 0;
+    host_queue.push_back(host_message(0, 128 * CHUNK_BYTES, 12, 0, 0));
+    waited = 0;
+    while (!(host_current != null && host_current.blocked_max >= 300) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (host_current == null || host_current.blocked_max < 300) begin
+      fail("the host was never held off for 300 cycles with egress blocked");
+    end
+    reg_read(REG_FREE, value);
+    $display("free slots with the host held off: %0d", value[7:0]);
+    if (value[7:0] > RING_RESERVE + SCATTER_RESERVE) begin
+      fail($sformatf("host held off with %0d free slots, more than the %0d reserved", value[7:0],
+                     RING_RESERVE + SCATTER_RESERVE));
+    end
+    for (int i = 0; i < 8; i++) begin
+      rx_jobs.push_back(arriving_chunk(1, 4 * i + successor_position(), CHUNK_BYTES, 13, 0));
+    end
+    wait_delivered(1, 4000, "ring chunks with the pool full");
+    egress_budget[CLASS_SCATTER] = -1;
+    egress_budget[CLASS_RING] = -1;
+    wait_quiet(20000, "full pool");
+    check_counters(0, "full pool");
+    check_counters(1, "full pool");
+    check_slots_and_strays("credits");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long host_out_tready stall, then random back-pressure
+
+  task automatic test_stall();
+    longint stall_start;
+    int first;
+    int waited = 0;
+    bring_up();
+    plan_ring(4, 2, 1);
+    program_context(1, 0);
+    read_baseline();
+
+    sink_stall = 1;
+    stall_start = cycle;
+    queue_ring_message(1, 100, CHUNK_BYTES, 13, 0);
+    while ((model.tx_required_for(1) != 0 || rx_jobs.size() != 0 || rx_job != null) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.tx_required_for(1) != 0 || rx_jobs.size() != 0) begin
+      fail($sformatf("forwards held up by the stalled host: %0d due, %0d chunks not sent",
+                     model.tx_required_for(1), rx_jobs.size()));
+    end
+    while (cycle - stall_start < 3000) begin
+      @(posedge clk);
+    end
+    if (host_out_stalled_beats == 0) begin
+      fail("no delivery was offered during the stall");
+    end
+    sink_stall = 0;
+    wait_quiet(8000, "long stall");
+    check_counters(1, "long stall");
+
+    // random back-pressure: deliveries keep arrival order
+    enable_context(1);
+    first = host_log.size();
+    sink_ready_percent = 40;
+    queue_ring_message(1, 30, 200, 14, 0);
+    wait_quiet(8000, "random back-pressure");
+    for (int i = first + 1; i < host_log.size(); i++) begin
+      if (host_log[i].arrival < host_log[i-1].arrival) begin
+        fail($sformatf("chunk %0d delivered before chunk %0d, which arrived earlier", host_log[i-1].chunk,
+                       host_log[i].chunk));
+      end
+    end
+    sink_ready_percent = 100;
+    check_counters(1, "random back-pressure");
+    check_slots_and_strays("stall");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each reset alone in mid-traffic, and the partner's link going down
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] back_address;
+    logic [31:0] back_data;
+    int status;
+    bit lost;
+    HostMessage early;
+    RingJob early_flit;
+    int waited;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(0, 1);
+    program_context(1, 3);
+    read_baseline();
+
+    // core reset alone, held long enough to probe the register ring
+    host_queue.push_back(host_message(0, 48 * CHUNK_BYTES, 15, 0, 0));
+    queue_ring_message(1, 40, CHUNK_BYTES, 16, 0);
+    wait_cycles(300 + random_below(300));
+    core_reset_pin(1'b0);
+    flush_traffic();
+    expected_strays = 0;
+    reg_access(0, REG_ID, '0, value, status);
+    if (status != 1) begin
+      fail($sformatf("register read during the core reset answered status %0d, expected 1", status));
+    end
+    reg_access(1, context_register(2, 2), 32'h0123_4567, value, status);
+    if (status != 1) begin
+      fail($sformatf("register write during the core reset answered status %0d, expected 1", status));
+    end
+
+    // accesses in the first cycle after the reset ends
+    early = host_message(0, 2 * CHUNK_BYTES, 17, 0, 0);
+    host_queue.push_back(early);
+    early_flit = stray_job(0, 0, CLASS_RING);
+    early_flit.ignore_up = 1;
+    core_reset_pin(1'b1);
+    early_flit.not_before = reset_rise_cycle + RELEASE_EDGES;
+    rx_jobs.push_back(early_flit);
+    expected_strays = 1;
+    repeat (RELEASE_EDGES) @(posedge clk);
+    reg_access(0, REG_ID, '0, value, status);
+    if (!(status == 1 || (status == 0 && value == ID_VALUE))) begin
+      fail($sformatf("first read after the core reset: status %0d, data %08h", status, value));
+    end
+    wait_links_up(3000);
+    waited = 0;
+    while (!early.done && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!early.done) begin
+      fail("a message offered as the core reset ended was not taken and dropped");
+    end
+    reg_expect(context_register(0, 3), 32'h0000_FF07, 32'h0000_0100, "after the core reset: context 0 status");
+    reg_expect(context_register(0, 0), '1, '0, "after the core reset: context 0 control");
+    reg_expect(context_register(0, 1), '1, '0, "after the core reset: context 0 ring");
+    reg_expect(context_register(0, 2), '1, '0, "after the core reset: context 0 successor");
+    reg_expect(context_register(2, 2), '1, '0, "after the core reset: write during the reset");
+    reg_expect(order_register(0, 0, 0), '1, '0, "after the core reset: ring order address");
+    reg_expect(order_register(0, 0, 1), '1, '0, "after the core reset: ring order rank");
+    reg_expect(REG_STRAY, 32'h0000_FFFF, 32'(expected_strays), "after the core reset: flit before ring_rx_up");
+
+    program_context(0, 1);
+    program_context(1, 3);
+    read_baseline();
+    host_queue.push_back(host_message(0, 24 * CHUNK_BYTES, 18, 0, 0));
+    queue_ring_message(1, 24, CHUNK_BYTES, 19, 0);
+    wait_quiet(8000, "traffic after the core reset");
+    check_counters(0, "after the core reset");
+    check_counters(1, "after the core reset");
+
+    // register ring reset alone in mid-traffic: the core keeps its traffic and configuration
+    enable_context(0);
+    enable_context(1);
+    host_queue.push_back(host_message(0, 40 * CHUNK_BYTES, 20, 0, 0));
+    queue_ring_message(1, 40, CHUNK_BYTES, 21, 0);
+    wait_cycles(200);
+    fork
+      cfg_frame(address_beat(1, context_register(2, 2), 0), 32'h00AB_CDEF, back_address, back_data, lost);
+      begin
+        repeat (2) @(posedge cfg_clk);
+        cfg_reset_pin(1'b0);
+        #(20.0);
+        cfg_reset_pin(1'b1);
+      end
+    join
+    repeat (RELEASE_EDGES) @(posedge cfg_clk);
+    reg_expect(context_register(0, 1), '1, {11'h0, 5'(rank_at[successor_position()]), 3'h0,
+               5'(rank_at[dut_position]), 2'h0, 6'(ring_size)}, "first read after the register ring reset");
+    reg_read(context_register(2, 2), value);
+    if (value != 32'h0 && value != 32'h00AB_CDEF) begin
+      fail($sformatf("write lost in the register ring reset left %08h", value));
+    end
+    wait_quiet(10000, "register ring reset in mid-traffic");
+    check_counters(0, "register ring reset");
+    check_counters(1, "register ring reset");
+
+    // the partner's side of egress goes down and comes back
+    enable_context(0);
+    enable_context(1);
+    host_queue.push_back(host_message(0, 40 * CHUNK_BYTES, 22, 0, 0));
+    queue_ring_message(1, 40, CHUNK_BYTES, 23, 0);
+    wait_cycles(300 + random_below(100));
+    egress_up_request = 0;
+    wait_cycles(100);
+    egress_up_request = 1;
+    wait_quiet(10000, "egress link down");
+    reg_expect(context_register(1, 4), 32'h0000_FFFF, 32'(model.delivered[1]), "egress link down: deliveries");
+    reg_expect(context_register(1, 3), 32'h0000_FF00, 32'h0, "egress link down: errors");
+    check_slots_and_strays("resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random start, minimum-length resets, resets in each cycle of a register transfer
+
+  task automatic wait_cfg_frame_start();
+    while (!(cfg_in_valid === 1'b1)) begin
+      @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic check_interrupted(bit lost, logic [31:0] back_address, logic [31:0] back_data, string what);
+    if (lost) begin
+      return;
+    end
+    if (!back_address[30]) begin
+      fail($sformatf("%s: frame came back unserved (%08h)", what, back_address));
+    end else if (back_address[29:28] == 2'd0 && back_data != ID_VALUE) begin
+      fail($sformatf("%s: status 0 with data %08h", what, back_data));
+    end else if (back_address[29:28] > 2'd1) begin
+      fail($sformatf("%s: status %0d", what, back_address[29:28]));
+    end
+  endtask
+
+  task automatic read_links_after(string what);
+    logic [31:0] value;
+    int status;
+    int tries = 0;
+    do begin
+      reg_access(0, REG_LINKS, '0, value, status);
+      tries++;
+    end while (status == 1 && tries < 20);
+    if (status != 0 || value[1:0] != 2'b11) begin
+      fail($sformatf("%s: link register status %0d, data %08h", what, status, value));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] back_address;
+    logic [31:0] back_data;
+    bit lost;
+    longint start;
+    int span;
+    int cfg_span;
+
+    // both resets at their minimum length from whatever state the run started in
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    reset_fall_cycle = 0;
+    #(20.0);
+    cfg_rst_n = 1'b1;
+    core_reset_pin(1'b1);
+    wait_links_up(3000);
+    wait_cycles(100);
+    if (tx_log.size() != 0 || host_log.size() != 0) begin
+      fail("output after the first reset with no traffic");
+    end
+
+    start = cycle;
+    reg_expect(REG_ID, '1, ID_VALUE, "identification");
+    span = int'(cycle - start);
+    cfg_span = int'(real'(span) * period_ns / CFG_PERIOD_NS) + 2;
+    $display("a register read takes %0d cycles, %0d of cfg_clk", span, cfg_span);
+
+    // core reset alone in each clk cycle of a register read
+    for (int offset = 0; offset <= span; offset++) begin
+      fork
+        cfg_frame(address_beat(0, REG_ID, 0), '0, back_address, back_data, lost);
+        begin
+          wait_cfg_frame_start();
+          repeat (offset) @(posedge clk);
+          core_reset(20.0);
+        end
+      join
+      if (lost) begin
+        fail($sformatf("core reset %0d cycles into a register read: the frame did not come back", offset));
+      end
+      check_interrupted(lost, back_address, back_data, $sformatf("core reset %0d cycles into a read", offset));
+      wait_links_up(3000);
+      read_links_after($sformatf("after a core reset %0d cycles into a read", offset));
+    end
+
+    // register ring reset alone in each cfg_clk cycle of a register read
+    for (int offset = 0; offset <= cfg_span; offset++) begin
+      fork
+        cfg_frame(address_beat(0, REG_ID, 0), '0, back_address, back_data, lost);
+        begin
+          wait_cfg_frame_start();
+          repeat (offset) @(posedge cfg_clk);
+          cfg_reset_pin(1'b0);
+          #(20.0);
+          cfg_reset_pin(1'b1);
+        end
+      join
+      check_interrupted(lost, back_address, back_data, $sformatf("register ring reset %0d cycles into a read", offset));
+      repeat (RELEASE_EDGES) @(posedge cfg_clk);
+      read_links_after($sformatf("first frame after a register ring reset %0d cycles into a read", offset));
+    end
+
+    // both together
+    for (int offset = 0; offset <= cfg_span; offset++) begin
+      logic [31:0] value;
+      int status;
+      fork
+        cfg_frame(address_beat(0, REG_ID, 0), '0, back_address, back_data, lost);
+        begin
+          wait_cfg_frame_start();
+          repeat (offset) @(posedge cfg_clk);
+          #(CFG_PERIOD_NS / 4.0);
+          reset_fall_cycle = cycle;
+          rst_n = 1'b0;
+          cfg_rst_n = 1'b0;
+          flush_traffic();
+          #(20.0);
+          reset_rise_cycle = cycle;
+          rst_n = 1'b1;
+          cfg_rst_n = 1'b1;
+        end
+      join
+      check_interrupted(lost, back_address, back_data, $sformatf("both resets %0d cycles into a read", offset));
+      repeat (RELEASE_EDGES) @(posedge cfg_clk);
+      reg_access(0, REG_ID, '0, value, status);
+      if (!(status == 1 || (status == 0 && value == ID_VALUE))) begin
+        fail($sformatf("first frame after both resets %0d cycles into a read: status %0d, data %08h", offset, status,
+                       value));
+      end
+      wait_links_up(3000);
+      read_links_after($sformatf("after both resets %0d cycles into a read", offset));
+    end
+
+    // the core still works
+    plan_ring(4, 2, 1);
+    program_context(0, 2);
+    program_context(1, 1);
+    read_baseline();
+    expected_strays = 0;
+    host_queue.push_back(host_message(0, 8 * CHUNK_BYTES, 24, 20, 0));
+    queue_ring_message(1, 8, CHUNK_BYTES, 25, 0);
+    wait_quiet(6000, "traffic after the reset sweep");
+    check_counters(0, "reset sweep");
+    check_counters(1, "reset sweep");
+    check_slots_and_strays("reset sweep");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring: registers, hop count, ring order, map read-back
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] back_address;
+    logic [31:0] back_data;
+    bit lost;
+    int status;
+    int unknown [9] = '{'h0004, 'h00FF, 'h0106, 'h010F, 'h0180, 'h1200, 'h2400, 'h3000, 'hFFFF};
+    RingJob job;
+    HostMessage second;
+    bring_up();
+
+    reg_expect(REG_ID, '1, ID_VALUE, "identification");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, '1, ID_VALUE, "identification after a write");
+    reg_expect(REG_LINKS, 32'h3, 32'h3, "link state");
+    reg_expect(REG_STRAY, 32'hFFFF, 32'h0, "stray flits");
+    foreach (unknown[i]) begin
+      reg_access(0, unknown[i], '0, value, status);
+      if (status != 2) begin
+        fail($sformatf("read of %04h, which holds no register, answered status %0d", unknown[i], status));
+      end
+      reg_access(1, unknown[i], 32'h5555_AAAA, value, status);
+      if (status != 2) begin
+        fail($sformatf("write to %04h, which holds no register, answered status %0d", unknown[i], status));
+      end
+    end
+
+    // frames for other nodes pass with the hop count less one, served ones unchanged
+    cfg_frame(address_beat(0, REG_ID, 1), 32'h1234_5678, back_address, back_data, lost);
+    if (lost || back_address != address_beat(0, REG_ID, 0) || back_data != 32'h1234_5678) begin
+      fail($sformatf("frame with hop count 1 came back as %08h %08h", back_address, back_data));
+    end
+    cfg_frame(address_beat(1, context_register(0, 2), 15), 32'h0000_0777, back_address, back_data, lost);
+    if (lost || back_address != address_beat(1, context_register(0, 2), 14)) begin
+      fail($sformatf("frame with hop count 15 came back as %08h", back_address));
+    end
+    cfg_frame(32'h6000_0001, 32'hCAFE_F00D, back_address, back_data, lost);
+    if (lost || back_address != 32'h6000_0001 || back_data != 32'hCAFE_F00D) begin
+      fail($sformatf("served frame came back changed, %08h %08h", back_address, back_data));
+    end
+    reg_expect(context_register(0, 2), '1, '0, "frames for other nodes write nothing here");
+
+    // context registers of every context
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [31:0] ring_word = {11'h0, 5'(next_random()), 3'h0, 5'(next_random()), 2'h0, 6'(1 + random_below(32))};
+      logic [31:0] successor = {3'h0, 29'(next_random())};
+      reg_write(context_register(c, 1), ring_word | 32'hFFE0_E0C0);
+      reg_write(context_register(c, 2), successor | 32'hE000_0000);
+      reg_write(context_register(c, 0), 32'h2);
+      reg_expect(context_register(c, 1), 32'h001F_1F3F, ring_word, $sformatf("context %0d ring word", c));
+      reg_expect(context_register(c, 2), 32'h1FFF_FFFF, successor, $sformatf("context %0d successor", c));
+      reg_expect(context_register(c, 0), 32'h3, 32'h2, $sformatf("context %0d control", c));
+      reg_expect(context_register(c, 3), 32'h0000_FF07, 32'h0, $sformatf("context %0d status", c));
+      reg_write(context_register(c, 0), 32'h0);
+    end
+
+    // ring order entries
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        int position = (k == 0) ? 0 : (k == 1) ? 31 : random_below(32);
+        logic [31:0] address = {3'h0, 29'(next_random())};
+        logic [31:0] rank = 32'(random_below(32));
+        reg_write(order_register(c, position, 0), address);
+        reg_write(order_register(c, position, 1), rank);
+        reg_expect(order_register(c, position, 0), 32'h1FFF_FFFF, address,
+                   $sformatf("ring order %0d.%0d address", c, position));
+        reg_expect(order_register(c, position, 1), 32'h1F, rank, $sformatf("ring order %0d.%0d rank", c, position));
+      end
+    end
+
+    // traffic whose map entries are read back
+    plan_ring(4, 2, 1);
+    program_context(0, 2);
+    program_context(1, 0);
+    read_baseline();
+    reg_expect(context_register(0, 3), 32'h0000_FF07, 32'h1, "context 0 enabled");
+    host_queue.push_back(host_message(0, 5 * CHUNK_BYTES + 100, 26, 0, 0));
+    queue_ring_message(1, 7, 40, 27, 0);
+    wait_quiet(4000, "map traffic");
+    job = forwarded_chunk(1, 9, 27);
+    job.data[6][5] = ~job.data[6][5];
+    job.good = 0;
+    send_and_settle(job, "bad chunk for the map");
+    reg_expect(context_register(0, 3), 32'h0000_FF07, 32'h5, "context 0 message closed");
+    check_counters(0, "map traffic");
+    check_counters(1, "map traffic");
+
+    for (int chunk = 0; chunk < 6; chunk++) begin
+      int len = (chunk == 5) ? 100 : CHUNK_BYTES;
+      reg_expect(map_register(0, chunk), 32'h3FEE_001F, {2'b00, 10'(len), 3'd4, 12'h0, 5'(rank_at[chunk % 4])},
+                 $sformatf("map entry of root chunk %0d", chunk));
+    end
+    for (int chunk = 0; chunk < 7; chunk++) begin
+      int len = (chunk == 6) ? 40 : CHUNK_BYTES;
+      int owner_position = chunk % 4;
+      int pos = (owner_position == dut_position) ? 0 : (dut_position - owner_position + 4) % 4;
+      reg_expect(map_register(1, chunk), 32'h3FEE_03FF,
+                 {2'b00, 10'(len), 3'd4, 7'h0, 5'(pos), 5'(rank_at[owner_position])},
+                 $sformatf("map entry of received chunk %0d", chunk));
+    end
+    // the specification leaves open whether a bad chunk ends as bad or released once its forward is sent
+    reg_read(map_register(1, 9), value);
+    if (value[19:17] != 3'd3 && value[19:17] != 3'd4) begin
+      fail($sformatf("map entry of a bad chunk in state %0d", value[19:17]));
+    end
+    reg_expect(map_register(1, 100), 32'h000E_0000, 32'h0, "map entry never used");
+
+    // a second message before the context is enabled again is dropped and counted
+    second = host_message(0, 3 * CHUNK_BYTES, 28, 0, 0);
+    host_queue.push_back(second);
+    wait_quiet(3000, "second message");
+    if (!second.done) begin
+      fail("second message was not taken");
+    end
+    reg_expect(context_register(0, 3), 32'h0000_FF07, 32'h0000_0105, "second message counted");
+    enable_context(0);
+    reg_expect(context_register(0, 3), 32'h0000_FF07, 32'h1, "context 0 enabled again");
+    reg_expect(context_register(0, 5), 32'hFFFF, 32'h0, "sent count cleared");
+    reg_expect(map_register(0, 2), 32'h000E_0000, 32'h0, "map entry cleared");
+    host_queue.push_back(host_message(0, 4 * CHUNK_BYTES, 29, 0, 0));
+    wait_quiet(3000, "message after enabling again");
+    check_counters(0, "message after enabling again");
+    check_slots_and_strays("registers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  function automatic real watchdog_limit_us(string name);
+    case (name)
+      "reset_sweep": return 400.0;
+      "credits": return 150.0;
+      "resets": return 150.0;
+      default: return 80.0;
+    endcase
+  endfunction
+
+  // Each run has its own process, which keeps the generated code of one run apart
+  // from the others and the build short.
+  bit run_started = 0;
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "latency", "grants", "bubbles", "parse", "framing", "contexts", "credits", "stall", "resets", "reset_sweep", "registers": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "grants") begin
+      test_grants();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bubbles") begin
+      test_bubbles();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "parse") begin
+      test_parse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "framing") begin
+      test_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "contexts") begin
+      test_contexts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "credits") begin
+      test_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
