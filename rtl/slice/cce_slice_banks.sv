@@ -23,6 +23,21 @@ module cce_slice_banks (
 
   logic [127:0] read_data [4];
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, so a random start state cannot trip them
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`endif
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         chip_enable;
     logic         write_enable;
@@ -52,7 +67,7 @@ module cce_slice_banks (
 
 `ifndef SYNTHESIS
     bank_one_access : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_armed)
       $onehot0({ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]})
     ) else $error("bank %0d: two accesses at one edge (ri %b hi %b ro %b ho %b)",
                   b, ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]);

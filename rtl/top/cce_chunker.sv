@@ -654,14 +654,29 @@ module cce_chunker
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, so a random start state cannot trip them
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`endif
+
+`ifndef SYNTHESIS
   // A pushed beat must never land on an entry still waiting for its bank
   entry_free_on_push : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     push |-> !entry_valid[push_bank]
   ) else $error("host-in push onto occupied entry %0d", push_bank);
 
   record_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     open_record |-> !records_full
   ) else $error("chunk record overflow");
 `endif

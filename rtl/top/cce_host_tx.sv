@@ -511,13 +511,28 @@ module cce_host_tx
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, so a random start state cannot trip them
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`endif
+
+`ifndef SYNTHESIS
   queue_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     grant_valid_q |-> (grant_pointer - deliver_pointer) < (QUEUE_W+1)'(HXQ_DEPTH)
   ) else $error("host delivery grant queue overflow");
 
   delivery_known : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     capture |-> deliver_valid
   ) else $error("host delivery beat captured before its grant was loaded");
 `endif
