@@ -91,6 +91,29 @@ module cce_sched
   assign w_out = w_in;
   assign scan_out = '0;
 
+  // partition reset
+  // The core reset is registered once more, with one flop for each unit, so that
+  // its fan-out starts at a flop inside the partition. The units therefore leave
+  // reset one cycle after the pin, while the input registers below still use the
+  // pin, so that a transfer in the first cycle after reset is kept.
+  logic pool_rst_n;
+  logic ready_rst_n;
+  logic work_rst_n;
+  logic table_rst_n;
+  logic egress_rst_n;
+  logic ctx_rst_n;
+  logic map_rst_n;
+
+  always_ff @(posedge clk) begin
+    pool_rst_n <= rst_n;
+    ready_rst_n <= rst_n;
+    work_rst_n <= rst_n;
+    table_rst_n <= rst_n;
+    egress_rst_n <= rst_n;
+    ctx_rst_n <= rst_n;
+    map_rst_n <= rst_n;
+  end
+
   // input registers: pulses and levels
   logic [1:0] take_q;
   logic       arrive_q;
@@ -328,7 +351,6 @@ module cce_sched
   logic [1:0]               insert_kind;
   logic [SLOT_W-1:0]        insert_slot;
   logic [1:0]               insert_phase;
-  logic [1:0]               event_phase;
   logic [SLOT_W-1:0]        refill_slot;
   logic [1:0]               refill_phase;
   logic                     ring_grant_valid;
@@ -357,14 +379,17 @@ module cce_sched
   logic [RANK_W-1:0]        grant_table_owner;
   logic [RANK_W-1:0]        grant_table_pos;
   logic [LEN_W-1:0]         grant_table_len;
-  logic [SLOT_W-1:0]        event_slot;
-  logic [CTX_W-1:0]         event_ctx;
-  logic [CHUNK_W-1:0]       event_chunk;
+  logic [CTX_W-1:0]         done_ctx;
+  logic [CHUNK_W-1:0]       done_chunk;
+  logic [1:0]               done_phase;
+  logic [CTX_W-1:0]         release_ctx;
+  logic [CHUNK_W-1:0]       release_chunk;
 
   logic                     release_valid;
   logic [SLOT_W-1:0]        release_slot;
   logic [7:0]               free_count;
   logic                     pool_up;
+  logic                     order_ready;
 
   logic                     map_arrive_valid;
   logic [CTX_W+CHUNK_W-1:0] map_arrive_key;
@@ -382,8 +407,9 @@ module cce_sched
   // units
   cce_sched_pool u_pool (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (pool_rst_n),
     .scan_en       (scan_en),
+    .order_ready   (order_ready),
     .rx_take       (take_q),
     .hi_take       (hi_take_q),
     .release_valid (release_valid),
@@ -402,7 +428,7 @@ module cce_sched
     .ENTRIES (READY_ENTRIES)
   ) u_ready (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (ready_rst_n),
     .scan_en             (scan_en),
     .eg_credit           (credit_q),
     .eg_up               (up_q),
@@ -431,7 +457,7 @@ module cce_sched
 
   cce_sched_work u_work (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (work_rst_n),
     .scan_en            (scan_en),
     .arrive_valid       (arrive_q),
     .arrive_slot        (arrive_slot_q),
@@ -492,10 +518,11 @@ module cce_sched
     .table_root_pos     (table_root_pos),
     .table_root_len     (table_root_len),
     .table_root_phase   (table_root_phase),
-    .event_slot         (event_slot),
-    .event_ctx          (event_ctx),
-    .event_chunk        (event_chunk),
-    .event_phase        (event_phase),
+    .done_ctx           (done_ctx),
+    .done_chunk         (done_chunk),
+    .done_phase         (done_phase),
+    .release_ctx        (release_ctx),
+    .release_chunk      (release_chunk),
     .refill_slot        (refill_slot),
     .refill_phase       (refill_phase),
     .release_valid      (release_valid),
@@ -515,41 +542,45 @@ module cce_sched
   );
 
   cce_sched_slot_table u_table (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .arrive_write (table_arrive_write),
-    .arrive_slot  (arrive_slot_q),
-    .arrive_ctx   (table_arrive_ctx),
-    .arrive_chunk (table_arrive_chunk),
-    .arrive_owner (table_arrive_owner),
-    .arrive_pos   (table_arrive_pos),
-    .arrive_len   (table_arrive_len),
-    .arrive_phase (arrive_phase_q),
-    .root_write   (table_root_write),
-    .root_slot    (table_root_slot),
-    .root_ctx     (table_root_ctx),
-    .root_chunk   (table_root_chunk),
-    .root_owner   (table_root_owner),
-    .root_pos     (table_root_pos),
-    .root_len     (table_root_len),
-    .root_phase   (table_root_phase),
-    .grant_slot   (grant_table_slot),
-    .grant_ctx    (grant_table_ctx),
-    .grant_chunk  (grant_table_chunk),
-    .grant_owner  (grant_table_owner),
-    .grant_pos    (grant_table_pos),
-    .grant_len    (grant_table_len),
-    .event_slot   (event_slot),
-    .event_ctx    (event_ctx),
-    .event_chunk  (event_chunk),
-    .event_phase  (event_phase),
-    .refill_slot  (refill_slot),
-    .refill_phase (refill_phase)
+    .clk           (clk),
+    .rst_n         (table_rst_n),
+    .scan_en       (scan_en),
+    .arrive_write  (table_arrive_write),
+    .arrive_slot   (arrive_slot_q),
+    .arrive_ctx    (table_arrive_ctx),
+    .arrive_chunk  (table_arrive_chunk),
+    .arrive_owner  (table_arrive_owner),
+    .arrive_pos    (table_arrive_pos),
+    .arrive_len    (table_arrive_len),
+    .arrive_phase  (arrive_phase_q),
+    .root_write    (table_root_write),
+    .root_slot     (table_root_slot),
+    .root_ctx      (table_root_ctx),
+    .root_chunk    (table_root_chunk),
+    .root_owner    (table_root_owner),
+    .root_pos      (table_root_pos),
+    .root_len      (table_root_len),
+    .root_phase    (table_root_phase),
+    .grant_slot    (grant_table_slot),
+    .grant_ctx     (grant_table_ctx),
+    .grant_chunk   (grant_table_chunk),
+    .grant_owner   (grant_table_owner),
+    .grant_pos     (grant_table_pos),
+    .grant_len     (grant_table_len),
+    .done_slot     (done_slot_q),
+    .done_ctx      (done_ctx),
+    .done_chunk    (done_chunk),
+    .done_phase    (done_phase),
+    .release_slot  (release_slot),
+    .release_ctx   (release_ctx),
+    .release_chunk (release_chunk),
+    .refill_slot   (refill_slot),
+    .refill_phase  (refill_phase)
   );
 
   cce_sched_egress u_egress (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (egress_rst_n),
     .scan_en             (scan_en),
     .ring_grant_valid    (ring_grant_valid),
     .ring_grant_class    (ring_grant_class),
@@ -584,7 +615,7 @@ module cce_sched
 
   cce_sched_ctx u_ctx (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (ctx_rst_n),
     .scan_en           (scan_en),
     .req_valid         (req_q),
     .req_write         (req_write_q),
@@ -594,6 +625,7 @@ module cce_sched
     .core_rsp_rdata    (core_rsp_rdata),
     .core_rsp_status   (core_rsp_status),
     .pool_ready        (pool_up),
+    .order_ready       (order_ready),
     .eg_up             (up_q),
     .free_count        (free_count),
     .stray             (stray_q),
@@ -636,7 +668,7 @@ module cce_sched
 
   cce_sched_map u_map (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (map_rst_n),
     .scan_en       (scan_en),
     .arrive_valid  (map_arrive_valid),
     .arrive_key    (map_arrive_key),

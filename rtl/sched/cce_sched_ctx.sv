@@ -18,6 +18,7 @@ module cce_sched_ctx
   output logic [1:0]                      core_rsp_status,
 
   input  logic                            pool_ready,
+  output logic                            order_ready,
   input  logic                            eg_up,
   input  logic [7:0]                      free_count,
   input  logic                            stray,
@@ -93,7 +94,7 @@ module cce_sched_ctx
   logic       ctx_write;
   logic       staging_write;
 
-  assign order_go = (reg_state == REG_ORDER) & ~header_read & ~root_read;
+  assign order_go = (reg_state == REG_ORDER) & ~header_read & ~root_read & order_ready;
   assign ctx_write = (reg_state == REG_IDLE) & req_valid & req_write & is_ctx;
   assign staging_write = (reg_state == REG_IDLE) & req_valid & req_write & is_order & ~req_addr[0];
   assign map_read_valid = (reg_state == REG_IDLE) & req_valid & is_map & ~req_write;
@@ -151,15 +152,53 @@ module cce_sched_ctx
     staging_addr <= req_wdata[ADDR_W-1:0];
   end
 
+  // ring order clear after reset
+  // The SRAM keeps its contents through the core reset, so every entry is written
+  // with 0 before the slot pool comes up. Headers and root chunks cannot read the
+  // table before then, and a register access to it waits for the last entry.
+  logic       wipe_write;
+  logic [7:0] wipe_address;
+  logic       wipe_clk;
+
+  assign wipe_write = rst_n & ~order_ready & ~header_read & ~root_read;
+
+  cce_clock_gate u_wipe_gate (
+    .clk       (clk),
+    .enable    (wipe_write | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (wipe_clk)
+  );
+
+  always_ff @(posedge wipe_clk) begin
+    if (!rst_n) begin
+      wipe_address <= '0;
+    end else begin
+      wipe_address <= wipe_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_ready <= 1'b0;
+    end else if (wipe_write & (wipe_address == 8'hff)) begin
+      order_ready <= 1'b1;
+    end
+  end
+
+  logic [33:0] order_write_data;
+
   assign root_read_grant = root_read & ~header_read;
-  assign order_enable = header_read | root_read | order_go;
-  assign order_write = order_go & req_write;
+  assign order_enable = header_read | root_read | order_go | wipe_write;
+  assign order_write = (order_go & req_write) | wipe_write;
+  assign order_write_data = order_ready ? {req_wdata[RANK_W-1:0], staging_addr} : '0;
 
   always_comb begin
     if (header_read) begin
       order_address = header_address;
     end else if (root_read) begin
       order_address = root_address;
+    end else if (!order_ready) begin
+      order_address = wipe_address;
     end else begin
       order_address = req_addr[8:1];
     end
@@ -171,7 +210,7 @@ module cce_sched_ctx
     .chip_enable  (order_enable),
     .write_enable (order_write),
     .address      (order_address),
-    .write_data   ({req_wdata[RANK_W-1:0], staging_addr}),
+    .write_data   (order_write_data),
     .read_data    (order_data)
   );
 
@@ -192,7 +231,8 @@ module cce_sched_ctx
     logic sent_here;
     logic delivered_here;
     logic taken_here;
-    logic [8:0] error_sum;
+    logic [8:0] error_one;
+    logic [8:0] error_two;
 
     assign write_control = ctx_write & (req_ctx == CTX_W'(c)) & (req_word == 4'd0);
     assign write_ring = ctx_write & (req_ctx == CTX_W'(c)) & (req_word == 4'd1);
@@ -276,6 +316,8 @@ module cce_sched_ctx
     assign ctx_enabled[c] = enable_q & ~clearing[c];
 
     // message state and counters, cleared by every enable
+    // Each counter has its own clock gate, so that its next value is a plain
+    // increment and the context decode of the event only reaches the gate.
     logic               closed_q;
     logic [CHUNK_W-1:0] chunk_q;
     logic [RANK_W-1:0]  position_q;
@@ -283,39 +325,92 @@ module cce_sched_ctx
     logic [15:0]        delivered_q;
     logic [15:0]        sent_q;
     logic               pending_q;
-    logic               count_clk;
+    logic               restart;
+    logic               message_clk;
+    logic               errors_clk;
+    logic               delivered_clk;
+    logic               sent_clk;
 
-    assign error_sum = 9'(errors_q) + 9'(error_here) + 9'(reject_here);
+    assign restart = ~rst_n | clear_start[c];
+    assign error_one = 9'(errors_q) + 9'd1;
+    assign error_two = 9'(errors_q) + 9'd2;
 
-    cce_clock_gate u_count_gate (
+    cce_clock_gate u_message_gate (
       .clk       (clk),
-      .enable    (clear_start[c] | advance | error_here | reject_here | sent_here | delivered_here | taken_here | ~rst_n),
+      .enable    (restart | advance),
       .scan_en   (scan_en),
-      .gated_clk (count_clk)
+      .gated_clk (message_clk)
     );
 
-    always_ff @(posedge count_clk) begin
-      if (!rst_n | clear_start[c]) begin
+    always_ff @(posedge message_clk) begin
+      if (restart) begin
         closed_q <= 1'b0;
         chunk_q <= '0;
         position_q <= '0;
+      end else begin
+        closed_q <= closed_q | root_advance_last;
+        chunk_q <= chunk_q + CHUNK_W'(1);
+        if (({1'b0, position_q} + 6'd1) >= size_q) begin
+          position_q <= '0;
+        end else begin
+          position_q <= position_q + RANK_W'(1);
+        end
+      end
+    end
+
+    cce_clock_gate u_errors_gate (
+      .clk       (clk),
+      .enable    (restart | error_here | reject_here),
+      .scan_en   (scan_en),
+      .gated_clk (errors_clk)
+    );
+
+    always_ff @(posedge errors_clk) begin
+      if (restart) begin
         errors_q <= '0;
+      end else begin
+        if (error_here & reject_here) begin
+          errors_q <= error_two[8] ? 8'hff : error_two[7:0];
+        end else begin
+          errors_q <= error_one[8] ? 8'hff : error_one[7:0];
+        end
+      end
+    end
+
+    cce_clock_gate u_delivered_gate (
+      .clk       (clk),
+      .enable    (restart | delivered_here),
+      .scan_en   (scan_en),
+      .gated_clk (delivered_clk)
+    );
+
+    always_ff @(posedge delivered_clk) begin
+      if (restart) begin
         delivered_q <= '0;
+      end else begin
+        delivered_q <= delivered_q + 16'd1;
+      end
+    end
+
+    cce_clock_gate u_sent_gate (
+      .clk       (clk),
+      .enable    (restart | sent_here),
+      .scan_en   (scan_en),
+      .gated_clk (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+      if (restart) begin
         sent_q <= '0;
+      end else begin
+        sent_q <= sent_q + 16'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restart) begin
         pending_q <= 1'b0;
       end else begin
-        if (advance) begin
-          closed_q <= closed_q | root_advance_last;
-          chunk_q <= chunk_q + CHUNK_W'(1);
-          if (({1'b0, position_q} + 6'd1) >= size_q) begin
-            position_q <= '0;
-          end else begin
-            position_q <= position_q + RANK_W'(1);
-          end
-        end
-        errors_q <= error_sum[8] ? 8'hff : error_sum[7:0];
-        delivered_q <= delivered_q + 16'(delivered_here);
-        sent_q <= sent_q + 16'(sent_here);
         pending_q <= error_here | (pending_q & ~taken_here);
       end
     end
@@ -429,7 +524,21 @@ module cce_sched_ctx
 
   assign unused_wdata = ^req_wdata[31:ADDR_W];
 
-  assert property (@(posedge clk) disable iff (!rst_n) req_valid |-> reg_state == REG_IDLE)
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) req_valid |-> reg_state == REG_IDLE)
     else $error("registers: request while the last one is still open");
+`endif
 
 endmodule

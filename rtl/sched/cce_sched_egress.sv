@@ -146,7 +146,21 @@ module cce_sched_egress
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(ring_grant_valid & deliver_grant_valid))
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ring_grant_valid & deliver_grant_valid))
     else $error("egress: ring and host grant in one cycle");
+`endif
 
 endmodule

@@ -94,9 +94,6 @@ module cce_sched_map
     end
 
     assign held_key[i] = key_q;
-
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid[i] |-> !held[i] | issue[i] | held_drop[i])
-      else $error("ownership map: event of source %0d lost", i);
   end
 
   logic [29:0] arrive_held;
@@ -356,9 +353,28 @@ module cce_sched_map
 
   assign unused_first = ^request_first;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_go & write_bank_busy & (lookup_bank == write_bank)))
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(lookup_go & write_bank_busy & (lookup_bank == write_bank)))
     else $error("ownership map: read and write on one bank");
-  assert property (@(posedge clk) disable iff (!rst_n) lookup_valid & lookup_stall |=> lookup_valid & $stable(lookup_key))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lookup_valid & lookup_stall |=> lookup_valid & $stable(lookup_key))
     else $error("ownership map: read stage moved while its bank was being written");
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_source_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid[i] |-> !held[i] | issue[i] | held_drop[i])
+      else $error("ownership map: event of source %0d lost", i);
+  end
+`endif
 
 endmodule

@@ -10,6 +10,7 @@ module cce_sched_pool
   input  logic                rst_n,
   input  logic                scan_en,
 
+  input  logic                order_ready,
   input  logic [1:0]          rx_take,
   input  logic                hi_take,
   input  logic                release_valid,
@@ -111,12 +112,20 @@ module cce_sched_pool
     .gated_clk (use_clk)
   );
 
+  // The three next counts are formed from the register alone, so the slot lookup
+  // of a release only selects one.
   always_ff @(posedge use_clk) begin
     if (!rst_n) begin
       in_use <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        in_use[c] <= in_use[c] + 8'(to_aside[c]) - 8'(held_release[c]);
+        if (to_aside[c] & ~held_release[c]) begin
+          in_use[c] <= in_use[c] + 8'd1;
+        end else if (held_release[c] & ~to_aside[c]) begin
+          in_use[c] <= in_use[c] - 8'd1;
+        end else begin
+          in_use[c] <= in_use[c];
+        end
       end
     end
   end
@@ -184,8 +193,8 @@ module cce_sched_pool
       pool_ready <= 1'b0;
       pool_up <= 1'b0;
     end else begin
-      pool_ready <= 1'b1;
-      pool_up <= 1'b1;
+      pool_ready <= order_ready;
+      pool_up <= order_ready;
     end
   end
 
@@ -282,23 +291,37 @@ module cce_sched_pool
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> !free_map[release_slot])
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) release_valid |-> !free_map[release_slot])
     else $error("slot pool: slot %0d freed twice", release_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> free_map[free_index])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) allocate |-> free_map[free_index])
     else $error("slot pool: slot %0d allocated twice", free_index);
-  assert property (@(posedge clk) disable iff (!rst_n) rx_take[0] |-> aside_valid[0][0])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) rx_take[0] |-> aside_valid[0][0])
     else $error("slot pool: scatter slot taken while none was set aside");
-  assert property (@(posedge clk) disable iff (!rst_n) rx_take[1] |-> aside_valid[1][0])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) rx_take[1] |-> aside_valid[1][0])
     else $error("slot pool: ring slot taken while none was set aside");
-  assert property (@(posedge clk) disable iff (!rst_n) hi_take |-> hi_slot_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hi_take |-> hi_slot_valid)
     else $error("slot pool: host took a slot that was not offered");
-  assert property (@(posedge clk) disable iff (!rst_n) free_found == free_any)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) free_found == free_any)
     else $error("slot pool: free count out of step with the bitmap");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    in_use[CLASS_SCATTER] == 8'($countones(held & ~held_class)) + 8'($countones(aside_valid[CLASS_SCATTER])))
     else $error("slot pool: scatter slots in use miscounted");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    in_use[CLASS_RING] == 8'($countones(held & held_class)) + 8'($countones(aside_valid[CLASS_RING])))
     else $error("slot pool: ring slots in use miscounted");
+`endif
 
 endmodule

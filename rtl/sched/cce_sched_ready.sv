@@ -306,14 +306,28 @@ module cce_sched_ready
 
   assign insert_onehot = insert_valid ? (4'b0001 << insert_kind) : 4'b0;
 
+  // The pick's removal reaches the counts one cycle late. The count register holds
+  // the insertions and the older removals, and the removal of the last cycle is
+  // taken off here, ahead of the admission compare.
+  logic [3:0][COUNT_W-1:0] count_base;
+  logic [3:0]              removed_last;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      kind_count[k] = count_base[k] - COUNT_W'(removed_last[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kind_count <= '0;
+      count_base <= '0;
+      removed_last <= '0;
       admit <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        kind_count[k] <= kind_count[k] + COUNT_W'(insert_onehot[k]) - COUNT_W'(removed_kind[k]);
+        count_base[k] <= count_base[k] + COUNT_W'(insert_onehot[k]) - COUNT_W'(removed_last[k]);
       end
+      removed_last <= removed_kind;
       admit <= admit_next;
     end
   end
@@ -435,44 +449,58 @@ module cce_sched_ready
 
   assign unused_empty = ^empty_index;
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner))
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(winner))
     else $error("ready list: more than one winner");
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({grant_scatter, grant_ring, grant_deliver}))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({grant_scatter, grant_ring, grant_deliver}))
     else $error("ready list: more than one grant in a cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) grant_any |=> (tx_grant_valid | deliver_grant_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant_any |=> (tx_grant_valid | deliver_grant_valid))
     else $error("ready list: an eligible entry or bid was not granted");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    grant_scatter |-> scatter_credit >= CREDIT_W'(ONE_CHUNK))
     else $error("ready list: scatter credit below zero");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    grant_kind[KIND_CONTINUE] |-> ring_credit >= CREDIT_W'(ONE_CHUNK))
     else $error("ready list: ring credit below zero");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    grant_kind[KIND_LAP_ENTRY] |-> ring_credit >= CREDIT_W'(TWO_CHUNKS))
     else $error("ready list: lap entry granted without two chunks of ring credit");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    (grant_scatter | grant_ring) |-> txq_space != '0)
     else $error("ready list: ring egress queue overrun");
-  assert property (@(posedge clk) disable iff (!rst_n) grant_deliver |-> hxq_space != '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant_deliver |-> hxq_space != '0)
     else $error("ready list: delivery queue overrun");
-  assert property (@(posedge clk) disable iff (!rst_n) insert_valid |-> empty_found)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) insert_valid |-> empty_found)
     else $error("ready list: insertion into a full list");
-  assert property (@(posedge clk) disable iff (!rst_n) insert_valid |-> admit[insert_kind])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) insert_valid |-> admit[insert_kind])
     else $error("ready list: insertion past the kind reserves");
 
   for (genvar n = 0; n < SCATTER_FLAGS; n++) begin : g_scatter_check
-    assert property (@(posedge clk) disable iff (!rst_n) scatter_at[n] == (scatter_credit >= CREDIT_W'(SCATTER_LEVEL[n])))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) scatter_at[n] == (scatter_credit >= CREDIT_W'(SCATTER_LEVEL[n])))
       else $error("ready list: scatter credit flag %0d out of step with the count", n);
   end
 
   for (genvar n = 0; n < RING_FLAGS; n++) begin : g_ring_check
-    assert property (@(posedge clk) disable iff (!rst_n) ring_at[n] == (ring_credit >= CREDIT_W'(RING_LEVEL[n])))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ring_at[n] == (ring_credit >= CREDIT_W'(RING_LEVEL[n])))
       else $error("ready list: ring credit flag %0d out of step with the count", n);
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) eligible[i] == |(entry_kind[i] & kind_ok))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) eligible[i] == |(entry_kind[i] & kind_ok))
       else $error("ready list: eligibility of entry %0d out of step with its kind", i);
   end
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module cce_sched_slot_table
   import cce_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               scan_en,
 
   input  logic               arrive_write,
@@ -30,10 +31,14 @@ module cce_sched_slot_table
   output logic [RANK_W-1:0]  grant_pos,
   output logic [LEN_W-1:0]   grant_len,
 
-  input  logic [SLOT_W-1:0]  event_slot,
-  output logic [CTX_W-1:0]   event_ctx,
-  output logic [CHUNK_W-1:0] event_chunk,
-  output logic [1:0]         event_phase,
+  input  logic [SLOT_W-1:0]  done_slot,
+  output logic [CTX_W-1:0]   done_ctx,
+  output logic [CHUNK_W-1:0] done_chunk,
+  output logic [1:0]         done_phase,
+
+  input  logic [SLOT_W-1:0]  release_slot,
+  output logic [CTX_W-1:0]   release_ctx,
+  output logic [CHUNK_W-1:0] release_chunk,
 
   input  logic [SLOT_W-1:0]  refill_slot,
   output logic [1:0]         refill_phase
@@ -101,14 +106,33 @@ module cce_sched_slot_table
   assign grant_pos = slot_pos[grant_slot];
   assign grant_len = slot_len[grant_slot];
 
-  assign event_ctx = slot_ctx[event_slot];
-  assign event_chunk = slot_chunk[event_slot];
-  assign event_phase = slot_phase[event_slot];
+  // The end of a chunk and a release read their own ports, so that neither address
+  // waits for a select in front of the 128-way read.
+  assign done_ctx = slot_ctx[done_slot];
+  assign done_chunk = slot_chunk[done_slot];
+  assign done_phase = slot_phase[done_slot];
+
+  assign release_ctx = slot_ctx[release_slot];
+  assign release_chunk = slot_chunk[release_slot];
 
   assign refill_phase = slot_phase[refill_slot];
 
   // checks
-  assert property (@(posedge clk) !(arrive_write & root_write & (arrive_slot == root_slot)))
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(arrive_write & root_write & (arrive_slot == root_slot)))
     else $error("slot table: two writes to slot %0d", arrive_slot);
+`endif
 
 endmodule

@@ -74,10 +74,11 @@ module cce_sched_work
   output logic [RANK_W-1:0]              table_root_pos,
   output logic [LEN_W-1:0]               table_root_len,
   output logic [1:0]                     table_root_phase,
-  output logic [SLOT_W-1:0]              event_slot,
-  input  logic [CTX_W-1:0]               event_ctx,
-  input  logic [CHUNK_W-1:0]             event_chunk,
-  input  logic [1:0]                     event_phase,
+  input  logic [CTX_W-1:0]               done_ctx,
+  input  logic [CHUNK_W-1:0]             done_chunk,
+  input  logic [1:0]                     done_phase,
+  input  logic [CTX_W-1:0]               release_ctx,
+  input  logic [CHUNK_W-1:0]             release_chunk,
   output logic [SLOT_W-1:0]              refill_slot,
   input  logic [1:0]                     refill_phase,
 
@@ -323,15 +324,14 @@ module cce_sched_work
   logic done_good;
   logic deliver;
 
-  assign event_slot = done_valid ? done_slot : release_slot;
   assign done_good = ~done_bad & ~bad[done_slot];
-  assign deliver = done_good & ctx_enabled[event_ctx] & ~ctx_root[event_ctx];
+  assign deliver = done_good & ctx_enabled[done_ctx] & ~ctx_root[done_ctx];
 
   assign error_valid = done_valid & ~done_good;
-  assign error_ctx = event_ctx;
+  assign error_ctx = done_ctx;
 
-  assign map_done_valid = done_valid & recorded[done_slot] & ctx_enabled[event_ctx];
-  assign map_done_key = {event_ctx, event_chunk};
+  assign map_done_valid = done_valid & recorded[done_slot] & ctx_enabled[done_ctx];
+  assign map_done_key = {done_ctx, done_chunk};
   assign map_done_state = done_good ? STATE_STORED : STATE_BAD;
 
   // new work and the single insertion
@@ -382,7 +382,7 @@ module cce_sched_work
     end
     if (done_valid) begin
       late_done_slot <= done_slot;
-      late_done_phase <= event_phase;
+      late_done_phase <= done_phase;
     end
   end
 
@@ -431,14 +431,26 @@ module cce_sched_work
     end
   end
 
-  cce_sched_first #(
-    .WIDTH (SLOTS)
-  ) u_refill (
-    .bits   (pending[refill_kind]),
-    .found  (refill_found),
-    .onehot (refill_first),
-    .index  (refill_next)
-  );
+  // Every kind searches its own bitmap, and the kind only selects the result, which
+  // keeps the kind choice and the search side by side.
+  logic [3:0]             kind_found;
+  logic [3:0][SLOTS-1:0]  kind_first;
+  logic [3:0][SLOT_W-1:0] kind_next;
+
+  for (genvar k = 0; k < 4; k++) begin : g_refill
+    cce_sched_first #(
+      .WIDTH (SLOTS)
+    ) u_refill (
+      .bits   (pending[k]),
+      .found  (kind_found[k]),
+      .onehot (kind_first[k]),
+      .index  (kind_next[k])
+    );
+  end
+
+  assign refill_found = kind_found[refill_kind];
+  assign refill_first = kind_first[refill_kind];
+  assign refill_next = kind_next[refill_kind];
 
   assign refill_slot = stage_slot;
 
@@ -601,9 +613,6 @@ module cce_sched_work
     end
 
     assign pending[k] = bits_q;
-
-    assert property (@(posedge clk) disable iff (!rst_n) (|pending_set[k]) | (|pending_clear[k]) |-> pending_touch[k])
-      else $error("work: pending bitmap %0d changed with its clock gated", k);
   end
 
   // release, one slot a cycle, when the lookup port is free
@@ -632,8 +641,8 @@ module cce_sched_work
   assign release_valid = chosen_valid & ~done_valid & map_release_ready;
   assign release_slot = chosen_slot;
   assign release_pick = release_found & (~chosen_valid | release_valid);
-  assign map_release_valid = release_valid & recorded[release_slot] & ctx_enabled[event_ctx];
-  assign map_release_key = {event_ctx, event_chunk};
+  assign map_release_valid = release_valid & recorded[release_slot] & ctx_enabled[release_ctx];
+  assign map_release_key = {release_ctx, release_chunk};
 
   cce_clock_gate u_release_gate (
     .clk       (clk),
@@ -709,21 +718,40 @@ module cce_sched_work
 
   assign unused_fields = (^arrive_check[HDR_CHUNK_LSB +: CHUNK_W]) ^ refill_found ^ (^release_first) ^ (^arrive_hdr[HDR_W-1:HDR_LEN_LSB+LEN_W]) ^ (^arrive_hdr[HDR_DEST_LSB +: ADDR_W]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) arrive_valid |-> !active[arrive_slot])
+`ifndef SYNTHESIS
+  // From a random start the reset can be released before it has acted, so the
+  // checks begin only once it has been seen low at a clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) arrive_valid |-> !active[arrive_slot])
     else $error("work: chunk arrived in slot %0d, which is in use", arrive_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) place_valid |-> !active[place_slot])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) place_valid |-> !active[place_slot])
     else $error("work: root chunk in slot %0d, which is in use", place_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) done_valid |-> (active[done_slot] & !ended[done_slot]))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) done_valid |-> (active[done_slot] & !ended[done_slot]))
     else $error("work: end of a chunk that is not open in slot %0d", done_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) tx_done_valid |-> forward_due[tx_done_slot])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tx_done_valid |-> forward_due[tx_done_slot])
     else $error("work: ring egress finished slot %0d, which had no forward", tx_done_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) hx_done_valid |-> deliver_due[hx_done_slot])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hx_done_valid |-> deliver_due[hx_done_slot])
     else $error("work: host delivery finished slot %0d, which had no delivery", hx_done_slot);
-  assert property (@(posedge clk) disable iff (!rst_n) root_valid |-> !hold_valid | hold_leave)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) root_valid |-> !hold_valid | hold_leave)
     else $error("work: root chunk while the last one still waits for the ring order");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    done_valid & (pending[KIND_LAP_ENTRY][done_slot] | pending[KIND_CONTINUE][done_slot]
                                  | (stage_valid & stage_kind[1] & (stage_slot == done_slot))) |-> !bad[done_slot])
     else $error("work: slot %0d holds a forward but was marked bad at its arrival", done_slot);
+
+  for (genvar k = 0; k < 4; k++) begin : g_pending_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (|pending_set[k]) | (|pending_clear[k]) |-> pending_touch[k])
+      else $error("work: pending bitmap %0d changed with its clock gated", k);
+  end
+`endif
 
 endmodule
