@@ -119,16 +119,21 @@ module cce_sched_slot_table
 
   // checks
 `ifndef SYNTHESIS
-  // From a random start the reset can be released before it has acted, so the
-  // checks begin only once it has been seen low at a clock edge.
+  // From a random start the reset can look released before it has acted, so the
+  // checks begin only after it has been seen low at three edges in a row.
   /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else if (rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
     end
   end
+
+  assign reset_seen = reset_cycles == 2'd3;
   /* verilator lint_on PROCASSINIT */
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(arrive_write & root_write & (arrive_slot == root_slot)))

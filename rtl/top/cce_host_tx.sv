@@ -511,18 +511,24 @@ module cce_host_tx
   end
 
 `ifndef SYNTHESIS
-  // Checks start once a reset has been seen, so a random start state cannot trip them
-  logic checks_armed;
+  // Checks start after the reset has been low at three edges in a row, so a
+  // random start state cannot trip them
+  logic [1:0] reset_cycles;
+  logic       checks_armed;
 
   initial begin
-    checks_armed = 1'b0;
+    reset_cycles = 2'd0;
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (!rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else if (rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
     end
   end
+
+  assign checks_armed = reset_cycles == 2'd3;
 `endif
 
 `ifndef SYNTHESIS
