@@ -1,0 +1,57 @@
+# Azulene-CCE top level: flow settings by stage
+
+export DESIGN_NAME = azulene_cce
+export DESIGN_NICKNAME = azulene_cce
+export PLATFORM = asap7
+export FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))/../common)
+PARTITION_VIEWS = $(abspath $(WORK_HOME)/..)
+
+# libraries
+# The partitions come in as hard macros, by the abstracts of their own placed runs.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice.lef \
+  $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice_slow.lib \
+  $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_slow.lib
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+
+# floorplan
+# A 4:1 strip, west to east: ring column, scheduler, slices 0 to 3, host column, with a band
+# for control along the north edge.
+TOP_DIE_WIDTH ?= 600
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) 150
+export CORE_AREA = 0 0 $(TOP_DIE_WIDTH) 149.85
+export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
+export TOP_RING_COLUMN = 28
+export TOP_HOST_COLUMN = 20
+export TOP_CHANNEL = 6
+export TOP_PARTITION_Y = 2
+export PIN_LAYER_H = M4 M6
+export PIN_LAYER_V = M5
+# Rows stop 3 um short of a partition, which leaves the 6 um channels to wiring alone.
+export MACRO_PLACE_HALO = 3 2
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_setup.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk 5 10 cfg_clk 1 15
+export SCAN_TILE = 5.4
+export SCAN_END_EXCLUDE = *stage1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export REPORT_PATHS = ring_to_slice3 u_ring_rx.* u_slice3 \
+  host_to_slice0 u_chunker.* u_slice0 \
+  slice0_to_host u_slice0 u_host_tx.* \
+  slice3_to_ring u_slice3 u_ring_tx.*

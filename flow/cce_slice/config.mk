@@ -1,0 +1,58 @@
+# Slice partition (placed four times): flow settings by stage
+
+export DESIGN_NAME = cce_slice
+export DESIGN_NICKNAME = cce_slice
+export PLATFORM = asap7
+export FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))/../common)
+
+# libraries
+# The first threshold listed gives the flops, clock buffers and taps.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+
+# floorplan
+# size.tcl works the outline out from the synthesized netlist: the cell area, with every flop at
+# its scan flop's size and 10% more for the clock tree and repair, plus the macros, at the target
+# utilization, over a fixed height so that all partitions line up in the strip.
+export PARTITION_UTILIZATION = 0.52
+export PARTITION_ALLOWANCE = 0.10
+export PARTITION_HEIGHT = 134
+export PARTITION_MARGIN_X = 1.08
+export PARTITION_MARGIN_Y = 1.08
+-include $(WORK_HOME)/size.mk
+export DIE_AREA
+export CORE_AREA
+export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
+# 0.192 um is four M4 tracks and three M6 tracks, so both buses keep to their grids.
+export BUS_PIN_PITCH = 0.192
+export BUS_LAYER_E = M4
+export BUS_LAYER_W = M6
+export PIN_LAYER_H = M4
+export PIN_LAYER_V = M5
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_setup.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk 2 0
+export SCAN_TILE = 5.4
+export SCAN_END_EXCLUDE = *stage1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+# Placement also times and buffers the scan enable, which the functional constraints hold at 0.
+export TIME_SCAN_PATHS = 1
+export REPORT_PATHS =

@@ -1,0 +1,19 @@
+# Abstract views of a placed partition, one corner a session
+
+# A session holds one corner only: with several loaded, every view takes the slow corner's
+# clock-to-output, which hides hold at the top.
+foreach lib $env(ABSTRACT_LIBERTY) {
+  read_liberty $lib
+}
+read_db $env(ABSTRACT_DB)
+read_sdc $env(ABSTRACT_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model carries no source latency, which the top's own clock tree supplies.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $env(DESIGN_NAME)_$env(ABSTRACT_CORNER) -cell_name $env(DESIGN_NAME) \
+  $env(ABSTRACT_DIR)/$env(DESIGN_NAME)_$env(ABSTRACT_CORNER).lib
+if {$env(ABSTRACT_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $env(ABSTRACT_DIR)/$env(DESIGN_NAME).lef
+}
