@@ -1,0 +1,137 @@
+# Flow steps that call gatesyn, laypnr and openroad: synthesis, floorplan, placement and abstracts
+
+# Each level is built under build/flow/LEVEL by the stock flow (ORFS) with laypnr as its router,
+# from the netlist of gatesyn. A stage reruns when the content of one of its inputs changes: its
+# stamp file holds their checksums and is rewritten only when they differ.
+
+FLOW_THREADS ?= 6
+FLOW_LEVELS := cce_slice cce_sched azulene_cce
+FLOW_PARTITIONS := cce_slice cce_sched
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_ROUTER := /usr/local/bin/laypnr
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_COMMON := $(CURDIR)/flow/common
+
+.PHONY: flow flow-force
+flow: $(foreach level,$(FLOW_LEVELS),place-$(level))
+flow-force:
+
+# RTL of a level: the whole of rtl/, with the packages first.
+flow_rtl_sources = $(abspath $(shell find rtl -name '*.sv'))
+flow_rtl = $(CURDIR)/rtl/cce_pkg.sv $(sort $(filter-out %/cce_pkg.sv,$(filter %_pkg.sv,$(flow_rtl_sources)))) \
+  $(sort $(filter-out %_pkg.sv,$(flow_rtl_sources)))
+
+# functional constraints of a level
+flow_sdc = constraints/$(1)_func.sdc
+
+# The partitions' views, which the top reads in every stage from its floorplan on.
+flow_views = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib)))
+flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/stamps/abstract.done))
+
+# Settings of the top given on make's command line for a trial, passed on and counted as inputs
+# of the top's stages.
+FLOW_OVERRIDES := $(if $(TOP_DIE_WIDTH),TOP_DIE_WIDTH=$(TOP_DIE_WIDTH))
+
+# The stock flow, one stage at a time.
+flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  OPENROAD_EXE=$(FLOW_ROUTER) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
+
+# A laypnr or openroad session with the flow's variables of the level.
+flow_session = cd $(FLOW_BUILD)/$(1) && set -a && . $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh && set +a && \
+  NUM_CORES=$(FLOW_THREADS)
+
+# $(1) stamp, $(2) inputs, $(3) stages it follows
+define flow_inputs
+$(1): $(3) flow-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "overrides: $(if $(findstring /azulene_cce/,$(1)),$(FLOW_OVERRIDES))"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(notdir $$(basename $$@)) changed"; fi
+endef
+
+define flow_level
+$(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+$(1)_LOGS := $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+$(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
+$(1)_CONFIG := flow/$(1)/config.mk tools/tools.mk
+$(1)_VIEWS := $$(call flow_views,$(1))
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $$($(1)_STAMPS)/synth.done
+floorplan-$(1): $$($(1)_STAMPS)/floorplan.done
+place-$(1): $$($(1)_STAMPS)/report.done $$($(1)_STAMPS)/picture.done
+
+# synthesis
+$(call flow_inputs,$$($(1)_STAMPS)/synth.inputs,$$(flow_rtl) $$(call flow_sdc,$(1)) tools/synth.tcl $$($(1)_CONFIG))
+$$($(1)_STAMPS)/synth.done: $$($(1)_STAMPS)/synth.inputs
+	mkdir -p $(FLOW_BUILD)/$(1)/synth $$($(1)_REPORTS) $$($(1)_LOGS)
+	$$(call flow_orfs,$(1)) vars
+	$$(call flow_session,$(1)) SYNTH_RTL="$$(flow_rtl)" SYNTH_SDC=$$(abspath $$(call flow_sdc,$(1))) \
+	  SYNTH_BLACKBOXES="$$(filter-out $(1),$$(if $$(filter azulene_cce,$(1)),$(FLOW_PARTITIONS)))" \
+	  SYNTH_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$$($(1)_REPORTS) SIGNOFF_SDC_DIR=/opt/signoff \
+	  SYNTH_DONT_USE="$(FLOW_DONT_USE)" gatesyn $(CURDIR)/tools/synth.tcl > $$($(1)_LOGS)/1_0_gatesyn.log 2>&1
+	grep -h "FLOW-040" $$($(1)_LOGS)/1_0_gatesyn.log
+	$$(call flow_orfs,$(1)) do-yosys do-1_synth
+	touch $$@
+
+# floorplan: outline, macros, pins, scan flops, taps and power grid
+$(call flow_inputs,$$($(1)_STAMPS)/floorplan.inputs,$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $$(wildcard flow/$(1)/*.tcl) $(addprefix $(FLOW_COMMON)/,floorplan_setup.tcl size.tcl macro_row.tcl partition_pins.tcl scan_swap.tcl partition_pdn.tcl write_def.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/synth.done $$(call flow_views_done,$(1)))
+$$($(1)_STAMPS)/floorplan.done: $$($(1)_STAMPS)/floorplan.inputs
+	$$(if $$(filter $(1),$(FLOW_PARTITIONS)),$$(call flow_session,$(1)) SIZE_FILE=$(FLOW_BUILD)/$(1)/size.mk \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/size.tcl > $$($(1)_LOGS)/2_0_size.log 2>&1 && cat $$($(1)_REPORTS)/size.txt)
+	$$(call flow_orfs,$(1)) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$$(call flow_session,$(1)) STAGE_DB=$$($(1)_RESULTS)/2_floorplan.odb STAGE_DEF=$$($(1)_RESULTS)/2_floorplan.def \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/write_def.tcl > $$($(1)_LOGS)/2_5_write_def.log 2>&1
+	touch $$@
+
+# placement: scan stitching, timing-driven global placement, repair and legalization
+$(call flow_inputs,$$($(1)_STAMPS)/place.inputs,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc $(addprefix $(FLOW_COMMON)/,scan_stitch.tcl place_repair.tcl write_def.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/floorplan.done)
+$$($(1)_STAMPS)/place.done: $$($(1)_STAMPS)/place.inputs
+	$$(call flow_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(call flow_session,$(1)) STAGE_DB=$$($(1)_RESULTS)/3_place.odb STAGE_DEF=$$($(1)_RESULTS)/3_place.def \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/write_def.tcl > $$($(1)_LOGS)/3_6_write_def.log 2>&1
+	touch $$@
+
+# Placed timing with the functional constraints as sign-off reads them, with scan_en held at 0.
+$(call flow_inputs,$$($(1)_STAMPS)/report.inputs,$$($(1)_RESULTS)/3_place.odb $$(call flow_sdc,$(1)) $(FLOW_COMMON)/report_place.tcl $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/place.done)
+$$($(1)_STAMPS)/report.done: $$($(1)_STAMPS)/report.inputs
+	$$(call flow_session,$(1)) REPORT_SDC=$$(abspath $$(call flow_sdc,$(1))) env -u TIME_SCAN_PATHS \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/report_place.tcl \
+	  > $$($(1)_REPORTS)/3_place_timing.rpt 2> $$($(1)_LOGS)/3_7_report.log
+	grep -A2 "^== timing" $$($(1)_REPORTS)/3_place_timing.rpt
+	touch $$@
+
+# picture of the placed level
+$(call flow_inputs,$$($(1)_STAMPS)/picture.inputs,$$($(1)_RESULTS)/3_place.def $(FLOW_COMMON)/picture.tcl tools/tools.mk,$$($(1)_STAMPS)/place.done)
+$$($(1)_STAMPS)/picture.done: $$($(1)_STAMPS)/picture.inputs
+	$$(call flow_session,$(1)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/3_place.def \
+	  PICTURE_PNG=$$($(1)_REPORTS)/3_place.png PICTURE_LEFS="$$$$TECH_LEF $$$$SC_LEF $$$$ADDITIONAL_LEFS" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/picture.tcl > $$($(1)_LOGS)/3_8_picture.log 2>&1
+	test -s $$($(1)_REPORTS)/3_place.png
+	touch $$@
+endef
+
+# Partition abstracts for the top, one session a corner, from constraints without driving cells.
+define flow_abstract
+.PHONY: abstract-$(1)
+abstract-$(1): $$($(1)_STAMPS)/abstract.done
+
+$(call flow_inputs,$$($(1)_STAMPS)/abstract.inputs,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $(FLOW_COMMON)/abstract.tcl $$($(1)_CONFIG),$$($(1)_STAMPS)/place.done)
+$$($(1)_STAMPS)/abstract.done: $$($(1)_STAMPS)/abstract.inputs
+	mkdir -p $(FLOW_BUILD)/$(1)/abstract
+	grep -v set_driving_cell $$($(1)_RESULTS)/3_place.sdc > $(FLOW_BUILD)/$(1)/abstract/$(1).sdc
+	$$(call flow_session,$(1)) ABSTRACT_CORNER=slow ABSTRACT_LIBERTY="$$$$LIB_FILES" \
+	  ABSTRACT_DB=$$($(1)_RESULTS)/3_place.odb ABSTRACT_SDC=$(FLOW_BUILD)/$(1)/abstract/$(1).sdc \
+	  ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/abstract.tcl \
+	  > $$($(1)_LOGS)/3_9_abstract_slow.log 2>&1
+	$$(call flow_session,$(1)) ABSTRACT_CORNER=fast ABSTRACT_LIBERTY="$$$$(echo $$$$LIB_FILES | sed 's/_SS_/_FF_/g')" \
+	  ABSTRACT_DB=$$($(1)_RESULTS)/3_place.odb ABSTRACT_SDC=$(FLOW_BUILD)/$(1)/abstract/$(1).sdc \
+	  ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/abstract.tcl \
+	  > $$($(1)_LOGS)/3_9_abstract_fast.log 2>&1
+	touch $$@
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(level))))
