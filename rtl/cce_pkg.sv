@@ -22,7 +22,7 @@ package cce_pkg;
   localparam int BANK_ADDR_W = 8;
 
   // ready list, queues, credits
-  localparam int READY_ENTRIES = 48;
+  localparam int READY_ENTRIES = 51;
   localparam int TXQ_DEPTH = 4;
   localparam int HXQ_DEPTH = 4;
   localparam int ADV_MAX = 4;
