@@ -73,8 +73,8 @@ Clocks, resets and scan
 ``clk`` enters at the centre of the north edge and ``cfg_clk`` at its west end.
 They are asynchronous to each other. ``rst_n`` and ``cfg_rst_n`` can be asserted
 at any time and alone, and must be held for the minimum lengths in
-:ref:`resets`. A core reset disables every context and leaves the ring order
-stale, so software configures the engine again after it. A register ring reset
+:ref:`resets`. A core reset disables every context and clears the ring order,
+so software configures the engine again after it. A register ring reset
 leaves the core's configuration in place.
 
 For scan the engine takes ``scan_en`` and ``test_mode`` high and runs both

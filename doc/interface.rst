@@ -120,7 +120,11 @@ one bit set. Bytes whose keep bit is low are sent on the ring as zero.
 The message is cut into chunks of eight beats (512 bytes). Chunk i holds beats
 8i to 8i+7, and the last chunk ends at the beat with ``host_in_tlast``. Its
 length is 64 bytes for each beat but its last, plus the keep bits set in the
-last beat. A message holds at most 128 chunks.
+last beat. A message holds at most 128 chunks. A message that goes on past its
+128th chunk ends there: that chunk closes the context, and the beats after it are
+taken and dropped and counted once in the context's errors. A last beat whose
+keep bits are all low carries no byte, so the message ends at the beat before it.
+A message with no byte at all is dropped and counted, and the context stays open.
 
 A context is open for host ingress while it is enabled, this peer is its root
 and its message has not yet ended. Its message closes after the beat with
@@ -292,8 +296,11 @@ While ``rst_n`` is in effect the core is held and the register ring keeps going:
 
 After ``rst_n`` all contexts are disabled and their registers hold 0, all slots
 are free, the ready list and queues are empty and both credit counts are zero.
-The ring order and the map are SRAMs and keep stale entries. The ring order must
-be written again, and a context's map entries are cleared when it is enabled. A
+After the reset the scheduler writes 0 to all 256 ring order entries, one a
+cycle, before the slot pool is ready, so ``ring_rx_up`` rises about 260 cycles
+after the release. A register access to the ring order during that walk is
+answered when the walk ends. The map is an SRAM and keeps stale entries, and a
+context's map entries are cleared when it is enabled. A
 chunk open on either link is lost, and the downstream peer sees it as truncated.
 ``ring_rx_up`` rises once the slot pool is ready, and the ingress credits are
 advertised afresh after it. The engine gets egress credits again only when the

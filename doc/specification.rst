@@ -153,6 +153,16 @@ ring-out read ahead of the link, since a chunk takes eight reads but nine link
 cycles, let host-in absorb a one-cycle DMA bubble at the cost of that cycle, and
 hold host-out reads while ``host_out_tready`` is low.
 
+An early forward is the exception to reading ahead. Its flits are read in order,
+two edges after each is written, so it takes the ring-out bank at every edge
+until its D7. A stored chunk granted right behind it then has only the two edges
+before its head is due to read its D0, and when its phase puts D0 in neither of
+the two banks those edges own, its head leaves one or two cycles late. Under
+sustained load the egress queue holds chunks ahead and the reads run ahead again,
+so the throughput of 1,000 flits per 1,000 cycles holds (the workload run), but a
+single root chunk that follows an early forward can trail it by a cycle (the
+grants run lists this as a miss).
+
 An example shows the rotation. A chunk arrives into slot 37, and D0 is written
 at edge 5, so the phase is 5 mod 4 = 1. D0 to D3 go to banks 1, 2, 3 and 0 at
 address 74, and D4 to D7 to the same banks at address 75. The early forward
@@ -187,7 +197,11 @@ need, so the next root chunk does not wait for one.
 
 Each chunk is recorded in the ownership map by a read-modify-write. Two events
 for one chunk can meet in that pipeline, and the later one then takes the
-earlier one's result from a bypass at the write stage. The successor's rank and
+earlier one's result from a bypass at the write stage. An event whose read falls
+on the bank that the write stage is writing in that cycle is held for one cycle,
+together with the event sources, because the bank is single-ported. The protocol
+model of the pipeline showed that without this stall a read two cycles behind a
+write to the same bank can lose an update. The successor's rank and
 address are per-context registers, so a forward decision needs no SRAM read. The
 ring order SRAM is read only for the destinations of root chunks.
 
