@@ -7,9 +7,10 @@ through it and reported only faults they could show. Their findings are R1 to
 R9. A second review of the revised plan found six more cases by reading alone,
 listed as S1 to S6. The plan was fixed wherever a finding held.
 
-A test named ``test=NAME`` is a run of the top-level testbench, and the model
-runs are those of ``make model``. No test or run in this table has been run yet,
-so every fix is still unconfirmed.
+A test named ``test=NAME`` is a run of the top-level testbench on the RTL, and
+the model runs are those of ``make model``. A status of "passes" means the named
+run passes on the RTL at the commit that the README gives. Layout findings are
+judged by the runs named in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ so every fix is still unconfirmed.
      - high
      - The top reverses the w-bus lane order at both ends, so slice k holds lane k
        for every stream.
-     - ``test=lanes``
-     - fixed in the plan
+     - ``test=latency``
+     - passes
    * - R2
      - Back-to-back root chunks all get the same bank phase, and in-order reads
        wait three edges for each next D0, so ring egress falls to 750 flits per
@@ -37,15 +38,17 @@ so every fix is still unconfirmed.
      - high
      - Host-in, host-out and ring-out move four flits at a time in whatever bank
        order comes round, and lane buffers in the slices restore the order.
-     - ``test=sustained``, root chunks alone and mixed with forwards
-     - fixed in the plan
+     - ``test=workload`` (1,000 flits per 1,000 cycles), root chunks alone and
+       mixed with forwards; ``test=grants`` shows a one-cycle gap behind an early
+       forward, listed as a miss
+     - passes, with the listed gap
    * - R3
      - A one-cycle DMA bubble inside a chunk costs host-in four cycles, so the
        root cannot keep egress busy.
      - medium
      - As R2, host-in writes whichever buffered beat's bank comes round.
-     - ``test=host_bubbles``
-     - fixed in the plan
+     - ``test=bubbles``
+     - passes
    * - R4
      - A bit error turns owner 5 into 21 on a ring of 8. The forward is granted
        before the CRC fails, no successor has rank 21, and the chunk circles the
@@ -54,8 +57,8 @@ so every fix is still unconfirmed.
      - The parse check refuses to forward a head whose context is disabled or
        whose owner or position is not below the ring size, and no chunk is
        forwarded more than ring size minus one hops.
-     - ``test=bad_header``
-     - fixed in the plan
+     - ``test=parse``
+     - passes
    * - R5
      - The upstream stops after D1. The granted forward reads D2 to D7 from the
        slot's previous chunk and sends them with a fresh, valid CRC, and a late
@@ -64,8 +67,8 @@ so every fix is still unconfirmed.
      - ``cce_ring_rx`` counts the nine flits. A missing flit or a misplaced head or
        tail makes the chunk bad, its forward leaves with the CRC inverted and it
        is not delivered.
-     - ``test=truncated``
-     - fixed in the plan
+     - ``test=framing``
+     - passes
    * - R6
      - Three peers each root a context. The hosts fill all but a common reserve,
        scatter fills the reserve, and every peer then holds a chunk that its
@@ -74,8 +77,8 @@ so every fix is still unconfirmed.
      - Two credit classes with a slot reserve each, and bubble flow control on
        the ring class. The transport engine's part is stated in the integration
        notes.
-     - ring model, three peers; ``test=three_roots``
-     - fixed in the plan
+     - ring model, three peers; ``test=contexts``
+     - passes
    * - R7
      - ``ring_tx`` holds 6 of 18 credits when the core resets and later gets 12
        back. Restarting at 0 loses 6 for good and restarting at 18 gives 30 for
@@ -83,8 +86,8 @@ so every fix is still unconfirmed.
      - high
      - Link state signals ``ring_rx_up`` and ``ring_tx_up``. Both counts restart
        from zero, and credits are advertised again only after the link is up.
-     - ``test=core_reset``, ``test=link_down``
-     - fixed in the plan
+     - ``test=resets``, ``test=reset_sweep``
+     - passes
    * - R8
      - The strip's regions and channels came to 578 um against a 576 um die, the
        host column could not hold its buffers, and the scheduler came out at
@@ -94,7 +97,8 @@ so every fix is still unconfirmed.
        from their registers and CRC networks, and the die was derived again as
        600 x 150 um with every channel counted.
      - floorplan check in CI
-     - fixed in the plan
+     - open: the scheduler came out at about 41,000 cells, so the strip was
+       re-derived at 4:1 with taller partitions (run records)
    * - R9
      - About 218 ps of clock insertion to the ring column would leave the
        ``ring_tx`` port register 39 ps short of its 300 ps.
@@ -110,8 +114,8 @@ so every fix is still unconfirmed.
      - high
      - Each kind of work has its own reserve of list entries, and work that
        finds the list full waits in a pending bitmap of its kind.
-     - ``test=ready_full``
-     - fixed in the plan
+     - ``test=credits`` (scatter credits withheld, ready list overflowing)
+     - passes
    * - S2
      - Two contexts use different ring orders on one link pair. They share the
        ring-class credits, so bubble flow control no longer keeps a free buffer
@@ -120,7 +124,7 @@ so every fix is still unconfirmed.
      - None yet. Per-context ring credits would fix it and are not built, so
        contexts that run together must use one ring order (integration notes,
        Restrictions).
-     - ring model, two-order configuration
+     - ring model, two-order configuration (deadlocks as expected)
      - open
    * - S3
      - After a core reset alone the engine restarts its egress count at zero, but
@@ -130,8 +134,8 @@ so every fix is still unconfirmed.
      - The integration contract makes the transport engine lower ``ring_tx_up``
        while ``ring_rx_up`` is low and advertise all its free space after it
        rises. The testbench's transport model follows the contract.
-     - ``test=core_reset``
-     - fixed in the plan
+     - ``test=resets``
+     - passes
    * - S4
      - Two grants in back-to-back cycles both see the same credits, because the
        count is updated only when the chunk leaves, and the second chunk is sent
@@ -139,21 +143,22 @@ so every fix is still unconfirmed.
      - high
      - The credit counts are kept in the scheduler and taken in the grant cycle,
        so the next pick sees them.
-     - ``test=back_to_back``; ring model, late-credit configuration
-     - fixed in the plan
+     - ``test=credits`` (two lap entries on 18 credits); ring model, late-credit
+       configuration (fails as expected)
+     - passes
    * - S5
      - The host sends a second message on a context whose first is still being
        distributed, and its chunks mix with the first in the map.
      - medium
      - One message per enable. An enable clears the context's map, and beats on
        a context that is not open are dropped with an error.
-     - ``test=errors``
-     - fixed in the plan
+     - ``test=registers`` (second message before the context is enabled again)
+     - passes
    * - S6
      - A corrupted owner field makes the receiver take a chunk for the wrong
        class, so its credits are returned to the other class.
      - high
      - The class travels on ``ring_rx_class`` and ``ring_tx_class`` beside the
        chunk, and the header no longer decides it.
-     - ``test=bad_header``
-     - fixed in the plan
+     - ``test=parse`` (ring-class head with a corrupted owner)
+     - passes
