@@ -20,10 +20,14 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
 
 # floorplan
 # A 4:1 strip, west to east: ring column, scheduler, slices 0 to 3, host column, with a band
-# for control along the north edge.
-TOP_DIE_WIDTH ?= 600
-export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) 150
-export CORE_AREA = 0 0 $(TOP_DIE_WIDTH) 149.85
+# for control along the north edge. The die is the partitions' height plus 16 um (2 um below
+# them, the 12 um band and 2 um above it), and four times as wide. The core ends on a whole row.
+include $(dir $(DESIGN_CONFIG))../common/strip.mk
+TOP_DIE_HEIGHT := $(shell awk 'BEGIN { print $(PARTITION_HEIGHT) + 16 }')
+TOP_DIE_WIDTH := $(shell awk 'BEGIN { print 4 * $(TOP_DIE_HEIGHT) }')
+TOP_CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", int($(TOP_DIE_HEIGHT) / 0.27) * 0.27 }')
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_CORE_HEIGHT)
 export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
 export TOP_RING_COLUMN = 28
 export TOP_HOST_COLUMN = 20

@@ -13,27 +13,39 @@ set slices [macros_of cce_slice]
 if {[llength $sched] != 1 || [llength $slices] != 4} {
   error "expected 1 scheduler and 4 slices, found [llength $sched] and [llength $slices]"
 }
-set x [expr {[$core xMin] + [ord::microns_to_dbu $::env(TOP_RING_COLUMN)] + $channel}]
+set partitions [concat $sched $slices]
+
+# The columns share the width that the partitions and channels leave, in proportion to their
+# planned widths, since both hold the port registers of a 512-bit interface.
+set ring_column [ord::microns_to_dbu $::env(TOP_RING_COLUMN)]
+set host_column [ord::microns_to_dbu $::env(TOP_HOST_COLUMN)]
+set strip [expr {$ring_column + $host_column + [llength $partitions] * $channel + $channel}]
+foreach partition $partitions {
+  incr strip [[$partition getMaster] getWidth]
+}
+set spare [expr {[$core dx] - $strip}]
+puts [format "partitions, channels and planned columns %.2f um, spare %.2f um" \
+  [ord::dbu_to_microns $strip] [ord::dbu_to_microns $spare]]
+if {$spare < 0} {
+  error [format "the strip needs %.2f um, the core is %.2f um wide" [ord::dbu_to_microns $strip] [ord::dbu_to_microns [$core dx]]]
+}
+set ring_column [expr {$ring_column + $spare * $ring_column / ($ring_column + $host_column)}]
+
+set x [expr {[$core xMin] + $ring_column + $channel}]
 set y $::env(TOP_PARTITION_Y)
-foreach partition [concat $sched $slices] {
+foreach partition $partitions {
   place_macro -macro_name [$partition getName] -location [list [ord::dbu_to_microns $x] $y] -orientation R0
   $partition setPlacementStatus FIRM
   lassign [$partition getLocation] placed_x placed_y
   puts [format "%s at %.3f %.3f um" [$partition getName] [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y]]
   set x [expr {$placed_x + [[$partition getMaster] getWidth] + $channel}]
 }
-
-# The host column takes what is left of the strip, and must hold its registers.
-set host_column [ord::dbu_to_microns [expr {[$core xMax] - $x}]]
-puts [format "host column %.2f um" $host_column]
-if {$host_column < $::env(TOP_HOST_COLUMN)} {
-  error [format "the partitions leave %.2f um for the host column, under %s um" $host_column $::env(TOP_HOST_COLUMN)]
-}
+puts [format "ring column %.2f um, host column %.2f um" [ord::dbu_to_microns $ring_column] \
+  [ord::dbu_to_microns [expr {[$core xMax] - $x}]]]
 
 # channel nets
 # A net that only joins two partitions runs straight across a channel. Channels have no rows, so
 # a repeater on it would be legalized far away: such nets are kept as they are.
-set partitions [concat $sched $slices]
 set kept 0
 foreach net [$block getNets] {
   set terms [$net getITerms]

@@ -17,11 +17,14 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
 
 # floorplan
 # size.tcl works the outline out from the synthesized netlist: the cell area, with every flop at
-# its scan flop's size and 10% more for the clock tree and repair, plus the macros, at the target
-# utilization, over a fixed height so that all partitions line up in the strip.
+# its scan flop's size and an allowance for placement, plus the macros, at the target utilization,
+# over the height of the strip.
+# The allowance is what placement added to the cell area in the trial run (7.8%): taps, port
+# buffers and repair, less what resizing saved. It holds the placed utilization to the target,
+# and the clock tree comes on top of it.
 export PARTITION_UTILIZATION = 0.52
-export PARTITION_ALLOWANCE = 0.10
-export PARTITION_HEIGHT = 134
+export PARTITION_ALLOWANCE = 0.08
+include $(dir $(DESIGN_CONFIG))../common/strip.mk
 export PARTITION_MARGIN_X = 1.08
 export PARTITION_MARGIN_Y = 1.08
 -include $(WORK_HOME)/size.mk

@@ -122,9 +122,13 @@ foreach {clock chain_count first_chain} $::env(SCAN_CHAINS) {
       }
     }
 
+    # The port buffer starts at the last flop, because the pins are placed again after this step
+    # and an unplaced driver would draw the scan output to the middle of its edge.
     set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
     free_output_net $port_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation {*}[[lindex $members end] getLocation]
+    $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
 

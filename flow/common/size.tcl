@@ -46,7 +46,7 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set report [open $env(REPORTS_DIR)/size.txt w]
 puts $report [format "cell area %.1f um2, %d flops, scan growth %.1f um2, macros %.1f um2" \
   $cell_area $flop_count $scan_growth $macro_area]
-puts $report [format "allowance %.0f%%, utilization %.0f%%: core %.3f x %.3f um, die %.3f x %.3f um" \
+puts $report [format "allowance %.1f%%, utilization %.0f%%: core %.3f x %.3f um, die %.3f x %.3f um" \
   [expr {$allowance * 100}] [expr {$utilization * 100}] $core_width $core_height $die_width $die_height]
 close $report
 
