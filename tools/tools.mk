@@ -9,7 +9,10 @@ FLOW_LEVELS := cce_slice cce_sched azulene_cce
 FLOW_PARTITIONS := cce_slice cce_sched
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_ROUTER := /usr/local/bin/laypnr
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Clock inverters are kept for the clock tree. Placement repair would otherwise take them as data
+# inverters, also on scan paths, which scripts/check_floorplan.py traces through BUF, INV and HB
+# cells only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* CKINVDC*
 FLOW_COMMON := $(CURDIR)/flow/common
 
 .PHONY: flow flow-force
@@ -28,15 +31,11 @@ flow_sdc = constraints/$(1)_func.sdc
 flow_views = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib)))
 flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/stamps/abstract.done))
 
-# Settings of the top given on make's command line for a trial, passed on and counted as inputs
-# of the top's stages.
-FLOW_OVERRIDES := $(if $(TOP_DIE_WIDTH),TOP_DIE_WIDTH=$(TOP_DIE_WIDTH))
-
 # The stock flow, one stage at a time.
 flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   OPENROAD_EXE=$(FLOW_ROUTER) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # A laypnr or openroad session with the flow's variables of the level.
 flow_session = cd $(FLOW_BUILD)/$(1) && set -a && . $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh && set +a && \
@@ -46,7 +45,7 @@ flow_session = cd $(FLOW_BUILD)/$(1) && set -a && . $(FLOW_BUILD)/$(1)/objects/a
 define flow_inputs
 $(1): $(3) flow-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "overrides: $(if $(findstring /azulene_cce/,$(1)),$(FLOW_OVERRIDES))"; } > $$@.new
+	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(notdir $$(basename $$@)) changed"; fi
 endef
 
@@ -55,7 +54,7 @@ $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 $(1)_LOGS := $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 $(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
-$(1)_CONFIG := flow/$(1)/config.mk tools/tools.mk
+$(1)_CONFIG := flow/$(1)/config.mk flow/common/strip.mk tools/tools.mk
 $(1)_VIEWS := $$(call flow_views,$(1))
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
