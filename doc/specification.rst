@@ -253,27 +253,31 @@ host column of top logic. A 12 um band of top logic runs along the north edge.
 The planned channel between neighbouring regions is 6 um, against a limit of 12
 um.
 
-=====================  ======================================  =========  ======  =============
+=====================  ======================================  =========  ======  ===============
 region                 contents                                macros     util.   w x h (um)
                                                                (um2)
-=====================  ======================================  =========  ======  =============
-``cce_slice`` (each)   18,000 cells, 4 SRAMs                   5,618      52%     114 x 134
-``cce_sched``          18,000 cells, 5 SRAMs                   1,780      54%     57 x 134
-ring column            2,100 flops in four 512-bit stages,     0          60%     28 x 134
-                       two 512-bit CRC-32 networks
-host column            2,350 flops in port and skid            0          60%     20 x 134
-                       registers, chunker and delivery
-                       control
-north band             register ring node, control repeaters,  0          low     600 x 12
-                       clock trunk
-die                    108,000 cells, 21 SRAMs                 24,250             600 x 150
-=====================  ======================================  =========  ======  =============
+=====================  ======================================  =========  ======  ===============
+``cce_slice`` (each)   7,200 cells, 4 SRAMs                    5,618      52%     102.6 x 142
+``cce_sched``          43,000 cells, 5 SRAMs                   1,780      54%     124.4 x 142
+ring column            ring ingress and egress, two 512-bit    0          --      35.7 x 142
+                       CRC-32 networks
+host column            chunker and host delivery               0          --      25.4 x 142
+north band             register ring node, commands to the     0          low     632 x 12
+                       slices, clock trunk
+die                    about 111,000 placed cells, 21 SRAMs    24,250             632 x 158
+=====================  ======================================  =========  ======  ===============
 
-The regions are 28 + 57 + 4 x 114 + 20 = 561 um wide. With the six 6 um channels
-between them they take 597 um of the 600 um die. The height is 134 um of
-partitions, the 12 um band and 4 um of spacing, 150 um in all, which gives the
-4:1 outline. The sizes are estimates until the first synthesis (see
-:ref:`sizing`).
+The plan sized the partitions at 134 um tall on a 600 x 150 um die, from an
+estimate of 18,000 cells in each. At its first synthesis the scheduler came to
+36,252 cells, and after its timing fixes to about 43,000, mostly its 128-slot
+table and the ready list, so at 134 um the strip needs about 652 um. We keep the
+4:1 outline and make the partitions taller instead. At a partition height of
+142 um the partitions at their utilizations and the six 6 um channels take 618.8
+um, the die is 142 + 12 + 4 = 158 um tall and 4 x 158 = 632 um wide, and the
+13.2 um left over goes to the two columns in the plan's 28:20 ratio. The slice
+keeps its four SRAMs, so it narrows from 114 um to 102.6 um, and each partition
+is sized from its synthesized cell area with an allowance for placement repair
+(8% in the slice, 5.5% in the scheduler), as the run records give.
 
 ======  ======================================================
 edge    ports
@@ -285,8 +289,8 @@ north   ``cfg_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
 
 Each slice places its four SRAMs in a row along its south edge, mirrored in
 pairs so that the pins of each pair face a common logic gap with room for hold
-buffers. The macros are 84 um tall, which leaves a 50 um band of logic between
-the row and the slice's north edge. ``cce_sched`` places its five SRAMs in a row
+buffers. The macros are 84 um tall, which leaves a band of about 56 um of logic
+between the row and the slice's north edge. ``cce_sched`` places its five SRAMs in a row
 along its south edge the same way. Macro placement, pin placement and the power
 grid are scripts that find their objects by query.
 
@@ -491,20 +495,21 @@ um2), its macros and its utilization. A ``fakeram_256x128`` is 16.72 x 84 um
 (1,404.5 um2), a ``fakeram7_256x32`` 8.36 x 42 um and a ``fakeram7_256x34`` 8.93
 x 42 um.
 
-====================  ===============  ===========  ======  =============  ==========
-region                cells (um2)      macros       util.   area needed    planned
-                                       (um2)                (um2)          (um2)
-====================  ===============  ===========  ======  =============  ==========
-``cce_slice``         2,340            5,618        52%     15,304         15,276
-``cce_sched``         2,340            1,780        54%     7,630          7,638
-====================  ===============  ===========  ======  =============  ==========
+====================  ===============  ===========  ======  =============  =============
+region                cells (um2)      macros       util.   area needed    outline
+                                       (um2)                (um2)          (um)
+====================  ===============  ===========  ======  =============  =============
+``cce_slice``, plan   2,340            5,618        52%     15,304         114 x 134
+``cce_sched``, plan   2,340            1,780        54%     7,630          57 x 134
+``cce_slice``         1,546 + 8%       5,618        52%     14,569         102.6 x 142
+``cce_sched``         7,044 + 5.5%     1,780        54%     17,659         124.4 x 142
+====================  ===============  ===========  ======  =============  =============
 
-Both partitions are 134 um tall, so the slice is 114 um wide and the scheduler
-57 um. The columns are sized for about 60%. The ring column's 3,752 um2 then
-holds 2,251 um2 of cells, of which its 2,100 scan flops take 756 um2 and the CRC
-networks most of the rest. The host column's 2,680 um2 holds 1,608 um2, of which
-its 2,350 scan flops take 846 um2. Each partition is resized from its first
-synthesis so that it sits at its utilization, and the die keeps its size.
+The plan's rows come from the estimate above. The measured rows take the
+synthesized cell area with every flop at its scan flop's size (1,326 + 220 um2 in
+the slice, 6,342 + 702 um2 in the scheduler) and the placement allowance, from the
+4:1 placement run. The ring and host columns take what the strip leaves, 35.7 and
+25.4 um.
 
 The ready list is the scheduler's main lever on size. Its age matrix alone holds
 N(N-1)/2 bits, which is 496 at 32 entries, 1,128 at 48 and 2,016 at 64, and the
@@ -515,9 +520,29 @@ cells in all. If the complete design is still off, the planned size is corrected
 here, and no logic is added or removed to reach a count. At most 25% of the
 cells of each level may be SLVT cells.
 
+The first synthesis gave 7,038 cells for the slice, 36,252 for the scheduler and
+24,293 for the top's own logic. The trial placement at 48 entries gave 107,116
+placed cells with taps aside, and each entry adds about 280 (the scheduler
+synthesized to 37,810, 40,424 and 44,295 cells at 32, 48 and 64 entries), so
+READY_ENTRIES is 51. The scheduler's later timing and reset fixes added about
+2,900 cells, and the design now places 110,870 cells with taps aside, 2.7% above
+the planned 108,000. The partitions' planned sizes are corrected in the
+floorplan table above.
+
 Measured
 --------
 
-Measured cell counts, utilization, timing, drop, latency and throughput are
-entered here from the run records as runs are made. Until then every figure in
-this specification is a plan or an estimate.
+The figures below come from the runs that the run records name. Slacks rest on
+the SRAMs' typical view and ideal clocks, so they are estimates.
+
+==============================  =====================  ==================================
+figure                          measured               run
+==============================  =====================  ==================================
+forward latency                 9 cycles               bench, ``test=latency`` on the RTL
+ring egress                     1,000 flits per 1,000  bench, ``test=workload`` on the RTL
+                                cycles
+placed cells, taps aside        110,870                4:1 placement
+placed WNS at SS (ps)           +15.9 slice, -0.8      4:1 placement
+                                scheduler, -13.7 top
+die                             632 x 158 um, 4.000    4:1 placement
+==============================  =====================  ==================================

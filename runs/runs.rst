@@ -1,0 +1,27 @@
+Run records
+===========
+
+Every run below used the SS corner (0.63 V, 100 C) with 5% derates and 30 ps of
+setup uncertainty, ideal clocks up to placement, and SRAMs with a typical view
+only, so every slack here is an estimate. WNS and TNS are in ps against 943 ps.
+Area is the placed design area of the level, its macros included.
+
+=====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
+run                    commit       level         stage      WNS     TNS     hold    overflow  DRC    area (um2)
+=====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
+trial, 134 um          c2678c3      cce_slice     placement  +11.1   0       --      --        --     7,297
+trial, 134 um          c2678c3      cce_sched     placement  -0.7    -0.7    --      --        --     8,770
+trial, 134 um          c2678c3      azulene_cce   floorplan  --      --      --      --        --     --
+trial, 660 um die      c2678c3      azulene_cce   placement  +41.1   0       --      --        --     --
+strip 4:1              5a3c5cf      cce_slice     placement  +15.9   0       --      --        --     7,328
+strip 4:1              5a3c5cf      cce_sched     placement  -0.8    -0.8    --      --        --     9,298
+strip 4:1              5a3c5cf      azulene_cce   placement  -13.7   -13.7   --      --        --     80,990
+=====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
+
+A dash is a figure that the stage does not give yet. The records below say what
+each run decided.
+
+.. toctree::
+
+   trial_placement
+   strip_placement
