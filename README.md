@@ -1,0 +1,94 @@
+# Azulene-CCE
+
+Azulene-CCE is the scatter-allgather broadcast engine of one network port of an
+HPC NIC, in ASAP7 at 1.06 GHz (943 ps). The host DMA streams a message in on the
+east edge, the engine cuts it into 512-byte chunks and scatters them over a
+512-bit credit-based flit link on the west edge, and chunks arriving from the
+other peers are stored, delivered to the host and forwarded round the ring as
+soon as their head flit is parsed. The block is a 4:1 strip: four hardened
+chunk-buffer slices (`cce_slice`, 16 SRAMs) and a hardened scheduler
+(`cce_sched`, 5 SRAMs) between a ring column and a host column of top logic
+(`azulene_cce`).
+
+![Placed top level, 632 x 158 um](runs/pictures/azulene_cce_place.png)
+
+The design is not signed off. Every level is placed; clock trees, routing, GDS
+and whole sign-off runs are not done yet.
+
+## Targets and results
+
+Figures come from commit `5a3c5cf` (placement) and from the bench on the RTL of
+the commit this README is part of. Slacks are estimates: ideal clocks, SS corner
+with 5% derates, SRAMs with a typical view only.
+
+| target | required | measured | run |
+|---|---|---|---|
+| forward latency, idle ring | at most 11 cycles | 9 cycles | bench `test=latency` on the RTL |
+| ring egress, sustained | 1,000 flits per 1,000 cycles | 1,000 | bench `test=workload` on the RTL |
+| scheduler grants | one a cycle, back to back | met by assertion; a root chunk right behind an early forward leaves one cycle late | bench `test=grants` (listed miss) |
+| clock | 943 ps at SS, 5% OCV, 30 ps uncertainty | placed WNS +15.9 ps slice, -0.8 ps scheduler, -13.7 ps top | 4:1 placement (`runs/strip_placement.rst`) |
+| outline | 4:1 strip | 632 x 158 um, aspect 4.000 | 4:1 placement |
+| utilization | 52% slice, 54% scheduler | 52.3%, 54.5% | 4:1 placement, floorplan check |
+| channels | at most 12 um | 6.0 um | 4:1 placement, floorplan check |
+| SLVT share | at most 25% of cells | 15.4% slice, 7.7% scheduler, 11.2% top | 4:1 placement, SLVT check |
+| size | about 108,000 cells, 21 SRAMs | 110,870 placed cells (taps aside), 21 SRAMs | 4:1 placement |
+| setup and hold with extracted parasitics, both modes | no negative slack | not run (no routed level yet) | -- |
+| static IR drop | 3% per rail (2% top, 1% partition) | not run | -- |
+| DRC and LVS | clean | not run | -- |
+
+## Status
+
+Closed: the specification (`doc/`), the protocol models (`make model`), the RTL
+of every unit, the testbench and its reference model (11 of 12 runs pass), the
+constraints of every level and mode, and the flow through placement at every
+level with its floorplan, scan and SLVT checks.
+
+Open, each with its figure in `signoff/pending` or below:
+
+- The bench run `test=grants` fails: a stored chunk granted right behind an early
+  forward can leave one or two cycles late, because the forward's in-order reads
+  take every ring-out bank slot. Throughput under load is not affected. While
+  this run fails, the sign-off command cannot draw mutants, so mutants are not in
+  CI yet.
+- The sign-off command's coverage build of the bench misbehaves where every other
+  build passes; the cause is being traced, so coverage is not in CI yet.
+- Contexts that run at the same time with different ring orders can deadlock,
+  because they share the ring-class credits (design review S2, shown by the
+  protocol model). The integration notes restrict contexts to one ring order.
+- The locked limits give a planned size of 36,000 cells at every level, twice the
+  requirements' estimate of 18,000 per level (listed in `signoff/pending`).
+- Clock trees, routing, GDS, hand-off views, flat timing, the bus plan, the
+  latency on the final netlist and whole sign-off runs are not done. RTL freeze is
+  not declared.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; wrappers for SRAMs, clock gates and synchronizers in `rtl/lib` |
+| `tb/`, `model/` | top-level testbench, test plan and reference model; `tb/models` holds simulation models of the SRAM macros and the clock gate cell |
+| `doc/` | specification, interface, unit interfaces, integration notes, design review |
+| `protocol/` | Murphi models of the ring protocol and the ownership map pipeline |
+| `constraints/` | SDC per level and mode |
+| `flow/` | floorplan, pin, power grid, scan and placement scripts and per-level settings |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
+| `scripts/`, `tests/` | the project's own checks and their test cases |
+| `runs/` | run table, run records and pictures |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the sign-off command's lock, design and bench checks at every
+level, the flow of `cce_slice` through placement with its placement checks and
+its equivalence proof against the RTL, early sign-off of every level, and the
+floorplan check with its failing cases.
+
+Other targets: `make flow` (every level through placement), `make model` (the
+protocol models, outside CI; needs the `rumur` package), `make four-state`,
+`make scan-shift` and `make vt-share` (the project's own checks).
+
+The build needs the machine's installed tools: the sign-off command `signoff`,
+OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, OpenROAD, Verilator
+and the tools listed in `tools/README.rst`. `build/` is a scratch folder and is
+never committed.
