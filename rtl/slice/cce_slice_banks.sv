@@ -23,26 +23,6 @@ module cce_slice_banks (
 
   logic [127:0] read_data [4];
 
-`ifndef SYNTHESIS
-  // Checks start after the reset has been low at three edges in a row, so a
-  // random start state cannot trip them
-  logic [1:0] reset_cycles;
-  logic       checks_armed;
-
-  initial begin
-    reset_cycles = 2'd0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n && reset_cycles != 2'd3) begin
-      reset_cycles <= reset_cycles + 2'd1;
-    end else if (rst_n && reset_cycles != 2'd3) begin
-      reset_cycles <= 2'd0;
-    end
-  end
-
-  assign checks_armed = reset_cycles == 2'd3;
-`endif
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         chip_enable;
@@ -70,14 +50,6 @@ module cce_slice_banks (
       .write_data   (write_data),
       .read_data    (read_data[b])
     );
-
-`ifndef SYNTHESIS
-    bank_one_access : assert property (
-      @(posedge clk) disable iff (!rst_n || !checks_armed)
-      $onehot0({ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]})
-    ) else $error("bank %0d: two accesses at one edge (ri %b hi %b ro %b ho %b)",
-                  b, ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]);
-`endif
   end
 
   always_comb begin
@@ -88,5 +60,32 @@ module cce_slice_banks (
       ho_fill_data = ho_fill_data | ({128{ho_fill_hit[b]}} & read_data[b]);
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks start after the reset has been low at three edges in a row, so a
+  // random start state cannot trip them
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else if (rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles == 2'd3;
+  /* verilator lint_on PROCASSINIT */
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_check
+    bank_one_access : assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_armed)
+      $onehot0({ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]})
+    ) else $error("bank %0d: two accesses at one edge (ri %b hi %b ro %b ho %b)",
+                  b, ri_hit[b], hi_hit[b], ro_hit[b], ho_hit[b]);
+  end
+`endif
 
 endmodule

@@ -656,14 +656,11 @@ module cce_chunker
 `ifndef SYNTHESIS
   // Checks start after the reset has been low at three edges in a row, so a
   // random start state cannot trip them
-  logic [1:0] reset_cycles;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_cycles = 2'd0;
   logic       checks_armed;
 
-  initial begin
-    reset_cycles = 2'd0;
-  end
-
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n && reset_cycles != 2'd3) begin
       reset_cycles <= reset_cycles + 2'd1;
     end else if (rst_n && reset_cycles != 2'd3) begin
@@ -672,9 +669,8 @@ module cce_chunker
   end
 
   assign checks_armed = reset_cycles == 2'd3;
-`endif
+  /* verilator lint_on PROCASSINIT */
 
-`ifndef SYNTHESIS
   // A pushed beat must never land on an entry still waiting for its bank
   entry_free_on_push : assert property (
     @(posedge clk) disable iff (!rst_n || !checks_armed)

@@ -513,14 +513,11 @@ module cce_host_tx
 `ifndef SYNTHESIS
   // Checks start after the reset has been low at three edges in a row, so a
   // random start state cannot trip them
-  logic [1:0] reset_cycles;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_cycles = 2'd0;
   logic       checks_armed;
 
-  initial begin
-    reset_cycles = 2'd0;
-  end
-
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n && reset_cycles != 2'd3) begin
       reset_cycles <= reset_cycles + 2'd1;
     end else if (rst_n && reset_cycles != 2'd3) begin
@@ -529,9 +526,8 @@ module cce_host_tx
   end
 
   assign checks_armed = reset_cycles == 2'd3;
-`endif
+  /* verilator lint_on PROCASSINIT */
 
-`ifndef SYNTHESIS
   queue_room : assert property (
     @(posedge clk) disable iff (!rst_n || !checks_armed)
     grant_valid_q |-> (grant_pointer - deliver_pointer) < (QUEUE_W+1)'(HXQ_DEPTH)
