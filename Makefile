@@ -29,17 +29,19 @@ ci-function:
 ci-floorplan-cases:
 	bash tests/cases/floorplan/run.sh
 
-# Early sign-off reads the placed partition and the other levels' synthesized netlists.
-ci-early: place-cce_slice synth-cce_sched synth-azulene_cce
+# Early sign-off reads the placed partitions and the top's synthesized netlist,
+# which needs the partitions' views.
+ci-early: place-cce_slice abstract-cce_slice place-cce_sched abstract-cce_sched synth-azulene_cce
 	signoff run signoff/cce_slice.toml -j $(SIGNOFF_CORES) --out $(CI_OUT)/cce_slice-early \
 	  --early build/flow/cce_slice/results/asap7/cce_slice/base/3_place.def
 	signoff run signoff/cce_sched.toml -j $(SIGNOFF_CORES) --out $(CI_OUT)/cce_sched-early \
-	  --early build/flow/cce_sched/synth/cce_sched.v
+	  --early build/flow/cce_sched/results/asap7/cce_sched/base/3_place.def
 	signoff run signoff/azulene_cce.toml -j $(SIGNOFF_CORES) --out $(CI_OUT)/azulene_cce-early \
 	  --early build/flow/azulene_cce/synth/azulene_cce.v
 
-ci-floorplan: place-cce_slice
+ci-floorplan: place-cce_slice place-cce_sched
 	python3 scripts/check_floorplan.py cce_slice build/flow/cce_slice/results/asap7/cce_slice/base/3_place.def
+	python3 scripts/check_floorplan.py cce_sched build/flow/cce_sched/results/asap7/cce_sched/base/3_place.def
 
 # Threshold mix of every placed level
 vt-share:
