@@ -370,25 +370,29 @@ module azulene_cce_tb;
       rx_job = null;
     end
 
-    if (rx_job == null && rx_jobs.size() > 0 && !ingress_hold) begin
-      RingJob next = rx_jobs[0];
-      bit may_start = cycle >= next.not_before
-                      && (next.ignore_up || (ring_rx_up && rst_n && ingress_view[next.cls] >= FLITS_PER_CHUNK));
-      if (may_start) begin
-        void'(rx_jobs.pop_front());
-        if (next.is_chunk && !next.ignore_up) begin
-          ingress_view[next.cls] -= FLITS_PER_CHUNK;
+    // The null test gets an if of its own, since Verilator 5.046 drops it from a chain
+    // of three conditions once ingress_hold is kept as a variable, as --coverage-line does.
+    if (rx_job == null) begin
+      if (rx_jobs.size() > 0 && !ingress_hold) begin
+        RingJob next = rx_jobs[0];
+        bit may_start = cycle >= next.not_before
+                        && (next.ignore_up || (ring_rx_up && rst_n && ingress_view[next.cls] >= FLITS_PER_CHUNK));
+        if (may_start) begin
+          void'(rx_jobs.pop_front());
+          if (next.is_chunk && !next.ignore_up) begin
+            ingress_view[next.cls] -= FLITS_PER_CHUNK;
+          end
+          if (next.to_model) begin
+            model.ring_chunk(next.header, next.cls, next.good, next.payload);
+            rx_by_key[chunk_key(next.header)] = next;
+          end
+          if (verbose) begin
+            $display("cycle %0d: ingress %s", cycle, next.label);
+          end
+          rx_job = next;
+          rx_index = 0;
+          rx_gap = next.gap_before[0];
         end
-        if (next.to_model) begin
-          model.ring_chunk(next.header, next.cls, next.good, next.payload);
-          rx_by_key[chunk_key(next.header)] = next;
-        end
-        if (verbose) begin
-          $display("cycle %0d: ingress %s", cycle, next.label);
-        end
-        rx_job = next;
-        rx_index = 0;
-        rx_gap = next.gap_before[0];
       end
     end
 
@@ -754,18 +758,21 @@ module azulene_cce_tb;
     host_in_tvalid = 1'b0;
     host_in_tlast = 1'b0;
     host_in_tdata = Pattern::filler(cycle);
-    if (host_current == null && host_queue.size() > 0 && !host_hold && cycle >= host_queue[0].not_before) begin
-      host_current = host_queue.pop_front();
-      host_beat = 0;
-      host_idle = host_current.idle_before[0];
-      host_current.accepted = model.host_message(host_current.ctx);
-      if (verbose) begin
-        $display("cycle %0d: host message on ctx %0d, %0d bytes, accepted %0d", cycle, host_current.ctx,
-                 host_current.bytes, host_current.accepted);
-      end
-      if (host_current.accepted) begin
-        foreach (host_current.chunk_len[chunk]) begin
-          model.root_chunk(host_current.ctx, chunk, host_current.chunk_len[chunk], host_current.chunk_payload[chunk]);
+    // null test on its own, as in ingress_step
+    if (host_current == null) begin
+      if (host_queue.size() > 0 && !host_hold && cycle >= host_queue[0].not_before) begin
+        host_current = host_queue.pop_front();
+        host_beat = 0;
+        host_idle = host_current.idle_before[0];
+        host_current.accepted = model.host_message(host_current.ctx);
+        if (verbose) begin
+          $display("cycle %0d: host message on ctx %0d, %0d bytes, accepted %0d", cycle, host_current.ctx,
+                   host_current.bytes, host_current.accepted);
+        end
+        if (host_current.accepted) begin
+          foreach (host_current.chunk_len[chunk]) begin
+            model.root_chunk(host_current.ctx, chunk, host_current.chunk_len[chunk], host_current.chunk_payload[chunk]);
+          end
         end
       end
     end
@@ -1223,8 +1230,14 @@ module azulene_cce_tb;
   int baseline_free = -1;
 
   function automatic bit traffic_idle();
-    return rx_jobs.size() == 0 && rx_job == null && host_queue.size() == 0 && host_current == null
-           && !tx_open && !packet_open && !host_out_tvalid && !ring_tx_valid;
+    // null tests on their own, as in ingress_step
+    if (rx_job != null) begin
+      return 0;
+    end
+    if (host_current != null) begin
+      return 0;
+    end
+    return rx_jobs.size() == 0 && host_queue.size() == 0 && !tx_open && !packet_open && !host_out_tvalid && !ring_tx_valid;
   endfunction
 
   // everything sent has come out as predicted and the links are back at rest
