@@ -6,7 +6,7 @@ PARTITIONS := cce_slice cce_sched
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci ci-function ci-floorplan-cases ci-early ci-floorplan model signoff clean
+.PHONY: all ci ci-function ci-mutants ci-floorplan-cases ci-early ci-floorplan model signoff clean
 
 all: ci
 
@@ -18,13 +18,23 @@ all: ci
 # Continuous integration: function checks per level, the main partition
 # through placement with its checks and equivalence, early sign-off of every
 # level and the floorplan targets.
-ci: ci-function ci-floorplan-cases ci-place-checks ci-equiv ci-early ci-floorplan
+ci: ci-function ci-mutants ci-floorplan-cases ci-place-checks ci-equiv ci-early ci-floorplan
 
 ci-function:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out $(CI_OUT)/$$level-function || exit 1; \
 	done
+
+# Coverage and mutants need every bench run to pass; the grants run is a listed
+# miss, so they use a copy of the design description without it.
+$(CI_OUT)/azulene_cce_mutants.json: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "test=grants" not in p]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+ci-mutants: $(CI_OUT)/azulene_cce_mutants.json
+	signoff run signoff/azulene_cce.toml --only coverage,mutants -j $(SIGNOFF_CORES) \
+	  -D design=$(CI_OUT)/azulene_cce_mutants.json --out $(CI_OUT)/azulene_cce-mutants
 
 ci-floorplan-cases:
 	bash tests/cases/floorplan/run.sh
