@@ -59,3 +59,25 @@ export TNS_END_PERCENT = 100
 # Placement also times and buffers the scan enable, which the functional constraints hold at 0.
 export TIME_SCAN_PATHS = 1
 export REPORT_PATHS =
+
+# clock tree
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs have a typical view
+# only, which every corner takes.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CLOCK_WIRE_LAYER = M5
+export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_R
+# The clock pins' slew limit of 60 ps is judged at the typical corner. The tree aims at it at the
+# slow corner, which leaves room for the routed wires. Skew is held to the port registers' 30 ps.
+export CTS_ARGS = -max_slew 60 -max_skew 30
+# Timing is repaired in POST_CTS_TCL, once the port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Flat timing at the top reads hold inside a partition a few ps worse than here.
+export HOLD_SLACK_MARGIN = 10
+
+# finishing
+export PICTURE_WIDTH = 800

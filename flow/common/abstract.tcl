@@ -1,4 +1,4 @@
-# Abstract views of a placed partition, one corner a session
+# Abstract views of a partition, one corner a session
 
 # A session holds one corner only: with several loaded, every view takes the slow corner's
 # clock-to-output, which hides hold at the top.
@@ -6,9 +6,13 @@ foreach lib $env(ABSTRACT_LIBERTY) {
   read_liberty $lib
 }
 read_db $env(ABSTRACT_DB)
-read_sdc $env(ABSTRACT_SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$env(ABSTRACT_PARASITICS) eq "extraction"} {
+  extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $env(ABSTRACT_SDC)
 
 # The model carries no source latency, which the top's own clock tree supplies.
 set_clock_latency -source 0 [all_clocks]

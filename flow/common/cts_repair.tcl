@@ -1,0 +1,102 @@
+# SRAM clock pins on the register tree, then port budgets and repair on the built tree
+
+set block [ord::get_db_block]
+
+# Ungated register buffers: the tree's cells that drive register clock pins and reach the clock
+# port through buffers and inverters alone. A buffer behind a clock gate must not clock an SRAM.
+proc input_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [input_net $driver]
+  }
+  return 0
+}
+
+set register_buffers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      dict set register_buffers [$iterm getInst] 1
+    }
+  }
+}
+set register_buffers [lmap buffer [dict keys $register_buffers] {
+  expr {[ungated [input_net $buffer]] ? $buffer : [continue]}
+}]
+if {[llength $register_buffers] == 0} {
+  error "the clock tree has no ungated register buffers"
+}
+
+# Each SRAM clock pin gets a buffer of its own, a copy of the nearest register buffer fed from the
+# same net, so the SRAM is clocked with the registers around it.
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm clock_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance 0
+  foreach buffer $register_buffers {
+    lassign [$buffer getLocation] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $buffer
+      set distance $d
+    }
+  }
+  set input_net [input_net $nearest]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $input_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s, a copy of %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $distance]]
+  incr index
+}
+global_connect
+
+# Port budgets count from the mean clock arrival at the port registers, so the constraints are
+# read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
