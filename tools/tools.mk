@@ -1,10 +1,10 @@
-# Flow steps that call gatesyn, laypnr and openroad: synthesis, floorplan, placement and abstracts
+# Flow steps that call gatesyn, laypnr and openroad: synthesis to GDS, and abstracts
 
 # Each level is built under build/flow/LEVEL by the stock flow (ORFS) with laypnr as its router,
 # from the netlist of gatesyn. A stage reruns when the content of one of its inputs changes: its
 # stamp file holds their checksums and is rewritten only when they differ.
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_LEVELS := cce_slice cce_sched azulene_cce
 FLOW_PARTITIONS := cce_slice cce_sched
 FLOW_BUILD := $(CURDIR)/build/flow
@@ -35,7 +35,7 @@ flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIO
 flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   OPENROAD_EXE=$(FLOW_ROUTER) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  CONSTRAINTS_SDC=$(abspath $(call flow_sdc,$(1))) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # A laypnr or openroad session with the flow's variables of the level.
 flow_session = cd $(FLOW_BUILD)/$(1) && set -a && . $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh && set +a && \
@@ -49,6 +49,22 @@ $(1): $(3) flow-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(notdir $$(basename $$@)) changed"; fi
 endef
 
+# Timing of a stage, one corner a session as sign-off times it: setup at the slow corner, hold at
+# the fast one, clock pin slew at the typical one. $(1) level, $(2) stage, $(3) parasitics
+define flow_report_stage
+	for corner in slow typical fast; do \
+	  libraries=$${corner^^}_LIB_FILES; \
+	  ( $(call flow_session,$(1)) REPORT_LIBERTY="$${!libraries}" REPORT_CORNER=$$corner REPORT_DB=$($(1)_RESULTS)/$(2).odb \
+	    REPORT_PARASITICS=$(3) REPORT_SDC=$(abspath $(call flow_sdc,$(1))) env -u TIME_SCAN_PATHS \
+	    $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/report_stage.tcl ) \
+	    > $($(1)_REPORTS)/$(2)_timing_$$corner.rpt 2> $($(1)_LOGS)/$(2)_report_$$corner.log || exit 1; \
+	done
+	grep -h -A4 "^== timing" $($(1)_REPORTS)/$(2)_timing_slow.rpt
+	grep -h "worst slack min" $($(1)_REPORTS)/$(2)_timing_fast.rpt | sed 's/^/fast: /'
+	grep -h -E "setup skew|hold skew|^ *[-0-9.]+ +[-0-9.]+ latency$$" $($(1)_REPORTS)/$(2)_timing_slow.rpt
+	grep -h "^clock pin slew" $($(1)_REPORTS)/$(2)_timing_*.rpt
+endef
+
 define flow_level
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
@@ -57,10 +73,13 @@ $(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
 $(1)_CONFIG := flow/$(1)/config.mk flow/common/strip.mk tools/tools.mk
 $(1)_VIEWS := $$(call flow_views,$(1))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1)
 synth-$(1): $$($(1)_STAMPS)/synth.done
 floorplan-$(1): $$($(1)_STAMPS)/floorplan.done
 place-$(1): $$($(1)_STAMPS)/report.done $$($(1)_STAMPS)/picture.done
+cts-$(1): $$($(1)_STAMPS)/cts.done
+route-$(1): $$($(1)_STAMPS)/route.done
+finish-$(1): $$($(1)_STAMPS)/finish.done
 
 # synthesis
 $(call flow_inputs,$$($(1)_STAMPS)/synth.inputs,$$(flow_rtl) $$(call flow_sdc,$(1)) tools/synth.tcl $$($(1)_CONFIG))
@@ -110,25 +129,69 @@ $$($(1)_STAMPS)/picture.done: $$($(1)_STAMPS)/picture.inputs
 	  openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/picture.tcl > $$($(1)_LOGS)/3_8_picture.log 2>&1
 	test -s $$($(1)_REPORTS)/3_place.png
 	touch $$@
+# clock tree: SRAM clock pins off, tree, SRAM clock pins on the register tree, port budgets on the
+# tree, timing repair at both corners and legalization
+$(call flow_inputs,$$($(1)_STAMPS)/cts.inputs,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,cts_prepare.tcl cts_repair.tcl write_def.tcl report_stage.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/place.done)
+$$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.inputs
+	$$(call flow_orfs,$(1)) do-4_1_cts do-4_cts
+	grep -h -E "SRAM clock pins|, a copy of " $$($(1)_LOGS)/4_1_cts.log
+	$$(call flow_session,$(1)) STAGE_DB=$$($(1)_RESULTS)/4_cts.odb STAGE_DEF=$$($(1)_RESULTS)/4_cts.def \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/write_def.tcl > $$($(1)_LOGS)/4_2_write_def.log 2>&1
+	$$(call flow_report_stage,$(1),4_cts,placement)
+	touch $$@
+
+# Routing: global route with repair, then detailed route only if no edge overflows.
+$(call flow_inputs,$$($(1)_STAMPS)/route.inputs,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,write_def.tcl report_stage.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/cts.done)
+$$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.inputs
+	$$(call flow_orfs,$(1)) do-5_1_grt
+	$$(call flow_report_stage,$(1),5_1_grt,global_route)
+	@last=$$$$(grep -h -E "GRT-90(10|38)" $$($(1)_LOGS)/5_1_grt.log | tail -1); \
+	echo "global route: $$$${last:-no overflow}"; \
+	case "$$$$last" in ""|*"all have free tracks"*|*" 0 edges short of tracks"*) ;; \
+	  *) echo "global route of $(1) overflows, so it is not routed in detail"; exit 1;; esac
+	$$(call flow_orfs,$(1)) do-5_2_route
+	grep -h "Number of violations" $$($(1)_LOGS)/5_2_route.log | tail -1
+	$$(call flow_session,$(1)) STAGE_DB=$$($(1)_RESULTS)/5_2_route.odb STAGE_DEF=$$($(1)_RESULTS)/5_2_route.def \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/write_def.tcl > $$($(1)_LOGS)/5_4_write_def.log 2>&1
+	touch $$@
+
+# finishing: filler cells, density fill, final database, DEF, netlist and GDS, routed timing, picture
+$(call flow_inputs,$$($(1)_STAMPS)/finish.inputs,$$($(1)_RESULTS)/5_2_route.odb $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,report_stage.tcl picture.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/route.done)
+$$($(1)_STAMPS)/finish.done: $$($(1)_STAMPS)/finish.inputs
+	$$(call flow_orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(call flow_orfs,$(1)) do-gds
+	test -s $$($(1)_RESULTS)/6_final.def -a -s $$($(1)_RESULTS)/6_final.gds -a -s $$($(1)_RESULTS)/6_final.v
+	$$(call flow_report_stage,$(1),6_final,extraction)
+	$$(call flow_session,$(1)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/6_final.def \
+	  PICTURE_PNG=$$($(1)_REPORTS)/6_final.png PICTURE_LEFS="$$$$TECH_LEF $$$$SC_LEF $$$$ADDITIONAL_LEFS" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/picture.tcl > $$($(1)_LOGS)/6_8_picture.log 2>&1
+	test -s $$($(1)_REPORTS)/6_final.png
+	touch $$@
 endef
 
 # Partition abstracts for the top, one session a corner, from constraints without driving cells.
+# They are written from the routed database once it exists, or is being built, and until then from
+# placement.
 define flow_abstract
 .PHONY: abstract-$(1)
 abstract-$(1): $$($(1)_STAMPS)/abstract.done
+$(1)_ABSTRACT_STAGE := $$(if $$(or $$(wildcard $$($(1)_RESULTS)/6_final.odb),$$(filter finish-$(1),$$(MAKECMDGOALS))),6_final,3_place)
+$(1)_ABSTRACT_AFTER := $$(if $$(filter 6_final,$$($(1)_ABSTRACT_STAGE)),finish,place)
+$(1)_ABSTRACT_PARASITICS := $$(if $$(filter 6_final,$$($(1)_ABSTRACT_STAGE)),extraction,placement)
 
-$(call flow_inputs,$$($(1)_STAMPS)/abstract.inputs,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $(FLOW_COMMON)/abstract.tcl $$($(1)_CONFIG),$$($(1)_STAMPS)/place.done)
+$(call flow_inputs,$$($(1)_STAMPS)/abstract.inputs,$$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).sdc $(FLOW_COMMON)/abstract.tcl $$($(1)_CONFIG),$$($(1)_STAMPS)/$$($(1)_ABSTRACT_AFTER).done)
 $$($(1)_STAMPS)/abstract.done: $$($(1)_STAMPS)/abstract.inputs
 	mkdir -p $(FLOW_BUILD)/$(1)/abstract
-	grep -v set_driving_cell $$($(1)_RESULTS)/3_place.sdc > $(FLOW_BUILD)/$(1)/abstract/$(1).sdc
-	$$(call flow_session,$(1)) ABSTRACT_CORNER=slow ABSTRACT_LIBERTY="$$$$LIB_FILES" \
-	  ABSTRACT_DB=$$($(1)_RESULTS)/3_place.odb ABSTRACT_SDC=$(FLOW_BUILD)/$(1)/abstract/$(1).sdc \
-	  ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/abstract.tcl \
-	  > $$($(1)_LOGS)/3_9_abstract_slow.log 2>&1
-	$$(call flow_session,$(1)) ABSTRACT_CORNER=fast ABSTRACT_LIBERTY="$$$$(echo $$$$LIB_FILES | sed 's/_SS_/_FF_/g')" \
-	  ABSTRACT_DB=$$($(1)_RESULTS)/3_place.odb ABSTRACT_SDC=$(FLOW_BUILD)/$(1)/abstract/$(1).sdc \
-	  ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/abstract.tcl \
-	  > $$($(1)_LOGS)/3_9_abstract_fast.log 2>&1
+	grep -v set_driving_cell $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).sdc > $(FLOW_BUILD)/$(1)/abstract/$(1).sdc
+	for corner in slow typical fast; do \
+	  libraries=$$$${corner^^}_LIB_FILES; \
+	  ( $$(call flow_session,$(1)) ABSTRACT_CORNER=$$$$corner ABSTRACT_LIBERTY="$$$${!libraries}" \
+	    ABSTRACT_DB=$$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb ABSTRACT_SDC=$(FLOW_BUILD)/$(1)/abstract/$(1).sdc \
+	    ABSTRACT_PARASITICS=$$($(1)_ABSTRACT_PARASITICS) ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract \
+	    $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/abstract.tcl ) \
+	    > $$($(1)_LOGS)/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+	echo "abstracts of $(1) from $$($(1)_ABSTRACT_STAGE)"
 	touch $$@
 endef
 
