@@ -16,12 +16,12 @@ trial, 660 um die      c2678c3      azulene_cce   placement  +41.1   0       -- 
 strip 4:1              5a3c5cf      cce_slice     placement  +15.9   0       --      --        --     7,328
 strip 4:1              5a3c5cf      cce_sched     placement  -0.8    -0.8    --      --        --     9,298
 strip 4:1              5a3c5cf      azulene_cce   placement  -13.7   -13.7   --      --        --     80,990
-first route, tree      (this run)   cce_slice     clock      -159.5  -10219  +1.4    --        --     --
-first route            (this run)   cce_slice     global     -165.0  -18488  +0.3    0         --     --
-first route            (this run)   cce_slice     routed     -151.2  -16252  -3.4    0         0      7,580
-first route, tree      (this run)   cce_sched     clock      -139.7  -59250  -0.0    --        --     --
-first route            (this run)   cce_sched     global     -142.5  -53005  -1.6    0         --     --
-first route            (this run)   cce_sched     routed     -132.9  -53025  -6.8    0         0      9,712
+first route, tree      7527844      cce_slice     clock      -159.5  -10219  +1.4    --        --     --
+first route            7527844      cce_slice     global     -165.0  -18488  +0.3    0         --     --
+first route            7527844      cce_slice     routed     -151.2  -16252  -3.4    0         0      7,580
+first route, tree      7527844      cce_sched     clock      -139.7  -59250  -0.0    --        --     --
+first route            7527844      cce_sched     global     -142.5  -53005  -1.6    0         --     --
+first route            7527844      cce_sched     routed     -132.9  -53025  -6.8    0         0      9,712
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. The records below say what
