@@ -12,14 +12,16 @@ chunk-buffer slices (`cce_slice`, 16 SRAMs) and a hardened scheduler
 
 ![Placed top level, 632 x 158 um](runs/pictures/azulene_cce_place.png)
 
-The design is not signed off. Every level is placed; clock trees, routing, GDS
-and whole sign-off runs are not done yet.
+The design is not signed off. Every level is placed, the two partitions are
+routed to GDS with a whole sign-off run each (both fail, first of all on setup),
+and the top is not routed yet.
 
 ## Targets and results
 
-Figures come from commit `5a3c5cf` (placement) and from the bench on the RTL of
-the commit this README is part of. Slacks are estimates: ideal clocks, SS corner
-with 5% derates, SRAMs with a typical view only.
+Figures come from commit `5a3c5cf` (placement of every level), commit `7527844`
+(routing and sign-off of the partitions) and from the bench on the RTL of the
+commit this README is part of. Slacks rest on SRAMs with a typical view only, so
+they are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -32,34 +34,48 @@ with 5% derates, SRAMs with a typical view only.
 | channels | at most 12 um | 6.0 um | 4:1 placement, floorplan check |
 | SLVT share | at most 25% of cells | 15.4% slice, 7.7% scheduler, 11.2% top | 4:1 placement, SLVT check |
 | size | about 108,000 cells, 21 SRAMs | 110,870 placed cells (taps aside), 21 SRAMs | 4:1 placement |
-| setup and hold with extracted parasitics, both modes | no negative slack | not run (no routed level yet) | -- |
-| static IR drop | 3% per rail (2% top, 1% partition) | not run | -- |
-| DRC and LVS | clean | not run | -- |
+| setup with extracted parasitics, both modes | no negative slack | -149 ps slice, -130 ps scheduler at SS; top not routed | sign-off, `runs/cce_slice_signoff_first.txt`, `runs/cce_sched_signoff_first.txt` |
+| hold with extracted parasitics | no negative slack | -5 ps slice, -10 ps scheduler | the same sign-off runs |
+| clock pin slew at TT | at most 60 ps | 49.8 ps slice, 41.4 ps scheduler | partition routing (`runs/partition_routing.rst`) |
+| static IR drop | 1% in a partition, 2% at the top | passes in both partitions; top not run | the same sign-off runs |
+| DRC and LVS | clean | pass in both partitions; top not run | the same sign-off runs |
 
 ## Status
 
 Closed: the specification (`doc/`), the protocol models (`make model`), the RTL
 of every unit, the testbench and its reference model (11 of 12 runs pass), the
-constraints of every level and mode, and the flow through placement at every
-level with its floorplan, scan and SLVT checks.
+constraints of every level and mode, the flow through placement at every level
+with its floorplan, scan and SLVT checks, and the partitions' clock trees,
+routing (no overflow, no DRC marker) and GDS, where sign-off passes placement,
+routing, grid, IR drop, DRC, LVS, clocks, constraints and equivalence.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - The bench run `test=grants` fails: a stored chunk granted right behind an early
   forward can leave one or two cycles late, because the forward's in-order reads
-  take every ring-out bank slot. Throughput under load is not affected. While
-  this run fails, the sign-off command cannot draw mutants, so mutants are not in
-  CI yet.
-- The sign-off command's coverage build of the bench misbehaves where every other
-  build passes; the cause is being traced, so coverage is not in CI yet.
+  take every ring-out bank slot. Throughput under load is not affected.
+- Coverage and mutants run in CI with every bench run but `test=grants`, since
+  both checks need all runs to pass: coverage 99.0% of lines and 97.6% of
+  branches; mutants 24 of 30 caught before the latest tests (85% needed), listed
+  in `signoff/pending` until the new tests are measured.
 - Contexts that run at the same time with different ring orders can deadlock,
   because they share the ring-class credits (design review S2, shown by the
   protocol model). The integration notes restrict contexts to one ring order.
 - The locked limits give a planned size of 36,000 cells at every level, twice the
   requirements' estimate of 18,000 per level (listed in `signoff/pending`).
-- Clock trees, routing, GDS, hand-off views, flat timing, the bus plan, the
-  latency on the final netlist and whole sign-off runs are not done. RTL freeze is
-  not declared.
+- The partitions miss setup at SS by 149 ps (slice) and 130 ps (scheduler),
+  mostly on clock gate enables driven straight from input ports (for example
+  `hi_push_idx` to the host-in buffer's gates, `rx_arrive_valid` to the
+  scheduler's arrival gate): with a 763 ps input budget and the gate clocked
+  ahead of its registers, such an enable needs a register at the port or a
+  smaller budget. Hold misses by 2 to 10 ps, unrepaired after routing. The
+  scheduler has 37 unread inputs that the structure check lists.
+- A head flit on every cycle of the ring link, each ending the previous chunk as
+  bad, made the ownership map drop an event (an assertion in the scheduler) in
+  a faulty bench build; no test covers that load yet.
+- The top is not routed. Hand-off views of the top, flat timing, the bus plan,
+  the latency on the final netlist and the scan shift through the routed design
+  are not done. RTL freeze is not declared.
 
 ## Layout of the repository
 
@@ -84,7 +100,8 @@ level, the flow of `cce_slice` through placement with its placement checks and
 its equivalence proof against the RTL, early sign-off of every level, and the
 floorplan check with its failing cases.
 
-Other targets: `make flow` (every level through placement), `make model` (the
+Other targets: `make flow` (every level through placement), `make finish-cce_slice`
+and `make finish-cce_sched` (a partition through clock tree and routing to GDS), `make model` (the
 protocol models, outside CI; needs the `rumur` package), `make four-state`,
 `make scan-shift` and `make vt-share` (the project's own checks).
 
