@@ -42,6 +42,69 @@
     return arriving_chunk(ctx, chunk, CHUNK_BYTES, message, 0);
   endfunction
 
+  // egress credits withheld, and those already held taken back by a link restart
+  task automatic withhold_egress();
+    egress_budget[CLASS_SCATTER] = 0;
+    egress_budget[CLASS_RING] = 0;
+    egress_up_request = 0;
+    wait_cycles(12);
+    egress_up_request = 1;
+    wait_cycles(60);
+  endtask
+
+  task automatic wait_host_taken(int limit, string phase);
+    int waited = 0;
+    while (host_queue.size() != 0 || host_current != null) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: host message not taken after %0d cycles", phase, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ingress_sent(int limit, string phase);
+    int waited = 0;
+    while (rx_jobs.size() != 0 || rx_job != null) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d ring chunks not sent after %0d cycles", phase, rx_jobs.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_host_held_off(int cycles, int limit, string phase);
+    int waited = 0;
+    while (waited < limit) begin
+      // null test on its own, as in ingress_step
+      if (host_current != null) begin
+        if (host_current.blocked_max >= cycles) begin
+          return;
+        end
+      end
+      @(posedge clk);
+      waited++;
+    end
+    fail($sformatf("%s: the host was never held off for %0d cycles", phase, cycles));
+  endtask
+
+  // While both classes hold their four slots set aside, no reserve is left to keep
+  // from the host, so a host that is held off has left no slot free.
+  task automatic expect_pool_taken(string phase);
+    logic [31:0] value;
+    reg_read(REG_FREE, value);
+    $display("%s: %0d free slots with the host held off", phase, value[7:0]);
+    if (ingress_view[CLASS_SCATTER] != INGRESS_CREDITS || ingress_view[CLASS_RING] != INGRESS_CREDITS) begin
+      fail($sformatf("%s: ingress credits %0d and %0d, not four slots of each class", phase,
+                     ingress_view[CLASS_SCATTER], ingress_view[CLASS_RING]));
+    end else if (value[7:0] != 8'd0) begin
+      fail($sformatf("%s: host held off with %0d free slots while every reserve is in use", phase, value[7:0]));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sustained workload: back-to-back root chunks, then forwards mixed in
 
@@ -103,6 +166,36 @@
     // root scatter with marked lanes
     host_queue.push_back(host_message(1, 2 * CHUNK_BYTES, 3, 0, 1));
     wait_quiet(3000, "root scatter");
+    check_counters(1, "root scatter");
+
+    // Root chunks held back by egress keep the low slots in use, so the scatter
+    // class sets higher slots aside and the scatter chunks after the first four
+    // land in them. Each one frees its slot once its lap entry and delivery are done.
+    enable_context(1);
+    withhold_egress();
+    host_queue.push_back(host_message(1, 21 * CHUNK_BYTES, 5, 0, 0));
+    wait_host_taken(3000, "scatter chunks in high slots");
+    wait_cycles(20);
+    for (int i = 1; i < 9; i++) begin
+      rx_jobs.push_back(arriving_chunk(0, 4 * i + dut_position, CHUNK_BYTES, 6, 0));
+    end
+    wait_ingress_sent(3000, "scatter chunks in high slots");
+    egress_budget[CLASS_SCATTER] = -1;
+    egress_budget[CLASS_RING] = -1;
+    wait_quiet(6000, "scatter chunks in high slots");
+    check_counters(0, "scatter chunks in high slots");
+    check_counters(1, "scatter chunks in high slots");
+
+    // With both classes back at four slots set aside and egress held, the host
+    // takes every free slot.
+    enable_context(1);
+    withhold_egress();
+    host_queue.push_back(host_message(1, 128 * CHUNK_BYTES, 4, 0, 0));
+    wait_host_held_off(300, 5000, "full pool");
+    expect_pool_taken("full pool");
+    egress_budget[CLASS_SCATTER] = -1;
+    egress_budget[CLASS_RING] = -1;
+    wait_quiet(20000, "full pool");
 
     check_counters(0, "latency");
     check_counters(1, "latency");
@@ -403,7 +496,6 @@
     int ring_before;
     int first;
     int waited;
-    logic [31:0] value;
     bring_up();
     plan_ring(4, 1, 1);
     program_context(0, 1);
@@ -481,20 +573,8 @@
     egress_budget[CLASS_SCATTER] = 0;
     egress_budget[CLASS_RING] = 0;
     host_queue.push_back(host_message(0, 128 * CHUNK_BYTES, 12, 0, 0));
-    waited = 0;
-    while (!(host_current != null && host_current.blocked_max >= 300) && waited < 5000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (host_current == null || host_current.blocked_max < 300) begin
-      fail("the host was never held off for 300 cycles with egress blocked");
-    end
-    reg_read(REG_FREE, value);
-    $display("free slots with the host held off: %0d", value[7:0]);
-    if (value[7:0] > RING_RESERVE + SCATTER_RESERVE) begin
-      fail($sformatf("host held off with %0d free slots, more than the %0d reserved", value[7:0],
-                     RING_RESERVE + SCATTER_RESERVE));
-    end
+    wait_host_held_off(300, 5000, "egress blocked");
+    expect_pool_taken("egress blocked");
     for (int i = 0; i < 8; i++) begin
       rx_jobs.push_back(arriving_chunk(1, 4 * i + successor_position(), CHUNK_BYTES, 13, 0));
     end
@@ -504,6 +584,34 @@
     wait_quiet(20000, "full pool");
     check_counters(0, "full pool");
     check_counters(1, "full pool");
+
+    // Root chunks fill the entries that the delivery and continue reserves leave,
+    // and forwards and deliveries fill those reserves while the host sink stalls.
+    // Deliveries then go out with egress still held, while ring chunks that are
+    // only delivered keep arriving. New and waiting deliveries then enter the list
+    // in consecutive cycles and fill its last entry while older ones still wait.
+    enable_context(0);
+    enable_context(1);
+    withhold_egress();
+    sink_stall = 1;
+    host_queue.push_back(host_message(0, 60 * CHUNK_BYTES, 14, 0, 0));
+    wait_host_taken(4000, "full ready list");
+    for (int i = 0; i < 10; i++) begin
+      rx_jobs.push_back(forwarded_chunk(1, 4 * i + (dut_position + 3) % ring_size, 15));
+      rx_jobs.push_back(forwarded_chunk(1, 4 * i + (dut_position + 2) % ring_size, 15));
+    end
+    wait_ingress_sent(4000, "full ready list");
+    wait_cycles(200);
+    sink_stall = 0;
+    for (int i = 10; i < 30; i++) begin
+      rx_jobs.push_back(forwarded_chunk(1, 4 * i + successor_position(), 15));
+    end
+    wait_delivered(1, 4000, "full ready list");
+    egress_budget[CLASS_SCATTER] = -1;
+    egress_budget[CLASS_RING] = -1;
+    wait_quiet(20000, "full ready list");
+    check_counters(0, "full ready list");
+    check_counters(1, "full ready list");
     check_slots_and_strays("credits");
   endtask
 
@@ -940,6 +1048,17 @@
     host_queue.push_back(host_message(0, 4 * CHUNK_BYTES, 29, 0, 0));
     wait_quiet(3000, "message after enabling again");
     check_counters(0, "message after enabling again");
+
+    // a message of two chunks closes each of the other contexts rooted here
+    for (int c = 2; c < CONTEXTS; c++) begin
+      program_context(c, 2);
+      host_queue.push_back(host_message(c, 2 * CHUNK_BYTES - 64 * c, 30 + c, 0, 0));
+    end
+    wait_quiet(4000, "a message on every context");
+    for (int c = 2; c < CONTEXTS; c++) begin
+      reg_expect(context_register(c, 3), 32'h0000_FF07, 32'h5, $sformatf("context %0d message closed", c));
+      check_counters(c, "a message on every context");
+    end
     check_slots_and_strays("registers");
   endtask
 
