@@ -56,8 +56,11 @@ Open, each with its figure in `signoff/pending` or below:
   take every ring-out bank slot. Throughput under load is not affected.
 - Coverage and mutants run in CI with every bench run but `test=grants`, since
   both checks need all runs to pass: coverage 99.0% of lines and 97.6% of
-  branches; mutants 24 of 30 caught before the latest tests (85% needed), listed
-  in `signoff/pending` until the new tests are measured.
+  branches, mutants 27 of 30 caught in the general draw (90%, 85% needed) and 17
+  of 20 in control logic (85%). Three survivors (a slot's map record after a
+  context is cleared, the register ring reset synchronizer's second stage, and
+  `cfg_out_data` while `cfg_out_valid` is low) change nothing that the
+  specification fixes at the ports.
 - Contexts that run at the same time with different ring orders can deadlock,
   because they share the ring-class credits (design review S2, shown by the
   protocol model). The integration notes restrict contexts to one ring order.
