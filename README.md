@@ -47,7 +47,10 @@ of every unit, the testbench and its reference model (11 of 12 runs pass), the
 constraints of every level and mode, the flow through placement at every level
 with its floorplan, scan and SLVT checks, and the partitions' clock trees,
 routing (no overflow, no DRC marker) and GDS, where sign-off passes placement,
-routing, grid, IR drop, DRC, LVS, clocks, constraints and equivalence.
+routing, grid, IR drop, DRC, LVS, clocks, constraints and equivalence. The
+four-state reset simulation passes on the RTL (no control output unknown after
+reset), and the scan shift simulation returned its pattern through every chain
+of each placed level in the 134 um trial placement.
 
 Open, each with its figure in `signoff/pending` or below:
 
