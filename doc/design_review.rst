@@ -97,8 +97,9 @@ judged by the runs named in the run records.
        from their registers and CRC networks, and the die was derived again as
        600 x 150 um with every channel counted.
      - floorplan check in CI
-     - open: the scheduler came out at about 41,000 cells, so the strip was
-       re-derived at 4:1 with taller partitions (run records)
+     - passes: the scheduler came out at about 43,000 cells, so the strip was
+       re-derived at 4:1 with 142 um partitions on a 632 x 158 um die, and the
+       floorplan check passes at every placed level
    * - R9
      - About 218 ps of clock insertion to the ring column would leave the
        ``ring_tx`` port register 39 ps short of its 300 ps.

@@ -545,4 +545,10 @@ placed cells, taps aside        110,870                4:1 placement
 placed WNS at SS (ps)           +15.9 slice, -0.8      4:1 placement
                                 scheduler, -13.7 top
 die                             632 x 158 um, 4.000    4:1 placement
+routed setup WNS at SS (ps)     -149 slice, -130       sign-off of the routed partitions
+                                scheduler
+routed hold WNS (ps)            -5 slice, -10          sign-off of the routed partitions
+                                scheduler
+clock pin slew at TT (ps)       49.8 slice, 41.4       partition routing
+                                scheduler
 ==============================  =====================  ==================================

@@ -102,9 +102,10 @@ Open, each with its figure in `signoff/pending` or below:
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off command's lock, design and bench checks at every
-level, the flow of `cce_slice` through placement with its placement checks and
-its equivalence proof against the RTL, early sign-off of every level, and the
-floorplan check with its failing cases.
+level, coverage and mutants of the top, the flow of `cce_slice` and `cce_sched`
+through placement with the slice's placement checks and its equivalence proof
+against the RTL, early sign-off of every level, and the floorplan check with its
+failing cases. A clean run took 32 minutes on this machine.
 
 Other targets: `make flow` (every level through placement), `make finish-cce_slice`
 and `make finish-cce_sched` (a partition through clock tree and routing to GDS), `make model` (the
