@@ -3,6 +3,7 @@
   "files": [
     "rtl/cce_pkg.sv",
     "rtl/lib/cce_clock_gate.sv",
+    "rtl/lib/cce_port_hold.sv",
     "rtl/lib/cce_reset_sync.sv",
     "rtl/lib/cce_sram_256x128.sv",
     "rtl/lib/cce_sram_256x32.sv",

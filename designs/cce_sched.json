@@ -3,6 +3,7 @@
   "files": [
     "rtl/cce_pkg.sv",
     "rtl/lib/cce_clock_gate.sv",
+    "rtl/lib/cce_port_hold.sv",
     "rtl/lib/cce_sram_256x32.sv",
     "rtl/lib/cce_sram_256x34.sv",
     "rtl/sched/cce_sched_ctx.sv",

@@ -176,107 +176,77 @@ module cce_sched
   logic [HDR_LOW_W-1:0] arrive_check_q;
   logic [LEN_W-1:0]     arrive_len_q;
   logic [HDR_W-1:0]     arrive_hdr_q;
-  logic                 arrive_clk;
   logic                 unused_hdr;
 
-  cce_clock_gate u_arrive_gate (
-    .clk       (clk),
-    .enable    (rx_arrive_valid),
-    .scan_en   (scan_en),
-    .gated_clk (arrive_clk)
+  // Each group of fields is registered at the boundary at every edge and held
+  // from there with its valid (cce_port_hold), rather than loaded through a
+  // clock gate that its valid port enables.
+  cce_port_hold #(.WIDTH(SLOT_W + 1 + 2 + 2 * HDR_LOW_W + LEN_W)) u_arrive_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (arrive_q),
+    .d       ({rx_arrive_slot, rx_arrive_class, rx_arrive_phase, rx_arrive_hdr[HDR_LOW_W-1:0],
+               rx_arrive_hdr[HDR_LOW_W-1:0], rx_arrive_hdr[HDR_LEN_LSB +: LEN_W]}),
+    .q       ({arrive_slot_q, arrive_class_q, arrive_phase_q, arrive_low_q, arrive_check_q, arrive_len_q})
   );
-
-  always_ff @(posedge arrive_clk) begin
-    arrive_slot_q <= rx_arrive_slot;
-    arrive_class_q <= rx_arrive_class;
-    arrive_phase_q <= rx_arrive_phase;
-    arrive_low_q <= rx_arrive_hdr[HDR_LOW_W-1:0];
-    arrive_check_q <= rx_arrive_hdr[HDR_LOW_W-1:0];
-    arrive_len_q <= rx_arrive_hdr[HDR_LEN_LSB +: LEN_W];
-  end
 
   assign arrive_hdr_q = {(HDR_W - HDR_LEN_LSB - LEN_W)'(0), arrive_len_q, ADDR_W'(0), arrive_low_q};
   assign unused_hdr = (^rx_arrive_hdr[HDR_LEN_LSB-1:HDR_LOW_W]) ^ (^rx_arrive_hdr[HDR_W-1:HDR_LEN_LSB+LEN_W]);
 
   logic [SLOT_W-1:0] done_slot_q;
   logic              done_bad_q;
-  logic              done_clk;
 
-  cce_clock_gate u_done_gate (
-    .clk       (clk),
-    .enable    (rx_done_valid),
-    .scan_en   (scan_en),
-    .gated_clk (done_clk)
+  cce_port_hold #(.WIDTH(SLOT_W + 1)) u_done_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (done_q),
+    .d       ({rx_done_slot, rx_done_bad}),
+    .q       ({done_slot_q, done_bad_q})
   );
-
-  always_ff @(posedge done_clk) begin
-    done_slot_q <= rx_done_slot;
-    done_bad_q <= rx_done_bad;
-  end
 
   logic [SLOT_W-1:0] tx_done_slot_q;
-  logic              tx_done_clk;
 
-  cce_clock_gate u_tx_done_gate (
-    .clk       (clk),
-    .enable    (tx_done_valid),
-    .scan_en   (scan_en),
-    .gated_clk (tx_done_clk)
+  cce_port_hold #(.WIDTH(SLOT_W)) u_tx_done_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (tx_done_q),
+    .d       (tx_done_slot),
+    .q       (tx_done_slot_q)
   );
-
-  always_ff @(posedge tx_done_clk) begin
-    tx_done_slot_q <= tx_done_slot;
-  end
 
   logic [SLOT_W-1:0] hx_done_slot_q;
-  logic              hx_done_clk;
 
-  cce_clock_gate u_hx_done_gate (
-    .clk       (clk),
-    .enable    (hx_done_valid),
-    .scan_en   (scan_en),
-    .gated_clk (hx_done_clk)
+  cce_port_hold #(.WIDTH(SLOT_W)) u_hx_done_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (hx_done_q),
+    .d       (hx_done_slot),
+    .q       (hx_done_slot_q)
   );
-
-  always_ff @(posedge hx_done_clk) begin
-    hx_done_slot_q <= hx_done_slot;
-  end
 
   logic [SLOT_W-1:0] root_slot_q;
   logic [CTX_W-1:0]  root_ctx_q;
   logic [LEN_W-1:0]  root_len_q;
   logic [1:0]        root_phase_q;
   logic              root_last_q;
-  logic              root_clk;
 
-  cce_clock_gate u_root_gate (
-    .clk       (clk),
-    .enable    (root_chunk_valid),
-    .scan_en   (scan_en),
-    .gated_clk (root_clk)
+  cce_port_hold #(.WIDTH(SLOT_W + CTX_W + LEN_W + 2 + 1)) u_root_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (root_q),
+    .d       ({root_chunk_slot, root_chunk_ctx, root_chunk_len, root_chunk_phase, root_chunk_last}),
+    .q       ({root_slot_q, root_ctx_q, root_len_q, root_phase_q, root_last_q})
   );
-
-  always_ff @(posedge root_clk) begin
-    root_slot_q <= root_chunk_slot;
-    root_ctx_q <= root_chunk_ctx;
-    root_len_q <= root_chunk_len;
-    root_phase_q <= root_chunk_phase;
-    root_last_q <= root_chunk_last;
-  end
 
   logic [CTX_W-1:0] reject_ctx_q;
-  logic             reject_clk;
 
-  cce_clock_gate u_reject_gate (
-    .clk       (clk),
-    .enable    (host_reject_valid),
-    .scan_en   (scan_en),
-    .gated_clk (reject_clk)
+  cce_port_hold #(.WIDTH(CTX_W)) u_reject_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (reject_q),
+    .d       (host_reject_ctx),
+    .q       (reject_ctx_q)
   );
-
-  always_ff @(posedge reject_clk) begin
-    reject_ctx_q <= host_reject_ctx;
-  end
 
   // The request fields stay in their register until the next request, and the
   // register sequence reads them there while it waits for an SRAM.
@@ -284,21 +254,15 @@ module cce_sched
   logic [15:0]       req_addr_q;
   logic [ADDR_W-1:0] req_data_q;
   logic [31:0]       req_wdata_q;
-  logic              req_clk;
   logic              unused_wdata;
 
-  cce_clock_gate u_req_gate (
-    .clk       (clk),
-    .enable    (core_req_valid),
-    .scan_en   (scan_en),
-    .gated_clk (req_clk)
+  cce_port_hold #(.WIDTH(1 + 16 + ADDR_W)) u_req_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .loaded  (req_q),
+    .d       ({core_req_write, core_req_addr, core_req_wdata[ADDR_W-1:0]}),
+    .q       ({req_write_q, req_addr_q, req_data_q})
   );
-
-  always_ff @(posedge req_clk) begin
-    req_write_q <= core_req_write;
-    req_addr_q <= core_req_addr;
-    req_data_q <= core_req_wdata[ADDR_W-1:0];
-  end
 
   assign req_wdata_q = 32'(req_data_q);
   assign unused_wdata = ^core_req_wdata[31:ADDR_W];

@@ -59,8 +59,11 @@ module cce_slice (
   logic         ro_sel_changed;
   logic [2:0]   ho_sel_q;
   logic         ho_sel_changed;
-  logic         lane_clk;
   logic [127:0] ring_in_lane;
+  logic [127:0] host_in_lane;
+  logic         hi_push_q;
+  logic [1:0]   hi_push_idx_q;
+  logic [127:0] host_in_entry;
   logic [127:0] host_in_data;
   logic [127:0] ro_fill_data;
   logic [127:0] ho_fill_data;
@@ -124,28 +127,41 @@ module cce_slice (
   );
 
   // ring-in lane register
-  cce_clock_gate u_lane_gate (
-    .clk       (clk),
-    .enable    (ri_valid),
-    .scan_en   (scan_en),
-    .gated_clk (lane_clk)
-  );
-
-  always_ff @(posedge lane_clk) begin
+  // A boundary register that loads at every edge: the bank write that reads it
+  // comes at the next edge, with ri_hit_q.
+  always_ff @(posedge clk) begin
     ring_in_lane <= e_in[127:0];
   end
 
-  // The pushed beat is captured straight from the bus pins, so the
-  // buffer entry is the boundary register for host-in data
+  // host-in lane
+  // The w-bus lane and the push are registered at the boundary, and the beat
+  // goes into its buffer entry at the next edge. A write command registered at
+  // the same edge as the push reads the beat from the lane register, so the
+  // entry behaves as if written at the edge that registered the push.
+  always_ff @(posedge clk) begin
+    host_in_lane  <= w_in[127:0];
+    hi_push_idx_q <= hi_push_idx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hi_push_q <= 1'b0;
+    end else begin
+      hi_push_q <= hi_push;
+    end
+  end
+
   cce_slice_buffer #(.ENTRIES(4)) u_host_in (
     .clk          (clk),
     .scan_en      (scan_en),
-    .write_enable (hi_push),
-    .write_index  (hi_push_idx),
-    .write_data   (w_in[127:0]),
+    .write_enable (hi_push_q),
+    .write_index  (hi_push_idx_q),
+    .write_data   (host_in_lane),
     .read_select  (4'b0001 << hi_write_idx_q),
-    .read_data    (host_in_data)
+    .read_data    (host_in_entry)
   );
+
+  assign host_in_data = (hi_push_q && hi_push_idx_q == hi_write_idx_q) ? host_in_lane : host_in_entry;
 
   // banks
   cce_slice_banks u_banks (

@@ -48,10 +48,6 @@ module cce_slice_command (
 
   logic [2:0] ro_idx_q;
   logic [2:0] ho_idx_q;
-  logic       ri_clk;
-  logic       hi_clk;
-  logic       ro_clk;
-  logic       ho_clk;
   logic       ro_fill_clk;
   logic       ho_fill_clk;
 
@@ -74,42 +70,17 @@ module cce_slice_command (
     end
   end
 
-  // ring-in fields
-  cce_clock_gate u_ri_gate (
-    .clk       (clk),
-    .enable    (ri_valid),
-    .scan_en   (scan_en),
-    .gated_clk (ri_clk)
-  );
-
-  always_ff @(posedge ri_clk) begin
-    ri_addr_q <= ri_addr;
-  end
-
-  // host-in fields
-  cce_clock_gate u_hi_gate (
-    .clk       (clk),
-    .enable    (hi_write),
-    .scan_en   (scan_en),
-    .gated_clk (hi_clk)
-  );
-
-  always_ff @(posedge hi_clk) begin
+  // command fields
+  // These are the boundary registers of the command fields. They load at every
+  // edge, since each field is read only in the cycle after its command is
+  // registered, and a clock gate enabled straight from an input port would
+  // take the setup time of the gate out of the port's budget.
+  always_ff @(posedge clk) begin
+    ri_addr_q      <= ri_addr;
     hi_write_idx_q <= hi_write_idx;
     hi_addr_q      <= hi_addr;
-  end
-
-  // ring-out fields
-  cce_clock_gate u_ro_gate (
-    .clk       (clk),
-    .enable    (ro_read),
-    .scan_en   (scan_en),
-    .gated_clk (ro_clk)
-  );
-
-  always_ff @(posedge ro_clk) begin
-    ro_addr_q <= ro_addr;
-    ro_idx_q  <= ro_idx;
+    ro_addr_q      <= ro_addr;
+    ro_idx_q       <= ro_idx;
   end
 
   cce_clock_gate u_ro_fill_gate (
@@ -123,15 +94,8 @@ module cce_slice_command (
     ro_fill_idx <= ro_idx_q;
   end
 
-  // host-out fields
-  cce_clock_gate u_ho_gate (
-    .clk       (clk),
-    .enable    (ho_read),
-    .scan_en   (scan_en),
-    .gated_clk (ho_clk)
-  );
-
-  always_ff @(posedge ho_clk) begin
+  // host-out fields, boundary registers like the others
+  always_ff @(posedge clk) begin
     ho_addr_q <= ho_addr;
     ho_idx_q  <= ho_idx;
   end
