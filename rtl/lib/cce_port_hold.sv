@@ -10,6 +10,7 @@ module cce_port_hold #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             boundary_clk,  // clk through an open gate, for the boundary register
   input  logic             scan_en,
   input  logic             loaded,     // the valid, registered at the same edge as the field
   input  logic [WIDTH-1:0] d,
@@ -20,7 +21,7 @@ module cce_port_hold #(
   logic [WIDTH-1:0] held;
   logic             hold_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     boundary <= d;
   end
 

@@ -114,6 +114,26 @@ module cce_sched
     map_rst_n <= rst_n;
   end
 
+  // boundary clock
+  // The input registers load at every edge, but take their clock through a gate
+  // like most of the scheduler's registers. An ungated branch of the tree grows
+  // less from the fast to the slow corner than the gated ones that set the mean
+  // clock, which the port budgets count from, so its registers fell outside the
+  // budgets at one corner or the other. The gate is open from the first edge on.
+  logic clock_open;
+  logic boundary_clk;
+
+  always_ff @(posedge clk) begin
+    clock_open <= 1'b1;
+  end
+
+  cce_clock_gate u_boundary_gate (
+    .clk       (clk),
+    .enable    (clock_open),
+    .scan_en   (scan_en),
+    .gated_clk (boundary_clk)
+  );
+
   // input registers: pulses and levels
   logic [1:0] take_q;
   logic       arrive_q;
@@ -130,7 +150,7 @@ module cce_sched
   logic       hx_done_q;
   logic       req_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (!rst_n) begin
       take_q <= '0;
       arrive_q <= 1'b0;
@@ -182,12 +202,13 @@ module cce_sched
   // from there with its valid (cce_port_hold), rather than loaded through a
   // clock gate that its valid port enables.
   cce_port_hold #(.WIDTH(SLOT_W + 1 + 2 + 2 * HDR_LOW_W + LEN_W)) u_arrive_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (arrive_q),
-    .d       ({rx_arrive_slot, rx_arrive_class, rx_arrive_phase, rx_arrive_hdr[HDR_LOW_W-1:0],
-               rx_arrive_hdr[HDR_LOW_W-1:0], rx_arrive_hdr[HDR_LEN_LSB +: LEN_W]}),
-    .q       ({arrive_slot_q, arrive_class_q, arrive_phase_q, arrive_low_q, arrive_check_q, arrive_len_q})
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (arrive_q),
+    .d            ({rx_arrive_slot, rx_arrive_class, rx_arrive_phase, rx_arrive_hdr[HDR_LOW_W-1:0],
+                    rx_arrive_hdr[HDR_LOW_W-1:0], rx_arrive_hdr[HDR_LEN_LSB +: LEN_W]}),
+    .q            ({arrive_slot_q, arrive_class_q, arrive_phase_q, arrive_low_q, arrive_check_q, arrive_len_q})
   );
 
   assign arrive_hdr_q = {(HDR_W - HDR_LEN_LSB - LEN_W)'(0), arrive_len_q, ADDR_W'(0), arrive_low_q};
@@ -197,31 +218,34 @@ module cce_sched
   logic              done_bad_q;
 
   cce_port_hold #(.WIDTH(SLOT_W + 1)) u_done_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (done_q),
-    .d       ({rx_done_slot, rx_done_bad}),
-    .q       ({done_slot_q, done_bad_q})
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (done_q),
+    .d            ({rx_done_slot, rx_done_bad}),
+    .q            ({done_slot_q, done_bad_q})
   );
 
   logic [SLOT_W-1:0] tx_done_slot_q;
 
   cce_port_hold #(.WIDTH(SLOT_W)) u_tx_done_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (tx_done_q),
-    .d       (tx_done_slot),
-    .q       (tx_done_slot_q)
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (tx_done_q),
+    .d            (tx_done_slot),
+    .q            (tx_done_slot_q)
   );
 
   logic [SLOT_W-1:0] hx_done_slot_q;
 
   cce_port_hold #(.WIDTH(SLOT_W)) u_hx_done_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (hx_done_q),
-    .d       (hx_done_slot),
-    .q       (hx_done_slot_q)
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (hx_done_q),
+    .d            (hx_done_slot),
+    .q            (hx_done_slot_q)
   );
 
   logic [SLOT_W-1:0] root_slot_q;
@@ -231,21 +255,23 @@ module cce_sched
   logic              root_last_q;
 
   cce_port_hold #(.WIDTH(SLOT_W + CTX_W + LEN_W + 2 + 1)) u_root_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (root_q),
-    .d       ({root_chunk_slot, root_chunk_ctx, root_chunk_len, root_chunk_phase, root_chunk_last}),
-    .q       ({root_slot_q, root_ctx_q, root_len_q, root_phase_q, root_last_q})
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (root_q),
+    .d            ({root_chunk_slot, root_chunk_ctx, root_chunk_len, root_chunk_phase, root_chunk_last}),
+    .q            ({root_slot_q, root_ctx_q, root_len_q, root_phase_q, root_last_q})
   );
 
   logic [CTX_W-1:0] reject_ctx_q;
 
   cce_port_hold #(.WIDTH(CTX_W)) u_reject_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (reject_q),
-    .d       (host_reject_ctx),
-    .q       (reject_ctx_q)
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (reject_q),
+    .d            (host_reject_ctx),
+    .q            (reject_ctx_q)
   );
 
   // The request fields stay in their register until the next request, and the
@@ -257,11 +283,12 @@ module cce_sched
   logic              unused_wdata;
 
   cce_port_hold #(.WIDTH(1 + 16 + ADDR_W)) u_req_hold (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .loaded  (req_q),
-    .d       ({core_req_write, core_req_addr, core_req_wdata[ADDR_W-1:0]}),
-    .q       ({req_write_q, req_addr_q, req_data_q})
+    .clk          (clk),
+    .boundary_clk (boundary_clk),
+    .scan_en      (scan_en),
+    .loaded       (req_q),
+    .d            ({core_req_write, core_req_addr, core_req_wdata[ADDR_W-1:0]}),
+    .q            ({req_write_q, req_addr_q, req_data_q})
   );
 
   assign req_wdata_q = 32'(req_data_q);

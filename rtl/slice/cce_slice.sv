@@ -59,6 +59,8 @@ module cce_slice (
   logic         ro_sel_changed;
   logic [2:0]   ho_sel_q;
   logic         ho_sel_changed;
+  logic         clock_open;
+  logic         boundary_clk;
   logic [127:0] ring_in_lane;
   logic [127:0] host_in_lane;
   logic         hi_push_q;
@@ -88,6 +90,7 @@ module cce_slice (
   // commands
   cce_slice_command u_command (
     .clk            (clk),
+    .boundary_clk   (boundary_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .ri_valid       (ri_valid),
@@ -126,10 +129,26 @@ module cce_slice (
     .ho_sel_changed (ho_sel_changed)
   );
 
-  // ring-in lane register
-  // A boundary register that loads at every edge: the bank write that reads it
-  // comes at the next edge, with ri_hit_q.
+  // boundary clock
+  // The boundary and command registers load at every edge, but take their clock
+  // through a gate like the buffer entries. An ungated branch of the tree grows
+  // less from the fast to the slow corner than the gated ones that set the mean
+  // clock, which the port budgets count from, so its registers fell outside the
+  // budgets at one corner or the other. The gate is open from the first edge on.
   always_ff @(posedge clk) begin
+    clock_open <= 1'b1;
+  end
+
+  cce_clock_gate u_boundary_gate (
+    .clk       (clk),
+    .enable    (clock_open),
+    .scan_en   (scan_en),
+    .gated_clk (boundary_clk)
+  );
+
+  // ring-in lane register
+  // The bank write that reads it comes at the next edge, with ri_hit_q.
+  always_ff @(posedge boundary_clk) begin
     ring_in_lane <= e_in[127:0];
   end
 
@@ -138,12 +157,12 @@ module cce_slice (
   // goes into its buffer entry at the next edge. A write command registered at
   // the same edge as the push reads the beat from the lane register, so the
   // entry behaves as if written at the edge that registered the push.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     host_in_lane  <= w_in[127:0];
     hi_push_idx_q <= hi_push_idx;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (!rst_n) begin
       hi_push_q <= 1'b0;
     end else begin

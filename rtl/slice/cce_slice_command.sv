@@ -1,6 +1,7 @@
 // Slice command registers at the partition boundary, and the read-fill stage
 module cce_slice_command (
   input  logic       clk,
+  input  logic       boundary_clk,
   input  logic       rst_n,
   input  logic       scan_en,
 
@@ -52,7 +53,7 @@ module cce_slice_command (
   logic       ho_fill_clk;
 
   // bank hits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (!rst_n) begin
       ri_hit_q    <= 4'b0000;
       hi_hit_q    <= 4'b0000;
@@ -72,10 +73,10 @@ module cce_slice_command (
 
   // command fields
   // These are the boundary registers of the command fields. They load at every
-  // edge, since each field is read only in the cycle after its command is
-  // registered, and a clock gate enabled straight from an input port would
-  // take the setup time of the gate out of the port's budget.
-  always_ff @(posedge clk) begin
+  // edge out of reset, since each field is read only in the cycle after its
+  // command is registered, and a clock gate enabled straight from an input port
+  // would take the setup time of the gate out of the port's budget.
+  always_ff @(posedge boundary_clk) begin
     ri_addr_q      <= ri_addr;
     hi_write_idx_q <= hi_write_idx;
     hi_addr_q      <= hi_addr;
@@ -95,7 +96,7 @@ module cce_slice_command (
   end
 
   // host-out fields, boundary registers like the others
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     ho_addr_q <= ho_addr;
     ho_idx_q  <= ho_idx;
   end
@@ -114,7 +115,7 @@ module cce_slice_command (
   // lane selects
   // The changed flags are set in reset so that the lane registers load at
   // every edge of reset and follow their selected entries from then on.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (!rst_n) begin
       ro_sel_q       <= 3'd0;
       ro_sel_changed <= 1'b1;
