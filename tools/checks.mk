@@ -60,16 +60,18 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call four_state_level,$(level))))
 
 # scan shift simulation
-# The netlist is written from the placed database, with the chains as stitched. The top's
+# The netlist is written from the placed database (SCAN_STAGE, the final one in make signoff),
+# with the chains as stitched. The top's
 # chains 0 to 9 run through the partitions, so its run also takes their placed netlists.
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
+SCAN_STAGE ?= 3_place
 scan_partitions.azulene_cce = $(FLOW_PARTITIONS)
 
 define scan_level
 .PHONY: scan-shift-$(1)
 SCAN_NETLIST.$(1) ?= $(CHECKS_BUILD)/scan/$(1)/$(1).v
 
-$(CHECKS_BUILD)/scan/$(1)/$(1).v: $$($(1)_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+$(CHECKS_BUILD)/scan/$(1)/$(1).v: $$($(1)_RESULTS)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
 	mkdir -p $$(@D)
 	$$(call flow_session,$(1)) SCAN_DB=$$< SCAN_NETLIST=$$@.new \
 	  $(FLOW_ROUTER) -exit -no_init -threads $(CHECKS_THREADS) $(CURDIR)/tests/scan/write_netlist.tcl \

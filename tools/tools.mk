@@ -14,6 +14,10 @@ FLOW_ROUTER := /usr/local/bin/laypnr
 # cells only.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* CKINVDC*
 FLOW_COMMON := $(CURDIR)/flow/common
+# Rounds and hold margin of the timing ECO on the routed database. Flat timing reads hold inside a
+# partition a few ps worse than the partition's own run.
+FLOW_ECO_ROUNDS ?= 3
+FLOW_ECO_HOLD_MARGIN ?= 5
 
 .PHONY: flow flow-force
 flow: $(foreach level,$(FLOW_LEVELS),place-$(level))
@@ -134,14 +138,15 @@ $$($(1)_STAMPS)/picture.done: $$($(1)_STAMPS)/picture.inputs
 $(call flow_inputs,$$($(1)_STAMPS)/cts.inputs,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,cts_prepare.tcl cts_repair.tcl write_def.tcl report_stage.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/place.done)
 $$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.inputs
 	$$(call flow_orfs,$(1)) do-4_1_cts do-4_cts
-	grep -h -E "SRAM clock pins|, a copy of " $$($(1)_LOGS)/4_1_cts.log
+	grep -h -E "SRAM clock pins|, beside " $$($(1)_LOGS)/4_1_cts.log
 	$$(call flow_session,$(1)) STAGE_DB=$$($(1)_RESULTS)/4_cts.odb STAGE_DEF=$$($(1)_RESULTS)/4_cts.def \
 	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/write_def.tcl > $$($(1)_LOGS)/4_2_write_def.log 2>&1
 	$$(call flow_report_stage,$(1),4_cts,placement)
 	touch $$@
 
-# Routing: global route with repair, then detailed route only if no edge overflows.
-$(call flow_inputs,$$($(1)_STAMPS)/route.inputs,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,write_def.tcl report_stage.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/cts.done)
+# Routing: global route with repair, then detailed route only if no edge overflows, and a timing
+# ECO on the routed database that repairs setup and hold on extracted wires.
+$(call flow_inputs,$$($(1)_STAMPS)/route.inputs,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,write_def.tcl report_stage.tcl) tools/route_eco.tcl $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/cts.done)
 $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.inputs
 	$$(call flow_orfs,$(1)) do-5_1_grt
 	$$(call flow_report_stage,$(1),5_1_grt,global_route)
@@ -151,6 +156,12 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.inputs
 	  *) echo "global route of $(1) overflows, so it is not routed in detail"; exit 1;; esac
 	$$(call flow_orfs,$(1)) do-5_2_route
 	grep -h "Number of violations" $$($(1)_LOGS)/5_2_route.log | tail -1
+	cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_unrepaired.odb
+	$$(call flow_session,$(1)) ECO_DB_IN=$$($(1)_RESULTS)/5_2_route_unrepaired.odb ECO_DB_OUT=$$($(1)_RESULTS)/5_2_route.odb \
+	  ECO_SDC=$$(abspath $$(call flow_sdc,$(1))) ECO_ROUNDS=$(FLOW_ECO_ROUNDS) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" env -u TIME_SCAN_PATHS \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/tools/route_eco.tcl > $$($(1)_LOGS)/5_2_eco.log 2>&1
+	grep -h -E "^worst slack|Number of violations" $$($(1)_LOGS)/5_2_eco.log | tail -3
 	$$(call flow_session,$(1)) STAGE_DB=$$($(1)_RESULTS)/5_2_route.odb STAGE_DEF=$$($(1)_RESULTS)/5_2_route.def \
 	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/write_def.tcl > $$($(1)_LOGS)/5_4_write_def.log 2>&1
 	touch $$@
@@ -169,7 +180,8 @@ $$($(1)_STAMPS)/finish.done: $$($(1)_STAMPS)/finish.inputs
 	touch $$@
 endef
 
-# Partition abstracts for the top, one session a corner, from constraints without driving cells.
+# Abstracts, one session a corner, from constraints without driving cells: the partitions' for the
+# top, and the top's own as a hand-off view.
 # They are written from the routed database once it exists, or is being built, and until then from
 # placement.
 define flow_abstract
@@ -196,4 +208,4 @@ $$($(1)_STAMPS)/abstract.done: $$($(1)_STAMPS)/abstract.inputs
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_abstract,$(level))))

@@ -1,0 +1,30 @@
+# Timing ECO on the routed database with laypnr's repair_routed_timing
+
+# Setup at the slow corner and hold at the fast one, as after the clock tree.
+define_corners {*}$env(CORNERS)
+foreach corner $env(CORNERS) {
+  set libraries [string toupper $corner]_LIB_FILES
+  foreach lib $env($libraries) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $env(ECO_DB_IN)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $env(CLOCK_WIRE_LAYER)
+set_dont_use $env(DONT_USE_CELLS)
+
+# constraints as sign-off reads them, on the built tree
+set ::clock_tree_built 1
+read_sdc $env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Each round repairs on extracted wires, routes the changed nets and extracts again, and a round
+# that loses is undone.
+repair_routed_timing -rounds $env(ECO_ROUNDS) -hold_margin $env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $env(RCX_RULES)] \
+  -route_args [list -droute_end_iter 30]
+
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+write_db $env(ECO_DB_OUT)
