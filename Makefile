@@ -38,6 +38,7 @@ ci-mutants: $(CI_OUT)/azulene_cce_mutants.json
 
 ci-floorplan-cases:
 	bash tests/cases/floorplan/run.sh
+	bash tests/cases/clock_slew/run.sh
 
 # Early sign-off reads the placed partitions and the top's synthesized netlist,
 # which needs the partitions' views.
@@ -53,9 +54,55 @@ ci-floorplan: place-cce_slice place-cce_sched
 	python3 scripts/check_floorplan.py cce_slice build/flow/cce_slice/results/asap7/cce_slice/base/3_place.def
 	python3 scripts/check_floorplan.py cce_sched build/flow/cce_sched/results/asap7/cce_sched/base/3_place.def
 
-# Threshold mix of every placed level
+# Threshold mix of every placed level (the final layouts in make signoff)
+VT_STAGE ?= 3_place
 vt-share:
 	@for level in $(LEVELS); do \
-	  python3 scripts/check_vt_share.py build/flow/$$level/results/asap7/$$level/base/3_place.def || exit 1; \
+	  python3 scripts/check_vt_share.py build/flow/$$level/results/asap7/$$level/base/$(VT_STAGE).def || exit 1; \
 	done
 	bash tests/cases/vt_share/run.sh
+
+# Sign-off of every level from a clean checkout, outside CI: the flow to GDS, the hand-off views,
+# the sign-off command on each level (partitions first, since the top's run reads their verdicts)
+# and the project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CHECKS := flat-timing bus-plan clock-slew final-floorplan vt-share four-state
+
+.PHONY: signoff signoff-runs signoff-checks handoff
+signoff: handoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks VT_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: at least one level or check failed"; fi; exit $$status
+
+signoff-runs:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; exit $$status
+
+signoff-checks: $(SIGNOFF_CHECKS)
+
+# Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist, parasitics and the
+# constraints of both modes.
+HANDOFF := build/handoff
+handoff: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
+	@for level in $(LEVELS); do \
+	  results=build/flow/$$level/results/asap7/$$level/base; views=build/flow/$$level/abstract; \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ && \
+	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib \
+	    constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  echo "$(HANDOFF)/$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
+	done
+
+# Clock pin slew of every routed level at each corner
+clock-slew:
+	python3 scripts/check_clock_slew.py $(foreach level,$(LEVELS),build/flow/$(level)/reports/asap7/$(level)/base/6_final_timing_typical.rpt)
+
+# Floorplan targets on the final layouts
+final-floorplan:
+	@status=0; for level in $(LEVELS); do \
+	  python3 scripts/check_floorplan.py $$level build/flow/$$level/results/asap7/$$level/base/6_final.def || status=1; \
+	done; exit $$status

@@ -48,10 +48,13 @@ set_output_delay {*}$core_edge -min 0 $handshake_outputs
 # feedthroughs
 # All four buses pass through unchanged. Each bit gets 100 ps from pin to pin,
 # split evenly around it, so that four partitions and both ends fit one crossing.
-set_input_delay {*}$core_edge -max 406 $through_inputs
-set_input_delay {*}$core_edge -min 0 $through_inputs
-set_output_delay {*}$core_edge -max 407 $through_outputs
-set_output_delay {*}$core_edge -min 0 $through_outputs
+# A feedthrough meets no register here, so its delays count from the clock at the port
+# rather than from the mean register clock, whose derated insertion would otherwise come off
+# the pin-to-pin share twice.
+set_input_delay -clock clk -max 406 $through_inputs
+set_input_delay -clock clk -min 0 $through_inputs
+set_output_delay -clock clk -max 407 $through_outputs
+set_output_delay -clock clk -min 0 $through_outputs
 
 # reset
 # The core reset arrives from the top's reset synchronizer unregistered and fans out

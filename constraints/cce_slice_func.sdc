@@ -67,10 +67,13 @@ set_output_delay {*}$core_edge -min 0 $lane_outputs
 # feedthroughs
 # Each bus bit that passes through gets 150 ps from pin to pin, split evenly
 # around it, so that four partitions and both ends fit one crossing.
-set_input_delay {*}$core_edge -max 381 $through_inputs
-set_input_delay {*}$core_edge -min 0 $through_inputs
-set_output_delay {*}$core_edge -max 382 $through_outputs
-set_output_delay {*}$core_edge -min 0 $through_outputs
+# A feedthrough meets no register here, so its delays count from the clock at the port
+# rather than from the mean register clock, whose derated insertion would otherwise come off
+# the pin-to-pin share twice.
+set_input_delay -clock clk -max 381 $through_inputs
+set_input_delay -clock clk -min 0 $through_inputs
+set_output_delay -clock clk -max 382 $through_outputs
+set_output_delay -clock clk -min 0 $through_outputs
 
 # reset
 # The core reset arrives from the top's reset synchronizer unregistered and fans out

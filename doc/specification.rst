@@ -79,7 +79,14 @@ unit                 level            function
 SRAMs, clock gates, synchronizers and reset synchronizers are used only through
 their wrappers (``cce_sram_*``, ``cce_clock_gate``, ``cce_sync``,
 ``cce_reset_sync``). Every register bank wider than a few bits is clock gated by
-its valid or enable.
+its valid or enable, except at a partition's inputs. A clock gate enabled
+straight from an input port spends its setup time and its early clock from the
+port's budget, and the first routed partitions missed setup there by 130 to
+150 ps. So a partition registers its input fields at every edge. A field that is
+read only in the next cycle needs nothing more (the slice's command fields and
+ring-in lane). A field that must hold its value is copied from there into a
+register gated by the registered valid, and read through a bypass in the cycle
+of its load (``cce_port_hold`` in the scheduler, and the slice's host-in buffer).
 
 Pipeline and forward latency
 ----------------------------

@@ -82,7 +82,7 @@ ri_valid          rx     write the e-bus lane registered with it to ``ri_bank`` 
 ri_bank[1:0]      rx
 ri_addr[7:0]      rx     {slot, flit[2]}
 hi_push           chk    capture the w-bus lane into host-in buffer entry ``hi_push_idx``
-hi_push_idx[1:0]  chk    (the entry is written at the edge that registers the command)
+hi_push_idx[1:0]  chk    (a write registered at the same edge reads the new beat)
 hi_write          chk    write host-in buffer entry ``hi_write_idx`` to ``hi_bank`` at ``hi_addr``
 hi_write_idx      chk    [1:0]
 hi_bank[1:0]      chk

@@ -59,3 +59,39 @@ export REPORT_PATHS = ring_to_slice3 u_ring_rx.* u_slice3 \
   host_to_slice0 u_chunker.* u_slice0 \
   slice0_to_host u_slice0 u_host_tx.* \
   slice3_to_ring u_slice3 u_ring_tx.*
+
+# clock tree
+# Setup is repaired at the slow corner and hold at the fast one, each against the partitions'
+# views of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice_slow.lib \
+  $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice_fast.lib \
+  $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice_typical.lib \
+  $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_typical.lib
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CLOCK_WIRE_LAYER = M5
+export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_R
+# The partitions stay on the tree, which balances the top's registers to their clock pins plus
+# the insertion that their views give.
+export CTS_DETACHED_MACROS =
+# The clock pins' slew limit of 60 ps is judged at the typical corner. The tree aims at 35 ps at
+# the slow corner, well inside it, because gated branches with slow edges grew about 2.2 times
+# from the fast to the slow corner and the ungated port registers' branches 1.5 times, which put
+# the port registers 37 ps before the mean clock at one corner and 28 ps after it at the other.
+# Skew is held to the port registers' 30 ps.
+export CTS_ARGS = -max_slew 35 -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finishing
+# The partitions' GDS is merged into the top's.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/cce_slice/results/asap7/cce_slice/base/6_final.gds \
+  $(PARTITION_VIEWS)/cce_sched/results/asap7/cce_sched/base/6_final.gds
+# The platform gives M8 and M9 no resistance, so the flow's own drop analysis can't run on a
+# grid that reaches them. Sign-off analyses the drop.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export PICTURE_WIDTH = 1600

@@ -70,14 +70,23 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CLOCK_WIRE_LAYER = M5
-export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_R
-# The clock pins' slew limit of 60 ps is judged at the typical corner. The tree aims at it at the
-# slow corner, which leaves room for the routed wires. Skew is held to the port registers' 30 ps.
-export CTS_ARGS = -max_slew 60 -max_skew 30
+# The SRAMs come off the clock while the tree is built, and go onto the register tree after.
+export CTS_DETACHED_MACROS = fakeram*
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+# A BUFx4 repeater took 114 ps with the slow edge at the end of half a slice of wire; a
+# BUFx12f took 25 ps less.
+export FEEDTHROUGH_BUFFER = BUFx12f_ASAP7_75t_R
+# The clock pins' slew limit of 60 ps is judged at the typical corner. The tree aims at 35 ps at
+# the slow corner, well inside it, because gated branches with slow edges grew about 2.2 times
+# from the fast to the slow corner and the ungated port registers' branches 1.5 times, which put
+# the port registers 37 ps before the mean clock at one corner and 28 ps after it at the other.
+# Skew is held to the port registers' 30 ps.
+export CTS_ARGS = -max_slew 35 -max_skew 30
 # Timing is repaired in POST_CTS_TCL, once the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Flat timing at the top reads hold inside a partition a few ps worse than here.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired without margin on the tree. Padding there cost setup on the input paths, and
+# the timing ECO after routing repairs hold with a margin on extracted wires.
+export HOLD_SLACK_MARGIN = 0
 
 # finishing
 export PICTURE_WIDTH = 800

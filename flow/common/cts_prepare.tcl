@@ -8,7 +8,8 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # register tree afterwards.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match $::env(CTS_DETACHED_MACROS) [$master getName]]} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {

@@ -51,8 +51,9 @@ if {[llength $register_buffers] == 0} {
   error "the clock tree has no ungated register buffers"
 }
 
-# Each SRAM clock pin gets a buffer of its own, a copy of the nearest register buffer fed from the
-# same net, so the SRAM is clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own, fed from the same net as the nearest register
+# buffer, so the SRAM is clocked with the registers around it. The SRAM clock pin is a large load
+# (25 fF), so the buffer is a strong one rather than a copy of the leaf buffer.
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm clock_net
@@ -68,7 +69,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   set input_net [input_net $nearest]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {
@@ -81,7 +82,7 @@ foreach entry $::sram_clock_pins {
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s, a copy of %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+  puts [format "%s/%s on %s, beside %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$buffer getName] [$nearest getName] [ord::dbu_to_microns $distance]]
   incr index
 }
