@@ -4,7 +4,8 @@
 # from the netlist of gatesyn. A stage reruns when the content of one of its inputs changes: its
 # stamp file holds their checksums and is rewritten only when they differ.
 
-FLOW_THREADS ?= 8
+# Results depend on the thread count, so it is fixed.
+FLOW_THREADS := 4
 FLOW_LEVELS := cce_slice cce_sched azulene_cce
 FLOW_PARTITIONS := cce_slice cce_sched
 FLOW_BUILD := $(CURDIR)/build/flow
