@@ -14,6 +14,7 @@ all: ci
 -include tools/ci.mk
 -include tools/checks.mk
 -include protocol/model.mk
+-include tools/flat_timing.mk
 
 # Continuous integration: function checks per level, the main partition
 # through placement with its checks and equivalence, early sign-off of every
@@ -39,6 +40,8 @@ ci-mutants: $(CI_OUT)/azulene_cce_mutants.json
 ci-floorplan-cases:
 	bash tests/cases/floorplan/run.sh
 	bash tests/cases/clock_slew/run.sh
+	bash tests/cases/bus_plan/run.sh
+	$(MAKE) --no-print-directory flat-timing-cases
 
 # Early sign-off reads the placed partitions and the top's synthesized netlist,
 # which needs the partitions' views.
@@ -106,3 +109,7 @@ final-floorplan:
 	@status=0; for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py $$level build/flow/$$level/results/asap7/$$level/base/6_final.def || status=1; \
 	done; exit $$status
+
+# Bus plan against the routed layouts of every level
+bus-plan:
+	python3 scripts/check_bus_plan.py

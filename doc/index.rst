@@ -8,6 +8,7 @@ HPC NIC, built in ASAP7.
    :maxdepth: 2
 
    specification
+   bus_plan
    interface
    units
    integration

@@ -1,0 +1,262 @@
+Bus plan
+========
+
+The top-level buses of Azulene-CCE run along a strip of seven regions. Above a
+partition the top owns only M7, which is vertical, so the two 512-bit ring buses
+cross the partitions through feedthroughs, and everything else that links the
+columns, the scheduler and the slices runs in the 12 um band along the north
+edge. The floorplan, the lane order and the timing of a strip crossing are given
+in the :doc:`specification`, under Partitions and floorplan and Strip crossing.
+
+The regions lie west to east as below. Their x positions follow from the widths
+in the specification's floorplan with 6 um channels. All partitions stand
+upright, 142 um tall, with their bottoms in one row.
+
+==================  ===============  ==========
+region              x (um)           width (um)
+==================  ===============  ==========
+ring column         0 to 35.7        35.7
+``u_sched``         41.7 to 166.1    124.4
+``u_slice0``        172.1 to 274.7   102.6
+``u_slice1``        280.7 to 383.3   102.6
+``u_slice2``        389.3 to 491.9   102.6
+``u_slice3``        497.9 to 600.5   102.6
+host column         606.5 to 632     25.4
+==================  ===============  ==========
+
+Ring buses
+----------
+
+The e bus runs west to east and the w bus east to west, each 512 bits wide. On
+each of them a partition has an input port on one edge and an output port on the
+other (``e_in`` west and ``e_out`` east, ``w_in`` east and ``w_out`` west). A
+slice takes its own 128-bit lane from position 0 of each incoming bus, passes
+positions 1 to 3 down by one position, and places its outgoing lane at position
+3. ``cce_sched`` passes both buses through unchanged. Lane k of every stream thus
+meets slice k, as in the table below.
+
+===============  ===  ============================  =================================  ============================
+stream, lane k   bus  starts in                     passes through                     ends in
+===============  ===  ============================  =================================  ============================
+ring-in          e    ring column, write register   ``u_sched``, slices 0 to k-1       slice k, lane register
+host-out         e    slice k, host-out buffer      slices k+1 to 3                    host column, lane register
+host-in          w    host column, lane register    slices k+1 to 3                    slice k, host-in buffer
+ring-out         w    slice k, ring-out buffer      slices 0 to k-1, ``u_sched``       ring column, ``ring_tx`` lane
+                                                                                       register
+===============  ===  ============================  =================================  ============================
+
+Every stream is registered only at its two ends, so a crossing takes one cycle
+whatever the lane. The longest crossings (ring-in lane 3 and ring-out lane 3)
+pass through ``u_sched`` and three slices.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+A bus pin sits on its partition's west or east edge, and bit i of a bus sits at
+the same height on both edges. The partitions are placed with their bottoms in
+one row, so bit i leaves one partition at the height where it enters the next
+and crosses the 6 um channel as a straight wire on the pin layer. The e bus
+uses M4 and the w bus M6. Their pin pitch of 0.192 um is four M4 tracks and
+three M6 tracks, so both buses stay on their track grids. The 512 rows are
+centred on the 142 um height, which puts bit 0 at 21.944 um before it snaps up
+to the next track, at 21.948 um on M4 and 21.968 um on M6. Bit 511 lies
+98.112 um higher.
+
+=====================  =================================  =================================
+item                   e bus                              w bus
+=====================  =================================  =================================
+pins                   ``e_in`` west, ``e_out`` east      ``w_in`` east, ``w_out`` west
+pin layer              M4                                 M6
+pin pitch              0.192 um                           0.192 um
+inside a partition     M2 to M6                           M2 to M6
+top, across a channel  M4 only, one straight piece        M6 only, one straight piece
+top, into a column     M2 to M7                           M2 to M7
+=====================  =================================  =================================
+
+Inside a partition the router may take a feedthrough onto other layers, since
+the SRAMs along the south edge of a slice are 84 um tall and block M1 to M4. A
+channel wire must stay on its pin layer and run straight from pin to pin. Its
+routed length is the channel width plus the two pins' depth (0.084 um each), and
+the check allows 0.5 um over the channel width for that and for the router's
+line ends.
+
+Feedthroughs and repeaters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  ========================================  ====================================
+partition               feedthroughs                              count
+======================  ========================================  ====================================
+``cce_slice``           ``e_in[511:128]`` to ``e_out[383:0]``,    768 in each slice
+                        ``w_in[511:128]`` to ``w_out[383:0]``
+``cce_sched``           ``e_in`` to ``e_out``, ``w_in`` to        1,024
+                        ``w_out``, bit for bit
+======================  ========================================  ====================================
+
+Each feedthrough carries exactly one repeater and no other load. Before the
+clock tree is built, the flow puts a ``BUFx4_ASAP7_75t_R`` halfway between the
+two pins of every bit that only passes through. Later repair may resize that
+repeater or move it a little, but a second buffer on a feedthrough breaks the
+plan. In a slice a bit drops by 128 rows (24.576 um) on its way across, so the
+pin-to-pin distance is 102.6 + 24.6 = 127.2 um. In ``cce_sched`` it is the width,
+124.4 um.
+
+A repeater counts as near the middle when neither of its two distances to the
+pins (Manhattan, from the repeater's centre to each pin's centre) is more than
+75% of their sum. The wire delay of the two halves goes with the sum of their
+squares, so a repeater at that limit costs 25% more wire delay than one at the
+middle. The feedthrough budgets absorb that, since the wire and repeaters of the
+longest crossing are estimated to take well under the time its feedthroughs are
+given (Strip crossing in the specification). The tolerance is wide because the
+middle pair of SRAMs covers the middle of a slice, so the repeaters of bits
+whose midpoint lies over the SRAM row are placed in the logic gaps on either
+side of that pair.
+
+With the repeaters at their midpoints, the segments between repeaters are as
+follows.
+
+=============================================  ==============================================
+segment                                        length, Manhattan (um)
+=============================================  ==============================================
+ring column register to ``u_sched`` repeater   up to 35.7 + 6 + 62.2 = 103.9, from the
+                                               column's west edge
+``u_sched`` repeater to ``u_slice0`` repeater  62.2 + 6 + 63.6 = 131.8
+repeater in one slice to the next              63.6 + 6 + 63.6 = 133.2
+``u_slice3`` repeater to host column register  up to 63.6 + 6 + 25.4 = 95.0, to the column's
+                                               east edge
+=============================================  ==============================================
+
+A stream that ends in a slice ends at that slice's lane register or buffer, so
+its last segment is no longer than the one in the table.
+
+Control buses
+-------------
+
+The control buses carry the bank commands, grants, completions and
+configuration. They run in the north band between the columns, the scheduler
+and the slices, and they enter the partitions through pins on their north
+edges, on M5. Every one of them is registered at both ends. The clock, reset and
+scan pins are on the north edge too, but they are not part of this plan.
+
+=====================  ======================================  ====  =============================  =========================
+group                  ports                                   bits  between                        passes over
+=====================  ======================================  ====  =============================  =========================
+ring-side commands     ``ri_*`` from ``cce_ring_rx``,          28    ring column and every slice    ``u_sched``, slices
+                       ``ro_*`` from ``cce_ring_tx``
+host-side commands     ``hi_*`` from ``cce_chunker``,          33    host column and every slice    slices
+                       ``ho_*`` from ``cce_host_tx``
+ring handshakes        ``rx_*``, ``pool_ready``, ``eg_*``,     194   ring column and ``u_sched``
+                       ``tx_*``
+host handshakes        ``hi_slot_*``, ``hi_take``,             85    host column and ``u_sched``    the four slices
+                       ``ctx_host_open``, ``root_chunk_*``,
+                       ``host_reject_*``, ``hx_*``
+configuration          ``core_req_*``, ``core_rsp_*``          85    ``cce_cfg_node`` in the band
+                                                                     and ``u_sched``
+=====================  ======================================  ====  =============================  =========================
+
+The 61 command bits go to all four slices alike, and the scheduler has 364
+control pins. In the top, a control wire runs along the band on M4 or M6 and
+drops to a pin or a cell on M5 or M7. Short pieces on M2 and M3 serve pin access
+and jogs, and a piece counts as a run when it is longer than 12 um, the height
+of the band. A horizontal run must lie in the band, above the partitions' north
+edge, unless it stays within a column.
+
+=========================  ========================================================
+item                       plan
+=========================  ========================================================
+pins                       north edge of each partition, M5
+runs longer than 12 um     horizontal on M4 or M6, vertical on M5 or M7
+where                      horizontal runs in the north band, or inside a column
+repeater spacing           at most 120 um of wire from a driver to any of its loads
+stations                   a register at each end
+=========================  ========================================================
+
+A slice pitch is 108.6 um, so a repeater above each partition meets the
+spacing. The host handshakes cross about 440 um of the band and need at least
+three repeaters on the way.
+
+Layers by level
+---------------
+
+============  =========================  ============
+level         signal wires               power
+============  =========================  ============
+partitions    M2 to M6                   M1 to M6
+top           M2 to M7                   M7 to M9
+============  =========================  ============
+
+Vias down to M1 are allowed at the cell pins, and no signal wire may lie on M1.
+
+Checking the plan
+-----------------
+
+``scripts/check_bus_plan.py`` reads the routed DEFs of both partitions and of the
+top, with the ASAP7 LEFs from ``$FLOW_HOME/platforms/asap7`` and the partitions'
+abstract LEFs::
+
+    python3 scripts/check_bus_plan.py
+    python3 scripts/check_bus_plan.py --top TOP.def --slice SLICE.def --sched SCHED.def \
+        --slice-abstract cce_slice.lef --sched-abstract cce_sched.lef
+
+Without options it reads the flow's final DEFs and abstracts under
+``build/flow``. It prints one PASS or FAIL line with figures for each check and
+exits with 1 on any FAIL. It exits with 2 when a file is missing or a DEF
+section it needs does not parse. A check that finds nothing to check fails, and
+the top's routed checks fail as not run while the top DEF holds no routing.
+
+=============================  =================================================================
+check                          passes when
+=============================  =================================================================
+``pins/bus``                   every bus pin is on its edge and layer, bit i at one height on both
+                               edges, pitch 0.192 um
+``pins/control``               every control pin is on the north edge on M5
+``pins/abstract``              the abstract's pins and outline match the routed partition
+``feedthrough/paths``          each feedthrough runs from its input pin to the planned output pin
+                               with no other load, and a slice's own lane pins meet logic
+``feedthrough/repeaters``      each feedthrough has exactly one repeater
+``feedthrough/middle``         no repeater takes more than 75% of its crossing on one side
+``layers``                     every signal wire of the level lies on its layers
+``strip``                      the five partitions are placed upright, west to east
+``channels/lineup``            each pair of facing bus pins has one height and the bus's layer
+``channels/nets``              each channel net joins exactly the two facing pins of one bit
+``bus_ends/nets``              ``u_sched``'s west bus pins reach the ring column and
+                               ``u_slice3``'s east bus pins the host column
+``channels/route``             each channel net is one straight piece on its bus's layer
+``bus_ends/spacing``           no wire from a column cell to a bus pin is longer than 120 um
+``control/layers``             control runs follow the layer and band rules
+``control/spacing``            no control wire is longer than 120 um from driver to load
+=============================  =================================================================
+
+The longest unbuffered wire is measured along the routed wires from the driver
+to each load. Where the wires do not join the driver's and a load's pins, the
+net's whole wire length stands in, which can only be longer, and the check
+reports how many nets were measured that way. The check's own cases plant one
+fault each in a generated strip and run with ``bash tests/cases/bus_plan/run.sh``.
+
+Results
+~~~~~~~
+
+The partitions were checked on the routed databases of the first route run, and
+the top on its placed database from the strip 4:1 run, since the top is not
+routed yet.
+
+=======================  =============================  ==========================  ==================
+check                    ``cce_slice``                  ``cce_sched``               top
+=======================  =============================  ==========================  ==================
+pins on edges, layers    pass                           pass                        4,096 of 4,096
+and abstract                                                                        pairs lined up
+channel and bus end      --                             --                          4,096 and 2,048,
+nets                                                                                as planned
+feedthrough paths        768 of 768                     1,024 of 1,024              --
+one repeater             762 of 768, 6 with two         1,024 of 1,024              --
+near the middle          759 of 762, worst 75.8%        1,024 of 1,024, worst       --
+                                                        67.5%
+layers                   pass                           pass                        not run
+channel wires, control   --                             --                          not run
+=======================  =============================  ==========================  ==================
+
+The six slice feedthroughs with two repeaters (``e_in[132]``, ``e_in[156]``,
+``e_in[159]``, ``e_in[243]``, ``e_in[277]`` and ``e_in[281]``) each got a slew
+buffer from repair between the west edge and their repeater, which sits in the
+east logic gap, 70 to 78 um from the west edge. Three repeaters lie just past
+the middle limit, at 75.1% to 75.8%. The top's channel, bus end and control
+checks wait for its routed database.
