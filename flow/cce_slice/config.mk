@@ -84,9 +84,10 @@ export FEEDTHROUGH_BUFFER = BUFx12f_ASAP7_75t_R
 export CTS_ARGS = -max_slew 35 -max_skew 30
 # Timing is repaired in POST_CTS_TCL, once the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired without margin on the tree. Padding there cost setup on the input paths, and
-# the timing ECO after routing repairs hold with a margin on extracted wires.
-export HOLD_SLACK_MARGIN = 0
+# Hold is repaired with 10 ps of margin on the tree. Without it, the input paths of the command
+# registers came out of routing 23 ps short of hold, which the timing ECO could not repair
+# without losing more setup than it gained.
+export HOLD_SLACK_MARGIN = 10
 
 # finishing
 export PICTURE_WIDTH = 800
