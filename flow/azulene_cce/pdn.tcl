@@ -26,6 +26,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
+# The halo keeps the core grid out of the 6 um channels between partitions. Its M5 and M6 straps
+# there sat beside the partitions' bus pins and left 290 routing violations at three channels.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {cce_slice cce_sched} \
-  -halo {0 0 0 0}
+  -halo {3 0 3 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -2,8 +2,9 @@
 
 set block [ord::get_db_block]
 
-# Ungated register buffers: the tree's cells that drive register clock pins and reach the clock
-# port through buffers and inverters alone. A buffer behind a clock gate must not clock an SRAM.
+# Ungated tree buffers: the tree's cells that drive register or clock gate clock pins and reach
+# the clock port through buffers and inverters alone. A buffer behind a clock gate must not clock
+# an SRAM.
 proc input_net {inst} {
   foreach pin [$inst getITerms] {
     if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
@@ -33,7 +34,13 @@ proc ungated {net} {
 }
 
 set register_buffers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+set sink_pins [all_registers -edge_triggered -clock_pins]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend sink_pins [get_pins [$inst getName]/CLK]
+  }
+}
+foreach pin $sink_pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net eq "NULL"} {
     continue
@@ -48,19 +55,24 @@ set register_buffers [lmap buffer [dict keys $register_buffers] {
   expr {[ungated [input_net $buffer]] ? $buffer : [continue]}
 }]
 if {[llength $register_buffers] == 0} {
-  error "the clock tree has no ungated register buffers"
+  error "the clock tree has no ungated buffers at its sinks"
 }
 
-# Each SRAM clock pin gets a buffer of its own, fed from the same net as the nearest register
-# buffer, so the SRAM is clocked with the registers around it. The SRAM clock pin is a large load
-# (25 fF), so the buffer is a strong one rather than a copy of the leaf buffer.
+# Each SRAM clock pin gets a buffer of its own, fed from the same net as the nearest ungated tree
+# buffer, so the SRAM is clocked with the clock gates and registers around it. The SRAM clock pin
+# is a large load (25 fF), so the buffer is a strong one, and no two SRAMs share a net, since four
+# strong buffers on one leaf net gave 92 ps of slew at TT.
 set index 0
+set used_nets {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm clock_net
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set distance 0
   foreach buffer $register_buffers {
+    if {[[input_net $buffer] getName] in $used_nets} {
+      continue
+    }
     lassign [$buffer getLocation] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $d < $distance} {
@@ -68,7 +80,11 @@ foreach entry $::sram_clock_pins {
       set distance $d
     }
   }
+  if {$nearest eq ""} {
+    error "no ungated tree buffer is left for [[$iterm getInst] getName]"
+  }
   set input_net [input_net $nearest]
+  lappend used_nets [$input_net getName]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
