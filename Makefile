@@ -13,6 +13,7 @@ all: ci
 -include tools/tools.mk
 -include tools/ci.mk
 -include tools/checks.mk
+-include tools/latency.mk
 -include protocol/model.mk
 -include tools/flat_timing.mk
 
@@ -42,6 +43,7 @@ ci-floorplan-cases:
 	bash tests/cases/clock_slew/run.sh
 	bash tests/cases/bus_plan/run.sh
 	$(MAKE) --no-print-directory flat-timing-cases
+	$(MAKE) --no-print-directory latency-netlist-cases
 
 # Early sign-off reads the placed partitions and the top's synthesized netlist,
 # which needs the partitions' views.
@@ -69,7 +71,7 @@ vt-share:
 # the sign-off command on each level (partitions first, since the top's run reads their verdicts)
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CHECKS := flat-timing bus-plan clock-slew final-floorplan vt-share four-state
+SIGNOFF_CHECKS := flat-timing bus-plan clock-slew final-floorplan vt-share four-state latency-netlist
 
 .PHONY: signoff signoff-runs signoff-checks handoff
 signoff: handoff
