@@ -350,9 +350,11 @@ module cce_host_tx
 
   // An entry whose read command is on ho_read in cycle c is written at the
   // edge that ends cycle c+2, where the select made in cycle c loads the lane
-  // register, so it may be selected from cycle c on.
+  // register, so it may be selected from cycle c on. The index is decoded only
+  // with its command, because it is not reset, and an unknown index made every
+  // entry unknown in a four-state simulation.
   assign available_next = (available & ~({7'd0, capture} << head_sequence[2:0]))
-                        | ({7'd0, ho_read} << ho_idx);
+                        | (ho_read ? 8'd1 << ho_idx : 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
