@@ -24,10 +24,14 @@ FLOW_ECO_HOLD_MARGIN ?= 5
 flow: $(foreach level,$(FLOW_LEVELS),place-$(level))
 flow-force:
 
-# RTL of a level: the whole of rtl/, with the packages first.
-flow_rtl_sources = $(abspath $(shell find rtl -name '*.sv'))
-flow_rtl = $(CURDIR)/rtl/cce_pkg.sv $(sort $(filter-out %/cce_pkg.sv,$(filter %_pkg.sv,$(flow_rtl_sources)))) \
-  $(sort $(filter-out %_pkg.sv,$(flow_rtl_sources)))
+# RTL of a level, with the packages first: a partition's own folder and the shared ones, and the
+# whole of rtl/ for the top, so that a change to the top's units leaves the partitions alone.
+flow_rtl_folders.cce_slice := rtl/lib rtl/slice
+flow_rtl_folders.cce_sched := rtl/lib rtl/sched
+flow_rtl_folders.azulene_cce := rtl
+flow_rtl_sources = $(abspath $(shell find $(flow_rtl_folders.$(1)) -name '*.sv'))
+flow_rtl = $(CURDIR)/rtl/cce_pkg.sv $(sort $(filter-out %/cce_pkg.sv,$(filter %_pkg.sv,$(call flow_rtl_sources,$(1))))) \
+  $(sort $(filter-out %_pkg.sv,$(call flow_rtl_sources,$(1))))
 
 # functional constraints of a level
 flow_sdc = constraints/$(1)_func.sdc
@@ -87,11 +91,11 @@ route-$(1): $$($(1)_STAMPS)/route.done
 finish-$(1): $$($(1)_STAMPS)/finish.done
 
 # synthesis
-$(call flow_inputs,$$($(1)_STAMPS)/synth.inputs,$$(flow_rtl) $$(call flow_sdc,$(1)) tools/synth.tcl $$($(1)_CONFIG))
+$(call flow_inputs,$$($(1)_STAMPS)/synth.inputs,$$(call flow_rtl,$(1)) $$(call flow_sdc,$(1)) tools/synth.tcl $$($(1)_CONFIG))
 $$($(1)_STAMPS)/synth.done: $$($(1)_STAMPS)/synth.inputs
 	mkdir -p $(FLOW_BUILD)/$(1)/synth $$($(1)_REPORTS) $$($(1)_LOGS)
 	$$(call flow_orfs,$(1)) vars
-	$$(call flow_session,$(1)) SYNTH_RTL="$$(flow_rtl)" SYNTH_SDC=$$(abspath $$(call flow_sdc,$(1))) \
+	$$(call flow_session,$(1)) SYNTH_RTL="$$(call flow_rtl,$(1))" SYNTH_SDC=$$(abspath $$(call flow_sdc,$(1))) \
 	  SYNTH_BLACKBOXES="$$(filter-out $(1),$$(if $$(filter azulene_cce,$(1)),$(FLOW_PARTITIONS)))" \
 	  SYNTH_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$$($(1)_REPORTS) SIGNOFF_SDC_DIR=/opt/signoff \
 	  SYNTH_DONT_USE="$(FLOW_DONT_USE)" gatesyn $(CURDIR)/tools/synth.tcl > $$($(1)_LOGS)/1_0_gatesyn.log 2>&1
