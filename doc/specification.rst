@@ -461,6 +461,12 @@ cycle inside than a handshake does. The scan ports take the top's delay plus 100
 ps (func) or 1 ns (shift) for the top's wiring to the partition's north edge.
 Functional ports keep their functional budgets in shift mode.
 
+Registered ports count from the mean clock arrival at the partition's registers.
+A feedthrough meets no register inside, so its delays count from the clock at
+the port. Counted from the mean arrival, the derated insertion of the reference
+register came off the pin-to-pin hop once for the launch and once for the
+capture, about 50 ps in the scheduler.
+
 =============================================================  ===========  ============  ======
 ``cce_slice`` ports                                            input delay  output delay  inside
                                                                (ps)         (ps)          (ps)
