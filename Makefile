@@ -71,7 +71,7 @@ vt-share:
 # the sign-off command on each level (partitions first, since the top's run reads their verdicts)
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CHECKS := flat-timing bus-plan clock-slew final-floorplan vt-share four-state latency-netlist
+SIGNOFF_CHECKS := flat-timing bus-plan clock-slew floorplan-checks vt-share four-state latency-netlist
 
 .PHONY: signoff signoff-runs signoff-checks handoff
 signoff: handoff
@@ -106,10 +106,12 @@ handoff: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
 clock-slew:
 	python3 scripts/check_clock_slew.py $(foreach level,$(LEVELS),build/flow/$(level)/reports/asap7/$(level)/base/6_final_timing_typical.rpt)
 
-# Floorplan targets on the final layouts
-final-floorplan:
+# Floorplan, pin, scan and utilization targets on the placed layouts, where the specification
+# sets them. The routed layers are held by the bus plan check, and the routed chains by the scan
+# shift simulation.
+floorplan-checks:
 	@status=0; for level in $(LEVELS); do \
-	  python3 scripts/check_floorplan.py $$level build/flow/$$level/results/asap7/$$level/base/6_final.def || status=1; \
+	  python3 scripts/check_floorplan.py $$level build/flow/$$level/results/asap7/$$level/base/3_place.def || status=1; \
 	done; exit $$status
 
 # Bus plan against the routed layouts of every level

@@ -455,7 +455,11 @@ def check_utilization(report, settings, level, design, masters):
 
 
 def overlap(first, second):
-    return min(first[2], second[2]) > max(first[0], second[0]) and min(first[3], second[3]) > max(first[1], second[1])
+    # Boxes that only touch do not overlap. Sums of microns carry rounding (85.266 + 0.108 is just
+    # over 85.374), so edges within a thousandth of a DEF unit count as touching.
+    tolerance = 1e-6
+    return (min(first[2], second[2]) > max(first[0], second[0]) + tolerance
+            and min(first[3], second[3]) > max(first[1], second[1]) + tolerance)
 
 
 def check_keep_outs(report, settings, design, masters, macros):
@@ -568,8 +572,10 @@ def check_scan(report, settings, level, design, masters):
 
     def successors(net):
         """Scan inputs and scan outputs reached from a net, through buffers and inverters."""
+        # A flop's scan hop can share the buffer tree of its functional output, which timing
+        # repair made seven levels deep in the scheduler.
         found, frontier, seen = [], [net], set()
-        for _ in range(6):
+        for _ in range(16):
             following = []
             for current in frontier:
                 if current in seen:
