@@ -22,7 +22,10 @@ module cce_reset_sync (
     end
   end
 
-  // In test mode the pin drives the reset directly, so scan controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage3;
+  // In test mode the pin drives the reset directly, so scan controls it. The
+  // OR form equals the mux, since stage3 is low while the pin is. Written as a
+  // mux, synthesis added a consensus term that passed the raw reset to the
+  // output with test_mode low, where the crossing check forbids it.
+  assign rst_out_n = stage3 | (test_mode & rst_in_n);
 
 endmodule

@@ -48,11 +48,20 @@ module cce_ring_rx
   logic              link_class;
   logic [FLIT_W-1:0] link_data;
   logic [CRC_W-1:0]  link_crc;
+  logic              clock_open;
   logic              link_clk;
+
+  // The data and CRC load at every edge, since each flit is read only in the
+  // next cycle. Their gate is open from the first edge on, and only puts them on
+  // a gated branch of the tree like the registers they feed. Enabled from
+  // ring_rx_valid, it took its setup time out of the port's budget.
+  always_ff @(posedge clk) begin
+    clock_open <= 1'b1;
+  end
 
   cce_clock_gate u_link_gate (
     .clk       (clk),
-    .enable    (ring_rx_valid),
+    .enable    (clock_open),
     .scan_en   (scan_en),
     .gated_clk (link_clk)
   );
