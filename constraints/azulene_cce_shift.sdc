@@ -63,3 +63,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cl
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# reset synchronizers
+# With test_mode high, a synchronizer's output is stage3 | pin, which ignores the
+# synchronizer while the pin is high, and stage3 is cleared while the pin is low. So when
+# the synchronizer's flops release cannot reach any other register, and their removal
+# check against the pin is not timed in this mode.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] \
+  -to [get_pins {u_core_reset.stage*/RESETN u_cfg_reset.stage*/RESETN}]

@@ -39,21 +39,22 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
 # handshakes with the top's units, registered at the boundary
-# A strip crossing leaves 150 ps inside the partition at each end.
-set_input_delay {*}$core_edge -max 763 $handshake_inputs
+# A strip crossing leaves 180 ps inside the partition for a registered input and
+# 150 ps for a registered output.
+set_input_delay {*}$core_edge -max 733 $handshake_inputs
 set_input_delay {*}$core_edge -min 0 $handshake_inputs
 set_output_delay {*}$core_edge -max 763 $handshake_outputs
 set_output_delay {*}$core_edge -min 0 $handshake_outputs
 
 # feedthroughs
-# All four buses pass through unchanged. Each bit gets 100 ps from pin to pin,
+# All four buses pass through unchanged. Each bit gets 125 ps from pin to pin,
 # split evenly around it, so that four partitions and both ends fit one crossing.
 # A feedthrough meets no register here, so its delays count from the clock at the port
 # rather than from the mean register clock, whose derated insertion would otherwise come off
 # the pin-to-pin share twice.
-set_input_delay -clock clk -max 406 $through_inputs
+set_input_delay -clock clk -max 394 $through_inputs
 set_input_delay -clock clk -min 0 $through_inputs
-set_output_delay -clock clk -max 407 $through_outputs
+set_output_delay -clock clk -max 394 $through_outputs
 set_output_delay -clock clk -min 0 $through_outputs
 
 # reset

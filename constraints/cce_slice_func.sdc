@@ -58,21 +58,22 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
 # commands and own lanes, registered at the boundary
-# A strip crossing leaves 150 ps inside the partition at each end.
-set_input_delay {*}$core_edge -max 763 [concat $command_inputs $lane_inputs]
+# A strip crossing leaves 180 ps inside the partition for a registered input and
+# 150 ps for a registered output.
+set_input_delay {*}$core_edge -max 733 [concat $command_inputs $lane_inputs]
 set_input_delay {*}$core_edge -min 0 [concat $command_inputs $lane_inputs]
 set_output_delay {*}$core_edge -max 763 $lane_outputs
 set_output_delay {*}$core_edge -min 0 $lane_outputs
 
 # feedthroughs
-# Each bus bit that passes through gets 150 ps from pin to pin, split evenly
+# Each bus bit that passes through gets 135 ps from pin to pin, split evenly
 # around it, so that four partitions and both ends fit one crossing.
 # A feedthrough meets no register here, so its delays count from the clock at the port
 # rather than from the mean register clock, whose derated insertion would otherwise come off
 # the pin-to-pin share twice.
-set_input_delay -clock clk -max 381 $through_inputs
+set_input_delay -clock clk -max 389 $through_inputs
 set_input_delay -clock clk -min 0 $through_inputs
-set_output_delay -clock clk -max 382 $through_outputs
+set_output_delay -clock clk -max 389 $through_outputs
 set_output_delay -clock clk -min 0 $through_outputs
 
 # reset

@@ -334,8 +334,11 @@ handshakes           bits          four top units
 ===================  ============  ===================  ==========================  ==========================
 
 The lane buses run on M4 and M6 and are registered only at their two ends, so
-each crossing takes one cycle. One repeater is placed in each partition a bus
-crosses, which gives segments of about 120 um. Each slice edge has 1,024 bus
+each crossing takes one cycle. Two repeaters are placed in each partition a bus
+crosses, at a quarter and three quarters of its width, which gives segments of
+about 51 um in a slice and 62 um in the scheduler. With one repeater, the wire
+across a channel from one repeater to the next was a whole partition long and
+gave 375 ps of slew at the next partition's pin at SS. Each slice edge has 1,024 bus
 pins. The macros block M1 to M4, so a bus wire on M4 must lie in the 50 um logic
 band, and M6 takes the rest over the full height. At every second track, and
 after the M6 straps, that is about 480 wires on M4 and 860 on M6 (estimates),
@@ -437,23 +440,30 @@ split the cycle into hops and give each level its share:
 hop                                                            budget
 =============================================================  ======
 launch: clock to output and drive to the region's edge         150 ps
-feedthrough across a slice, pin to pin                         150 ps
-feedthrough across ``cce_sched``, pin to pin                   100 ps
-capture: pin to register, including setup                      150 ps
+feedthrough across a slice, pin to pin                         135 ps
+feedthrough across ``cce_sched``, pin to pin                   125 ps
+capture: pin to register, including setup                      180 ps
 =============================================================  ======
 
-The longest crossing then takes 150 + 100 + 3 x 150 + 150 = 850 ps with the 5%
-OCV applied. The 63 ps left cover the clock offset between its two ends. At the
-slow corner the wire and repeaters of that crossing should take about 330 ps,
-well inside the 550 ps that its feedthroughs are given.
+The longest crossing then takes 150 + 125 + 3 x 135 + 180 = 860 ps with the 5%
+OCV applied. The 53 ps left cover the clock offset between its two ends.
+
+The first split gave 150 ps to each slice feedthrough and to the capture hop and
+100 ps to the scheduler's feedthrough. On the first routed partitions, with one
+repeater in each, a slice feedthrough took 138 ps and a scheduler feedthrough
+121 ps at SS, and a capture hop missed by up to 34 ps. The derated clock of the
+port register and the hold buffers that a zero minimum delay calls for take
+about 60 ps of the capture hop before any wire. The feedthroughs now carry two
+repeaters each, and the split above moves 30 ps from the slice feedthroughs to
+the capture hop.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
 A partition's port budget is the hop budget seen from its pins, counted like the
 top's from the mean clock arrival at its port registers. A registered input gets
-the crossing less its capture hop, 913 - 150 = 763 ps, and a registered output
-the crossing less its launch hop, also 763 ps. For a feedthrough only the sum of
+the crossing less its capture hop, 913 - 180 = 733 ps, and a registered output
+the crossing less its launch hop, 913 - 150 = 763 ps. For a feedthrough only the sum of
 its input and output delay matters, 913 ps less its pin-to-pin hop, and we split
 that sum evenly. The partition's reset comes from the top's reset synchronizer
 without a register and fans out to every register inside, so it gets more of the
@@ -471,10 +481,10 @@ capture, about 50 ps in the scheduler.
 ``cce_slice`` ports                                            input delay  output delay  inside
                                                                (ps)         (ps)          (ps)
 =============================================================  ===========  ============  ======
-``e_in[127:0]``, ``w_in[127:0]``, ``ri_*``, ``hi_*``,          763                        150
+``e_in[127:0]``, ``w_in[127:0]``, ``ri_*``, ``hi_*``,          733                        180
 ``ro_*``, ``ho_*``
 ``e_out[511:384]``, ``w_out[511:384]``                                      763           150
-``e_in[511:128]`` to ``e_out[383:0]``, ``w_in[511:128]`` to    381          382           150
+``e_in[511:128]`` to ``e_out[383:0]``, ``w_in[511:128]`` to    389          389           135
 ``w_out[383:0]``
 ``rst_n``                                                      400                        513
 ``scan_in``, ``scan_en``, ``scan_out`` (func)                  572          572
@@ -485,16 +495,17 @@ capture, about 50 ps in the scheduler.
 ``cce_sched`` ports                                            input delay  output delay  inside
                                                                (ps)         (ps)          (ps)
 =============================================================  ===========  ============  ======
-handshake inputs from the top's units                          763                        150
+handshake inputs from the top's units                          733                        180
 handshake outputs to the top's units                                        763           150
-``e_in`` to ``e_out``, ``w_in`` to ``w_out``                   406          407           100
+``e_in`` to ``e_out``, ``w_in`` to ``w_out``                   394          394           125
 ``rst_n``                                                      400                        513
 ``scan_in``, ``scan_en``, ``scan_out`` (func)                  572          572
 ``scan_in``, ``scan_en``, ``rst_n``, ``scan_out`` (shift)      6,000        6,000
 =============================================================  ===========  ============  ======
 
 The handshakes between the scheduler and the host column cross four slices in
-the north band and fit the same 763 ps as the lane data.
+the north band and fit the same 733 ps (inputs) and 763 ps (outputs) as the lane
+data.
 
 .. _sizing:
 

@@ -27,8 +27,8 @@ output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["e_in*", "w_in*", "e_out*", "w_out*"]
-input_ns = [0.0, 0.406]
-output_ns = [0.0, 0.407]
+input_ns = [0.0, 0.394]
+output_ns = [0.0, 0.394]
 against = "pin"
 
 [[timing.port]]
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.572]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.763]
+input_ns = [0.0, 0.733]
 output_ns = [0.0, 0.763]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -98,13 +98,13 @@ name = ["e_in[0]", "e_in[1]", "e_in[2]", "e_in[3]", "e_in[4]", "e_in[5]", "e_in[
   "w_out[494]", "w_out[495]", "w_out[496]", "w_out[497]", "w_out[498]", "w_out[499]", "w_out[500]",
   "w_out[501]", "w_out[502]", "w_out[503]", "w_out[504]", "w_out[505]", "w_out[506]", "w_out[507]",
   "w_out[508]", "w_out[509]", "w_out[510]", "w_out[511]"]
-input_ns = [0.0, 0.763]
+input_ns = [0.0, 0.733]
 output_ns = [0.0, 0.763]
 
 [[timing.port]]
 name = ["e_in*", "w_in*", "e_out*", "w_out*"]
-input_ns = [0.0, 0.381]
-output_ns = [0.0, 0.382]
+input_ns = [0.0, 0.389]
+output_ns = [0.0, 0.389]
 against = "pin"
 
 [[timing.port]]
@@ -118,7 +118,7 @@ output_ns = [0.0, 0.572]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.763]
+input_ns = [0.0, 0.733]
 output_ns = [0.0, 0.763]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -74,6 +74,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CLOCK_WIRE_LAYER = M5
 export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_R
+export FEEDTHROUGH_REPEATERS = 1
 # The partitions stay on the tree, which balances the top's registers to their clock pins plus
 # the insertion that their views give.
 export CTS_DETACHED_MACROS =

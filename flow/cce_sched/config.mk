@@ -76,6 +76,7 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # A BUFx4 repeater took 114 ps with the slow edge at the end of half a slice of wire; a
 # BUFx12f took 25 ps less.
 export FEEDTHROUGH_BUFFER = BUFx12f_ASAP7_75t_R
+export FEEDTHROUGH_REPEATERS = 2
 # The clock pins' slew limit of 60 ps is judged at the typical corner. The tree aims at 35 ps at
 # the slow corner, well inside it, because gated branches with slow edges grew about 2.2 times
 # from the fast to the slow corner and the ungated port registers' branches 1.5 times, which put

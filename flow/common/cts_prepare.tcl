@@ -21,10 +21,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock"
 
 # feedthrough repeaters
-# A bus bit that only passes through is a bare wire from pin to pin after synthesis. Each gets one
-# repeater halfway between its pins, which also puts a buffer at both of its ports.
+# A bus bit that only passes through is a bare wire from pin to pin after synthesis. Each gets
+# FEEDTHROUGH_REPEATERS repeaters, evenly spaced at a quarter and three quarters of the way for two,
+# which also puts a buffer at both of its ports. With two, the wire from the last repeater of one
+# partition to the first of the next is half a partition wide: one repeater left a whole partition
+# width between them, and 375 ps of slew at the next partition's pin at SS.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(FEEDTHROUGH_BUFFER)]
+set count $::env(FEEDTHROUGH_REPEATERS)
+set feedthroughs 0
 set repeaters 0
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] != 0 || [llength [$net getBTerms]] != 2} {
@@ -41,15 +46,23 @@ foreach net [$block getNets] {
   if {$input eq "" || $output eq ""} {
     continue
   }
-  set repeater [odb::dbInst_create $block $master "feedthrough_repeater_$repeaters"]
-  set driven [odb::dbNet_create $block "feedthrough_$repeaters"]
-  $output connect $driven
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $driven
   set from [$input getBBox]
   set to [$output getBBox]
-  $repeater setLocation [expr {([$from xCenter] + [$to xCenter]) / 2}] [expr {([$from yCenter] + [$to yCenter]) / 2}]
-  $repeater setPlacementStatus PLACED
-  incr repeaters
+  $output disconnect
+  set driving $net
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 0.5) / $count}]
+    set repeater [odb::dbInst_create $block $master "feedthrough_repeater_$repeaters"]
+    set driven [odb::dbNet_create $block "feedthrough_$repeaters"]
+    [$repeater findITerm A] connect $driving
+    [$repeater findITerm Y] connect $driven
+    $repeater setLocation [expr {round([$from xCenter] + $share * ([$to xCenter] - [$from xCenter]))}] \
+      [expr {round([$from yCenter] + $share * ([$to yCenter] - [$from yCenter]))}]
+    $repeater setPlacementStatus PLACED
+    set driving $driven
+    incr repeaters
+  }
+  $output connect $driving
+  incr feedthroughs
 }
-puts "Put a repeater on $repeaters feedthroughs"
+puts "Put $repeaters repeaters on $feedthroughs feedthroughs"
