@@ -110,3 +110,31 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset synchronizers are bypassed, so the tester drives both resets straight from the pins"
+
+# Supply: a micro-bump array feeds the M9 straps. Each rail has a bump on every second strap
+# of its own (43.2 um apart) at three heights 52 um apart, and the rails alternate, as the
+# specification's power plan sets out.
+[power]
+sources.VDD = [["M9", 5.2, 27.0], ["M9", 5.2, 79.0], ["M9", 5.2, 131.0], ["M9", 48.4, 27.0], ["M9", 48.4, 79.0],
+  ["M9", 48.4, 131.0], ["M9", 91.6, 27.0], ["M9", 91.6, 79.0], ["M9", 91.6, 131.0],
+  ["M9", 134.8, 27.0], ["M9", 134.8, 79.0], ["M9", 134.8, 131.0], ["M9", 178.0, 27.0],
+  ["M9", 178.0, 79.0], ["M9", 178.0, 131.0], ["M9", 221.2, 27.0], ["M9", 221.2, 79.0],
+  ["M9", 221.2, 131.0], ["M9", 264.4, 27.0], ["M9", 264.4, 79.0], ["M9", 264.4, 131.0],
+  ["M9", 307.6, 27.0], ["M9", 307.6, 79.0], ["M9", 307.6, 131.0], ["M9", 350.8, 27.0],
+  ["M9", 350.8, 79.0], ["M9", 350.8, 131.0], ["M9", 394.0, 27.0], ["M9", 394.0, 79.0],
+  ["M9", 394.0, 131.0], ["M9", 437.2, 27.0], ["M9", 437.2, 79.0], ["M9", 437.2, 131.0],
+  ["M9", 480.4, 27.0], ["M9", 480.4, 79.0], ["M9", 480.4, 131.0], ["M9", 523.6, 27.0],
+  ["M9", 523.6, 79.0], ["M9", 523.6, 131.0], ["M9", 566.8, 27.0], ["M9", 566.8, 79.0],
+  ["M9", 566.8, 131.0], ["M9", 610.0, 27.0], ["M9", 610.0, 79.0], ["M9", 610.0, 131.0]]
+sources.VSS = [["M9", 23.6, 27.0], ["M9", 23.6, 79.0], ["M9", 23.6, 131.0], ["M9", 66.8, 27.0],
+  ["M9", 66.8, 79.0], ["M9", 66.8, 131.0], ["M9", 110.0, 27.0], ["M9", 110.0, 79.0],
+  ["M9", 110.0, 131.0], ["M9", 153.2, 27.0], ["M9", 153.2, 79.0], ["M9", 153.2, 131.0],
+  ["M9", 196.4, 27.0], ["M9", 196.4, 79.0], ["M9", 196.4, 131.0], ["M9", 239.6, 27.0],
+  ["M9", 239.6, 79.0], ["M9", 239.6, 131.0], ["M9", 282.8, 27.0], ["M9", 282.8, 79.0],
+  ["M9", 282.8, 131.0], ["M9", 326.0, 27.0], ["M9", 326.0, 79.0], ["M9", 326.0, 131.0],
+  ["M9", 369.2, 27.0], ["M9", 369.2, 79.0], ["M9", 369.2, 131.0], ["M9", 412.4, 27.0],
+  ["M9", 412.4, 79.0], ["M9", 412.4, 131.0], ["M9", 455.6, 27.0], ["M9", 455.6, 79.0],
+  ["M9", 455.6, 131.0], ["M9", 498.8, 27.0], ["M9", 498.8, 79.0], ["M9", 498.8, 131.0],
+  ["M9", 542.0, 27.0], ["M9", 542.0, 79.0], ["M9", 542.0, 131.0], ["M9", 585.2, 27.0],
+  ["M9", 585.2, 79.0], ["M9", 585.2, 131.0], ["M9", 628.4, 27.0], ["M9", 628.4, 79.0],
+  ["M9", 628.4, 131.0]]
