@@ -92,41 +92,60 @@ partition               feedthroughs                              count
                         ``w_out``, bit for bit
 ======================  ========================================  ====================================
 
-Each feedthrough carries exactly one repeater and no other load. Before the
-clock tree is built, the flow puts a ``BUFx4_ASAP7_75t_R`` halfway between the
-two pins of every bit that only passes through. Later repair may resize that
-repeater or move it a little, but a second buffer on a feedthrough breaks the
-plan. In a slice a bit drops by 128 rows (24.576 um) on its way across, so the
-pin-to-pin distance is 102.6 + 24.6 = 127.2 um. In ``cce_sched`` it is the width,
+Each feedthrough carries two repeaters in series and no other load. Before the
+clock tree is built, the flow puts a repeater (``FEEDTHROUGH_BUFFER``, a
+``BUFx12f_ASAP7_75t_R``) at a quarter and at three quarters of the straight line
+between the two pins of every bit that only passes through. The count is
+``FEEDTHROUGH_REPEATERS`` in each partition's ``config.mk``. Later repair may
+resize a repeater or move it a little, but a third buffer on a feedthrough, or a
+missing one, breaks the plan. With a single repeater halfway, the wire from one
+partition's repeater to the next was a whole partition long, which gave too slow
+an edge at the next partition's pins (Bus plan in the specification). In a slice
+a bit drops by 128 rows (24.576 um) on its way across, so the pin-to-pin
+distance is 102.6 + 24.6 = 127.2 um. In ``cce_sched`` it is the width,
 124.4 um.
 
-A repeater counts as near the middle when neither of its two distances to the
-pins (Manhattan, from the repeater's centre to each pin's centre) is more than
-75% of their sum. The wire delay of the two halves goes with the sum of their
-squares, so a repeater at that limit costs 25% more wire delay than one at the
-middle. The feedthrough budgets absorb that, since the wire and repeaters of the
-longest crossing are estimated to take well under the time its feedthroughs are
-given (Strip crossing in the specification). The tolerance is wide because the
-middle pair of SRAMs covers the middle of a slice, so the repeaters of bits
-whose midpoint lies over the SRAM row are placed in the logic gaps on either
-side of that pair.
+A repeater's share of its crossing is its Manhattan distance from the input pin
+divided by the sum of its distances to both pins, each taken from the
+repeater's centre to the pin's centre. Every repeater must lie within 12.5% of
+the crossing of its planned share, so the first repeater lies between 12.5% and
+37.5% and the second between 62.5% and 87.5%. The limit is a quarter of the
+planned spacing. Wire delay goes with the sum of the squares of the segment
+lengths, so repeaters at the limit cost at most 25% more wire delay than evenly
+spaced ones, and no segment grows past 1.5 times its planned length. Whether
+the feedthroughs then meet their budgets is left to timing sign-off (Strip
+crossing in the specification).
 
-With the repeaters at their midpoints, the segments between repeaters are as
-follows.
+The limit leaves room for the SRAM rows. In a slice the two points fall in the
+logic gaps of the row (about 20 to 33 um and 70 to 83 um from the west edge,
+inside the halos), so only legalization moves those repeaters. In ``cce_sched``
+the point 93 um from the west edge (three quarters of the way for the e bus, a
+quarter for the w bus) lies over the back-to-back pair of map banks, which with
+their halos reach 45 um up. For about the lowest 120 bits of each bus the placer
+moves that repeater about 10 um west, 8% of the crossing.
 
-=============================================  ==============================================
-segment                                        length, Manhattan (um)
-=============================================  ==============================================
-ring column register to ``u_sched`` repeater   up to 35.7 + 6 + 62.2 = 103.9, from the
-                                               column's west edge
-``u_sched`` repeater to ``u_slice0`` repeater  62.2 + 6 + 63.6 = 131.8
-repeater in one slice to the next              63.6 + 6 + 63.6 = 133.2
-``u_slice3`` repeater to host column register  up to 63.6 + 6 + 25.4 = 95.0, to the column's
-                                               east edge
-=============================================  ==============================================
+With every repeater at its planned share, the segments between repeaters are as
+follows for the e bus. The w bus has the same segments in the other direction.
 
-A stream that ends in a slice ends at that slice's lane register or buffer, so
-its last segment is no longer than the one in the table.
+================================================  ==============================================
+segment                                           length, Manhattan (um)
+================================================  ==============================================
+ring column register to ``u_sched``'s first       up to 35.7 + 6 + 31.1 = 72.8, from the
+repeater                                          column's west edge
+``u_sched``'s first repeater to its second        62.2
+``u_sched``'s second repeater to ``u_slice0``'s   31.1 + 6 + 31.8 = 68.9
+first
+a slice's first repeater to its second            63.6
+a slice's second repeater to the next slice's     31.8 + 6 + 31.8 = 69.6
+first
+``u_slice3``'s second repeater to host column     up to 31.8 + 6 + 25.4 = 63.2, to the column's
+register                                          east edge
+================================================  ==============================================
+
+In a slice, 12.3 um of the 63.6 um between its repeaters is the bit's drop, and
+the other 51.3 um run along the strip. A stream that ends in a slice ends at
+that slice's lane register or buffer, so its last segment is no longer than the
+one in the table.
 
 Control buses
 -------------
@@ -195,13 +214,16 @@ abstract LEFs::
 
     python3 scripts/check_bus_plan.py
     python3 scripts/check_bus_plan.py --top TOP.def --slice SLICE.def --sched SCHED.def \
-        --slice-abstract cce_slice.lef --sched-abstract cce_sched.lef
+        --slice-abstract cce_slice.lef --sched-abstract cce_sched.lef --flow flow
 
 Without options it reads the flow's final DEFs and abstracts under
-``build/flow``. It prints one PASS or FAIL line with figures for each check and
-exits with 1 on any FAIL. It exits with 2 when a file is missing or a DEF
-section it needs does not parse. A check that finds nothing to check fails, and
-the top's routed checks fail as not run while the top DEF holds no routing.
+``build/flow``, and the repeater count of each partition from
+``flow/LEVEL/config.mk``, where it must be set once as ``export
+FEEDTHROUGH_REPEATERS = COUNT``. It prints one PASS or FAIL line with figures
+for each check and exits with 1 on any FAIL. It exits with 2 when a file is
+missing, or a DEF section or the repeater count it needs does not parse. A check
+that finds nothing to check fails, and the top's routed checks fail as not run
+while the top DEF holds no routing.
 
 =============================  =================================================================
 check                          passes when
@@ -212,8 +234,10 @@ check                          passes when
 ``pins/abstract``              the abstract's pins and outline match the routed partition
 ``feedthrough/paths``          each feedthrough runs from its input pin to the planned output pin
                                with no other load, and a slice's own lane pins meet logic
-``feedthrough/repeaters``      each feedthrough has exactly one repeater
-``feedthrough/middle``         no repeater takes more than 75% of its crossing on one side
+``feedthrough/repeaters``      each feedthrough has exactly ``FEEDTHROUGH_REPEATERS`` repeaters
+                               in series
+``feedthrough/position``       every repeater lies within 12.5% of the crossing of its planned
+                               share (25% or 75%)
 ``layers``                     every signal wire of the level lies on its layers
 ``strip``                      the five partitions are placed upright, west to east
 ``channels/lineup``            each pair of facing bus pins has one height and the bus's layer
@@ -229,34 +253,21 @@ check                          passes when
 The longest unbuffered wire is measured along the routed wires from the driver
 to each load. Where the wires do not join the driver's and a load's pins, the
 net's whole wire length stands in, which can only be longer, and the check
-reports how many nets were measured that way. The check's own cases plant one
-fault each in a generated strip and run with ``bash tests/cases/bus_plan/run.sh``.
+reports how many nets were measured that way.
+
+The check also prints an INFO line, ``feedthrough/segments``, with the longest
+wire from a partition's last repeater across a channel to the next partition's
+first repeater, over the 2,304 such segments of the strip. It adds the routed
+wire of the two partitions to the channel wire, which it takes from the top's
+routing or, while the top is only placed, pin to pin. The line judges nothing,
+but it fails as not run when a partition is missing or no segment can be
+measured, and it names the segments that it leaves out.
+
+The check's own cases plant one fault each in a generated strip and run with
+``bash tests/cases/bus_plan/run.sh``.
 
 Results
 ~~~~~~~
 
-The partitions were checked on the routed databases of the first route run, and
-the top on its placed database from the strip 4:1 run, since the top is not
-routed yet.
-
-=======================  =============================  ==========================  ==================
-check                    ``cce_slice``                  ``cce_sched``               top
-=======================  =============================  ==========================  ==================
-pins on edges, layers    pass                           pass                        4,096 of 4,096
-and abstract                                                                        pairs lined up
-channel and bus end      --                             --                          4,096 and 2,048,
-nets                                                                                as planned
-feedthrough paths        768 of 768                     1,024 of 1,024              --
-one repeater             762 of 768, 6 with two         1,024 of 1,024              --
-near the middle          759 of 762, worst 75.8%        1,024 of 1,024, worst       --
-                                                        67.5%
-layers                   pass                           pass                        not run
-channel wires, control   --                             --                          not run
-=======================  =============================  ==========================  ==================
-
-The six slice feedthroughs with two repeaters (``e_in[132]``, ``e_in[156]``,
-``e_in[159]``, ``e_in[243]``, ``e_in[277]`` and ``e_in[281]``) each got a slew
-buffer from repair between the west edge and their repeater, which sits in the
-east logic gap, 70 to 78 um from the west edge. Three repeaters lie just past
-the middle limit, at 75.1% to 75.8%. The top's channel, bus end and control
-checks wait for its routed database.
+The check has not yet been run on layouts with two repeaters on each
+feedthrough, so no results are given here.

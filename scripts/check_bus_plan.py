@@ -26,11 +26,12 @@ CONTROL_EDGE = "north"
 CONTROL_PIN_LAYER = "M5"
 LAYER_RANGE = {"cce_slice": ("M2", "M6"), "cce_sched": ("M2", "M6"), "azulene_cce": ("M2", "M7")}
 
-# A repeater may take up to 75% of its crossing on one side. The wire delay of the two halves goes with the
-# sum of their squares, so that costs at most 25% more than a repeater at the middle, which the feedthrough
-# budgets absorb. The SRAM row keeps the slice's lower repeaters in the logic gaps beside the middle pair of
-# banks, 19 to 34 um off the middle.
-MIDDLE_SHARE = 0.75
+# A feedthrough repeater may lie off its planned share of the crossing by a quarter of the planned spacing,
+# which is 12.5% of the crossing for two repeaters. Wire delay goes with the sum of the squares of the
+# segments, so repeaters at the limit cost at most 25% over even spacing, and no segment grows past 1.5 times
+# its planned length. The limit leaves room for the scheduler's back-to-back map banks, which push the
+# repeaters of its lower bits that fall over them about 10 um west.
+POSITION_TOLERANCE = 0.25
 
 # top wiring
 REPEATER_SPACING_UM = 120.0
@@ -557,6 +558,27 @@ def feedthroughs(level):
             yield bus_pin(f"{bus}_in", bit), bus_pin(f"{bus}_out", bit - shift)
 
 
+def planned_repeaters(flow, level):
+    """FEEDTHROUGH_REPEATERS of a level, from its config.mk."""
+    path = Path(flow) / level / "config.mk"
+    if not path.is_file():
+        raise Unreadable(f"{path} does not exist")
+    found = []
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        text = line.split("#", 1)[0].strip()
+        if not re.search(r"\bFEEDTHROUGH_REPEATERS\s*[:?+!]?=", text):
+            continue
+        match = re.fullmatch(r"export\s+FEEDTHROUGH_REPEATERS\s*=\s*(\d+)", text)
+        if match is None or int(match.group(1)) < 1:
+            raise Unreadable(f"{path}:{number}: unparsed '{text}', expected export FEEDTHROUGH_REPEATERS = COUNT")
+        found.append(int(match.group(1)))
+    if not found:
+        raise Unreadable(f"{path} sets no FEEDTHROUGH_REPEATERS")
+    if len(found) > 1:
+        raise Unreadable(f"{path} sets FEEDTHROUGH_REPEATERS {len(found)} times")
+    return found[0]
+
+
 def own_lane(level):
     """Bus pins that end or start in a slice's own logic."""
     if level != "cce_slice":
@@ -588,6 +610,9 @@ class Report:
 
     def not_run(self, name, reason):
         self.item(name, False, f"not run, {reason}")
+
+    def measure(self, name, detail):
+        print(f"INFO {name}: {detail}", flush=True)
 
 
 def names(items, count=4):
@@ -763,7 +788,7 @@ def check_abstract(report, level, design, library, abstract_path):
                 f"{design.um(die[0]):g} x {design.um(die[1]):g}")
 
 
-def check_feedthroughs(report, level, design, netlist):
+def check_feedthroughs(report, level, design, netlist, count):
     tag = f"{level} feedthrough"
     planned = list(feedthroughs(level))
     wrong, repeaters = [], {}
@@ -790,41 +815,67 @@ def check_feedthroughs(report, level, design, netlist):
                 f"planned output pin with no other load{names(wrong)}{lane_text}")
     if not repeaters:
         report.not_run(f"{tag}/repeaters", "no feedthrough traced")
-        report.not_run(f"{tag}/middle", "no feedthrough traced")
+        report.not_run(f"{tag}/position", "no feedthrough traced")
         return
 
     counts = {}
     for source, (target, chain) in repeaters.items():
         counts.setdefault(len(chain), []).append(source)
-    single = len(counts.get(1, []))
-    other = {length: sources for length, sources in counts.items() if length != 1}
+    plural = "repeater" if count == 1 else "repeaters"
+    other = {length: sources for length, sources in counts.items() if length != count}
     report.item(f"{tag}/repeaters", not other,
-                f"{single} of {len(repeaters)} traced feedthroughs have exactly one repeater"
+                f"{len(counts.get(count, []))} of {len(repeaters)} traced feedthroughs have exactly {count} {plural} "
+                f"in series, as FEEDTHROUGH_REPEATERS plans"
                 + "".join(f", {len(sources)} with {length}{names(sources, 3)}"
                           for length, sources in sorted(other.items())))
 
-    shares = []
+    planned = [(index + 0.5) / count for index in range(count)]
+    tolerance = POSITION_TOLERANCE / count
+    offsets = []
     for source, (target, chain) in repeaters.items():
-        if len(chain) != 1:
+        ends = [pin_box(design, source), pin_box(design, target)]
+        if len(chain) != count or None in ends:
             continue
-        first = centre(pin_box(design, source)[1])
-        last = centre(pin_box(design, target)[1])
-        master = netlist.master(chain[0])
-        middle = centre(placed_box(design.units, master, design.components[chain[0]][1]))
-        near = abs(middle[0] - first[0]) + abs(middle[1] - first[1])
-        far = abs(last[0] - middle[0]) + abs(last[1] - middle[1])
-        shares.append((max(near, far) / max(near + far, 1), source, near, far))
-    if not shares:
-        report.not_run(f"{tag}/middle", "no feedthrough has a single repeater")
+        first, last = (centre(end[1]) for end in ends)
+        for index, instance in enumerate(chain):
+            middle = centre(placed_box(design.units, netlist.master(instance), design.components[instance][1]))
+            near = abs(middle[0] - first[0]) + abs(middle[1] - first[1])
+            far = abs(last[0] - middle[0]) + abs(last[1] - middle[1])
+            share = near / max(near + far, 1)
+            offsets.append((abs(share - planned[index]), source, index, share, near, far))
+    if not offsets:
+        report.not_run(f"{tag}/position", f"no feedthrough has {count} {plural}")
         return
-    shares.sort(reverse=True)
-    over = [f"{source} {100 * share:.1f}%" for share, source, near, far in shares if share > MIDDLE_SHARE]
-    worst = shares[0]
-    report.item(f"{tag}/middle", not over,
-                f"{len(shares) - len(over)} of {len(shares)} repeaters take at most {100 * MIDDLE_SHARE:.0f}% of "
-                f"their crossing on one side{names(over)}, worst {100 * worst[0]:.1f}% ({worst[1]}, "
-                f"{um(worst[2], design)} and {um(worst[3], design)} um to its pins), median "
-                f"{100 * shares[len(shares) // 2][0]:.1f}%")
+    offsets.sort(reverse=True)
+    off = [f"{source} repeater {index + 1} at {100 * share:.1f}%"
+           for offset, source, index, share, near, far in offsets if offset > tolerance]
+    worst = offsets[0]
+    shares = ", ".join(f"{100 * share:g}%" for share in planned)
+    report.item(f"{tag}/position", not off,
+                f"{len(offsets) - len(off)} of {len(offsets)} repeaters lie within {100 * tolerance:g}% of the "
+                f"crossing of their planned share ({shares}){names(off)}, worst off by {100 * worst[0]:.1f}% "
+                f"({worst[1]} repeater {worst[2] + 1} at {100 * worst[3]:.1f}%, {um(worst[4], design)} and "
+                f"{um(worst[5], design)} um to the pins), median off by {100 * offsets[len(offsets) // 2][0]:.1f}%")
+
+
+def feedthrough_ends(level, design, netlist):
+    """Routed wire in um from each feedthrough input pin to its first repeater and from the last repeater to
+    each output pin, or the reason it cannot be measured."""
+    ends = {}
+    for source, target in feedthroughs(level):
+        for pin in (source, target):
+            net = netlist.net_of.get(("PIN", pin))
+            if net is None:
+                ends[pin] = "is open"
+                continue
+            others = [connection for connection in net.connections if connection != ("PIN", pin)]
+            if len(others) != 1 or not netlist.is_repeater(others[0][0]):
+                ends[pin] = "is not on exactly one repeater"
+            elif not net.layers:
+                ends[pin] = "is unrouted"
+            else:
+                ends[pin] = design.um(net.length)
+    return ends
 
 
 def check_layers(report, level, design, library):
@@ -857,8 +908,9 @@ def check_layers(report, level, design, library):
                     f"above {LAYER_RANGE[level][1]}")
 
 
-def check_partition(report, level, path, abstract_path, library):
+def check_partition(report, level, path, abstract_path, library, flow):
     started = time.time()
+    count = planned_repeaters(flow, level)
     design = read_def(path, library)
     if design.name != level:
         raise Unreadable(f"{path} holds {design.name}, not {level}")
@@ -866,12 +918,13 @@ def check_partition(report, level, path, abstract_path, library):
     if unknown:
         raise Unreadable(f"no LEF gives {', '.join(unknown[:5])}")
     print(f"{level}: read {path} in {time.time() - started:.1f} s, {len(design.components)} components, "
-          f"{len(design.nets)} nets", flush=True)
+          f"{len(design.nets)} nets, {count} repeaters planned on each feedthrough", flush=True)
     netlist = Netlist(design, library)
     check_partition_pins(report, level, design)
     check_abstract(report, level, design, library, abstract_path)
-    check_feedthroughs(report, level, design, netlist)
+    check_feedthroughs(report, level, design, netlist, count)
     check_layers(report, level, design, library)
+    return feedthrough_ends(level, design, netlist)
 
 
 # top checks
@@ -1206,7 +1259,66 @@ def check_spacing(report, name, design, netlist, library, nets):
                 f"graph does not join driver and load")
 
 
-def check_top(report, path, library):
+def check_segments(report, design, library, netlist, partitions):
+    """Wire from the last repeater of each feedthrough across the channel to the first repeater of the
+    next partition's feedthrough, from the partitions' routing and the top's channel wires or placement."""
+    name = "azulene_cce feedthrough/segments"
+    missing = [level for level in ("cce_sched", "cce_slice") if partitions.get(level) is None]
+    if missing:
+        report.not_run(name, f"{' and '.join(missing)} not read")
+        return
+    routed = design.routed_nets > 0
+    planned, measured, left_out = 0, [], {}
+    for west, west_pin, east, east_pin, bus in channel_pairs():
+        ends = [(west, west_pin), (east, east_pin)]
+        if bus == "w":
+            ends.reverse()
+        (first, first_pin), (second, second_pin) = ends
+        tail = partitions[LEVELS[first]].get(first_pin)
+        head = partitions[LEVELS[second]].get(second_pin)
+        if tail is None or head is None:
+            continue
+        planned += 1
+        label = f"{first}/{first_pin} to {second}/{second_pin}"
+        problems = [f"a {LEVELS[instance]} pin {end}" for instance, end in ((first, tail), (second, head))
+                    if isinstance(end, str)]
+        if routed:
+            net = netlist.net_of.get((west, west_pin))
+            joined = net is not None and sorted(net.connections) == sorted([(west, west_pin), (east, east_pin)])
+            if joined and net.layers:
+                channel = design.um(net.length)
+            else:
+                problems.append("the channel net is not routed from pin to pin")
+        else:
+            near, far = instance_pin(design, library, west, west_pin), instance_pin(design, library, east, east_pin)
+            if near is None or far is None:
+                problems.append("a channel pin is missing")
+            else:
+                (x1, y1), (x2, y2) = centre(near[1]), centre(far[1])
+                channel = design.um(abs(x2 - x1) + abs(y2 - y1))
+        if problems:
+            left_out.setdefault(problems[0], []).append(label)
+            continue
+        measured.append((tail + channel + head, tail, channel, head, label, (west, east)))
+    left_text = "".join(f", {len(labels)} where {reason}{names(labels, 2)}" for reason, labels in left_out.items())
+    if not measured:
+        report.not_run(name, f"none of {planned} segments measured{left_text}")
+        return
+    measured.sort(reverse=True)
+    longest = measured[0]
+    channels = {}
+    for total, tail, channel, head, label, pair in measured:
+        channels.setdefault(pair, total)
+    per_channel = ", ".join(f"{west} to {east} {channels[(west, east)]:.3f}" for west, east in zip(STRIP, STRIP[1:])
+                            if (west, east) in channels)
+    source = "along their routed wires" if routed else "pin to pin on the top's placement"
+    report.measure(name, f"{len(measured)} of {planned} segments measured{left_text}, channels measured "
+                   f"{source}, longest {longest[0]:.3f} um ({longest[4]}, {longest[1]:.3f} + {longest[2]:.3f} + "
+                   f"{longest[3]:.3f} um), longest in each channel {per_channel} um, median "
+                   f"{measured[len(measured) // 2][0]:.3f} um")
+
+
+def check_top(report, path, library, partitions):
     started = time.time()
 
     def keep(design, net):
@@ -1233,12 +1345,14 @@ def check_top(report, path, library):
     routed = ["azulene_cce channels/route", "azulene_cce bus_ends/spacing", "azulene_cce control/layers",
               "azulene_cce control/spacing", "azulene_cce layers"]
     if boxes is None:
-        for name in ["azulene_cce channels/lineup", "azulene_cce channels/nets", "azulene_cce bus_ends/nets"] + routed:
+        for name in ["azulene_cce channels/lineup", "azulene_cce channels/nets", "azulene_cce bus_ends/nets",
+                     "azulene_cce feedthrough/segments"] + routed:
             report.not_run(name, "the partitions are not placed as planned")
         return
     check_lineup(report, design, library)
     channel_nets = check_channel_nets(report, design, netlist)
     end_nets = check_bus_ends(report, design, netlist, boxes)
+    check_segments(report, design, library, netlist, partitions)
     if design.routed_nets == 0:
         for name in routed:
             report.not_run(name, f"{Path(path).name} holds no routing")
@@ -1282,6 +1396,7 @@ def main():
     parser.add_argument("--slice-abstract", default=flow_abstract("cce_slice"), help="abstract LEF of cce_slice")
     parser.add_argument("--sched-abstract", default=flow_abstract("cce_sched"), help="abstract LEF of cce_sched")
     parser.add_argument("--lef", action="append", default=[], help="another LEF to read")
+    parser.add_argument("--flow", default=str(ROOT / "flow"), help="folder with each level's config.mk")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -1298,11 +1413,14 @@ def main():
         print("check_bus_plan: no level read")
         return 2
 
-    levels = [("cce_slice", lambda: check_partition(report, "cce_slice", arguments.slice,
-                                                    arguments.slice_abstract, library)),
-              ("cce_sched", lambda: check_partition(report, "cce_sched", arguments.sched,
-                                                    arguments.sched_abstract, library)),
-              ("azulene_cce", lambda: check_top(report, arguments.top, library))]
+    partitions = {}
+
+    def partition(level, path, abstract):
+        partitions[level] = check_partition(report, level, path, abstract, library, arguments.flow)
+
+    levels = [("cce_slice", lambda: partition("cce_slice", arguments.slice, arguments.slice_abstract)),
+              ("cce_sched", lambda: partition("cce_sched", arguments.sched, arguments.sched_abstract)),
+              ("azulene_cce", lambda: check_top(report, arguments.top, library, partitions))]
     for level, run in levels:
         try:
             run()

@@ -34,10 +34,23 @@ TOP_WIDTH, TOP_HEIGHT = 632000, 158000
 TRACK_BOTTOM = 146500
 TRACK_STEP = 150
 
-PARTITION_FAULTS = ["bare_feedthrough", "two_repeaters", "repeater_at_pin", "lane_swap", "fanout_feedthrough",
-                    "pin_layer", "control_edge", "partition_m7"]
+REPEATERS = 2
+SHARES = [(index + 0.5) / REPEATERS for index in range(REPEATERS)]
+
+PARTITION_FAULTS = ["bare_feedthrough", "one_repeater", "three_repeaters", "repeater_at_pin", "repeater_near_limit",
+                    "repeater_past_limit", "lane_swap", "fanout_feedthrough", "pin_layer", "control_edge",
+                    "partition_m7"]
 TOP_FAULTS = ["channel_layer", "channel_jog", "channel_detour", "channel_buffer", "misaligned", "missing_buffer",
               "control_m2", "control_south", "top_m8", "unrouted", "no_w_bus", "open_control"]
+
+
+def corner(layer, x, y):
+    """Via between a bus layer and the M5 riser."""
+    return f"M4 ( {x} {y} ) VIA45" if layer == "M4" else f"M5 ( {x} {y} ) VIA56"
+
+
+def vertical(x, bottom, top):
+    return [f"M5 ( {x} {bottom} ) ( * {top} )"] if bottom != top else []
 
 
 def row(layer, bit):
@@ -143,7 +156,7 @@ def partition(level, fault):
         else:
             part.net(name, [("PIN", name), (flop, "D")], wires)
 
-    # feedthroughs, one repeater at the middle of each
+    # feedthroughs, two repeaters each at a quarter and three quarters of the way
     shift = LANE if level == "cce_slice" else 0
     count = 0
     for bus, layer in layers.items():
@@ -154,31 +167,52 @@ def partition(level, fault):
                 target = 601 - bit - shift
             source, sink = f"{bus}_in[{bit}]", f"{bus}_out[{target}]"
             y_in, y_out = row(layer, bit), row(layer, target)
-            x_middle, y_middle = width // 2, (y_in + y_out) // 2
-            if fault == "repeater_at_pin" and bus == "e" and bit == 202:
-                x_middle = 3000
-            corner = f"{'M4' if layer == 'M4' else 'M5'} ( {x_middle} {{y}} ) {'VIA45' if layer == 'M4' else 'VIA56'}"
-            into = [f"{layer} ( {x_in} {y_in} ) ( {x_middle} * )", corner.format(y=y_in),
-                    f"M5 ( {x_middle} {y_in} ) ( * {y_middle} )"] + stack("M5", x_middle, y_middle)
-            out = [f"M5 ( {x_middle} {y_middle} ) ( * {y_out} )", corner.format(y=y_out),
-                   f"{layer} ( {x_middle} {y_out} ) ( {x_out} * )"] + stack("M5", x_middle, y_middle)
+            shares = SHARES
+            if fault == "one_repeater" and bus == "e" and bit == 205:
+                shares = [0.5]
             if fault == "bare_feedthrough" and bus == "e" and bit == 200:
-                part.net(source, [("PIN", source), ("PIN", sink)], into + out)
+                shares = []
+            if fault == "repeater_near_limit" and bus == "e" and bit == 204:
+                shares = [SHARES[0], SHARES[1] + 0.12]
+            if fault == "repeater_past_limit" and bus == "e" and bit == 206:
+                shares = [SHARES[0], SHARES[1] + 0.135]
+            points = [(round(x_in + share * (x_out - x_in)), round(y_in + share * (y_out - y_in))) for share in shares]
+            if fault == "repeater_at_pin" and bus == "e" and bit == 202:
+                points[0] = (3000, points[0][1])
+            repair = fault == "three_repeaters" and bus == "e" and bit == 201
+            if repair:
+                points.insert(1, (points[0][0] + 2000, points[0][1]))
+            if not points:
+                x_middle = (x_in + x_out) // 2
+                wires = [f"{layer} ( {x_in} {y_in} ) ( {x_middle} * )", corner(layer, x_middle, y_in),
+                         f"M5 ( {x_middle} {y_in} ) ( * {y_out} )", corner(layer, x_middle, y_out),
+                         f"{layer} ( {x_middle} {y_out} ) ( {x_out} * )"]
+                part.net(source, [("PIN", source), ("PIN", sink)], wires)
                 continue
-            repeater = part.component(f"feedthrough_repeater_{count}", BUFFER, x_middle, y_middle)
-            loads = [(repeater, "A")]
-            if fault == "fanout_feedthrough" and bus == "e" and bit == 203:
-                loads.append((part.component("tap_flop", FLOP, x_middle, y_middle + 1000), "D"))
-            if fault == "partition_m7" and bus == "w" and bit == 400:
-                into.append(f"M7 ( {x_middle} {y_in} ) ( * {y_middle} )")
-            part.net(source, [("PIN", source)] + loads, into)
-            if fault == "two_repeaters" and bus == "e" and bit == 201:
-                second = part.component("repair_buffer", BUFFER, x_middle + 2000, y_middle)
-                part.net(f"repair_{count}", [(repeater, "Y"), (second, "A")],
-                         [f"M4 ( {x_middle} {y_middle} ) ( {x_middle + 2000} * )"] + stack("M4", x_middle + 2000,
-                                                                                           y_middle))
-                repeater = second
-            part.net(f"feedthrough_{count}", [("PIN", sink), (repeater, "Y")], out)
+
+            driver = ("PIN", source)
+            last = (x_in, y_in)
+            for index, point in enumerate(points):
+                name = "repair_buffer" if repair and index == 1 else f"feedthrough_repeater_{count}_{index}"
+                repeater = part.component(name, BUFFER, *point)
+                loads = [(repeater, "A")]
+                if index == 0:
+                    wires = [f"{layer} ( {x_in} {y_in} ) ( {point[0]} * )", corner(layer, point[0], y_in)]
+                    wires += vertical(point[0], y_in, point[1]) + stack("M5", *point)
+                    if fault == "fanout_feedthrough" and bus == "e" and bit == 203:
+                        loads.append((part.component("tap_flop", FLOP, point[0], point[1] + 1000), "D"))
+                    if fault == "partition_m7" and bus == "w" and bit == 400:
+                        wires.append(f"M7 ( {point[0]} {y_in} ) ( * {point[1]} )")
+                    part.net(source, [driver] + loads, wires)
+                else:
+                    wires = stack("M5", *last) + vertical(last[0], last[1], point[1])
+                    wires += [corner(layer, last[0], point[1]), f"{layer} ( {last[0]} {point[1]} ) ( {point[0]} * )"]
+                    wires += stack(layer, *point)
+                    part.net(f"feedthrough_{count}_{index}", [driver] + loads, wires)
+                driver, last = (repeater, "Y"), point
+            wires = stack("M5", *last) + vertical(last[0], last[1], y_out)
+            wires += [corner(layer, last[0], y_out), f"{layer} ( {last[0]} {y_out} ) ( {x_out} * )"]
+            part.net(f"feedthrough_{count}", [("PIN", sink), driver], wires)
             count += 1
 
     # own lanes of a slice: registers behind the first lane in, ahead of the last lane out
@@ -332,6 +366,9 @@ def main():
         part.write_def(out / f"{level}.def")
         part.write_lef(out / f"{level}.lef")
     top(arguments.fault, parts).write_def(out / "azulene_cce.def")
+    for level in WIDTHS:
+        (out / "flow" / level).mkdir(parents=True, exist_ok=True)
+        (out / "flow" / level / "config.mk").write_text(f"export FEEDTHROUGH_REPEATERS = {REPEATERS}\n")
 
 
 if __name__ == "__main__":

@@ -8,10 +8,10 @@ trap 'rm -rf "$scratch"' EXIT
 passed=0
 failed=0
 
-# inputs DIR: the check's options for a strip in DIR
+# inputs DIR: the check's options for a strip in DIR, with the strip's own repeater count
 inputs() {
   echo "--top $1/azulene_cce.def --slice $1/cce_slice.def --sched $1/cce_sched.def" \
-    "--slice-abstract $1/cce_slice.lef --sched-abstract $1/cce_sched.lef"
+    "--slice-abstract $1/cce_slice.lef --sched-abstract $1/cce_sched.lef --flow $1/flow"
 }
 
 # strip NAME [FAULT]: generate a strip into the scratch folder
@@ -49,25 +49,47 @@ expect() {
 # clean strip
 strip clean
 expect clean 0 "$check $(inputs "$scratch/clean")" \
-  "PASS cce_slice feedthrough/repeaters: 768 of 768" \
-  "PASS cce_sched feedthrough/repeaters: 1024 of 1024" \
+  "PASS cce_slice feedthrough/repeaters: 768 of 768 traced feedthroughs have exactly 2 repeaters" \
+  "PASS cce_sched feedthrough/repeaters: 1024 of 1024 traced feedthroughs have exactly 2 repeaters" \
+  "PASS cce_slice feedthrough/position: 1536 of 1536" \
+  "PASS cce_sched feedthrough/position: 2048 of 2048" \
+  "INFO azulene_cce feedthrough/segments: 2304 of 2304 segments measured, .*longest 69.654 um" \
   "PASS azulene_cce control/spacing: 372 of 372 nets routed, longest unbuffered wire 108.624 um" \
   "check_bus_plan: 23 passed, 0 failed, 0 of 3 levels not read"
 
 # faults in the slice
 strip bare_feedthrough bare_feedthrough
 expect bare_feedthrough 1 "$check $(inputs "$scratch/bare_feedthrough")" \
-  "FAIL cce_slice feedthrough/repeaters: 767 of 768 traced feedthroughs have exactly one repeater, 1 with 0 (e_in\[200\])" \
+  "FAIL cce_slice feedthrough/repeaters: 767 of 768 .* exactly 2 repeaters .*, 1 with 0 (e_in\[200\])" \
+  "INFO azulene_cce feedthrough/segments: 2300 of 2304 .*4 where a cce_slice pin is not on exactly one repeater" \
   "check_bus_plan: 22 passed, 1 failed"
 
-strip two_repeaters two_repeaters
-expect two_repeaters 1 "$check $(inputs "$scratch/two_repeaters")" \
-  "FAIL cce_slice feedthrough/repeaters: .*1 with 2 (e_in\[201\])" \
+# One repeater halfway, so the segment into it from the slice before is about 100 um long
+strip one_repeater one_repeater
+expect one_repeater 1 "$check $(inputs "$scratch/one_repeater")" \
+  "FAIL cce_slice feedthrough/repeaters: .*1 with 1 (e_in\[205\])" \
+  "INFO azulene_cce feedthrough/segments: .*longest 101.427 um (.*/e_in\[205\], 31.773 + 6.108 + 63.546 um)" \
+  "check_bus_plan: 22 passed, 1 failed"
+
+strip three_repeaters three_repeaters
+expect three_repeaters 1 "$check $(inputs "$scratch/three_repeaters")" \
+  "FAIL cce_slice feedthrough/repeaters: .*1 with 3 (e_in\[201\])" \
   "check_bus_plan: 22 passed, 1 failed"
 
 strip repeater_at_pin repeater_at_pin
 expect repeater_at_pin 1 "$check $(inputs "$scratch/repeater_at_pin")" \
-  "FAIL cce_slice feedthrough/middle: 767 of 768 .*(e_in\[202\] 87.9%)" \
+  "FAIL cce_slice feedthrough/position: 1535 of 1536 .*(e_in\[202\] repeater 1 at 7.2%)" \
+  "check_bus_plan: 22 passed, 1 failed"
+
+# second repeater at 87% and at 88.5%, either side of the 12.5% limit
+strip repeater_near_limit repeater_near_limit
+expect repeater_near_limit 0 "$check $(inputs "$scratch/repeater_near_limit")" \
+  "PASS cce_slice feedthrough/position: 1536 of 1536 .*worst off by 12.1% (e_in\[204\] repeater 2 at 87.1%" \
+  "check_bus_plan: 23 passed, 0 failed"
+
+strip repeater_past_limit repeater_past_limit
+expect repeater_past_limit 1 "$check $(inputs "$scratch/repeater_past_limit")" \
+  "FAIL cce_slice feedthrough/position: 1535 of 1536 .*(e_in\[206\] repeater 2 at 88.6%)" \
   "check_bus_plan: 22 passed, 1 failed"
 
 strip lane_swap lane_swap
@@ -152,6 +174,7 @@ expect no_w_bus 1 "$check $(inputs "$scratch/no_w_bus")" \
 strip unrouted unrouted
 expect unrouted 1 "$check $(inputs "$scratch/unrouted")" \
   "PASS azulene_cce channels/nets" \
+  "INFO azulene_cce feedthrough/segments: 2304 of 2304 .*pin to pin on the top's placement, longest 69.654 um" \
   "FAIL azulene_cce channels/route: not run, azulene_cce.def holds no routing" \
   "FAIL azulene_cce bus_ends/spacing: not run" \
   "FAIL azulene_cce control/layers: not run" \
@@ -165,7 +188,13 @@ sed -E -i '/^NETS /,/^END NETS/{/^      (\+ ROUTED|NEW) /d; s/^(    - .* \+ USE 
   "$scratch/bare_slice/cce_slice.def"
 expect unrouted_slice 1 "$check $(inputs "$scratch/bare_slice")" \
   "FAIL cce_slice layers: not run, the DEF holds no routed signal net" \
-  "PASS cce_slice feedthrough/repeaters"
+  "PASS cce_slice feedthrough/repeaters" \
+  "FAIL azulene_cce feedthrough/segments: not run, none of 2304 .*, 2304 where a cce_slice pin is unrouted"
+
+# the repeater count from the repository's own flow settings, which plan two like the generated strip
+expect flow_settings 0 "$check $(inputs "$scratch/clean") --flow $here/../../../flow" \
+  "PASS cce_slice feedthrough/repeaters: 768 of 768 traced feedthroughs have exactly 2 repeaters" \
+  "PASS cce_sched feedthrough/repeaters: 1024 of 1024 traced feedthroughs have exactly 2 repeaters"
 
 # input that cannot be read
 cp -r "$scratch/clean" "$scratch/broken"
@@ -179,6 +208,23 @@ expect missing_abstract 2 "$check $clean --slice-abstract $scratch/absent.lef" \
   "ERROR libraries: LEF $scratch/absent.lef does not exist"
 
 expect no_platform 2 "env -u FLOW_HOME $check $clean" "ERROR libraries: FLOW_HOME is not set"
+
+cp -r "$scratch/clean/flow" "$scratch/broken/no_count"
+sed -i '/FEEDTHROUGH_REPEATERS/d' "$scratch/broken/no_count/cce_slice/config.mk"
+expect missing_count 2 "$check $clean --flow $scratch/broken/no_count" \
+  "ERROR cce_slice: .*cce_slice/config.mk sets no FEEDTHROUGH_REPEATERS" \
+  "PASS cce_sched feedthrough/repeaters" \
+  "FAIL azulene_cce feedthrough/segments: not run, cce_slice not read"
+
+cp -r "$scratch/clean/flow" "$scratch/broken/bad_count"
+sed -i 's/^export FEEDTHROUGH_REPEATERS = .*/export FEEDTHROUGH_REPEATERS = $(SLICE_REPEATERS)/' \
+  "$scratch/broken/bad_count/cce_sched/config.mk"
+expect unparsed_count 2 "$check $clean --flow $scratch/broken/bad_count" \
+  "ERROR cce_sched: .*cce_sched/config.mk:1: unparsed 'export FEEDTHROUGH_REPEATERS = \$(SLICE_REPEATERS)'"
+
+expect missing_settings 2 "$check $clean --flow $scratch/absent" \
+  "ERROR cce_slice: $scratch/absent/cce_slice/config.mk does not exist" \
+  "ERROR cce_sched: $scratch/absent/cce_sched/config.mk does not exist"
 
 sed 's/^NETS /GUIDES 1 ;\nNETS /' "$scratch/clean/cce_slice.def" > "$scratch/broken/unparsed.def"
 expect unparsed_section 2 "$check $clean --slice $scratch/broken/unparsed.def" \
