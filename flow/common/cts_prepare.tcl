@@ -25,8 +25,9 @@ puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock"
 # FEEDTHROUGH_REPEATERS repeaters, evenly spaced at a quarter and three quarters of the way for two,
 # which also puts a buffer at both of its ports. With two, the wire from the last repeater of one
 # partition to the first of the next is half a partition wide: one repeater left a whole partition
-# width between them, and 375 ps of slew at the next partition's pin at SS. The repeaters and
-# their nets are kept from repair, which had taken one of the two out of most feedthroughs.
+# width between them, and 375 ps of slew at the next partition's pin at SS. Their nets are kept
+# from repair, which had taken one of the two out of most feedthroughs, while the repeaters may
+# still be sized.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(FEEDTHROUGH_BUFFER)]
 set count $::env(FEEDTHROUGH_REPEATERS)
@@ -60,7 +61,6 @@ foreach net [$block getNets] {
     $repeater setLocation [expr {round([$from xCenter] + $share * ([$to xCenter] - [$from xCenter]))}] \
       [expr {round([$from yCenter] + $share * ([$to yCenter] - [$from yCenter]))}]
     $repeater setPlacementStatus PLACED
-    $repeater setDoNotTouch 1
     $driving setDoNotTouch 1
     set driving $driven
     incr repeaters
