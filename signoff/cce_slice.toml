@@ -100,6 +100,7 @@ name = ["e_in[0]", "e_in[1]", "e_in[2]", "e_in[3]", "e_in[4]", "e_in[5]", "e_in[
   "w_out[508]", "w_out[509]", "w_out[510]", "w_out[511]"]
 input_ns = [0.0, 0.733]
 output_ns = [0.0, 0.763]
+against = "mean"
 
 [[timing.port]]
 name = ["e_in*", "w_in*", "e_out*", "w_out*"]
