@@ -269,5 +269,26 @@ The check's own cases plant one fault each in a generated strip and run with
 Results
 ~~~~~~~
 
-The check has not yet been run on layouts with two repeaters on each
-feedthrough, so no results are given here.
+On the layouts of commit ``d779f7f`` (run record First full pass), 21 of the
+23 checks pass. Every feedthrough carries exactly two repeaters, and every pin,
+channel wire and bus end follows the plan.
+
+=====================================  ==================================  ======
+check                                  result                              status
+=====================================  ==================================  ======
+``cce_slice`` repeater position        1,536 of 1,536 within 12.5%,        pass
+                                       worst off by 2.1%
+``cce_sched`` repeater position        2,018 of 2,048, worst off by        fail
+                                       20.2% beside the map banks
+longest segment between repeaters      123.5 um (slice 2 to slice 3),      info
+                                       median 71.7 um
+channel wires                          4,096 of 4,096 straight on M4/M6,   pass
+                                       longest 6.08 um
+bus ends, longest unbuffered wire      47.0 um (limit 120)                 pass
+control, longest unbuffered wire       101.0 um (limit 120)                pass
+control, layers                        307 runs over 12 um on M2           fail
+=====================================  ==================================  ======
+
+The two failures are listed as open items in the README. The routing layers of
+the control nets are left to the router today, and no rule holds them to M4 to
+M7 yet.

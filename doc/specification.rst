@@ -360,23 +360,29 @@ and the central entry keeps that balanced insertion short. ``cfg_clk`` enters at
 the west end of the north edge and drives only the register ring node in the
 band.
 
-The budgets below are estimates at the slow corner, to be checked on the first
-clock tree. The port register offset is spent from the port budgets, and the
-offset along a crossing from the margin of the longest crossing (see
-:ref:`crossing`).
+The budgets below were estimates at the slow corner. The first routed levels
+gave the figures beside them (sign-off of commit ``d779f7f``, register clock pins
+at SS).
 
-========================================================  ==========
-item                                                      budget
-========================================================  ==========
-insertion, partition clock pin to every partition sink    180 ps
-insertion, ``clk`` pin to every sink of the block         300 ps
-port register offset from the mean arrival                +/- 15 ps
-offset between launching and capturing sinks of one       40 ps
+========================================================  ==========  =====================
+item                                                      budget      measured
+========================================================  ==========  =====================
+insertion, partition clock pin to every partition sink    180 ps      290 to 316 ps (slice),
+                                                                      316 to 345 ps
+                                                                      (scheduler)
+insertion, ``clk`` pin to every sink of the block         300 ps      see the top's run record
+port register offset from the mean arrival                +/- 15 ps   within 14 ps (slice),
+                                                                      15 ps (scheduler)
+offset between launching and capturing sinks of one       40 ps       see flat timing
 strip crossing
-========================================================  ==========
+========================================================  ==========  =====================
 
-Each partition clock pin is therefore reached at 120 ps, and the top balances
-its own sinks to the partitions' sinks.
+The partitions' insertion is far over its budget, because most registers sit
+behind clock gates and the tree aims at 35 ps of slew. That costs the port
+budgets nothing directly, since they count from the mean arrival, but the 5%
+derate on the longer insertion costs each port path about 30 ps, which the
+capture hop of 180 ps now carries. The top balances its own sinks to the
+partitions' sinks through the insertion that their views give.
 
 Power plan
 ----------
@@ -564,22 +570,35 @@ Measured
 --------
 
 The figures below come from the runs that the run records name. Slacks rest on
-the SRAMs' typical view and ideal clocks, so they are estimates.
+the SRAMs' typical view, so they are estimates.
 
 ==============================  =====================  ==================================
 figure                          measured               run
 ==============================  =====================  ==================================
-forward latency                 9 cycles               bench, ``test=latency`` on the RTL
+forward latency                 9 cycles               bench, ``test=latency``, on the RTL
+                                                       and on the final netlists
 ring egress                     1,000 flits per 1,000  bench, ``test=workload`` on the RTL
                                 cycles
-placed cells, taps aside        110,870                4:1 placement
-placed WNS at SS (ps)           +15.9 slice, -0.8      4:1 placement
-                                scheduler, -13.7 top
+synthesized cells               7,435 a slice, 43,624  sign-off of ``d779f7f``
+                                scheduler, 24,592 top
 die                             632 x 158 um, 4.000    4:1 placement
-routed setup WNS at SS (ps)     -149 slice, -130       sign-off of the routed partitions
-                                scheduler
-routed hold WNS (ps)            -5 slice, -10          sign-off of the routed partitions
-                                scheduler
-clock pin slew at TT (ps)       49.8 slice, 41.4       partition routing
-                                scheduler
+setup WNS at SS, sign-off (ps)  -11.7 slice, -15.0     sign-off of ``d779f7f``
+                                scheduler, -11.7 top
+hold WNS, sign-off (ps)         -5.8 slice (SS), +2.2  sign-off of ``d779f7f``
+                                scheduler, +7.7 top
+flat timing, setup and hold     -18.0 ps at SS, +2.2   flat timing of ``d779f7f``
+                                ps at FF
+clock pin slew at TT (ps)       28.2 slice, 34.6       ``d779f7f``
+                                scheduler, 27.0 top
 ==============================  =====================  ==================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``40168c3``. The last changes before it came from
+the first routed runs: boundary registers in place of clock gates enabled from
+input ports, an always-open gate on the boundary registers' clock, the reset
+synchronizer's output written as an OR, and the host delivery's read index
+decoded only with its command. Any later change to the RTL needs a reason from a
+report, a review or a failing test, and the bench's coverage (at least 90% of
+lines and branches) runs in CI.

@@ -22,6 +22,9 @@ first route            7527844      cce_slice     routed     -151.2  -16252  -3.
 first route, tree      7527844      cce_sched     clock      -139.7  -59250  -0.0    --        --     --
 first route            7527844      cce_sched     global     -142.5  -53005  -1.6    0         --     --
 first route            7527844      cce_sched     routed     -132.9  -53025  -6.8    0         0      9,712
+full pass              d779f7f      cce_slice     routed     -17.8   -1498   +0.3    0         0      --
+full pass              d779f7f      cce_sched     routed     -33.7   -3888   +2.3    0         0      --
+full pass              d779f7f      azulene_cce   routed     -7.0    -309    +6.0    0         0      --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. The records below say what
@@ -32,3 +35,4 @@ each run decided.
    trial_placement
    strip_placement
    partition_routing
+   full_pass
