@@ -187,12 +187,12 @@ endef
 
 # Abstracts, one session a corner, from constraints without driving cells: the partitions' for the
 # top, and the top's own as a hand-off view.
-# They are written from the routed database once it exists, or is being built, and until then from
-# placement.
+# They are written from the routed database once it exists, or is being built (finish, handoff or
+# signoff among the goals), and until then from placement.
 define flow_abstract
 .PHONY: abstract-$(1)
 abstract-$(1): $$($(1)_STAMPS)/abstract.done
-$(1)_ABSTRACT_STAGE := $$(if $$(or $$(wildcard $$($(1)_RESULTS)/6_final.odb),$$(filter finish-$(1),$$(MAKECMDGOALS))),6_final,3_place)
+$(1)_ABSTRACT_STAGE := $$(if $$(or $$(wildcard $$($(1)_RESULTS)/6_final.odb),$$(filter finish-$(1) handoff signoff,$$(MAKECMDGOALS))),6_final,3_place)
 $(1)_ABSTRACT_AFTER := $$(if $$(filter 6_final,$$($(1)_ABSTRACT_STAGE)),finish,place)
 $(1)_ABSTRACT_PARASITICS := $$(if $$(filter 6_final,$$($(1)_ABSTRACT_STAGE)),extraction,placement)
 
