@@ -397,12 +397,13 @@ analysis each ``fakeram_256x128`` draws 3 mW and each smaller SRAM 1 mW, which
 is 12 mW of macro power in a slice, 5 mW in the scheduler and 53 mW in all. Cell
 power comes from the activity of the testbench's sustained workload.
 
-The supply sources are the bumps of a staggered micro-bump array over the die.
-The M9 straps run north to south, 21.6 um apart for each rail, and every strap
-has bumps, at 27 and 131 um or at 79 um in turn, with the VDD and VSS straps in
-opposite turns (44 VDD and 45 VSS bumps). Fed only at the supply pins on the
-die's edge, the top's drop read 8.3%. With a bump on every second strap of a
-rail, it read 2.007% on VSS at the west edge.
+The supply sources are the bumps of a micro-bump array over the die. The M9
+straps run north to south, 21.6 um apart for each rail. Each rail has a bump on
+every second of its straps (43.2 um apart) at four heights (20, 59, 98 and
+137 um), and the VDD and VSS columns alternate, so 60 bumps for each rail. Fed
+only at the supply pins on the die's edge, the top's drop read 8.3%. With three
+rows of bumps it read 2.007% on VSS at the west edge, and with a bump on every
+strap but only one or two rows a strap, 3.35% in the slices.
 
 Timing budgets
 --------------
