@@ -399,11 +399,14 @@ power comes from the activity of the testbench's sustained workload.
 
 The supply sources are the bumps of a micro-bump array over the die. The M9
 straps run north to south, 21.6 um apart for each rail. Each rail has a bump on
-every second of its straps (43.2 um apart) at four heights (20, 59, 98 and
-137 um), and the VDD and VSS columns alternate, so 60 bumps for each rail. Fed
-only at the supply pins on the die's edge, the top's drop read 8.3%. With three
-rows of bumps it read 2.007% on VSS at the west edge, and with a bump on every
-strap but only one or two rows a strap, 3.35% in the slices.
+every second of its straps (43.2 um apart) at three heights (27, 79 and 131 um),
+and the VDD and VSS columns alternate. The VSS strap at the west edge has two
+more bumps (at 53 and 105 um), between the VDD bumps beside it, so 45 VDD and 47
+VSS bumps. Fed only at the supply pins on the die's edge, the top's drop read
+8.3%. Without the two edge bumps it read 2.007% on VSS at the west edge, and
+layouts of the array with a bump on every strap but only one or two rows a strap,
+or with four rows on every second strap, read 3.35% and 3.6% at the slices'
+centres, where each slice draws its current.
 
 Timing budgets
 --------------

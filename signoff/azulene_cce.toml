@@ -112,36 +112,30 @@ modes = ["shift"]
 reason = "with test_mode high the reset synchronizers are bypassed, so the tester drives both resets straight from the pins"
 
 # Supply: a micro-bump array feeds the M9 straps, as the specification's power plan sets out.
-# Each rail has a bump on every second strap of its own (43.2 um apart) at four heights 39 um
-# apart, and the rails alternate, so bumps of the two rails stand 18.4 or 24.8 um apart.
+# Each rail has a bump on every second strap of its own (43.2 um apart) at three heights 52 um
+# apart, and the rails alternate. The west edge's VSS strap takes two more bumps between the
+# VDD bumps beside it.
 [power]
-sources.VDD = [["M9", 5.2, 20.0], ["M9", 5.2, 59.0], ["M9", 5.2, 98.0], ["M9", 5.2, 137.0], ["M9", 48.4, 20.0],
-  ["M9", 48.4, 59.0], ["M9", 48.4, 98.0], ["M9", 48.4, 137.0], ["M9", 91.6, 20.0],
-  ["M9", 91.6, 59.0], ["M9", 91.6, 98.0], ["M9", 91.6, 137.0], ["M9", 134.8, 20.0],
-  ["M9", 134.8, 59.0], ["M9", 134.8, 98.0], ["M9", 134.8, 137.0], ["M9", 178.0, 20.0],
-  ["M9", 178.0, 59.0], ["M9", 178.0, 98.0], ["M9", 178.0, 137.0], ["M9", 221.2, 20.0],
-  ["M9", 221.2, 59.0], ["M9", 221.2, 98.0], ["M9", 221.2, 137.0], ["M9", 264.4, 20.0],
-  ["M9", 264.4, 59.0], ["M9", 264.4, 98.0], ["M9", 264.4, 137.0], ["M9", 307.6, 20.0],
-  ["M9", 307.6, 59.0], ["M9", 307.6, 98.0], ["M9", 307.6, 137.0], ["M9", 350.8, 20.0],
-  ["M9", 350.8, 59.0], ["M9", 350.8, 98.0], ["M9", 350.8, 137.0], ["M9", 394.0, 20.0],
-  ["M9", 394.0, 59.0], ["M9", 394.0, 98.0], ["M9", 394.0, 137.0], ["M9", 437.2, 20.0],
-  ["M9", 437.2, 59.0], ["M9", 437.2, 98.0], ["M9", 437.2, 137.0], ["M9", 480.4, 20.0],
-  ["M9", 480.4, 59.0], ["M9", 480.4, 98.0], ["M9", 480.4, 137.0], ["M9", 523.6, 20.0],
-  ["M9", 523.6, 59.0], ["M9", 523.6, 98.0], ["M9", 523.6, 137.0], ["M9", 566.8, 20.0],
-  ["M9", 566.8, 59.0], ["M9", 566.8, 98.0], ["M9", 566.8, 137.0], ["M9", 610.0, 20.0],
-  ["M9", 610.0, 59.0], ["M9", 610.0, 98.0], ["M9", 610.0, 137.0]]
-sources.VSS = [["M9", 23.6, 20.0], ["M9", 23.6, 59.0], ["M9", 23.6, 98.0], ["M9", 23.6, 137.0],
-  ["M9", 66.8, 20.0], ["M9", 66.8, 59.0], ["M9", 66.8, 98.0], ["M9", 66.8, 137.0],
-  ["M9", 110.0, 20.0], ["M9", 110.0, 59.0], ["M9", 110.0, 98.0], ["M9", 110.0, 137.0],
-  ["M9", 153.2, 20.0], ["M9", 153.2, 59.0], ["M9", 153.2, 98.0], ["M9", 153.2, 137.0],
-  ["M9", 196.4, 20.0], ["M9", 196.4, 59.0], ["M9", 196.4, 98.0], ["M9", 196.4, 137.0],
-  ["M9", 239.6, 20.0], ["M9", 239.6, 59.0], ["M9", 239.6, 98.0], ["M9", 239.6, 137.0],
-  ["M9", 282.8, 20.0], ["M9", 282.8, 59.0], ["M9", 282.8, 98.0], ["M9", 282.8, 137.0],
-  ["M9", 326.0, 20.0], ["M9", 326.0, 59.0], ["M9", 326.0, 98.0], ["M9", 326.0, 137.0],
-  ["M9", 369.2, 20.0], ["M9", 369.2, 59.0], ["M9", 369.2, 98.0], ["M9", 369.2, 137.0],
-  ["M9", 412.4, 20.0], ["M9", 412.4, 59.0], ["M9", 412.4, 98.0], ["M9", 412.4, 137.0],
-  ["M9", 455.6, 20.0], ["M9", 455.6, 59.0], ["M9", 455.6, 98.0], ["M9", 455.6, 137.0],
-  ["M9", 498.8, 20.0], ["M9", 498.8, 59.0], ["M9", 498.8, 98.0], ["M9", 498.8, 137.0],
-  ["M9", 542.0, 20.0], ["M9", 542.0, 59.0], ["M9", 542.0, 98.0], ["M9", 542.0, 137.0],
-  ["M9", 585.2, 20.0], ["M9", 585.2, 59.0], ["M9", 585.2, 98.0], ["M9", 585.2, 137.0],
-  ["M9", 628.4, 20.0], ["M9", 628.4, 59.0], ["M9", 628.4, 98.0], ["M9", 628.4, 137.0]]
+sources.VDD = [["M9", 5.2, 27.0], ["M9", 5.2, 79.0], ["M9", 5.2, 131.0], ["M9", 48.4, 27.0], ["M9", 48.4, 79.0],
+  ["M9", 48.4, 131.0], ["M9", 91.6, 27.0], ["M9", 91.6, 79.0], ["M9", 91.6, 131.0],
+  ["M9", 134.8, 27.0], ["M9", 134.8, 79.0], ["M9", 134.8, 131.0], ["M9", 178.0, 27.0],
+  ["M9", 178.0, 79.0], ["M9", 178.0, 131.0], ["M9", 221.2, 27.0], ["M9", 221.2, 79.0],
+  ["M9", 221.2, 131.0], ["M9", 264.4, 27.0], ["M9", 264.4, 79.0], ["M9", 264.4, 131.0],
+  ["M9", 307.6, 27.0], ["M9", 307.6, 79.0], ["M9", 307.6, 131.0], ["M9", 350.8, 27.0],
+  ["M9", 350.8, 79.0], ["M9", 350.8, 131.0], ["M9", 394.0, 27.0], ["M9", 394.0, 79.0],
+  ["M9", 394.0, 131.0], ["M9", 437.2, 27.0], ["M9", 437.2, 79.0], ["M9", 437.2, 131.0],
+  ["M9", 480.4, 27.0], ["M9", 480.4, 79.0], ["M9", 480.4, 131.0], ["M9", 523.6, 27.0],
+  ["M9", 523.6, 79.0], ["M9", 523.6, 131.0], ["M9", 566.8, 27.0], ["M9", 566.8, 79.0],
+  ["M9", 566.8, 131.0], ["M9", 610.0, 27.0], ["M9", 610.0, 79.0], ["M9", 610.0, 131.0]]
+sources.VSS = [["M9", 2.0, 53.0], ["M9", 2.0, 105.0], ["M9", 23.6, 27.0], ["M9", 23.6, 79.0],
+  ["M9", 23.6, 131.0], ["M9", 66.8, 27.0], ["M9", 66.8, 79.0], ["M9", 66.8, 131.0],
+  ["M9", 110.0, 27.0], ["M9", 110.0, 79.0], ["M9", 110.0, 131.0], ["M9", 153.2, 27.0],
+  ["M9", 153.2, 79.0], ["M9", 153.2, 131.0], ["M9", 196.4, 27.0], ["M9", 196.4, 79.0],
+  ["M9", 196.4, 131.0], ["M9", 239.6, 27.0], ["M9", 239.6, 79.0], ["M9", 239.6, 131.0],
+  ["M9", 282.8, 27.0], ["M9", 282.8, 79.0], ["M9", 282.8, 131.0], ["M9", 326.0, 27.0],
+  ["M9", 326.0, 79.0], ["M9", 326.0, 131.0], ["M9", 369.2, 27.0], ["M9", 369.2, 79.0],
+  ["M9", 369.2, 131.0], ["M9", 412.4, 27.0], ["M9", 412.4, 79.0], ["M9", 412.4, 131.0],
+  ["M9", 455.6, 27.0], ["M9", 455.6, 79.0], ["M9", 455.6, 131.0], ["M9", 498.8, 27.0],
+  ["M9", 498.8, 79.0], ["M9", 498.8, 131.0], ["M9", 542.0, 27.0], ["M9", 542.0, 79.0],
+  ["M9", 542.0, 131.0], ["M9", 585.2, 27.0], ["M9", 585.2, 79.0], ["M9", 585.2, 131.0],
+  ["M9", 628.4, 27.0], ["M9", 628.4, 79.0], ["M9", 628.4, 131.0]]
