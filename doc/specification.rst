@@ -364,18 +364,18 @@ The budgets below were estimates at the slow corner. The first routed levels
 gave the figures beside them (sign-off of commit ``d779f7f``, register clock pins
 at SS).
 
-========================================================  ==========  =====================
+========================================================  ==========  ============================
 item                                                      budget      measured
-========================================================  ==========  =====================
-insertion, partition clock pin to every partition sink    180 ps      290 to 316 ps (slice),
-                                                                      316 to 345 ps
+========================================================  ==========  ============================
+insertion, partition clock pin to every partition sink    180 ps      290 to 316 ps (slice), 316
+                                                                      to 345 ps (scheduler)
+insertion, ``clk`` pin to every sink of the block         300 ps      525 to 572 ps at the top's
+                                                                      ``clk`` registers
+register offset from the mean arrival                     +/- 15 ps   within 14 ps (slice), 15 ps
                                                                       (scheduler)
-insertion, ``clk`` pin to every sink of the block         300 ps      see the top's run record
-port register offset from the mean arrival                +/- 15 ps   within 14 ps (slice),
-                                                                      15 ps (scheduler)
-offset between launching and capturing sinks of one       40 ps       see flat timing
+offset between launching and capturing sinks of one       40 ps       not measured apart
 strip crossing
-========================================================  ==========  =====================
+========================================================  ==========  ============================
 
 The partitions' insertion is far over its budget, because most registers sit
 behind clock gates and the tree aims at 35 ps of slew. That costs the port
@@ -405,8 +405,7 @@ more bumps (at 53 and 105 um), between the VDD bumps beside it, so 45 VDD and 47
 VSS bumps. Fed only at the supply pins on the die's edge, the top's drop read
 8.3%. Without the two edge bumps it read 2.007% on VSS at the west edge, and
 layouts of the array with a bump on every strap but only one or two rows a strap,
-or with four rows on every second strap, read 3.35% and 3.6% at the slices'
-centres, where each slice draws its current.
+or with four rows on every second strap, read 3.35% and 3.6% in the slices.
 
 Timing budgets
 --------------

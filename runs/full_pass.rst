@@ -56,20 +56,19 @@ slice and 180 ps capture.
 Stage figures
 -------------
 
-==========  =========  =========  =========  ======  =====  ==========
-level       stage      WNS (ps)   TNS (ps)   hold    DRC    clock slew
-                                             FF               TT (ps)
-==========  =========  =========  =========  ======  =====  ==========
-cce_slice   clock      -12.4      -305       +1.0    --     --
-cce_slice   global     -36.4      -5,353     +1.5    --     --
-cce_slice   final      -17.8      -1,498     +0.3    0      28.2
-cce_sched   clock      -46.4      -3,437     +0.2    --     --
-cce_sched   global     -66.6      -10,073    -0.2    --     --
-cce_sched   final      -33.7      -3,888     +2.3    0      34.6
-azulene_cce clock      -99.1      -3,235     -38.7   --     --
-azulene_cce global     -58.2      -1,521     +1.7    --     --
-azulene_cce final      -7.0       -309       +6.0    0      27.0
-==========  =========  =========  =========  ======  =====  ==========
+===========  ======  ========  ========  ============  ===  ==================
+level        stage   WNS (ps)  TNS (ps)  hold FF (ps)  DRC  clock slew TT (ps)
+===========  ======  ========  ========  ============  ===  ==================
+cce_slice    clock   -12.4     -305      +1.0          --   --
+cce_slice    global  -36.4     -5,353    +1.5          --   --
+cce_slice    final   -17.8     -1,498    +0.3          0    28.2
+cce_sched    clock   -46.4     -3,437    +0.2          --   --
+cce_sched    global  -66.6     -10,073   -0.2          --   --
+cce_sched    final   -33.7     -3,888    +2.3          0    34.6
+azulene_cce  clock   -99.1     -3,235    -38.7         --   --
+azulene_cce  global  -58.2     -1,521    +1.7          --   --
+azulene_cce  final   -7.0      -309      +6.0          0    27.0
+===========  ======  ========  ========  ============  ===  ==================
 
 Before and after, at the final stage:
 
@@ -101,18 +100,24 @@ cce_sched    slack: setup on 346 feedthroughs and 52      -15.0 ps setup
              inside paths
 azulene_cce  slack: slice 3 to the ring column; the       -11.7 ps setup,
              scheduler's minimum period in its view       974 ps period
-azulene_cce  ir: VSS at the west edge, with a bump on     2.007% (2% allowed)
-             every second strap
+azulene_cce  ir: at the slices, with the bump array       3.0% VDD, 3.4% VSS
+             of the specification                         (2% allowed)
 azulene_cce  levels: the partitions' own runs fail        --
 every level  the listed grants run, and coverage,         --
              mutants and netlist simulation, which need
              every run to pass
 ===========  ===========================================  ==================
 
-The partition runs and the top's first run were made before their slack misses
-were listed in ``signoff/pending``, so they read FAIL. The top was run again
-with a staggered bump on every M9 strap and the misses listed (see the top's
-excerpt for its verdict).
+The partition runs were made before their slack misses were listed in
+``signoff/pending``, so they read FAIL. An earlier top, fed at its edge pins,
+dropped 8.3%, and this layout was run four times for its supply sources, two of
+the runs stopped once their drop was read. With three rows of bumps
+on every second strap it first read 2.007% on VSS at the west edge, in a run
+that reached its drop check before the scheduler's own run, whose power the top
+takes, had finished. Two other arrays read 3.35% and 3.6%, and the last run,
+with the three rows and two more VSS bumps at the west edge, read 3.0% on VDD
+and 3.4% on VSS at the slices (``azulene_cce_signoff.txt``). The drop is listed
+as open.
 
 Flat timing and the other checks
 --------------------------------
@@ -131,7 +136,7 @@ check                            result on the final layouts
 ===============================  ==============================================
 forward latency, final netlists  9 cycles (``make latency-netlist``)
 scan shift, final netlists       16 chains, 96 bits each, 0 wrong
-four-state reset                 passes on the RTL and each level's netlist
+four-state reset                 passes on the RTL and each synthesized netlist
 clock pin slew at TT             28.2, 34.6 and 27.0 ps (limit 60)
 SLVT share                       18.6%, 8.1% and 10.0% of cells
 floorplan (placed)               52.2% and 54.3% utilization, 6.0 um channels,
