@@ -116,8 +116,9 @@ on every second strap it first read 2.007% on VSS at the west edge, in a run
 that reached its drop check before the scheduler's own run, whose power the top
 takes, had finished. Two other arrays read 3.35% and 3.6%, and the last run,
 with the three rows and two more VSS bumps at the west edge, read 3.0% on VDD
-and 3.4% on VSS at the slices (``azulene_cce_signoff.txt``). The drop is listed
-as open.
+and 3.4% on VSS at the slices (``azulene_cce_signoff.txt``). That run read
+FAIL on coverage, mutants and the drop, and OPEN on slack, levels and the grants
+run. The drop is listed as open since.
 
 Flat timing and the other checks
 --------------------------------

@@ -10,7 +10,7 @@ azulene_cce,exceptions,17
 azulene_cce,hold_slack_ns,0.007694
 azulene_cce,max_delays_ns,15.943
 azulene_cce,period_ns,0.943
-azulene_cce,power_mw,12.928
+azulene_cce,power_mw,145.975
 azulene_cce,setup_slack_ns,-0.011682
 azulene_cce,synth_cells,24592
 azulene_cce,timed_endpoints,33732
