@@ -85,8 +85,8 @@ Sign-off
 
 Each level was signed off whole (excerpts in ``cce_slice_signoff.txt``,
 ``cce_sched_signoff.txt`` and ``azulene_cce_signoff.txt``). Every physical
-check passed at every level: placement, grid, routing, DRC, LVS, parasitics,
-corners, electrical, clocks and, in the partitions, the static drop. The top's
+check passed at every level (placement, grid, routing, DRC, LVS, parasitics,
+corners, electrical and clocks), and the static drop passed in the partitions. The top's
 reset crossings, which failed on a mux that synthesis had mapped with a
 consensus term, pass with the synchronizer's output written as an OR, and its
 port slew passes with two repeaters a feedthrough.

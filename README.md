@@ -56,8 +56,8 @@ the flow of every level from synthesis to GDS, with scan chains stitched by
 location, clock trees, routing with a timing repair on the routed database, fill
 and the hand-off views (`make handoff`: GDS, LEF, Liberty for each corner,
 netlist, SPEF and SDC). Every level has a whole sign-off run; every physical
-check of each level passes there, DRC and LVS included, and the top's reset
-crossings, port slew and clocks pass. The project's own checks pass on the final
+check of each level passes there, DRC and LVS included, but the top's static
+drop, and the top's reset crossings, port slew and clocks pass. The project's own checks pass on the final
 layouts: floorplan, SLVT share, clock pin slew, four-state reset simulation,
 scan shift through all 16 chains of the assembled design, and the forward
 latency on the final netlists of all levels (9 cycles). Coverage and mutants run
