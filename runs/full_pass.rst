@@ -152,9 +152,9 @@ What comes next
 The scheduler's inside paths (``u_work`` pending bits, ``u_ready`` grant slot to
 ``u_egress``) need repair with more margin or a register split. The
 feedthroughs take 141 ps in both partitions against shares of 135 and 125 ps,
-because their wires jog by a lane (24.6 um) across the partition and the router
-takes them partly on M2 and M3. A routing rule that holds them to M4 and M6 would
-shorten them. The control nets at the top need the same. The hold misses at the
+because their wires jog by a lane (24.6 um) across the partition, and the one
+net we read in detail ran its jog on M5 with a detour of about 30 um. A routing
+rule that holds them to their bus layers and a planned jog would shorten them. The control nets at the top need the same. The hold misses at the
 slice's inputs sit where the repair trades hold against the input's setup, and
 flat timing meets them, so their budget wants a minimum input delay from the
 top's own launch rather than zero.
