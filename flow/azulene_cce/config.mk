@@ -95,10 +95,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ps the ring and host input ports took five hold buffers each (190 ps at SS), and their setup
 # missed by 7 ps at sign-off.
 export HOLD_SLACK_MARGIN = 3
-# The timing ECO on the routed database aims 5 ps past zero setup slack at the top. Aiming at zero,
-# it left one ring input 0.6 ps short in sign-off, whose extraction reads the top's wires a little
-# slower.
-export ECO_SETUP_MARGIN = 5
+# The timing ECO on the routed database aims 25 ps past zero setup slack at the top. The port
+# budgets count from the mean clock arrival of the registers that a session holds: here the top's
+# own (388.8 ps at SS), in flat timing every register of the assembled design (370.2 ps), since the
+# partitions' registers arrive earlier than the top's. The ring outputs, which end 40 ps after the
+# mean in the ring column, lose that difference in flat timing: with an aim of 5 ps they read
+# +10.9 ps in the ECO's own timing and -7.6 ps in flat timing (34 ring_tx_data outputs under 10 ps). With 25 ps the flat
+# slack is +8.2 ps. At zero the ECO had left one ring input 0.6 ps short in sign-off.
+export ECO_SETUP_MARGIN = 25
 # Slew is repaired 10% inside its limits. At the limit itself, 33 pins of the scan enable's tree
 # near the ring column ended 330 ps at SS in sign-off, against 320.
 export SLEW_MARGIN = 10
