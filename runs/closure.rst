@@ -237,3 +237,74 @@ caught 28 of 30 (93.3%) and 18 of 20 in the control draw. Two survivors stay
 out of reach of the specification: the refill turn's value after reset (the
 order of the first refill is free), and the release of a disabled context's
 slot (the specification does not say whether its waiting deliveries leave).
+
+The release runs
+----------------
+
+R1 is the ``make signoff RELEASE=1`` of ``fdbae60`` (the layouts of L3), run
+from a clean checkout beside the locked limits. All three levels gave SIGNOFF
+PASS under the release bars, with ``lock`` and ``record`` judged. Of the
+project's own checks the bus plan failed as listed, and flat timing failed setup
+at SS::
+
+   setup at SS: worst slack -7.6 ps, total negative slack -50.0 ps, 13 failing endpoints
+          -7.6  u_ring_tx.ring_tx_data[12]$_DFF_P_/QN -> ring_tx_data[12]
+          -7.1  u_ring_tx.ring_tx_data[3]$_DFF_P_/QN -> ring_tx_data[3]
+
+It had passed on the layouts of ``4c76cc5`` (+8.4 ps). The path is the same in
+both sessions up to the port: the ring-out register's clock arrives at 428.1 ps
+and the data leaves the top at 654.6 ps. What differs is the clock edge that the
+output budget counts from. The constraints count port budgets from the mean
+clock arrival of the registers that the session holds, and name the register
+nearest that mean as the reference. The top alone holds its own registers, mean
+388.8 ps at SS, and its reference ``u_chunker.g_entry[2].addr[4]`` arrives at
+361.1 ps early. Flat timing holds every register of the assembled design, mean
+370.2 ps, since the partitions' registers arrive earlier than the top's: L3's
+slice tree came out at 181 ps of insertion, against 203 ps before. Its reference
+``u_host_tx.host_out_tdata[444]`` arrives at 342.6 ps, 18.5 ps earlier. In the
+router's timer the top alone then read this output at +10.9 ps, and flat timing
+at -7.6 ps; 34 ring outputs were under 10 ps flat, and one path inside the
+scheduler.
+
+The ring-out registers sit behind their data gate in the ring column, and their
+clock's late arrival (428.1 ps) lies 39 ps after the top's mean, so their
+outputs carry the tree's variation on both sides of the budget. They had been
+repaired only to the ECO's aim of 5 ps. The fix is in the routed ECO, which now aims 25 ps past zero at
+the top (E1). It brought the ECO's own worst setup to +27.0 ps. The partitions
+did not change.
+
+The sign-off command read this output at +62.8 ps in R1, where the router's
+timer read +10.9 ps with the same constraints and parasitics. Its report takes
+the reference register's late arrival (417.3 ps) for the required time, with no
+reconvergence credit, while the router's takes the early one. Flat timing,
+which is the stricter of the two here, is the check that found the miss. The
+sign-off command's reading was not changed or worked round.
+
+=============================  ===========  ===========
+figure                         R1           E1
+=============================  ===========  ===========
+top setup, sign-off SS (ps)    +1.1         +21.0
+top hold, sign-off (ps)        +10.1        +8.7
+flat setup at SS (ps)          -7.6         +8.2
+flat hold at FF (ps)           +9.3         +2.7
+top cell area (um2)            6,398.1      6,373.3
+top power (mW)                 147.18       147.05
+top DRC                        pass         pass
+control runs on M2 > 12 um     331          331
+=============================  ===========  ===========
+
+Flat hold at FF fell to +2.7 ps, on the ring input ``ring_rx_data[318]``, whose
+path the ECO made faster for setup; sign-off's own hold at the top stays at
++8.7 ps. E1's top was recorded (``runs/signoff.csv``) and signed off again in R2,
+the ``make signoff RELEASE=1`` of the commit that records it.
+
+R2, the ``make signoff RELEASE=1`` of ``09ff85d``, rebuilt every level from a
+clean checkout in 87 minutes. The partitions' layouts came out as in R1 and the
+top's as in E1, DEF for DEF. All three levels gave SIGNOFF PASS under the
+release bars, flat timing passed in both modes (setup +8.2 ps at SS, now inside
+the scheduler, and hold +2.7 ps at FF), and every project check but the bus
+plan's control layers passed. The top's mutants check caught 28 of 30 where R1
+had caught 29: survivor 31, context 7's top ring credit level in the ready list
+stuck at 0, survived in R2 on the same RTL and bench. We have not found why R1
+caught it. Nothing in the bench drives context 7 to that level on purpose, so it
+needs a case of its own.

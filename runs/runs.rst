@@ -5,6 +5,9 @@ Every run below used the SS corner (0.63 V, 100 C) with 5% derates and 30 ps of
 setup uncertainty, ideal clocks up to placement, and SRAMs with a typical view
 only, so every slack here is an estimate. WNS and TNS are in ps against 943 ps.
 Area is the placed design area of the level, its macros included.
+The pictures in ``runs/pictures`` are the flow's layout pictures of each stage,
+reduced by ``scripts/shrink_picture.py`` (the final ones from R2, a partition's
+to 480 pixels wide).
 
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 run                    commit       level         stage      WNS     TNS     hold    overflow  DRC    area (um2)
@@ -33,17 +36,29 @@ closure P6             6e74357      cce_sched     routed     -8.7    -8.7    -- 
 top T6                 1b9b430+     azulene_cce   routed     +35.5   0       +10.2   15        0      --
 per-context RTL        0cae1ef+     cce_sched     routed     +11.4   0       +11.2   --        0      --
 per-context RTL        0cae1ef+     azulene_cce   routed     +6.1    0       +11.2   16        0      --
-last misses L1        502a703+     cce_sched     routed     +10.9   0       +9.6    --        0      --
-last misses L3        502a703+     cce_slice     routed     +12.9   0       +7.8    --        0      --
-last misses L3        502a703+     cce_sched     routed     +10.9   0       +9.6    --        0      --
-last misses L3        502a703+     azulene_cce   routed     +1.1    0       +10.1   1,109     0      --
+last misses L1         502a703+     cce_sched     routed     +10.9   0       +9.6    --        0      --
+last misses L3         502a703+     cce_slice     routed     +12.9   0       +7.8    --        0      --
+last misses L3         502a703+     cce_sched     routed     +10.9   0       +9.6    --        0      --
+last misses L3         502a703+     azulene_cce   routed     +1.1    0       +10.1   1,109     0      --
+release R1             fdbae60      cce_slice     routed     +12.9   0       +7.8    --        0      --
+release R1             fdbae60      cce_sched     routed     +10.9   0       +9.6    --        0      --
+release R1             fdbae60      azulene_cce   routed     +1.1    0       +10.1   --        0      --
+release R1, flat       fdbae60      assembled     routed     -7.6    -50.0   +9.3    --        --     --
+ECO aim E1             fdbae60+     azulene_cce   routed     +21.0   0       +8.7    --        0      --
+ECO aim E1, flat       fdbae60+     assembled     routed     +8.2    0       +2.7    --        --     --
+release R2             09ff85d      cce_slice     routed     +12.9   0       +7.8    --        0      --
+release R2             09ff85d      cce_sched     routed     +10.9   0       +9.6    --        0      --
+release R2             09ff85d      azulene_cce   routed     +21.0   0       +8.7    --        0      --
+release R2, flat       09ff85d      assembled     routed     +8.2    0       +2.7    --        --     --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,
 routed slacks are the sign-off command's (``--only slack``) where it was run,
 and the flow's otherwise (T6); a hold miss of P4 was in shift mode, whose
 constraints still had a zero minimum input delay; overflow is the global router's count of gcell
-edges over their adjusted capacity, each with free tracks left. A ``+`` after a
+edges over their adjusted capacity, each with free tracks left. Rows marked
+``flat`` give the flat timing of the assembled design, setup at SS and hold at
+FF, from the partitions' and the top's sign-off outputs. A ``+`` after a
 commit marks a run of that commit with the change its record names, uncommitted
 at the time. The records below say what each run decided.
 
