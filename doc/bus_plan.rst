@@ -52,7 +52,7 @@ pass through ``u_sched`` and three slices.
 The cells on the end buses belong in the two columns. Where the legalizer leaves
 one over the scheduler's west edge or the last slice's east edge, in the north
 band, the flow moves it to the nearest free site on its column's side before the
-clock tree is built. In the layout of ``4c76cc5`` one
+clock tree is built. In the layout of ``4c76cc5``, before that move, one
 ``ring_tx`` lane register had stayed there, its centre 0.4 um over the edge.
 
 Pins and layers
@@ -296,36 +296,34 @@ The check's own cases plant one fault each in a generated strip and run with
 Results
 ~~~~~~~
 
-On the layouts of the closing ``make signoff`` (README), 20 of the 23 checks
-pass. Every feedthrough carries exactly two repeaters, the lanes lie in their
-interleaved rows, and every channel wire runs straight on its pin layer.
+On the layouts of the release ``make signoff`` (README), 22 of the 23 checks
+pass. Every feedthrough carries exactly two repeaters at its planned share,
+the lanes lie in their interleaved rows, every channel wire runs straight on
+its pin layer, and every bus end cell stands in its column.
 
 =====================================  ==================================  ======
 check                                  result                              status
 =====================================  ==================================  ======
-``cce_slice`` repeater position        1,520 of 1,536 within 12.5%; 16     fail
-                                       first repeaters of the w bus lie
-                                       next to their input pins, pushed
-                                       there by legalization in the dense
-                                       upper half of the slice
-``cce_sched`` repeater position        2,048 of 2,048, worst off by 10.2%  pass
-longest segment between repeaters      98.1 um (``u_sched`` to             info
+``cce_slice`` repeater position        1,536 of 1,536 within 12.5%, worst  pass
+                                       off by 1.2%
+``cce_sched`` repeater position        2,048 of 2,048, worst off by 8.8%   pass
+longest segment between repeaters      97.3 um (``u_sched`` to             info
                                        ``u_slice0``)
 channel wires                          4,096 of 4,096 straight on M4/M6,   pass
                                        longest 6.08 um
-bus ends, nets                         2,047 of 2,048; one ``ring_tx``     fail
-                                       lane register was placed in the
-                                       north band beside the scheduler
-                                       rather than in the ring column
-bus ends, longest unbuffered wire      102.6 um (limit 120)                pass
-control, longest unbuffered wire       96.8 um (limit 120)                 pass
-control, layers                        372 runs over 12 um on M2           fail
+bus ends, nets                         2,048 of 2,048 in their columns     pass
+bus ends, longest unbuffered wire      98.9 um (limit 120)                 pass
+control, longest unbuffered wire       109.5 um (limit 120)                pass
+control, layers                        331 runs over 12 um on M2           fail
 =====================================  ==================================  ======
 
-The three failures are listed in ``signoff/pending`` and in the README. The
-repeaters are placed after global placement, at the clock tree stage, so the
-legalizer must fit them into a placed slice. Placing them before global
-placement would let the placer make room for them, and is not done yet. No
-rule holds the control nets' long runs to M4 to M7: keeping less of M2 in
-global routing left more runs on it, not fewer (run record Closure of the
-partitions, The top).
+The failure is listed in ``signoff/pending`` and in the README. The feedthrough
+repeaters go to the free site nearest their planned point before the clock tree
+and stay locked until the repair after it, and a bus end cell that the
+legalizer leaves over a partition's edge moves into its column. No rule holds
+the control nets' long runs to M4 to M7. The global router itself puts them on
+M2, since up to about 470 control nets cross the north band side by side near
+the ring column. Keeping 55% of M2 everywhere left 385 such runs, keeping 30% of
+it in the band 331, and keeping none of it there overflowed the ring column in
+global routing (run record Closure of the partitions, The last misses). The die
+is at its area goal, so the band cannot widen.

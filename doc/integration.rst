@@ -110,9 +110,24 @@ For scan the engine takes ``scan_en`` and ``test_mode`` high and runs both
 clocks at the shift period of the specification. In test mode the resets come
 straight from their pins. The 16 chains run from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, and their allocation to the partitions is listed in
-:doc:`units`, Module ports. Chain lengths are known once the chains are stitched
-and are given with the netlist. The SRAMs are not scanned, and their chip
-enables are held low while ``scan_en`` is high.
+:doc:`units`, Module ports. The SRAMs are not scanned, and their chip enables
+are held low while ``scan_en`` is high. The stitched chains of the release
+layouts (``make scan-shift``, README) are:
+
+============  =======================  =====================  ==========
+chains        level                    flops each             clock
+============  =======================  =====================  ==========
+0 to 7        ``u_slice0`` to          1,579                  ``clk``
+              ``u_slice3``, two each
+8, 9          ``u_sched``              4,651 and 4,652        ``clk``
+10 to 14      top core                 1,453 or 1,454         ``clk``
+15            register ring node       171                    ``cfg_clk``
+============  =======================  =====================  ==========
+
+The kit's scan flop has only an inverted output, so each stage of a chain
+inverts. The scan shift simulation of the final netlists shifts a pattern
+through every chain and compares what leaves it. The longest chain takes 4,652
+shift cycles.
 
 Pins and layers
 ---------------
@@ -206,3 +221,37 @@ either, ``scan_*`` (func)                                   572          0      
 
 Output minimum delays are 0. The SRAMs have a typical view only, so every timing
 view that includes them is an estimate.
+
+Measured and not measured
+-------------------------
+
+These figures come from the release ``make signoff`` named in the README, on
+the layouts it built.
+
+==========================================  ==============================================
+item                                        measured
+==========================================  ==============================================
+``clk`` insertion to the top's reference    361.1 to 417.4 ps at SS, 227.3 to 261.0 ps at
+register                                    FF (early to late), reference
+                                            ``u_chunker.g_entry[2].addr[4]``
+``cfg_clk`` insertion to its reference      98.8 to 117.8 ps at SS, 59.1 to 69.5 ps at FF
+register
+partition clock pin to its reference        slice 164.6 to 197.1 ps, scheduler 197.0 to
+register, SS                                233.5 ps
+port registers' offset from the mean        22 ps at the top, 6 ps in a slice, 14 ps in
+arrival, SS                                 the scheduler
+setup and hold, sign-off                    met at SS, TT and FF in both modes at every
+                                            level, and in flat timing of the assembled
+                                            design
+power at TT, sign-off workload              147.1 mW, about 210 mA on each rail at 0.7 V
+static drop                                 1.18% at the top, 0.43% in a slice, 0.40% in
+                                            the scheduler
+==========================================  ==============================================
+
+Not measured: dynamic drop and electromigration (the kit gives no current
+limits); crosstalk; the SRAMs' timing beyond their typical view; glitch power,
+since the power run has no cell delays; the devices under the layout, since the
+kit has no LVS deck and sign-off traced metal and vias to the cells' pins only;
+antenna effects, for which the kit has no rules; the offset between the
+launching and capturing sinks of a strip crossing on its own; and the chip's
+grid above the bumps.

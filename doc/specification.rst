@@ -534,21 +534,29 @@ the north edge's pins to the pin placer, which put ``clk`` 147 um from the west
 end.
 
 The budgets below were estimates at the slow corner. The measured figures are
-the sign-off command's, from the ``make signoff`` of commit ``4c76cc5``
-(register clock pins at SS).
+the sign-off command's, from the release ``make signoff`` of commit ``09ff85d``
+(register clock pins at SS; README), and the reference latencies those that the
+hand-off constraints name.
 
 ========================================================  ==========  ============================
 item                                                      budget      measured
 ========================================================  ==========  ============================
-insertion, partition clock pin to the mean register       180 ps      203 ps (slice), 216 ps
+insertion, partition clock pin to the mean register       180 ps      181 ps (slice), 215 ps
                                                                       (scheduler)
-insertion, ``clk`` pin to the reference register of the   300 ps      420 to 484 ps (early to
+insertion, ``clk`` pin to the reference register of the   300 ps      361 to 417 ps (early to
 top's port budgets                                                    late)
-port register offset from the mean arrival                +/- 15 ps   within 6 ps (slice), 15 ps
-                                                                      (scheduler)
+port register offset from the mean arrival                +/- 15 ps   within 6 ps (slice), 14 ps
+                                                                      (scheduler), 22 ps (top)
 offset between launching and capturing sinks of one       40 ps       not measured apart
 strip crossing
 ========================================================  ==========  ============================
+
+The slice meets its insertion budget within a picosecond, and the scheduler and
+the top's reference do not. The top's port registers spread 22 ps from its mean
+(``u_chunker.port_empty``, early), over the 15 ps budget and within the sign-off
+command's port skew limit of 5% of the period. Flat timing, whose mean counts
+the partitions' registers as well, is the check that these offsets leave the
+top's ports met (README).
 
 The first trees put the partitions' insertion far over its budget. Reading them
 showed the cause. Without a buffer list the tree builder took RVT buffers, at
@@ -871,22 +879,25 @@ the SRAMs' typical view, so they are estimates.
 figure                          measured               run
 ==============================  =====================  ==================================
 forward latency                 9 cycles               bench, ``test=latency``, on the RTL
-                                                       and on the netlists of every level
+                                                       and on the netlists of every level;
+                                                       ``make latency-netlist`` on the
+                                                       assembled final netlists of
+                                                       ``09ff85d``
 ring egress                     1,000 flits per 1,000  bench, ``test=workload``
                                 cycles
-synthesized cells               7,692 a slice, 47,753  ``make signoff`` of ``4c76cc5``
-                                scheduler
+synthesized cells               7,692 a slice, 47,753  ``make signoff`` of ``09ff85d``
+                                scheduler, 26,243 top
 die                             632 x 158 um, 4.000    4:1 placement
-setup WNS at SS, sign-off (ps)  +3.1 slice, +8.8       ``make signoff`` of ``4c76cc5``
-                                scheduler, met at the
-                                top
-hold WNS, sign-off (ps)         +10.0 slice, +9.1      ``make signoff`` of ``4c76cc5``
-                                scheduler, met at the
-                                top
-static drop                     0.43% slice, 0.54%     ``make signoff`` of ``4c76cc5``
+setup WNS at SS, sign-off (ps)  +12.9 slice, +10.9     ``make signoff`` of ``09ff85d``
+                                scheduler, +21.0 top
+hold WNS, sign-off (ps)         +7.8 slice, +9.6       ``make signoff`` of ``09ff85d``
+                                scheduler, +8.7 top
+flat timing (ps)                setup +8.2 at SS,      ``make signoff`` of ``09ff85d``
+                                hold +2.7 at FF
+static drop                     0.43% slice, 0.40%     ``make signoff`` of ``09ff85d``
                                 scheduler, 1.18% top
-clock pin slew at TT (ps)       26.6 slice, 28.6       ``make signoff`` of ``4c76cc5``
-                                scheduler
+clock pin slew at TT (ps)       23.7 slice, 28.0       ``make signoff`` of ``09ff85d``
+                                scheduler, 26.9 top
 ==============================  =====================  ==================================
 
 RTL freeze
