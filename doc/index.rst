@@ -13,3 +13,4 @@ HPC NIC, built in ASAP7.
    units
    integration
    design_review
+   release_notes

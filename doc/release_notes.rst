@@ -1,0 +1,73 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is tagged ``v1.0``. Its design, constraints, flow settings and
+sign-off configurations are those of commit ``09ff85d``, on which the closing
+``make signoff RELEASE=1`` ran from a clean checkout with an empty build folder
+in 87 minutes. The commits after it up to the tag change only documents, run
+records, pictures and the script that reduces the pictures, and every figure in
+the README comes from that run.
+
+What it holds
+~~~~~~~~~~~~~
+
+- The RTL of the three levels (``azulene_cce``, ``cce_slice``, ``cce_sched``),
+  frozen as the specification's RTL freeze section lists, with the change for
+  contexts on different ring orders (design review S2).
+- Layouts of all three levels to GDS, built by ``make signoff`` from the
+  committed files, and the hand-off views that ``make handoff`` writes for each
+  level: GDS, LEF, Liberty and SPEF for each corner, the netlist, and the
+  constraints of both modes with port delays as numbers relative to the clock
+  (integration notes, Hand-off views).
+- The bench, the protocol models, the project's own checks with their failing
+  cases, and the run records under ``runs/``.
+
+Verdicts
+~~~~~~~~
+
+=================  ==================  ====================================================
+level              sign-off            notes
+=================  ==================  ====================================================
+``cce_slice``      SIGNOFF PASS        release bars, record compared
+``cce_sched``      SIGNOFF PASS        release bars, record compared
+``azulene_cce``    SIGNOFF PASS        release bars, record compared, ``levels`` from the
+                                       partitions' runs
+=================  ==================  ====================================================
+
+The project's own checks in the same run:
+
+==========================  =========================================================
+check                       result
+==========================  =========================================================
+flat timing                 pass in both modes: setup +8.2 ps at SS, hold +2.7 ps at FF
+bus plan                    fail: 22 of 23 checks, 331 control runs over 12 um on M2
+floorplan                   pass at every level
+SLVT share                  pass: 11.3% slice, 10.6% scheduler, 1.9% top
+four-state                  pass on the RTL and each level's synthesized netlist
+forward latency             pass: 9 cycles on the assembled final netlists (limit 11)
+scan shift                  pass: 16 chains through the final netlists
+failing cases               pass: every check's bad inputs fail as expected
+==========================  =========================================================
+
+Known limits
+~~~~~~~~~~~~
+
+- The bus plan check fails on 331 control runs over 12 um on M2 in the north
+  band (bus plan, Results). The design is therefore not signed off in full.
+- The SRAMs have a typical timing view only, so every slack that rests on them
+  carries the specification's derate and is an estimate.
+- The kit has no LVS deck: sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and the partitions were traced to their
+  pins at the top and not inside.
+- The kit has no antenna rules, so no antenna check was made.
+- The sign-off DRC deck ran on a sample of each die's windows (36 of 165 in the
+  slice, 39 of 195 in the scheduler, 205 of 1,024 at the top), and passed on
+  them. The router reported no violation on the whole layouts.
+- Power comes from a run without cell delays, so glitch power is left out.
+- The clock pin stands 147 um from the west end rather than at the centre, and
+  the scheduler's clock insertion is over its budget (specification, Clock plan).
+- The mutant survivors and the specification's open points that the README lists
+  have no test.
