@@ -60,7 +60,7 @@
       "+test=bubbles +seed=2 +then=pending_turns",
       "+test=parse +seed=3",
       "+test=framing +seed=4 +then=map_clear",
-      "+test=head_storm +seed=11",
+      "+test=head_storm +seed=11 +then=slot_return",
       "+test=contexts +seed=5",
       "+test=credits +seed=6 +then=stall",
       "+test=resets +seed=8",

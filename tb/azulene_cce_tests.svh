@@ -1762,6 +1762,113 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Ring slots freed above the reserve while the host saturates
+
+  task automatic wait_ring_credits(int c, int count, int limit, string phase);
+    int waited = 0;
+    while (ingress_view[1 + c] < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ingress_view[1 + c] < count) begin
+      fail($sformatf("%s: ring credits of context %0d at %0d after %0d cycles, expected %0d (credits %s)", phase, c,
+                     ingress_view[1 + c], limit, count, ingress_text()));
+    end
+  endtask
+
+  task automatic test_slot_return();
+    RingJob stuck [$];
+    RingJob freeing [$];
+    RingJob after [$];
+    int waited = 0;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(0, 3);
+    program_context(1, 3);
+    program_context(2, 1);
+    read_baseline();
+    continue_chunks(0, 0, 30, 110, stuck);
+    continue_chunks(1, 0, 16, 111, freeing);
+    continue_chunks(1, header_chunk(freeing[freeing.size() - 1].header) + 1, 4, 111, after);
+
+    // Continues of context 0 come first and take every shared entry of the ready
+    // list, and those of context 1 follow, all of them held by stopped egress.
+    withhold_egress();
+    for (int i = 0; i < 26; i++) begin
+      rx_jobs.push_back(stuck[i]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      rx_jobs.push_back(freeing[i]);
+    end
+    wait_ingress_sent(4000, "continues held");
+    wait_delivered(0, 2000, "continues held");
+    wait_delivered(1, 2000, "continues held");
+
+    // root chunks of context 2 take every slot that is left
+    host_queue.push_back(host_message(2, 128 * CHUNK_BYTES, 112, 0, 0));
+    wait_host_held_off(300, 5000, "host saturating");
+    expect_pool_taken("host saturating");
+
+    // Both ring pools are spent and none can be refilled, since nothing is freed.
+    for (int i = 26; i < 30; i++) begin
+      rx_jobs.push_back(stuck[i]);
+    end
+    for (int i = 12; i < 16; i++) begin
+      rx_jobs.push_back(freeing[i]);
+    end
+    wait_ingress_sent(2000, "ring pools spent");
+    wait_delivered(0, 2000, "ring pools spent");
+    wait_delivered(1, 2000, "ring pools spent");
+    wait_cycles(200);
+    if (ingress_view[1 + 0] != 0 || ingress_view[1 + 1] != 0) begin
+      fail($sformatf("ring pools spent: credits %s, expected none of contexts 0 and 1", ingress_text()));
+    end
+    if (model.tx_required_for(0) != 30 || model.tx_required_for(1) != 16) begin
+      fail($sformatf("ring pools spent: %0d and %0d forwards of contexts 0 and 1 due, expected 30 and 16",
+                     model.tx_required_for(0), model.tx_required_for(1)));
+    end
+
+    // Context 1 gets credit and frees its slots one by one. The first four go
+    // back to its own pool, although context 0 is short as well and ranks first
+    // for a slot from the bitmap. The contexts take turns on the credit wire, so
+    // one slot of context 0 may still be advertised ahead of the fourth return.
+    egress_budget[1 + 1] = -1;
+    while (ingress_view[1 + 1] < INGRESS_CREDITS && ingress_view[1 + 0] < 2 * FLITS_PER_CHUNK && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("freed ring slots: after %0d cycles context 1 holds %0d ring credits and context 0 %0d", waited,
+             ingress_view[1 + 1], ingress_view[1 + 0]);
+    if (ingress_view[1 + 1] < INGRESS_CREDITS) begin
+      fail($sformatf("freed ring slots: %0d ring credits back on context 1 and %0d on context 0, expected %0d on 1 first",
+                     ingress_view[1 + 1], ingress_view[1 + 0], INGRESS_CREDITS));
+    end
+
+    // Every continue of context 1 must enter the list and leave past those of
+    // context 0, and the next slots freed refill context 0 ahead of the host.
+    wait_forwarded(1, 2000, "continues past context 0");
+    if (model.tx_required_for(0) != 30) begin
+      fail($sformatf("continues past context 0: %0d forwards of context 0 due without its credit, expected 30",
+                     model.tx_required_for(0)));
+    end
+    wait_ring_credits(0, INGRESS_CREDITS, 1000, "slots freed to the bitmap");
+
+    // the returned credits carry new chunks of context 1 round its ring
+    foreach (after[i]) begin
+      rx_jobs.push_back(after[i]);
+    end
+    wait_ingress_sent(1000, "returned credits");
+    wait_forwarded(1, 1000, "returned credits");
+
+    set_egress_budget(-1, -1);
+    wait_quiet(30000, "slot return");
+    for (int c = 0; c < 3; c++) begin
+      check_counters(c, "slot return");
+    end
+    check_slots_and_strays("slot_return");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -1779,7 +1886,7 @@
   function automatic bit known_test(string name);
     case (name)
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
-      "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear": return 1;
+      "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return": return 1;
       default: return 0;
     endcase
   endfunction
@@ -1967,6 +2074,17 @@
         wait (follow_go);
       end
       test_map_clear();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "slot_return" || follow_name == "slot_return") begin
+      if (test_name != "slot_return") begin
+        wait (follow_go);
+      end
+      test_slot_return();
       finish_run();
     end
   end
