@@ -61,7 +61,7 @@
       "+test=parse +seed=3",
       "+test=framing +seed=4 +then=map_clear",
       "+test=head_storm +seed=11 +then=slot_return",
-      "+test=contexts +seed=5",
+      "+test=contexts +seed=5 +then=paid_level",
       "+test=credits +seed=6 +then=stall",
       "+test=resets +seed=8",
       "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

@@ -509,8 +509,7 @@
   endfunction
 
   // only the head of a chunk, which the next head ends as bad
-  function automatic RingJob storm_head(int ctx, logic cls, int message);
-    RingJob job = fresh_job(ctx, cls, message);
+  function automatic RingJob head_only(RingJob job);
     while (job.data.size() > 1) begin
       void'(job.data.pop_back());
       void'(job.head.pop_back());
@@ -522,6 +521,10 @@
     job.early_fault = 1;
     job.label = {"storm head ", job.label};
     return job;
+  endfunction
+
+  function automatic RingJob storm_head(int ctx, logic cls, int message);
+    return head_only(fresh_job(ctx, cls, message));
   endfunction
 
   task automatic wait_full_credits(int limit, string phase);
@@ -1869,6 +1872,104 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // A lap entry judged while the payment of a ring grant still waits
+
+  // Heads of two continues of context 7 (chunk and chunk + 3), each cut short by
+  // the next, then a full lap entry (chunk + 1), in consecutive cycles. With this
+  // peer at position 1 of four and chunk a multiple of four, chunk + 2 belongs to
+  // the successor and would not be forwarded.
+  task automatic send_paid_storm(int chunk, int credits, int budget_during, int budget_after, string phase);
+    RingJob storm [$];
+    int stomped_before = early_forwards_sent;
+    storm.push_back(head_only(forwarded_chunk(7, chunk, 121)));
+    storm.push_back(head_only(forwarded_chunk(7, chunk + 3, 121)));
+    storm.push_back(forwarded_chunk(7, chunk + 1, 121));
+    if (egress_outstanding[1 + 7] != credits || egress_occupancy[1 + 7] != 0) begin
+      fail($sformatf("%s: context 7 holds %0d ring credits with %0d flits in the partner's buffer, expected %0d and 0",
+                     phase, egress_outstanding[1 + 7], egress_occupancy[1 + 7], credits));
+    end
+    foreach (storm[i]) begin
+      rx_jobs.push_back(storm[i]);
+    end
+    egress_budget[1 + 7] = budget_during;
+    wait_ingress_sent(1000, phase);
+    egress_budget[1 + 7] = budget_after;
+    wait_cycles(200);
+    for (int i = 1; i < storm.size(); i++) begin
+      if (storm[i].flit_cycle.size() == 0 || storm[i].flit_cycle[0] != storm[i-1].flit_cycle[0] + 1) begin
+        fail($sformatf("%s: head %0d did not follow the one before in the next cycle", phase, i));
+      end
+    end
+    if (early_forwards_sent - stomped_before != 2) begin
+      fail($sformatf("%s: %0d of the two cut continues left stomped", phase, early_forwards_sent - stomped_before));
+    end
+  endtask
+
+  task automatic test_paid_level();
+    RingJob held [$];
+    int laps = 0;
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(6, 3);
+    program_context(7, 3);
+    read_baseline();
+
+    // Continues and lap entries of context 6 wait without its credit. They hold
+    // the lap entry reserve and every shared entry of the ready list, so a lap
+    // entry that is not granted in its arrival cycle has to wait with them.
+    set_egress_budget(-1, -1);
+    egress_budget[1 + 6] = 0;
+    restart_egress_link();
+    continue_chunks(6, 0, 16, 120, held);
+    for (int chunk = 0; chunk < CHUNKS && laps < 4; chunk++) begin
+      if (chunk % ring_size == own_position(6)) begin
+        held.push_back(forwarded_chunk(6, chunk, 120));
+        laps++;
+      end
+    end
+    foreach (held[i]) begin
+      rx_jobs.push_back(held[i]);
+    end
+    wait_ingress_sent(4000, "context 6 held");
+    wait_delivered(6, 3000, "context 6 held");
+    wait_full_credits(2000, "context 6 held");
+    wait_cycles(100);
+    if (model.tx_required_for(6) != held.size()) begin
+      fail($sformatf("context 6 held: %0d forwards due without its credit, expected %0d", model.tx_required_for(6),
+                     held.size()));
+    end
+
+    // The continues are granted as they arrive, and the lap entry's pick comes
+    // while the first grant's nine credits are still in the count and the second
+    // one's are judged as paid. Of the 36 credits that the partner gave, 18 are
+    // left, exactly what a lap entry needs, so it is granted on arrival too. The
+    // partner then gives back one credit fewer than the three chunks take.
+    send_paid_storm(0, EGRESS_BUFFER, 3 * FLITS_PER_CHUNK - 1, 3 * FLITS_PER_CHUNK - 1, "lap entry on 36 credits");
+    if (model.tx_required_for(7) != 0) begin
+      fail("lap entry on 36 credits: the lap entry of context 7 was not granted on arrival and waits behind context 6");
+    end
+
+    // On 35 credits the same heads leave 17, so the lap entry is passed over on
+    // arrival and waits for an entry behind context 6, although its context gets
+    // credit again once the last head is in.
+    send_paid_storm(4, EGRESS_BUFFER - 1, 0, -1, "lap entry on 35 credits");
+    if (model.tx_required_for(7) != 1) begin
+      fail($sformatf("lap entry on 35 credits: %0d forwards of context 7 due, expected the lap entry alone",
+                     model.tx_required_for(7)));
+    end
+    if (model.tx_required_for(6) != held.size()) begin
+      fail($sformatf("lap entries on 36 and 35 credits: %0d forwards of context 6 due without its credit, expected %0d",
+                     model.tx_required_for(6), held.size()));
+    end
+
+    set_egress_budget(-1, -1);
+    wait_quiet(6000, "paid level");
+    check_counters(6, "paid level");
+    check_counters(7, "paid level");
+    check_slots_and_strays("paid_level");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -1886,7 +1987,8 @@
   function automatic bit known_test(string name);
     case (name)
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
-      "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return": return 1;
+      "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
+      "paid_level": return 1;
       default: return 0;
     endcase
   endfunction
@@ -2085,6 +2187,17 @@
         wait (follow_go);
       end
       test_slot_return();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "paid_level" || follow_name == "paid_level") begin
+      if (test_name != "paid_level") begin
+        wait (follow_go);
+      end
+      test_paid_level();
       finish_run();
     end
   end
