@@ -158,8 +158,9 @@ judged by the runs named in the run records.
        one cycle later, before the second pick after the grant. The pick between
        them counts every ring entry's own context as paid, so it never spends
        the same credits.
-     - ``test=credits`` (two lap entries on 18 credits); ring model, late-credit
-       configuration (fails as expected)
+     - ``test=credits`` (two lap entries on 18 credits), ``test=paid_level`` (a
+       lap entry on 36 and 35 credits after two ring grants); ring model,
+       late-credit configuration (fails as expected)
      - passes
    * - S5
      - The host sends a second message on a context whose first is still being
@@ -211,7 +212,7 @@ judged by the runs named in the run records.
      - The grant's valid and context are registered, and the credits are taken
        one cycle later. The conservative eligibility after a ring grant covers
        the grant in flight (S4).
-     - ``test=credits``, ``test=grants``
+     - ``test=credits``, ``test=grants``, ``test=paid_level``
      - fixed in the RTL
    * - T4
      - A chunk whose header context is corrupted and whose CRC fails is charged
@@ -243,8 +244,11 @@ judged by the runs named in the run records.
      - medium
      - The testbench adds a case in which a peer above its reserve frees ring
        slots while its host saturates.
-     - testbench return case
-     - open until the testbench case passes
+     - ``test=slot_return`` after ``test=head_storm``
+     - closed by the testbench: on a copy of the scheduler without the return
+       rule only ``slot_return`` fails, and with every continue in one group
+       ``slot_return`` and ``credits`` fail (scratch copies of the RTL, not
+       kept)
    * - T8
      - The time at which the scatter credits are all out after ``ring_rx_up``
        was given as 36 cycles, which holds only if slots are set aside before
