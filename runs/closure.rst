@@ -304,7 +304,28 @@ top's as in E1, DEF for DEF. All three levels gave SIGNOFF PASS under the
 release bars, flat timing passed in both modes (setup +8.2 ps at SS, now inside
 the scheduler, and hold +2.7 ps at FF), and every project check but the bus
 plan's control layers passed. The top's mutants check caught 28 of 30 where R1
-had caught 29: survivor 31, context 7's top ring credit level in the ready list
-stuck at 0, survived in R2 on the same RTL and bench. We have not found why R1
-caught it. Nothing in the bench drives context 7 to that level on purpose, so it
-needs a case of its own.
+had caught 29. The draw is not the same: R1's mutant 31 was another change
+(``eligible[27]`` stuck at 0, caught by the bubbles run), while R2's, context 7's
+top ring credit level in the ready list stuck at 0, survived. Nothing in the
+bench drove a context to that level on purpose.
+
+After the release, two runs were added to the bench. ``slot_return`` frees ring
+slots above a context's reserve while the host saturates, and alone fails on a
+copy of the scheduler without the return rule (design review T7).
+``paid_level`` grants a lap entry of context 7 on 36 ring credits, and passes it
+over on 35, after two ring grants, and fails on a copy with R2's survivor 31.
+Bench, coverage and mutants of every level were then run again
+(``--only bench,coverage,mutants``) on ``ccc6ebe``:
+
+=============================  ==============  ==============  ==============
+figure                         slice           scheduler       top
+=============================  ==============  ==============  ==============
+lines, branches                100%, 100%      98.9%, 97.4%    99.2%, 98.2%
+mutants, all draw              28 of 30        28 of 30        28 of 30
+mutants, control draw          17 of 20        18 of 20        18 of 20
+=============================  ==============  ==============  ==============
+
+The draws changed with the bench. The top's survivor 31 is now the same level
+flag of context 6, which ``paid_level`` does not reach, and the slice's control
+draw has a new survivor, 101 (``ho_sel_changed`` at 1 during reset). Neither
+has a test yet.

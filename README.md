@@ -83,6 +83,7 @@ record (`runs/closure.rst`):
   corner, the netlist, and constraints that source nothing, with port delays
   relative to the clock (integration notes, Hand-off views).
 - CI keeps what the requirements list.
+- Design review T7, after the release: `test=slot_return` (below).
 
 Open:
 
@@ -99,21 +100,20 @@ Open:
   centre that the clock plan sets.
 - The scheduler grew 3.0% in synthesis for the map's queues, against the 1%
   aimed at; its outline grew with it and the strip still fits the die.
-- Mutant survivors with no test: slice 6 (the boundary clock gate's enable
-  stuck open, which only changes the first edge after power-up), 12, 96 and 99
-  (reset values of the bank hit and host push registers, which change nothing
-  under a reset of the specified length, by reading the RTL; not proven);
-  scheduler 4, 24 and control 101 (the first refill turn after reset, and a
-  disabled context's slot release and delivery, which the specification leaves
-  open) and control 104 (bit 9 of context 7's delivered count stuck at 0, since
-  no run delivers 512 chunks on context 7);
-  top 17 (the register ring reset synchronizer's second stage, seen only under a
-  reset shorter than the minimum), 31 (context 7's top ring credit level in the
-  ready list stuck at 0, which an earlier run of the same bench had caught), and
-  control 99 and 102 (a register ring data beat and a term of the scheduler's
-  pending refill).
-- Design review T7: no bench run yet fails without the return rule of freed
-  ring slots.
+- Mutant survivors with no test, in the draws of the bench, coverage and
+  mutant runs of `ccc6ebe` after the release (below): slice 6 (the boundary
+  clock gate's enable stuck open, which only changes the first edge after
+  power-up), 12, 96 and 99 (reset values of the bank hit and host push
+  registers, which change nothing under a reset of the specified length, by
+  reading the RTL; not proven) and control 101 (`ho_sel_changed` at 1 during
+  reset); scheduler 4, 24 and control 101 (the first refill turn after reset,
+  and a disabled context's slot release and delivery, which the specification
+  leaves open) and control 104 (bit 9 of context 7's delivered count stuck at 0,
+  since no run delivers 512 chunks on context 7); top 17 (the register ring
+  reset synchronizer's second stage, seen only under a reset shorter than the
+  minimum), 31 (context 6's top ring credit level in the ready list stuck at 0,
+  which `paid_level` reaches only for context 7), and control 99 and 102 (a
+  register ring data beat and a term of the scheduler's pending refill).
 - The specification leaves open what happens to a disabled context's waiting
   deliveries, forwards and map records, and the order of refill turns; the bench
   does not judge them.
@@ -121,12 +121,28 @@ Open:
 Noticed and left alone: the ready list never held its 32nd entry in any run; the
 drop analysis gives a partition no power when its own sign-off run is missing
 from the build folder; the four-state simulator reports unknown CRCs in some
-long bench runs that pass in the sign-off command's two-state runs; the flow's
+bench runs (deliveries that never come and unknown CRCs, in `latency` and
+`head_storm` among others) that pass in the sign-off command's two-state runs; the flow's
 own final report of the scheduler reads -27.3 ps on `scan_en` into a clock
 gate, a path that the flow times with `scan_en` free and sign-off holds constant
 in both modes; the sign-off command read the top's ring outputs 62.8 ps met
 where the router's timer, with the same constraints and parasitics, read
 10.9 ps (run record Closure of the partitions, The release runs).
+
+## After the release
+
+Two bench runs were added after the tag, with no change to the design:
+`slot_return` frees ring slots above a context's reserve while the host
+saturates, and alone fails on a copy of the scheduler without the return rule,
+which closes design review T7; `paid_level` judges a lap entry of context 7 on
+36 and 35 ring credits after two ring grants, and fails on a copy with the
+release run's top survivor 31. The sign-off command's bench, coverage and
+mutants checks of every level then passed on `ccc6ebe` (`--only
+bench,coverage,mutants`): coverage as at the release, and 28 of 30 mutants
+caught at every level, with 17, 18 and 18 of 20 in the control draws of the
+slice, the scheduler and the top (run record Closure of the partitions, The
+release runs). The layouts and the sign-off verdicts above are those of the
+release.
 
 ## Layout of the repository
 
