@@ -12,7 +12,7 @@ read_db $env(ECO_DB_IN)
 source $env(PLATFORM_DIR)/setRC.tcl
 
 # The nets that the ECO reroutes keep the level's global routing settings. The layer adjustments
-# come with the database, and a region adjustment is set again by the level's own script.
+# come with the database, and the top's control nets get their layers again from its hook.
 if {[info exists env(PRE_GLOBAL_ROUTE_TCL)] && $env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $env(PRE_GLOBAL_ROUTE_TCL)
 }

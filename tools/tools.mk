@@ -40,9 +40,14 @@ flow_sdc = constraints/$(1)_func.sdc
 flow_views = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib)))
 flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/stamps/abstract.done))
 
+# Hooks of the routing stage kept here, since they use laypnr's own commands: the top's control
+# nets on their layers, which its config.mk names through TOOL_SCRIPTS.
+flow_route_hooks.azulene_cce := tools/control_layers.tcl
+
 # The stock flow, one stage at a time.
 flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  TOOL_SCRIPTS=$(CURDIR)/tools \
   OPENROAD_EXE=$(FLOW_ROUTER) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
   CONSTRAINTS_SDC=$(abspath $(call flow_sdc,$(1))) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -152,7 +157,7 @@ $$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.inputs
 
 # Routing: global route with repair, then detailed route only if no edge overflows, and a timing
 # ECO on the routed database that repairs setup and hold on extracted wires.
-$(call flow_inputs,$$($(1)_STAMPS)/route.inputs,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,write_def.tcl report_stage.tcl) tools/route_eco.tcl $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/cts.done)
+$(call flow_inputs,$$($(1)_STAMPS)/route.inputs,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,write_def.tcl report_stage.tcl) tools/route_eco.tcl $$(flow_route_hooks.$(1)) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/cts.done)
 $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.inputs
 	$$(call flow_orfs,$(1)) do-5_1_grt
 	$$(call flow_report_stage,$(1),5_1_grt,global_route)
