@@ -45,7 +45,9 @@ export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))band_route.tcl
+# The control nets of the north band get the bus plan's run layers, M4 to M7, by a hook among the
+# tool scripts.
+export PRE_GLOBAL_ROUTE_TCL = $(TOOL_SCRIPTS)/control_layers.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
