@@ -210,11 +210,11 @@ repeater spacing           at most 120 um of wire from a driver to any of its lo
 stations                   a register at each end
 =========================  ========================================================
 
-In global routing, M2 keeps only 30% of its tracks in the band, against 75%
-elsewhere, so that the band's cells keep their short connections on it and the
-long runs go to M4 and M6. The band is 13.9 um tall and up to about 470 control
-nets cross it side by side near the ring column, against about 500 tracks on M4
-and M6 together, so some runs still find no room above M2 (Results).
+Each control net gets the layers M4 to M7 of its own before global routing, and
+the routers leave that range only for the way into a pin. The band's other
+nets keep M2 for their short connections. The band is 13.9 um tall and carries
+up to about 310 horizontal nets at any point, against about 380 tracks on M4
+and M6 at the global router's three quarters of their capacity.
 
 A slice pitch is 108.6 um, so a repeater above each partition meets the
 spacing. The host handshakes cross about 440 um of the band and need at least
@@ -296,10 +296,11 @@ The check's own cases plant one fault each in a generated strip and run with
 Results
 ~~~~~~~
 
-On the layouts of the release ``make signoff`` (README), 22 of the 23 checks
-pass. Every feedthrough carries exactly two repeaters at its planned share,
-the lanes lie in their interleaved rows, every channel wire runs straight on
-its pin layer, and every bus end cell stands in its column.
+On the layouts of the release ``make signoff`` (README), all 23 checks pass.
+Every feedthrough carries exactly two repeaters at its planned share, the lanes
+lie in their interleaved rows, every channel wire runs straight on its pin
+layer, every bus end cell stands in its column, and no control run of over
+12 um leaves M4 to M7.
 
 =====================================  ==================================  ======
 check                                  result                              status
@@ -312,18 +313,17 @@ longest segment between repeaters      97.3 um (``u_sched`` to             info
 channel wires                          4,096 of 4,096 straight on M4/M6,   pass
                                        longest 6.08 um
 bus ends, nets                         2,048 of 2,048 in their columns     pass
-bus ends, longest unbuffered wire      98.9 um (limit 120)                 pass
-control, longest unbuffered wire       109.5 um (limit 120)                pass
-control, layers                        331 runs over 12 um on M2           fail
+bus ends, longest unbuffered wire      115.0 um (limit 120)                pass
+control, longest unbuffered wire       103.9 um (limit 120)                pass
+control, layers                        2,108 nets, 0 runs over 12 um off   pass
+                                       M4 to M7; wire on M4 50%, M5 12%,
+                                       M6 36%, M7 2%
 =====================================  ==================================  ======
 
-The failure is listed in ``signoff/pending`` and in the README. The feedthrough
-repeaters go to the free site nearest their planned point before the clock tree
-and stay locked until the repair after it, and a bus end cell that the
-legalizer leaves over a partition's edge moves into its column. No rule holds
-the control nets' long runs to M4 to M7. The global router itself puts them on
-M2, since up to about 470 control nets cross the north band side by side near
-the ring column. Keeping 55% of M2 everywhere left 385 such runs, keeping 30% of
-it in the band 331, and keeping none of it there overflowed the ring column in
-global routing (run record Closure of the partitions, The last misses). The die
-is at its area goal, so the band cannot widen.
+The feedthrough repeaters go to the free site nearest their planned point
+before the clock tree and stay locked until the repair after it, and a bus end
+cell that the legalizer leaves over a partition's edge moves into its column.
+The routed ECO's hold buffers are not moved that way. In a trial with ``clk``
+at the centre of the north edge, one of them stood in the band just east of the
+scheduler's west edge and ``bus_ends/nets`` failed (run record Closure of the
+partitions, The control layers).

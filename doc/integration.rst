@@ -144,8 +144,8 @@ ports                         edge        layer and place
 ``host_in_tdata``             east        M6, at the heights of slice 3's ``w_in`` pins
 other ``ring_*``              west        M4 and M6
 other ``host_*``              east        M4 and M6
-``cfg_*``, ``clk``,           north       M5, placed by the pin placer: ``clk`` at 147 um and
-``cfg_clk``, resets, scan                 ``cfg_clk`` at 73 um from the west end
+``cfg_*``, ``clk``,           north       M5, placed by the pin placer: ``clk`` at 193.9 um
+``cfg_clk``, resets, scan                 and ``cfg_clk`` at 83.2 um from the west end
 ============================  ==========  =====================================================
 
 The block routes signals on M1 to M7 and leaves M8 and M9 to its supply grid.

@@ -530,7 +530,7 @@ that mean, so the tree balances the port registers at both ends of the strip,
 and the central entry keeps that balanced insertion short. ``cfg_clk`` enters at
 the west end of the north edge and drives only the register ring node in the
 band. The layouts do not yet follow the plan for ``clk``: the pin scripts leave
-the north edge's pins to the pin placer, which put ``clk`` 147 um from the west
+the north edge's pins to the pin placer, which put ``clk`` 194 um from the west
 end.
 
 The budgets below were estimates at the slow corner. The measured figures are

@@ -329,3 +329,48 @@ The draws changed with the bench. The top's survivor 31 is now the same level
 flag of context 6, which ``paid_level`` does not reach, and the slice's control
 draw has a new survivor, 101 (``ho_sel_changed`` at 1 during reset). Neither
 has a test yet.
+
+The control layers
+------------------
+
+The bus plan check had failed one item since the full pass: 331 control runs of
+over 12 um lay on M2 in the north band (``control/layers``), where the plan puts
+them on M4 and M6. Layer and region adjustments had only moved them about. A
+read of the release layout showed the band far from full on the upper layers.
+At any x it carried at most about 310 horizontal nets, 57 of them on M2 at
+x = 205 um, with 114 of 291 M4 tracks and 82 of 218 M6 tracks in use. The
+global router put the control runs on M2 because M2 still had room in the band
+and lies nearest the band's cells.
+
+The fix names the nets rather than the region. Before global routing, every
+control net (a partition pin other than a bus lane, the clock, the reset or scan,
+and the nets behind it through repeaters, as the check finds them) gets the
+layers M4 to M7 of its own, and the band's region adjustment is dropped, so that
+its cells have all of M2 for their own short connections (C1). On the release's
+clock tree, global routing alone then left 2 of 1,393 control nets 0.57 um off
+that range, and its overflow fell from 1,559 gcell edges (M2 1,293, M4 193, M6
+73) to 45. The routed top had no control run off M4 to M7, and every check of
+the bus plan passed.
+
+We also tried ``clk`` at the centre of the north edge, as the clock plan sets
+(C2, on C1). The top's port skew fell from 19.6 to 16.0 ps and its clock
+latency stayed at 393 ps, with setup +14.4 ps and hold +9.7 ps at sign-off, and
+flat timing passed. But the routed ECO placed a hold buffer (``hold13642``) of
+a ring-side bus end net in the band 6 nm east of the scheduler's west edge,
+outside the ring column, and the bus plan's ``bus_ends/nets`` failed. The ECO
+does not move its own new cells into the columns, which C1 meets only because
+no such buffer landed there. C2 was not taken.
+
+=============================  ===========  ===========  ===========
+figure                         R2           C1           C2
+=============================  ===========  ===========  ===========
+control runs on M2 > 12 um     331          0            0
+bus plan checks passed         22 of 23     23 of 23     22 of 23
+global route overflow          1,559        45           12
+top setup, sign-off SS (ps)    +21.0        +17.2        +14.4
+top hold, sign-off (ps)        +8.7         +7.9         +9.7
+top port skew (ps)             22.2         19.6         16.0
+flat setup at SS (ps)          +8.2         +8.2         +8.2
+flat hold at FF (ps)           +2.7         +7.9         +8.0
+top cell area (um2)            6,373.3      6,472.8      --
+=============================  ===========  ===========  ===========

@@ -50,6 +50,10 @@ release R2             09ff85d      cce_slice     routed     +12.9   0       +7.
 release R2             09ff85d      cce_sched     routed     +10.9   0       +9.6    --        0      --
 release R2             09ff85d      azulene_cce   routed     +21.0   0       +8.7    --        0      --
 release R2, flat       09ff85d      assembled     routed     +8.2    0       +2.7    --        --     --
+layers C1              1ebb8cf      azulene_cce   routed     +17.2   0       +7.9    45        0      --
+layers C1, flat        1ebb8cf      assembled     routed     +8.2    0       +7.9    --        --     --
+clock pin C2           1ebb8cf+     azulene_cce   routed     +14.4   0       +9.7    12        0      --
+clock pin C2, flat     1ebb8cf+     assembled     routed     +8.2    0       +8.0    --        --     --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,

@@ -1,20 +1,20 @@
 name,figure,value
 azulene_cce,bench_egress_flits_per_kcycle,1000
 azulene_cce,bench_forward_latency_cycles,9
-azulene_cce,cell_area_um2,6373.25
+azulene_cce,cell_area_um2,6472.83
 azulene_cce,core_area_um2,99818.4
 azulene_cce,die_area_um2,99856
 azulene_cce,die_aspect,4
 azulene_cce,excepted_endpoints,366
 azulene_cce,exceptions,17
-azulene_cce,hold_slack_ns,0.008662
+azulene_cce,hold_slack_ns,0.007893
 azulene_cce,max_delays_ns,15.943
 azulene_cce,period_ns,0.943
-azulene_cce,power_mw,147.053
-azulene_cce,setup_slack_ns,0.021048
+azulene_cce,power_mw,147.163
+azulene_cce,setup_slack_ns,0.017232
 azulene_cce,synth_cells,26243
 azulene_cce,timed_endpoints,35254
-azulene_cce,wire_length_um,373776
+azulene_cce,wire_length_um,375463
 cce_sched,bench_egress_flits_per_kcycle,1000
 cce_sched,bench_forward_latency_cycles,9
 cce_sched,cell_area_um2,8545.7
