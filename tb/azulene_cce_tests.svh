@@ -1874,26 +1874,26 @@
   // ---------------------------------------------------------------------------
   // A lap entry judged while the payment of a ring grant still waits
 
-  // Heads of two continues of context 7 (chunk and chunk + 3), each cut short by
-  // the next, then a full lap entry (chunk + 1), in consecutive cycles. With this
-  // peer at position 1 of four and chunk a multiple of four, chunk + 2 belongs to
-  // the successor and would not be forwarded.
-  task automatic send_paid_storm(int chunk, int credits, int budget_during, int budget_after, string phase);
+  // Heads of two continues of ctx (chunk and chunk + 3), each cut short by the
+  // next, then a full lap entry (chunk + 1), in consecutive cycles. With this peer
+  // at position 1 of four and chunk a multiple of four, chunk + 2 belongs to the
+  // successor and would not be forwarded.
+  task automatic send_paid_storm(int ctx, int chunk, int credits, int budget_during, int budget_after, string phase);
     RingJob storm [$];
     int stomped_before = early_forwards_sent;
-    storm.push_back(head_only(forwarded_chunk(7, chunk, 121)));
-    storm.push_back(head_only(forwarded_chunk(7, chunk + 3, 121)));
-    storm.push_back(forwarded_chunk(7, chunk + 1, 121));
-    if (egress_outstanding[1 + 7] != credits || egress_occupancy[1 + 7] != 0) begin
-      fail($sformatf("%s: context 7 holds %0d ring credits with %0d flits in the partner's buffer, expected %0d and 0",
-                     phase, egress_outstanding[1 + 7], egress_occupancy[1 + 7], credits));
+    storm.push_back(head_only(forwarded_chunk(ctx, chunk, 121)));
+    storm.push_back(head_only(forwarded_chunk(ctx, chunk + 3, 121)));
+    storm.push_back(forwarded_chunk(ctx, chunk + 1, 121));
+    if (egress_outstanding[1 + ctx] != credits || egress_occupancy[1 + ctx] != 0) begin
+      fail($sformatf("%s: context %0d holds %0d ring credits with %0d flits in the partner's buffer, expected %0d and 0",
+                     phase, ctx, egress_outstanding[1 + ctx], egress_occupancy[1 + ctx], credits));
     end
     foreach (storm[i]) begin
       rx_jobs.push_back(storm[i]);
     end
-    egress_budget[1 + 7] = budget_during;
+    egress_budget[1 + ctx] = budget_during;
     wait_ingress_sent(1000, phase);
-    egress_budget[1 + 7] = budget_after;
+    egress_budget[1 + ctx] = budget_after;
     wait_cycles(200);
     for (int i = 1; i < storm.size(); i++) begin
       if (storm[i].flit_cycle.size() == 0 || storm[i].flit_cycle[0] != storm[i-1].flit_cycle[0] + 1) begin
@@ -1905,67 +1905,80 @@
     end
   endtask
 
-  task automatic test_paid_level();
+  // Continues and lap entries of the holder wait without its credit. They hold
+  // the lap entry reserve and every shared entry of the ready list, so a lap entry
+  // of another context that is not granted in its arrival cycle has to wait with
+  // them. Each judged context then gets the same storm on 36 and on 35 credits.
+  task automatic judge_paid_levels(int holder, int judged [$], int chunk, int message);
     RingJob held [$];
     int laps = 0;
-    bring_up();
-    plan_ring(4, 1, 1);
-    program_context(6, 3);
-    program_context(7, 3);
-    read_baseline();
-
-    // Continues and lap entries of context 6 wait without its credit. They hold
-    // the lap entry reserve and every shared entry of the ready list, so a lap
-    // entry that is not granted in its arrival cycle has to wait with them.
     set_egress_budget(-1, -1);
-    egress_budget[1 + 6] = 0;
+    egress_budget[1 + holder] = 0;
     restart_egress_link();
-    continue_chunks(6, 0, 16, 120, held);
-    for (int chunk = 0; chunk < CHUNKS && laps < 4; chunk++) begin
-      if (chunk % ring_size == own_position(6)) begin
-        held.push_back(forwarded_chunk(6, chunk, 120));
+    continue_chunks(holder, chunk, 16, message, held);
+    for (int lap = chunk; lap < CHUNKS && laps < 4; lap++) begin
+      if (lap % ring_size == own_position(holder)) begin
+        held.push_back(forwarded_chunk(holder, lap, message));
         laps++;
       end
     end
     foreach (held[i]) begin
       rx_jobs.push_back(held[i]);
     end
-    wait_ingress_sent(4000, "context 6 held");
-    wait_delivered(6, 3000, "context 6 held");
-    wait_full_credits(2000, "context 6 held");
+    wait_ingress_sent(4000, $sformatf("context %0d held", holder));
+    wait_delivered(holder, 3000, $sformatf("context %0d held", holder));
+    wait_full_credits(2000, $sformatf("context %0d held", holder));
     wait_cycles(100);
-    if (model.tx_required_for(6) != held.size()) begin
-      fail($sformatf("context 6 held: %0d forwards due without its credit, expected %0d", model.tx_required_for(6),
-                     held.size()));
+    if (model.tx_required_for(holder) != held.size()) begin
+      fail($sformatf("context %0d held: %0d forwards due without its credit, expected %0d", holder,
+                     model.tx_required_for(holder), held.size()));
     end
 
     // The continues are granted as they arrive, and the lap entry's pick comes
     // while the first grant's nine credits are still in the count and the second
     // one's are judged as paid. Of the 36 credits that the partner gave, 18 are
     // left, exactly what a lap entry needs, so it is granted on arrival too. The
-    // partner then gives back one credit fewer than the three chunks take.
-    send_paid_storm(0, EGRESS_BUFFER, 3 * FLITS_PER_CHUNK - 1, 3 * FLITS_PER_CHUNK - 1, "lap entry on 36 credits");
-    if (model.tx_required_for(7) != 0) begin
-      fail("lap entry on 36 credits: the lap entry of context 7 was not granted on arrival and waits behind context 6");
+    // partner then gives back one credit fewer than the three chunks take. On 35
+    // credits the same heads leave 17, so the lap entry is passed over on arrival
+    // and waits for an entry behind the holder, although its context gets credit
+    // again once the last head is in.
+    foreach (judged[i]) begin
+      int c = judged[i];
+      send_paid_storm(c, chunk, EGRESS_BUFFER, 3 * FLITS_PER_CHUNK - 1, 3 * FLITS_PER_CHUNK - 1,
+                      $sformatf("context %0d lap entry on 36 credits", c));
+      if (model.tx_required_for(c) != 0) begin
+        fail($sformatf("context %0d lap entry on 36 credits: not granted on arrival, it waits behind context %0d", c,
+                       holder));
+      end
+      send_paid_storm(c, chunk + 4, EGRESS_BUFFER - 1, 0, -1, $sformatf("context %0d lap entry on 35 credits", c));
+      if (model.tx_required_for(c) != 1) begin
+        fail($sformatf("context %0d lap entry on 35 credits: %0d forwards due, expected the lap entry alone", c,
+                       model.tx_required_for(c)));
+      end
     end
-
-    // On 35 credits the same heads leave 17, so the lap entry is passed over on
-    // arrival and waits for an entry behind context 6, although its context gets
-    // credit again once the last head is in.
-    send_paid_storm(4, EGRESS_BUFFER - 1, 0, -1, "lap entry on 35 credits");
-    if (model.tx_required_for(7) != 1) begin
-      fail($sformatf("lap entry on 35 credits: %0d forwards of context 7 due, expected the lap entry alone",
-                     model.tx_required_for(7)));
-    end
-    if (model.tx_required_for(6) != held.size()) begin
-      fail($sformatf("lap entries on 36 and 35 credits: %0d forwards of context 6 due without its credit, expected %0d",
-                     model.tx_required_for(6), held.size()));
+    if (model.tx_required_for(holder) != held.size()) begin
+      fail($sformatf("lap entries on 36 and 35 credits: %0d forwards of context %0d due without its credit, expected %0d",
+                     model.tx_required_for(holder), holder, held.size()));
     end
 
     set_egress_budget(-1, -1);
-    wait_quiet(6000, "paid level");
-    check_counters(6, "paid level");
-    check_counters(7, "paid level");
+    wait_quiet(6000, $sformatf("paid levels behind context %0d", holder));
+  endtask
+
+  task automatic test_paid_level();
+    bring_up();
+    plan_ring(4, 1, 1);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      program_context(c, 3);
+    end
+    read_baseline();
+
+    // every context but 6 behind context 6, then context 6 behind context 7
+    judge_paid_levels(6, '{0, 1, 2, 3, 4, 5, 7}, 0, 120);
+    judge_paid_levels(7, '{6}, 64, 122);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      check_counters(c, "paid level");
+    end
     check_slots_and_strays("paid_level");
   endtask
 
