@@ -69,7 +69,7 @@
       "+test=latency +seed=1 +then=slot_fill",
       "+test=grants +seed=1 +then=ready_fill",
       "+test=bubbles +seed=2 +then=pending_turns",
-      "+test=parse +seed=3",
+      "+test=parse +seed=3 +then=counters",
       "+test=framing +seed=4 +then=map_clear",
       "+test=head_storm +seed=11 +then=slot_return",
       "+test=contexts +seed=5 +then=paid_level",

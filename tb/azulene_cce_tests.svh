@@ -1983,6 +1983,30 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Context counters past 511
+
+  // The transport engine brings four messages of 128 chunks on one context with
+  // no enable in between. Every chunk passes the parse check, so each is stored,
+  // delivered and forwarded like the first, and the counters count on.
+  task automatic test_counters();
+    bring_up();
+    plan_ring(4, 1, 1);
+    program_context(7, 3);
+    read_baseline();
+
+    for (int message = 0; message < 4; message++) begin
+      queue_ring_message(7, CHUNKS, CHUNK_BYTES, 130 + message, 0);
+      wait_quiet(6000, $sformatf("message %0d of context 7", message));
+      check_counters(7, $sformatf("message %0d of context 7", message));
+    end
+    if (model.delivered[7] != 4 * CHUNKS) begin
+      fail($sformatf("counters: the model counts %0d deliveries of context 7, expected %0d", model.delivered[7],
+                     4 * CHUNKS));
+    end
+    check_slots_and_strays("counters");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -2001,7 +2025,7 @@
     case (name)
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
       "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
-      "paid_level": return 1;
+      "paid_level", "counters": return 1;
       default: return 0;
     endcase
   endfunction
@@ -2211,6 +2235,17 @@
         wait (follow_go);
       end
       test_paid_level();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "counters" || follow_name == "counters") begin
+      if (test_name != "counters") begin
+        wait (follow_go);
+      end
+      test_counters();
       finish_run();
     end
   end
