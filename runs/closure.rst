@@ -374,3 +374,13 @@ flat setup at SS (ps)          +8.2         +8.2         +8.2
 flat hold at FF (ps)           +2.7         +7.9         +8.0
 top cell area (um2)            6,373.3      6,472.8      --
 =============================  ===========  ===========  ===========
+
+R3, the ``make signoff RELEASE=1`` of ``ce802ad``, which records C1's figures,
+rebuilt every level from a clean checkout in 100 minutes. The partitions came
+out as in R2 and the top as in C1, DEF for DEF. All three levels gave SIGNOFF
+PASS under the release bars, flat timing passed in both modes (setup +8.2 ps at
+SS, hold +7.9 ps at FF), and every project check passed, the bus plan's 23
+among them. The top's mutants check caught 28 of 30 and 18 of 20 in its control
+draw. Its survivor 31 is now context 7's flag for three chunks of ring credit
+(27 credits) in the ready list stuck at 0, which the bench at that commit did
+not reach.

@@ -6,7 +6,7 @@ setup uncertainty, ideal clocks up to placement, and SRAMs with a typical view
 only, so every slack here is an estimate. WNS and TNS are in ps against 943 ps.
 Area is the placed design area of the level, its macros included.
 The pictures in ``runs/pictures`` are the flow's layout pictures of each stage,
-reduced by ``scripts/shrink_picture.py`` (the final ones from R2, a partition's
+reduced by ``scripts/shrink_picture.py`` (the final ones from R3, a partition's
 to 480 pixels wide).
 
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
@@ -54,6 +54,10 @@ layers C1              1ebb8cf      azulene_cce   routed     +17.2   0       +7.
 layers C1, flat        1ebb8cf      assembled     routed     +8.2    0       +7.9    --        --     --
 clock pin C2           1ebb8cf+     azulene_cce   routed     +14.4   0       +9.7    12        0      --
 clock pin C2, flat     1ebb8cf+     assembled     routed     +8.2    0       +8.0    --        --     --
+release R3             ce802ad      cce_slice     routed     +12.9   0       +7.8    --        0      --
+release R3             ce802ad      cce_sched     routed     +10.9   0       +9.6    --        0      --
+release R3             ce802ad      azulene_cce   routed     +17.2   0       +7.9    45        0      --
+release R3, flat       ce802ad      assembled     routed     +8.2    0       +7.9    --        --     --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,
