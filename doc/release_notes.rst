@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is tagged ``v1.1``. Its design, constraints, flow settings and
+sign-off configurations are those of commit ``ce802ad``, on which the closing
+``make signoff RELEASE=1`` ran from a clean checkout with an empty build folder
+in 100 minutes. The commits after it up to the tag add bench runs and change
+documents, run records and pictures, and every figure in the README comes from
+that run unless the README says otherwise.
+
+It differs from release 1.0 in the top's routing alone. Every control net of
+the north band is given the layers M4 to M7 before global routing, in place of
+the region adjustment that kept 30% of M2 in the band, so the bus plan check
+passes in full. The RTL, the partitions' layouts and every hand-off view of the
+partitions are those of release 1.0.
+
+=================  ==================  ====================================================
+level              sign-off            notes
+=================  ==================  ====================================================
+``cce_slice``      SIGNOFF PASS        release bars, record compared
+``cce_sched``      SIGNOFF PASS        release bars, record compared
+``azulene_cce``    SIGNOFF PASS        release bars, record compared, ``levels`` from the
+                                       partitions' runs
+=================  ==================  ====================================================
+
+The project's own checks in the same run:
+
+==========================  =========================================================
+check                       result
+==========================  =========================================================
+flat timing                 pass in both modes: setup +8.2 ps at SS, hold +7.9 ps at FF
+bus plan                    pass: 23 of 23 checks
+floorplan                   pass at every level
+SLVT share                  pass: 11.3% slice, 10.6% scheduler, 2.9% top
+four-state                  pass on the RTL and each level's synthesized netlist
+forward latency             pass: 9 cycles on the assembled final netlists (limit 11)
+scan shift                  pass: 16 chains through the final netlists
+failing cases               pass: every check's bad inputs fail as expected
+==========================  =========================================================
+
+The limits of release 1.0 below still hold, but for the bus plan, which now
+passes, the clock pin, which stands 194 um from the west end (the figure of
+147 um given for release 1.0 was measured on an earlier layout), and the
+mutant survivors, which the README lists for this release.
+
 Release 1.0
 -----------
 

@@ -534,7 +534,7 @@ the north edge's pins to the pin placer, which put ``clk`` 194 um from the west
 end.
 
 The budgets below were estimates at the slow corner. The measured figures are
-the sign-off command's, from the release ``make signoff`` of commit ``09ff85d``
+the sign-off command's, from the release ``make signoff`` of commit ``ce802ad``
 (register clock pins at SS; README), and the reference latencies those that the
 hand-off constraints name.
 
@@ -543,17 +543,17 @@ item                                                      budget      measured
 ========================================================  ==========  ============================
 insertion, partition clock pin to the mean register       180 ps      181 ps (slice), 215 ps
                                                                       (scheduler)
-insertion, ``clk`` pin to the reference register of the   300 ps      361 to 417 ps (early to
+insertion, ``clk`` pin to the reference register of the   300 ps      367 to 422 ps (early to
 top's port budgets                                                    late)
 port register offset from the mean arrival                +/- 15 ps   within 6 ps (slice), 14 ps
-                                                                      (scheduler), 22 ps (top)
+                                                                      (scheduler), 20 ps (top)
 offset between launching and capturing sinks of one       40 ps       not measured apart
 strip crossing
 ========================================================  ==========  ============================
 
 The slice meets its insertion budget within a picosecond, and the scheduler and
-the top's reference do not. The top's port registers spread 22 ps from its mean
-(``u_chunker.port_empty``, early), over the 15 ps budget and within the sign-off
+the top's reference do not. The top's port registers spread 20 ps from its mean
+(``u_host_tx.host_out_tdata[387]``, early), over the 15 ps budget and within the sign-off
 command's port skew limit of 5% of the period. Flat timing, whose mean counts
 the partitions' registers as well, is the check that these offsets leave the
 top's ports met (README).
@@ -882,22 +882,22 @@ forward latency                 9 cycles               bench, ``test=latency``, 
                                                        and on the netlists of every level;
                                                        ``make latency-netlist`` on the
                                                        assembled final netlists of
-                                                       ``09ff85d``
+                                                       ``ce802ad``
 ring egress                     1,000 flits per 1,000  bench, ``test=workload``
                                 cycles
-synthesized cells               7,692 a slice, 47,753  ``make signoff`` of ``09ff85d``
+synthesized cells               7,692 a slice, 47,753  ``make signoff`` of ``ce802ad``
                                 scheduler, 26,243 top
 die                             632 x 158 um, 4.000    4:1 placement
-setup WNS at SS, sign-off (ps)  +12.9 slice, +10.9     ``make signoff`` of ``09ff85d``
-                                scheduler, +21.0 top
-hold WNS, sign-off (ps)         +7.8 slice, +9.6       ``make signoff`` of ``09ff85d``
-                                scheduler, +8.7 top
-flat timing (ps)                setup +8.2 at SS,      ``make signoff`` of ``09ff85d``
-                                hold +2.7 at FF
-static drop                     0.43% slice, 0.40%     ``make signoff`` of ``09ff85d``
+setup WNS at SS, sign-off (ps)  +12.9 slice, +10.9     ``make signoff`` of ``ce802ad``
+                                scheduler, +17.2 top
+hold WNS, sign-off (ps)         +7.8 slice, +9.6       ``make signoff`` of ``ce802ad``
+                                scheduler, +7.9 top
+flat timing (ps)                setup +8.2 at SS,      ``make signoff`` of ``ce802ad``
+                                hold +7.9 at FF
+static drop                     0.43% slice, 0.40%     ``make signoff`` of ``ce802ad``
                                 scheduler, 1.18% top
-clock pin slew at TT (ps)       23.7 slice, 28.0       ``make signoff`` of ``09ff85d``
-                                scheduler, 26.9 top
+clock pin slew at TT (ps)       23.7 slice, 28.0       ``make signoff`` of ``ce802ad``
+                                scheduler, 27.9 top
 ==============================  =====================  ==================================
 
 RTL freeze

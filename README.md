@@ -13,36 +13,34 @@ and a host column of top logic (`azulene_cce`).
 
 ![Routed top level, 632 x 158 um](runs/pictures/azulene_cce_final.png)
 
-Release 1.0 (local tag `v1.0`, `doc/release_notes.rst`) rests on commit
-`09ff85d`. One `make signoff RELEASE=1` from a clean checkout of that commit
+Release 1.1 (local tag `v1.1`, `doc/release_notes.rst`) rests on commit
+`ce802ad`. One `make signoff RELEASE=1` from a clean checkout of that commit
 gave **SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce` under the
 sign-off command's release bars, with `lock` judged against the locked limits
-and every figure matching `runs/signoff.csv`. The commits after it up to the tag
-change only documents, run records, pictures and the script that reduces the
-pictures. Of the project's own checks, flat timing in both modes, the
-floorplan, SLVT share, four-state, forward latency and scan shift checks and
-every failing case passed, and the bus plan check failed one of its 23 checks. The figures below come from that run unless a
-row says otherwise; `runs/*_signoff.txt` hold its verdict lines and
-`runs/flat_timing.txt` its flat timing.
+and every figure matching `runs/signoff.csv`. Every one of the project's own
+checks passed in the same run: flat timing in both modes, the bus plan (23 of
+23), the floorplan, SLVT share, four-state, forward latency and scan shift
+checks, and every failing case. The design is signed off in full at that
+commit. The commits after it up to the tag add bench runs and change documents,
+run records and pictures (After the release, below). The figures below come
+from that run unless a row says otherwise. `runs/*_signoff.txt` hold its
+verdict lines and `runs/flat_timing.txt` its flat timing.
 
-The design is not signed off in full: the requirements ask that the project's
-own scripts pass as well, and the bus plan check fails one of its 23 checks
-(331 long control runs on M2 in the north band, below). That miss is listed in
-`signoff/pending` after three different attempts, and the release goes on from
-these layouts.
+Release 1.0 (`v1.0`, commit `09ff85d`) had failed one item of the bus plan
+check, 331 control runs on M2, which the control nets' routing layers closed.
 
 ## Targets and results
 
-| target | required | measured (`make signoff` of `09ff85d`) |
+| target | required | measured (`make signoff` of `ce802ad`) |
 |---|---|---|
-| forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`, netlists of `09ff85d`) |
+| forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`, netlists of `ce802ad`) |
 | ring egress, sustained | 1,000 flits per 1,000 cycles | 1,000 (bench `test=workload`) |
 | scheduler grants | one a cycle, back to back | met: `test=grants` passes, with no idle cycle behind an early forward |
 | contexts on different ring orders | no deadlock | ring model passes (53,420 states); bench `test=contexts` runs three contexts on three orders at full load |
-| setup at SS, 943 ps | no negative slack | +12.9 ps slice, +10.9 ps scheduler, +21.0 ps top (sign-off `slack`) |
-| hold at SS, TT and FF | no negative slack | +7.8 ps slice, +9.6 ps scheduler, +8.7 ps top (worst corner, FF) |
-| flat timing, both modes | no negative slack | setup +8.2 ps at SS, hold +2.7 ps at FF (`make flat-timing`) |
-| clock pin slew at TT | at most 60 ps | 23.7 ps slice, 28.0 ps scheduler, 26.9 ps top (sign-off `clocks`) |
+| setup at SS, 943 ps | no negative slack | +12.9 ps slice, +10.9 ps scheduler, +17.2 ps top (sign-off `slack`) |
+| hold at SS, TT and FF | no negative slack | +7.8 ps slice, +9.6 ps scheduler, +7.9 ps top (worst corner, FF) |
+| flat timing, both modes | no negative slack | setup +8.2 ps at SS, hold +7.9 ps at FF (`make flat-timing`) |
+| clock pin slew at TT | at most 60 ps | 23.7 ps slice, 28.0 ps scheduler, 27.9 ps top (sign-off `clocks`) |
 | partition clock insertion at SS | 180 ps (budget) | 180.8 ps slice, 215.2 ps scheduler, mean at the registers (scheduler over budget, specification, Clock plan) |
 | static IR drop | 1% in a partition, 2% at the top | 0.43% slice, 0.40% scheduler, 1.18% top, with the partitions' own power |
 | slew and capacitance | within limits | pass at every level (sign-off `electrical`) |
@@ -50,13 +48,13 @@ these layouts.
 | size | twice each level's measured count | 7,692 slice, 47,753 scheduler, 26,243 top synthesized cells (limits 15,000, 88,000 and 50,000) |
 | utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.7% at placement (`make floorplan-checks`) |
 | outline | 4:1 strip, at most 99,856 um2 | 632 x 158 um, 99,856 um2 |
-| SLVT share | at most 25% of cells | 11.3% slice, 10.6% scheduler, 1.9% top on the routed layouts (`make vt-share`) |
+| SLVT share | at most 25% of cells | 11.3% slice, 10.6% scheduler, 2.9% top on the routed layouts (`make vt-share`) |
 | coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.2% and 98.2% top |
 | mutants | at least 85% | 93.3% slice, 93.3% scheduler, 93.3% top (control draws 90% each) |
-| power | (reported) | 27.1 mW a slice, 24.7 mW scheduler, 147.1 mW whole block at TT, sign-off workload |
+| power | (reported) | 27.1 mW a slice, 24.7 mW scheduler, 147.2 mW whole block at TT, sign-off workload |
 | scan | every chain shifts | 16 chains of 171 to 4,652 flops shift through the final netlists (`make scan-shift`) |
-| bus plan | every check passes | 22 of 23: control runs on M2 (`make bus-plan`, fails) |
-| CI | about 20 minutes | 9.7 minutes (580 s) on a clean clone of `09ff85d` (`.ci/run`) |
+| bus plan | every check passes | 23 of 23 (`make bus-plan`) |
+| CI | about 20 minutes | 8.8 minutes (530 s) on a clean clone of `ce802ad` (`.ci/run`) |
 
 ## Status
 
@@ -83,66 +81,96 @@ record (`runs/closure.rst`):
   corner, the netlist, and constraints that source nothing, with port delays
   relative to the clock (integration notes, Hand-off views).
 - CI keeps what the requirements list.
-- Design review T7, after the release: `test=slot_return` (below).
+- Design review T7: `test=slot_return`.
+- Bus plan, control runs: every control net of the north band is given the
+  layers M4 to M7 before global routing, in place of a region adjustment of M2,
+  so no control run of over 12 um is left on M2 (331 in release 1.0). The hook
+  that does it names the router's own command and stands in `tools/`
+  (`tools/README.rst`; run record Closure of the partitions, The control
+  layers).
 
 Open:
 
-- Bus plan, control runs: 331 runs over 12 um lie on M2 in the north band, where
-  up to about 470 control nets cross side by side against about 500 tracks on
-  M4 and M6 together. Keeping 55% of M2 in global routing (385 runs), 30% of it
-  in the band (331), or none of it there (the ring column then overflows in
-  global routing) did not clear it, and the die is at its area goal. Listed in
-  `signoff/pending` with this figure.
-- The scheduler's clock insertion is 215 ps at SS against a 180 ps budget, and
-  the slice's 181 ps; the port budgets count from the mean arrival, so this is
-  not spent from them, but every boundary path pays OCV on it.
-- The clock pin is placed by the pin placer 147 um from the west end, not at the
-  centre that the clock plan sets.
+- Clock plan: the scheduler's clock insertion is 215 ps at SS against a 180 ps
+  budget, and the slice's 181 ps. The port budgets count from the mean arrival,
+  so this is not spent from them, but every boundary path pays OCV on it. The
+  top's port registers spread 20 ps from their mean against a 15 ps budget
+  (within the sign-off command's limit of 47 ps). The clock pin stands 194 um
+  from the west end, where the pin placer put it, not at the centre that the
+  clock plan sets. A trial with the pin at the centre lowered the spread to
+  16.0 ps and passed sign-off's slack and clocks checks and flat timing, but the
+  routed ECO left one hold buffer of a bus end net outside the ring column, so
+  the bus plan check failed and the trial was not taken (run record, The
+  control layers).
 - The scheduler grew 3.0% in synthesis for the map's queues, against the 1%
   aimed at; its outline grew with it and the strip still fits the die.
+- Four-state simulation of traffic: in a four-state run of the RTL no delivery
+  leaves the host port, because the host delivery shifts a mask by the phase of
+  the chunk it reads, a register without a reset, and an unknown shift makes the
+  whole mask unknown. Two-state runs, from reset and from random register
+  values, pass, and `make four-state` (known control outputs after reset)
+  passes. The RTL is frozen, so the register is not given a reset.
 - Mutant survivors with no test, in the draws of the bench, coverage and
-  mutant runs of `ccc6ebe` after the release (below): slice 6 (the boundary
-  clock gate's enable stuck open, which only changes the first edge after
-  power-up), 12, 96 and 99 (reset values of the bank hit and host push
-  registers, which change nothing under a reset of the specified length, by
-  reading the RTL; not proven) and control 101 (`ho_sel_changed` at 1 during
-  reset); scheduler 4, 24 and control 101 (the first refill turn after reset,
-  and a disabled context's slot release and delivery, which the specification
-  leaves open) and control 104 (bit 9 of context 7's delivered count stuck at 0,
-  since no run delivers 512 chunks on context 7); top 17 (the register ring
-  reset synchronizer's second stage, seen only under a reset shorter than the
-  minimum), 31 (context 6's top ring credit level in the ready list stuck at 0,
-  which `paid_level` reaches only for context 7), and control 99 and 102 (a
-  register ring data beat and a term of the scheduler's pending refill).
+  mutants runs of `f3e06f1` after the release (below). None can be told apart
+  from the design at the pins within the specification: slice 6 (the boundary
+  clock gate's enable stuck open, which changes only the first edge after
+  power-up), 12 and control 96 and 99 (the bank hit and host push registers,
+  whose changes are overwritten before they are read, or need a push that the
+  top never issues); scheduler 4, 24 and control 101 (the first refill turn
+  after reset, and a disabled context's slot release and delivery, which the
+  specification leaves open); top 17 (the register ring reset synchronizer's
+  second stage, seen only under a reset shorter than the minimum), control 99
+  (a register ring data beat, seen only after an address beat with no data beat)
+  and control 102 (a term of the scheduler's pending refill that is 0 whenever
+  an arrival bids, by reading the RTL). Each was applied by hand to a copy of
+  the RTL and passed every bench run, also random host bubbles on four contexts
+  and ten core resets in mid-traffic (runs not kept in the bench).
+- The release run's own top survivor 31, context 7's flag for three chunks of
+  ring credit in the ready list stuck at 0, is not in the draw of `f3e06f1`.
+  Applied by hand to a copy of the RTL of `f3e06f1`, it passes every bench run,
+  so it has no test yet. A lap entry needs that level in the cycle after a ring
+  grant of another context (interface, Credits and egress queue).
 - The specification leaves open what happens to a disabled context's waiting
-  deliveries, forwards and map records, and the order of refill turns; the bench
-  does not judge them.
+  deliveries, forwards and map records, the order in which the pending kinds
+  are served and where that order starts after reset, and what the register ring
+  node does with an address beat that no data beat follows. The bench does not
+  judge them, and the survivors above that change only these have no test.
 
-Noticed and left alone: the ready list never held its 32nd entry in any run; the
-drop analysis gives a partition no power when its own sign-off run is missing
-from the build folder; the four-state simulator reports unknown CRCs in some
-bench runs (deliveries that never come and unknown CRCs, in `latency` and
-`head_storm` among others) that pass in the sign-off command's two-state runs; the flow's
-own final report of the scheduler reads -27.3 ps on `scan_en` into a clock
-gate, a path that the flow times with `scan_en` free and sign-off holds constant
-in both modes; the sign-off command read the top's ring outputs 62.8 ps met
-where the router's timer, with the same constraints and parasitics, read
-10.9 ps (run record Closure of the partitions, The release runs).
+Noticed and left alone: the ready list never held its 32nd entry in any run,
+and the scheduler's error count never reached its saturation at 255; the drop
+analysis gives a partition no power when its own sign-off run is missing from
+the build folder or was made on an earlier GDS (the GDS writer dates each
+file, so a rebuilt partition's GDS differs), and a rebuilt partition then needs
+its power run again before the top's `--record` run; the
+routed ECO does not move its own new cells on a bus end net into the columns,
+which release 1.1 meets only because none landed outside; the flow's own final
+report of the scheduler reads -27.3 ps on `scan_en` into a clock gate, a path
+that the flow times with `scan_en` free and sign-off holds constant in both
+modes; the sign-off command read the top's ring outputs 62.8 ps met where the
+router's timer, with the same constraints and parasitics, read 10.9 ps in
+release 1.0 (run record Closure of the partitions, The release runs); the
+sign-off command's mutants check set a slice mutant aside in one run and
+counted it as a survivor in another on the same RTL and bench while the
+machine was loaded.
 
 ## After the release
 
-Two bench runs were added after the tag, with no change to the design:
-`slot_return` frees ring slots above a context's reserve while the host
-saturates, and alone fails on a copy of the scheduler without the return rule,
-which closes design review T7; `paid_level` judges a lap entry of context 7 on
-36 and 35 ring credits after two ring grants, and fails on a copy with the
-release run's top survivor 31. The sign-off command's bench, coverage and
-mutants checks of every level then passed on `ccc6ebe` (`--only
-bench,coverage,mutants`): coverage as at the release, and 28 of 30 mutants
-caught at every level, with 17, 18 and 18 of 20 in the control draws of the
-slice, the scheduler and the top (run record Closure of the partitions, The
-release runs). The layouts and the sign-off verdicts above are those of the
-release.
+Two bench changes came after the release commit, with no change to the design.
+`paid_level` now judges the lap entry of every context on its own four-chunk
+ring credit level, and fails on a copy of the RTL with any one context's level
+stuck at 0 (release 1.0's top survivor was context 7's). `counters` follows `parse` and delivers 512 chunks
+on context 7 with no new enable, so bit 9 of the context's delivered count is
+read, which catches the scheduler's control survivor 104. The sign-off command's
+bench, coverage and mutants checks of every level then passed on `f3e06f1`
+(`--only bench,coverage,mutants`):
+
+| figure | slice | scheduler | top |
+|---|---|---|---|
+| lines, branches | 100%, 100% | 98.9%, 97.4% | 99.2%, 98.2% |
+| mutants, all draw | 28 of 30 | 28 of 30 | 29 of 30 |
+| mutants, control draw | 18 of 20 | 19 of 20 | 18 of 20 |
+
+The layouts and the sign-off verdicts above are those of the release.
 
 ## Layout of the repository
 
@@ -155,7 +183,7 @@ release.
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, pin, power grid, scan, placement, clock tree and global routing scripts and per-level settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
+| `signoff/` | sign-off configurations and the locked limits (no item is pending) |
 | `scripts/`, `tests/` | the project's own checks, the hand-off constraint writer and their test cases |
 | `runs/` | run table, run records, sign-off excerpts and pictures |
 
@@ -167,7 +195,7 @@ bench checks at every level, coverage and mutants of the top, the flow of
 `cce_slice` through placement with its placement checks and its equivalence
 proof against the RTL, early sign-off of every level (the placed partitions and
 the top's synthesized netlist) and the floorplan check with its failing cases.
-A clean clone of commit `09ff85d` took 9.7 minutes (`env -u HOME bash .ci/run`).
+A clean clone of commit `ce802ad` took 8.8 minutes (`env -u HOME bash .ci/run`).
 
 `make signoff` runs outside CI. From a clean checkout it builds every level to
 GDS, writes the hand-off views (`make handoff`, under `build/handoff`), signs the
@@ -180,7 +208,7 @@ fails. It must run in a checkout beside the project's shared folder, so that the
 sign-off command can compare the locked limits (`lock`). `RELEASE=1` applies
 the sign-off command's release bars, under which an open item fails and the
 figures must match `runs/signoff.csv`; `RECORD=1` writes that file instead.
-The release run took 87 minutes (5,223 s) on this machine.
+The release run took 100 minutes (5,985 s) on this machine.
 
 Other targets: `make flow` (every level through placement), `make finish-LEVEL`
 (a level to GDS), `make abstract-LEVEL` (its LEF and Liberty views),
