@@ -74,7 +74,7 @@
       "+test=head_storm +seed=11 +then=slot_return",
       "+test=contexts +seed=5 +then=paid_level",
       "+test=credits +seed=6 +then=stall",
-      "+test=resets +seed=8",
+      "+test=resets +seed=8 +then=other_level",
       "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=registers +seed=10"
     ]

@@ -1908,8 +1908,8 @@
   // Continues and lap entries of the holder wait without its credit. They hold
   // the lap entry reserve and every shared entry of the ready list, so a lap entry
   // of another context that is not granted in its arrival cycle has to wait with
-  // them. Each judged context then gets the same storm on 36 and on 35 credits.
-  task automatic judge_paid_levels(int holder, int judged [$], int chunk, int message);
+  // them.
+  task automatic hold_context(int holder, int chunk, int message, output int held_count);
     RingJob held [$];
     int laps = 0;
     set_egress_budget(-1, -1);
@@ -1929,10 +1929,17 @@
     wait_delivered(holder, 3000, $sformatf("context %0d held", holder));
     wait_full_credits(2000, $sformatf("context %0d held", holder));
     wait_cycles(100);
-    if (model.tx_required_for(holder) != held.size()) begin
+    held_count = held.size();
+    if (model.tx_required_for(holder) != held_count) begin
       fail($sformatf("context %0d held: %0d forwards due without its credit, expected %0d", holder,
-                     model.tx_required_for(holder), held.size()));
+                     model.tx_required_for(holder), held_count));
     end
+  endtask
+
+  // Each judged context gets the same storm on 36 and on 35 credits.
+  task automatic judge_paid_levels(int holder, int judged [$], int chunk, int message);
+    int held_count;
+    hold_context(holder, chunk, message, held_count);
 
     // The continues are granted as they arrive, and the lap entry's pick comes
     // while the first grant's nine credits are still in the count and the second
@@ -1956,9 +1963,9 @@
                        model.tx_required_for(c)));
       end
     end
-    if (model.tx_required_for(holder) != held.size()) begin
+    if (model.tx_required_for(holder) != held_count) begin
       fail($sformatf("lap entries on 36 and 35 credits: %0d forwards of context %0d due without its credit, expected %0d",
-                     model.tx_required_for(holder), holder, held.size()));
+                     model.tx_required_for(holder), holder, held_count));
     end
 
     set_egress_budget(-1, -1);
@@ -1980,6 +1987,142 @@
       check_counters(c, "paid level");
     end
     check_slots_and_strays("paid_level");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A lap entry judged in the cycle after a ring grant of another context
+
+  // head cycle of the next forward of ctx and chunk on ring_tx from entry first of
+  // the log, or -1
+  function automatic longint forward_head(int ctx, int chunk, int first);
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (header_ctx(tx_log[i].header) == ctx && header_chunk(tx_log[i].header) == chunk) begin
+        return tx_log[i].head_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The head of a continue of the payer, cut short by the next head, then a full
+  // lap entry of ctx in the next cycle. The continue is granted as it arrives, so
+  // the lap entry's pick follows a ring grant of another context.
+  task automatic send_other_storm(int ctx, int payer, int lap, int head, int credits, int message, string phase);
+    RingJob storm [$];
+    int stomped_before = early_forwards_sent;
+    int waited = 0;
+
+    // no delivery may take the pick from the payer's continue
+    while (model.host_required() != 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.host_required() != 0) begin
+      fail($sformatf("%s: %0d deliveries still due before the storm", phase, model.host_required()));
+    end
+
+    storm.push_back(head_only(forwarded_chunk(payer, head, message)));
+    storm.push_back(forwarded_chunk(ctx, lap, message));
+    if (egress_outstanding[1 + ctx] != credits || egress_occupancy[1 + ctx] != 0) begin
+      fail($sformatf("%s: context %0d holds %0d ring credits with %0d flits in the partner's buffer, expected %0d and 0",
+                     phase, ctx, egress_outstanding[1 + ctx], egress_occupancy[1 + ctx], credits));
+    end
+    foreach (storm[i]) begin
+      rx_jobs.push_back(storm[i]);
+    end
+    wait_ingress_sent(1000, phase);
+    wait_cycles(100);
+    if (storm[1].flit_cycle.size() == 0 || storm[1].flit_cycle[0] != storm[0].flit_cycle[0] + 1) begin
+      fail($sformatf("%s: the lap entry did not follow the head of context %0d in the next cycle", phase, payer));
+    end
+    if (early_forwards_sent - stomped_before != 1) begin
+      fail($sformatf("%s: the cut continue of context %0d did not leave stomped, so no ring grant came before the lap entry",
+                     phase, payer));
+    end
+  endtask
+
+  // Each judged context spends nine of its credits on a continue with no credit
+  // coming back, and its lap entry then arrives on exactly 27 in the cycle after
+  // a ring grant of the payer, the next context but the holder. Judged as if it
+  // had paid for that grant, it keeps the 18 it needs and must leave at once,
+  // right behind the payer's stomped continue. On 26 it is passed over and waits
+  // behind the holder, although its credits come back. The judged context's own
+  // count gets no credit while the storms arrive, since one more flit would move
+  // it across the level. With this peer at position 1 of four and chunk a
+  // multiple of four, chunk + 32, + 35 and + 36 continue their lap here, and
+  // chunk + 33 and + 37 enter it.
+  task automatic judge_other_levels(int holder, int judged [$], int chunk, int message);
+    int held_count;
+    hold_context(holder, chunk, message, held_count);
+
+    foreach (judged[i]) begin
+      int c = judged[i];
+      int payer = (c + 1) % CONTEXTS == holder ? (c + 2) % CONTEXTS : (c + 1) % CONTEXTS;
+      int first;
+      longint payer_head;
+      longint lap_head;
+
+      // 27 credits
+      egress_budget[1 + c] = 0;
+      rx_jobs.push_back(forwarded_chunk(c, chunk + 32, message));
+      wait_ingress_sent(1000, $sformatf("context %0d continue", c));
+      wait_forwarded(c, 500, $sformatf("context %0d continue", c));
+      wait_delivered(c, 500, $sformatf("context %0d continue", c));
+      wait_cycles(20);
+      first = tx_log.size();
+      send_other_storm(c, payer, chunk + 33, chunk + 35, 27, message,
+                       $sformatf("context %0d lap entry on 27 credits", c));
+      if (model.tx_required_for(c) != 0) begin
+        fail($sformatf("context %0d lap entry on 27 credits: not granted in the cycle after the grant of context %0d", c,
+                       payer));
+      end
+      payer_head = forward_head(payer, chunk + 35, first);
+      lap_head = forward_head(c, chunk + 33, first);
+      if (payer_head < 0 || lap_head != payer_head + FLITS_PER_CHUNK) begin
+        fail($sformatf("context %0d lap entry on 27 credits: head out in cycle %0d, the continue of context %0d in %0d",
+                       c, lap_head, payer, payer_head));
+      end
+
+      // 26 credits
+      egress_budget[1 + c] = 8;
+      wait_delivered(c, 500, $sformatf("context %0d lap entry on 27 credits", c));
+      wait_cycles(40);
+      egress_budget[1 + c] = 0;
+      send_other_storm(c, payer, chunk + 37, chunk + 36, 26, message,
+                       $sformatf("context %0d lap entry on 26 credits", c));
+      egress_budget[1 + c] = -1;
+      wait_cycles(60);
+      if (model.tx_required_for(c) != 1) begin
+        fail($sformatf("context %0d lap entry on 26 credits: %0d forwards due, expected the lap entry alone", c,
+                       model.tx_required_for(c)));
+      end
+      if (egress_outstanding[1 + c] != EGRESS_BUFFER) begin
+        fail($sformatf("context %0d lap entry on 26 credits: %0d ring credits back, expected %0d", c,
+                       egress_outstanding[1 + c], EGRESS_BUFFER));
+      end
+    end
+    if (model.tx_required_for(holder) != held_count) begin
+      fail($sformatf("lap entries on 27 and 26 credits: %0d forwards of context %0d due without its credit, expected %0d",
+                     model.tx_required_for(holder), holder, held_count));
+    end
+
+    set_egress_budget(-1, -1);
+    wait_quiet(6000, $sformatf("other levels behind context %0d", holder));
+  endtask
+
+  task automatic test_other_level();
+    bring_up();
+    plan_ring(4, 1, 1);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      program_context(c, 3);
+    end
+    read_baseline();
+
+    judge_other_levels(6, '{0, 1, 2, 3, 4, 5, 7}, 0, 124);
+    judge_other_levels(7, '{6}, 64, 125);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      check_counters(c, "other level");
+    end
+    check_slots_and_strays("other_level");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2025,7 +2168,7 @@
     case (name)
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
       "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
-      "paid_level", "counters": return 1;
+      "paid_level", "other_level", "counters": return 1;
       default: return 0;
     endcase
   endfunction
@@ -2235,6 +2378,17 @@
         wait (follow_go);
       end
       test_paid_level();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "other_level" || follow_name == "other_level") begin
+      if (test_name != "other_level") begin
+        wait (follow_go);
+      end
+      test_other_level();
       finish_run();
     end
   end
