@@ -159,8 +159,10 @@ judged by the runs named in the run records.
        them counts every ring entry's own context as paid, so it never spends
        the same credits.
      - ``test=credits`` (two lap entries on 18 credits), ``test=paid_level`` (a
-       lap entry on 36 and 35 credits after two ring grants); ring model,
-       late-credit configuration (fails as expected)
+       lap entry on 36 and 35 credits after two ring grants),
+       ``test=other_level`` (a lap entry on 27 and 26 credits in the cycle after
+       another context's ring grant); ring model, late-credit configuration
+       (fails as expected)
      - passes
    * - S5
      - The host sends a second message on a context whose first is still being
@@ -212,7 +214,8 @@ judged by the runs named in the run records.
      - The grant's valid and context are registered, and the credits are taken
        one cycle later. The conservative eligibility after a ring grant covers
        the grant in flight (S4).
-     - ``test=credits``, ``test=grants``, ``test=paid_level``
+     - ``test=credits``, ``test=grants``, ``test=paid_level``,
+       ``test=other_level``
      - fixed in the RTL
    * - T4
      - A chunk whose header context is corrupted and whose CRC fails is charged

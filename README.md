@@ -111,7 +111,7 @@ Open:
   values, pass, and `make four-state` (known control outputs after reset)
   passes. The RTL is frozen, so the register is not given a reset.
 - Mutant survivors with no test, in the draws of the bench, coverage and
-  mutants runs of `f3e06f1` after the release (below). None can be told apart
+  mutants runs of `d9678d1` after the release (below). None can be told apart
   from the design at the pins within the specification: slice 6 (the boundary
   clock gate's enable stuck open, which changes only the first edge after
   power-up), 12 and control 96 and 99 (the bank hit and host push registers,
@@ -125,11 +125,6 @@ Open:
   an arrival bids, by reading the RTL). Each was applied by hand to a copy of
   the RTL and passed every bench run, also random host bubbles on four contexts
   and ten core resets in mid-traffic (runs not kept in the bench).
-- The release run's own top survivor 31, context 7's flag for three chunks of
-  ring credit in the ready list stuck at 0, is not in the draw of `f3e06f1`.
-  Applied by hand to a copy of the RTL of `f3e06f1`, it passes every bench run,
-  so it has no test yet. A lap entry needs that level in the cycle after a ring
-  grant of another context (interface, Credits and egress queue).
 - The specification leaves open what happens to a disabled context's waiting
   deliveries, forwards and map records, the order in which the pending kinds
   are served and where that order starts after reset, and what the register ring
@@ -155,14 +150,23 @@ machine was loaded.
 
 ## After the release
 
-Two bench changes came after the release commit, with no change to the design.
+Three bench changes came after the release commit, with no change to the design.
 `paid_level` now judges the lap entry of every context on its own four-chunk
 ring credit level, and fails on a copy of the RTL with any one context's level
-stuck at 0 (release 1.0's top survivor was context 7's). `counters` follows `parse` and delivers 512 chunks
-on context 7 with no new enable, so bit 9 of the context's delivered count is
-read, which catches the scheduler's control survivor 104. The sign-off command's
-bench, coverage and mutants checks of every level then passed on `f3e06f1`
-(`--only bench,coverage,mutants`):
+stuck at 0 (release 1.0's top survivor was context 7's). `counters` follows
+`parse` and delivers 512 chunks on context 7 with no new enable, so bit 9 of the
+context's delivered count is read, which catches the scheduler's control survivor 104. `other_level`
+follows `resets` and judges, for every context, a lap entry that arrives in the
+cycle after another context's ring grant: on exactly 27 ring credits it must be
+granted at once, on 26 it must be passed over (interface, Credits and egress
+queue). It fails on a copy of the RTL with the release run's top survivor 31
+(context 7's flag for three chunks of ring credit stuck at 0) and on the same
+change for context 3. It does not judge a credit arriving in the decision cycle,
+an entry already waiting in the ready list, or continues at their own
+boundary. The sign-off command's bench, coverage and mutants checks of every
+level then passed on `d9678d1` (`--only bench,coverage,mutants`), with the same
+figures as on `f3e06f1` before `other_level`, since neither draw held the
+release run's survivor 31:
 
 | figure | slice | scheduler | top |
 |---|---|---|---|
