@@ -34,11 +34,20 @@ for {set bit 0} {$bit < 512} {incr bit} {
     -location [list $die_width [pin_height $east "w_in\[$bit\]"]] -force_to_die_boundary
 }
 
+# clock pin
+# The core clock enters at the middle of the north edge, where the trunk starts that feeds both
+# ends of the strip. Left to the pin placer, it sat 194 um from the west end, and the port
+# registers of the host column arrived 20 ps before their mean.
+set die_height [ord::dbu_to_microns [$die dy]]
+place_pin -pin_name clk -layer [lindex $::env(PIN_LAYER_V) 0] -location [list [expr {$die_width / 2}] $die_height] \
+  -force_to_die_boundary
+
 # the rest of each interface on its edge
 set edges [dict create left {} right {} top {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(ring_rx_data|ring_tx_data|host_out_tdata|host_in_tdata)\[} $name]} {
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk" ||
+      [regexp {^(ring_rx_data|ring_tx_data|host_out_tdata|host_in_tdata)\[} $name]} {
     continue
   }
   if {[string match ring_* $name]} {
