@@ -59,6 +59,12 @@ repair_routed_timing -rounds $env(ECO_ROUNDS) -setup_margin $setup_margin -hold_
   -repair_args [list -skip_size_down -copy_registers off] -hold_args [list -skip_size_down] \
   -route_args [list -droute_end_iter 30]
 
+# The repair places its buffers freely, so new cells on the bus end nets go back into their
+# columns here, with their nets routed again.
+if {[info exists env(BUS_END_COLUMNS)]} {
+  source $env(FLOW_SCRIPTS)/bus_end_eco.tcl
+}
+
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min

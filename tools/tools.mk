@@ -42,7 +42,7 @@ flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIO
 
 # Hooks of the routing stage kept here, since they use laypnr's own commands: the top's control
 # nets on their layers, which its config.mk names through TOOL_SCRIPTS.
-flow_route_hooks.azulene_cce := tools/control_layers.tcl
+flow_route_hooks.azulene_cce := tools/control_layers.tcl flow/common/bus_end_eco.tcl
 
 # The stock flow, one stage at a time.
 flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
