@@ -209,7 +209,10 @@ module cce_host_tx
                    && !read_mask[read_offset]
                    && read_distance < 4'd8;
 
-  assign mask_next      = read_mask | ({3'b000, read_issue} << read_offset);
+  // The offset comes from read_phase, which has no reset, so it is decoded only
+  // with a read. A zero shifted by an unknown offset is unknown in every bit,
+  // which held the mask unknown from reset on in a four-state simulation.
+  assign mask_next      = read_mask | (read_issue ? 4'b0001 << read_offset : 4'b0000);
   assign group_complete = read_valid && ((mask_next & needed_mask) == needed_mask);
   assign chunk_complete = group_complete && (read_group || !read_last_flit[2]);
 
