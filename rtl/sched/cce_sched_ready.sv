@@ -184,11 +184,15 @@ module cce_sched_ready
   // A ring grant is registered in paid and taken off its context's count at the
   // next edge. While paid is set the count still holds those nine credits, so the
   // flags are read one chunk higher. Disabling a context zeroes its count, because
-  // its ring order may change before it is enabled again.
+  // its ring order may change before it is enabled again. A grant in the cycle of
+  // a disable, or of a fall of eg_up, spent credits that the zeroing has already
+  // taken, so its payment is dropped in the next cycle rather than taken from the
+  // new count.
   logic [CONTEXTS-1:0][CREDIT_W-1:0]   ring_credit;
   logic [CONTEXTS-1:0][RING_FLAGS-1:0] ring_at;
   logic [CONTEXTS-1:0]                 paid;
   logic [CONTEXTS-1:0]                 enabled_q;
+  logic [CONTEXTS-1:0]                 zeroed;
   logic [CONTEXTS-1:0]                 ring_in;
   logic [CONTEXTS-1:0]                 ring_one;
   logic [CONTEXTS-1:0]                 ring_two;
@@ -216,7 +220,7 @@ module cce_sched_ready
       if (~eg_up | (enabled_q[c] & ~ctx_enabled[c])) begin
         ring_next[c] = '0;
       end else begin
-        ring_next[c] = ring_credit[c] + CREDIT_W'(ring_in[c]) - (paid[c] ? CREDIT_W'(ONE_CHUNK) : '0);
+        ring_next[c] = ring_credit[c] + CREDIT_W'(ring_in[c]) - ((paid[c] & ~zeroed[c]) ? CREDIT_W'(ONE_CHUNK) : '0);
       end
       for (int n = 0; n < RING_FLAGS; n++) begin
         ring_at_next[c][n] = ring_next[c] >= CREDIT_W'(RING_LEVEL[n]);
@@ -319,6 +323,7 @@ module cce_sched_ready
       ring_at <= '0;
       paid <= '0;
       enabled_q <= '0;
+      zeroed <= '0;
       txq_space <= QUEUE_W'(TXQ_DEPTH);
       hxq_space <= QUEUE_W'(HXQ_DEPTH);
       deliver_ok <= 1'b1;
@@ -332,6 +337,7 @@ module cce_sched_ready
       ring_at <= ring_at_next;
       paid <= paid_next;
       enabled_q <= ctx_enabled;
+      zeroed <= {CONTEXTS{~eg_up}} | (enabled_q & ~ctx_enabled);
       txq_space <= (grant_scatter | grant_ring) ? txq_plus - QUEUE_W'(1) : txq_plus;
       hxq_space <= grant_deliver ? hxq_plus - QUEUE_W'(1) : hxq_plus;
       deliver_ok <= deliver_ok_next;
