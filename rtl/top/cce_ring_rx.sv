@@ -552,9 +552,11 @@ module cce_ring_rx
   assign enable_fall = ~rx_ctx_enabled & enabled_q;
 
   // round robin from the context after the last one served
+  // A context in the cycle of its disable starts no train, because the abort only
+  // covers the train already under way.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      waiting_any[c] = waiting[c] != 3'd0;
+      waiting_any[c] = waiting[c] != 3'd0 && !enable_fall[c];
     end
     pick_found = |waiting_any;
     pick_ctx = turn;
