@@ -947,4 +947,30 @@ waiting arrival                           back-to-back cycles bring an arrival a
                                           holding register. A bad end now removes its
                                           waiting arrival, so a chunk cut short needs no map
                                           write, and the queues are sized in Scheduler.
+Host delivery's read mask decoded only    In a four-state simulation of traffic on the RTL
+with a read                               no delivery left ``host_out``. The mask shifted a
+                                          zero by the phase of the chunk being read, a
+                                          register without a reset, and an unknown shift
+                                          made every bit unknown from the first edge after
+                                          reset. Two-state behaviour is unchanged. The
+                                          project check ``make four-state-traffic`` runs
+                                          seven bench runs in four states.
+A ring credit payment in the cycle after  Tracing the disable rules (interface, Context
+a disable or a fall of ``ring_tx_up`` is  enable and disable) through the ready list showed
+dropped (``zeroed``)                      that a continue or lap entry granted in the cycle
+                                          of its context's disable paid its nine credits
+                                          from the count that the disable had just
+                                          zeroed. The 10-bit count wrapped to 1015 in a
+                                          simulation of the ready list alone, and the
+                                          context's forwards would have left without credit.
+                                          The bench run ``test=disable_grant`` judges it at
+                                          the pins.
+No credit train starts for a context in   The same trace showed that a train loaded for a
+the cycle of its disable                  context in the cycle of its disable escaped the
+                                          abort, which looks only at the train under way.
+                                          Its nine pulses went out after the disable while
+                                          the slot stayed set aside and was advertised again
+                                          at the next enable, so the predecessor would have
+                                          held nine credits more than the pool has slots.
+                                          The bench run ``test=disable_train`` judges it.
 ========================================  ==================================================
