@@ -90,10 +90,10 @@ chunk's own context keep a free buffer on each context's ring.
 On ingress the engine advertises nine pulses in nine consecutive cycles for
 every slot it sets aside, one slot at a time on each credit wire. When ring
 slots of several contexts wait to be advertised, the contexts take turns in
-ascending order from the one after the last served. The engine sets at most
-four slots of each pool aside at once, so the transport engine holds at most 36
-scatter credits and 36 ring credits of each context, 324 in all. No credit is
-returned while ``ring_rx_up`` is low.
+ascending order from the one after the last served, starting at context 0 after
+a core reset. The engine sets at most four slots of each pool aside at once, so
+the transport engine holds at most 36 scatter credits and 36 ring credits of
+each context, 324 in all. No credit is returned while ``ring_rx_up`` is low.
 
 A ring pool is advertised only while its context is enabled. Slots are set
 aside for it all the same, and when the context is enabled every slot then set
@@ -213,6 +213,17 @@ address  [15:0]     register word address
 data     [31:0]     write data, or read data on the way back
 =======  =========  ===========================================================
 
+An address beat that no data beat follows (``cfg_in_valid`` high for one cycle
+and low in the next) is a frame without its data beat. A node that would pass
+the frame on passes the lone beat in the same way, with the hop count less one
+where that applies, so ``cfg_out_valid`` is high for one cycle, one cycle after
+the beat was on ``cfg_in``, and nothing follows it. A node that would serve the
+frame drops it. No register is accessed and nothing is sent on ``cfg_out``, so
+the ring master gets no answer and must send the frame again. Either way the
+node waits for a new frame again from the next cycle on, so an address beat
+two cycles after the lone one, or later, starts a frame that is served or passed
+as usual.
+
 Registers
 ~~~~~~~~~
 
@@ -248,6 +259,84 @@ status bit 1 falls. The map states are 0 empty, 1 receiving, 2 stored, 3 bad and
 
 A frame for an address that holds no register is answered with status 2. A write
 to a read-only register has no effect and is answered with status 0.
+
+.. _context-enable:
+
+Context enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing 0 to the enable bit disables the context. The disable stops new work of
+the context but cancels none that already exists. The core has taken the disable
+before the frame's answer leaves the node, at least three ``cfg_clk`` cycles
+earlier. A testbench can therefore treat every chunk whose head reaches
+``ring_rx`` after the answer's address beat has left ``cfg_out`` as arriving on
+a disabled context, and every chunk whose tail reached ``ring_rx`` before the
+frame's address beat reached ``cfg_in`` as received while it was enabled. For a
+chunk between these two points either outcome is allowed. After the disable:
+
+===================================  =============================================================
+work of the context                  outcome
+===================================  =============================================================
+a ring chunk whose head arrives      fails the parse check. It is stored and dropped as bad,
+                                     counted in the context's errors and neither forwarded nor
+                                     delivered. The pool's set-aside slots are kept through the
+                                     disable, so the credits that the transport engine still
+                                     holds bring at most four such chunks into the ring pool. A
+                                     head with no slot set aside is dropped and counted in
+                                     register 0x0002.
+a chunk whose head came before the   not delivered and not counted as an error. A forward that it
+disable and whose tail comes after   bid for before the disable is kept, as below.
+a delivery already waiting           delivered on ``host_out`` as usual and counted in register
+                                     +4, with the error bit as usual
+a scatter already waiting (root)     sent when scatter credits allow, and counted in register +5
+a lap entry or continue already      kept. The ring credit count of the context is zeroed, and
+waiting                              credits received on ``ring_tx_credit`` after the disable are
+                                     counted again. The forward is sent once 9 (continue) or 18
+                                     (lap entry) of them have come, to the successor address held
+                                     in register +2 at that time. Until then it keeps its slot and
+                                     its list entry, if necessary until a core reset. A forward
+                                     granted in the cycle of the disable, on credits held before
+                                     it, is sent, and its credits are not taken from the new
+                                     count.
+a host message under way             its beats are taken up to ``host_in_tlast`` as usual. Every
+                                     chunk completed after the disable is dropped without a count
+                                     and adds nothing to register +5, and the chunk numbering and
+                                     the closed bit stay as they are.
+a host message that starts           taken and dropped, and counted once in the errors
+a slot that is freed                 freed as usual. A ring slot goes back to its pool and stays
+                                     set aside, but is not advertised.
+ring credits on ``ring_rx_credit``   a train of the context under way is cut short, and no train
+                                     of the context starts in the cycle of the disable or after
+                                     it, so no pulse of the context comes after the frame's
+                                     answer. A slot whose train was cut short or never started
+                                     stays set aside and is advertised at the next enable.
+ownership map                        an event that reaches the map after the disable is not
+                                     recorded. The entries keep what they held and can be read.
+registers +3 to +5                   keep their values and go on counting the work above until
+                                     the next enable clears them
+===================================  =============================================================
+
+Writing 1 to the enable bit starts the clear at once, and clears the counters,
+the message state and the pending error bit in the same cycle. The clear writes
+four map entries every other cycle, so it takes at least 64 cycles, and longer
+while the map is busy. During the clear the context counts as disabled, so a
+ring chunk or host message of the context that arrives then is dropped and
+counted in the errors that the enable has just cleared. Writing 1 to a context
+that is enabled disables it for the length of the clear, with the outcomes
+above. When the clear ends, every slot that its ring pool then holds is
+advertised (36 pulses at most). The ring credit count holds whatever was
+received since the disable.
+
+Work kept from before the disable is still served after the enable, and counts
+in the new counters. A kept delivery comes out with its old chunk index, and a
+kept forward carries its old chunk to the successor, which takes it as a chunk
+of the new broadcast. The end of such a chunk, or the release of its slot,
+after the clear writes its state into the map entry of its chunk index. A host
+message still under way when the clear ends goes on as the new message, and its
+chunks completed after the clear are numbered from 0. Software therefore
+disables a context only when no work of it waits, as the sequences in
+:doc:`integration` ensure, and the DMA ends a message before the context is
+enabled again.
 
 Contention and order
 --------------------
@@ -325,12 +414,33 @@ Ready list
 
 The list's entries are reserved by group. Delivery, scatter and lap entry are
 one group each, and the continues of each context are a group of their own, 11
-groups in all. Each group has two entries that no other group may fill. When a
-group finds no free entry, its work waits in the pending bitmap of its kind,
-and it enters the list lowest slot first as entries free up. Pending continues
-are taken round robin instead, from the slot after the last one tried, and one
-whose context's group may not take an entry waits for its next turn. Pending
-work is therefore not granted in arrival order.
+groups in all. Each group has two entries that no other group may fill.
+
+At most one piece of work enters the list per cycle, and new work comes first:
+a forward that lost its bid, then a root chunk's scatter or lap entry, then a
+delivery. New work whose group may not take an entry, or that loses the cycle to
+other new work, waits in the pending bitmap of its kind. In a cycle without new
+work a pending piece enters. The pending kinds take turns in the order delivery,
+scatter, lap entry, continue, from the kind after the last one taken, and a
+kind is passed over while its bitmap is empty or, for the first three, while its
+group may not take an entry. Within a kind the lowest slot goes first. Pending
+continues are taken in ascending slot order from the slot after the last one
+taken, wrapping to slot 0, and one whose context's group may not take an entry
+goes back to its bitmap until its next turn. After a core reset the turn starts
+at delivery and the continues at slot 0. Pending work is therefore not granted
+in arrival order.
+
+When entries free up depends on the pick, so a testbench cannot rely on the
+order of the kinds. It can rely on this: a kind whose group admits it enters
+within four turns, a pending continue whose group admits it enters within one
+round of the pending continues of the other contexts, and pending work is lost
+only as the forward of a chunk that ends bad. Within one kind the order can be
+checked. For example, at a non-root peer with ``host_out_tready`` held low,
+the delivery queue takes four grants and the list about twelve more deliveries,
+and the chunks that end after that wait in the bitmap. When ``host_out_tready``
+rises and no other chunk arrives, ``host_out`` carries the granted and listed
+deliveries in the order their chunks ended, and then the waiting ones in
+ascending slot order. The slot of each chunk is read from its map entry.
 
 The continues need a group for each context because the continues of one
 context all wait for the same ring credits. If the continues of another context
