@@ -5,7 +5,7 @@ CHECKS_BUILD := $(CURDIR)/build/own_checks
 CHECKS_TIMEOUT := 900
 CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
 
-.PHONY: four-state four-state-rtl scan-shift
+.PHONY: four-state four-state-rtl four-state-traffic scan-shift
 
 # kit cell models
 # The kit models only the RVT cells, and the other thresholds behave the same, so the
@@ -58,6 +58,37 @@ four-state-$(1): $$(four_state_files.$(1)) $(FOUR_STATE_BENCH)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call four_state_level,$(level))))
+
+# four-state traffic simulation
+# Bench runs of the RTL in four states, from an unknown start. Poppy ends with 0 when the bench
+# prints BENCH FAIL, so every log must also end its run with BENCH PASS. head_storm and paid_level
+# are left out: a forward that is cut short is sent in full from bank rows that were never
+# written, and the bench cannot check the inverted CRC of an unknown payload.
+FOUR_STATE_TRAFFIC_RUNS := parse workload registers contexts latency credits resets
+four_state_traffic.parse := +test=parse +seed=3 +then=counters
+four_state_traffic.workload := +test=workload +seed=1
+four_state_traffic.registers := +test=registers +seed=10
+four_state_traffic.contexts := +test=contexts +seed=5
+four_state_traffic.latency := +test=latency +seed=1 +then=slot_fill
+four_state_traffic.credits := +test=credits +seed=6 +then=stall
+four_state_traffic.resets := +test=resets +seed=8 +then=other_level
+FOUR_STATE_TRAFFIC_BENCH = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(b["top"], *b["files"])')
+
+four-state-traffic: $(foreach run,$(FOUR_STATE_TRAFFIC_RUNS),four-state-traffic-$(run))
+
+define four_state_traffic_run
+.PHONY: four-state-traffic-$(1)
+four-state-traffic-$(1):
+	@mkdir -p $(CHECKS_BUILD)/four_state_traffic
+	@bench="$$(FOUR_STATE_TRAFFIC_BENCH)"; set -- $$$$bench; top=$$$$1; shift; \
+	log=$(CHECKS_BUILD)/four_state_traffic/$(1).log; \
+	$$(CHECKS_SIM) --top $$$$top $$(FOUR_STATE_RTL) "$$$$@" $$(four_state_traffic.$(1)) > $$$$log 2>&1; status=$$$$?; \
+	grep -E '^(run |BENCH )' $$$$log | tail -10; \
+	if [ $$$$status -ne 0 ] || grep -q '^BENCH FAIL' $$$$log || ! grep -q '^BENCH PASS$$$$' $$$$log; then \
+	  echo "four-state traffic $(1) failed (exit $$$$status), see $$$$log"; exit 1; fi
+endef
+
+$(foreach run,$(FOUR_STATE_TRAFFIC_RUNS),$(eval $(call four_state_traffic_run,$(run))))
 
 # scan shift simulation
 # The netlist is written from the placed database (SCAN_STAGE, the final one in make signoff),
