@@ -387,6 +387,8 @@ module azulene_cce_tb;
   // and the transport engine counts it only while it has the context set up.
   bit ring_ingress_open [CONTEXTS];
   bit ring_egress_open [CONTEXTS];
+  realtime ring_credit_launch [CONTEXTS];
+  int ring_credit_pulses [CONTEXTS];
 
   function automatic int pool_of(logic cls, int ctx);
     return cls == CLASS_SCATTER ? 0 : 1 + ctx;
@@ -448,6 +450,8 @@ module azulene_cce_tb;
       if ($isunknown(ring_rx_credit_ctx)) begin
         fail("ring_rx_credit_ctx unknown with a ring credit");
       end else begin
+        ring_credit_launch[int'(ring_rx_credit_ctx)] = $realtime - period_ns / 2.0;
+        ring_credit_pulses[int'(ring_rx_credit_ctx)]++;
         add_ingress_credit(1 + int'(ring_rx_credit_ctx));
       end
     end
@@ -552,11 +556,12 @@ module azulene_cce_tb;
   int tx_latency_max = -1;
   int tx_chunks_class [2] = '{0, 0};
 
-  // The partner's buffer has 36 flits for each pool, drained one flit every
-  // egress_drain_every cycles. A budget of -1 grants all its free space, and any
+  // The partner's buffer has egress_room flits for each pool (36 unless a run
+  // asks for more), drained one flit every egress_drain_every cycles. A budget of -1 grants all its free space, and any
   // other value grants that many more credits.
   bit egress_up_request = 1;
   int egress_budget [CREDIT_POOLS];
+  int egress_room [CREDIT_POOLS];
   int egress_outstanding [CREDIT_POOLS];
   int egress_occupancy [CREDIT_POOLS];
   int egress_drain_every [CREDIT_POOLS];
@@ -685,7 +690,7 @@ module azulene_cce_tb;
     pool = pool_of(cls, int'(ring_tx_ctx));
     if (egress_outstanding[pool] <= 0) begin
       fail($sformatf("pool %0d flit sent with no credit, the partner's %0d-flit buffer overflows", pool,
-                     EGRESS_BUFFER));
+                     egress_room[pool]));
     end else begin
       egress_outstanding[pool]--;
     end
@@ -745,7 +750,7 @@ module azulene_cce_tb;
 
   function automatic bit egress_may_credit(int pool);
     return (pool == 0 || ring_egress_open[pool - 1]) && egress_budget[pool] != 0
-           && egress_occupancy[pool] + egress_outstanding[pool] < EGRESS_BUFFER;
+           && egress_occupancy[pool] + egress_outstanding[pool] < egress_room[pool];
   endfunction
 
   function automatic void egress_grant(int pool);
@@ -1160,6 +1165,12 @@ module azulene_cce_tb;
     logic [31:0] back_data;
     bit lost;
     bit done;
+    bit lone;
+    int lone_steps;
+    int back_step;
+    longint launch_cycle;
+    longint answer_cycle;
+    realtime answer_time;
   endclass
 
   CfgRequest cfg_requests [$];
@@ -1172,17 +1183,36 @@ module azulene_cce_tb;
   logic [31:0] cfg_out_last = '0;
   bit cfg_out_known = 0;
 
+  // A lone address beat that the node passes on leaves it at the edge after the
+  // one that took it, so the master sees it one falling edge after the lone
+  // request has ended, when the next frame may already be starting.
+  CfgRequest cfg_lone_request;
+  bit cfg_lone_open = 0;
+  bit cfg_lone_beat = 0;
+
   always @(negedge cfg_clk) begin
     if (engines_on) begin
       cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
       if (cfg_low_edges >= RESET_SETTLE && cfg_out_valid !== 1'b0) begin
         fail("cfg_out_valid high during the register ring reset");
       end
+      cfg_lone_beat = 0;
+      if (cfg_lone_open) begin
+        cfg_lone_open = 0;
+        if (cfg_out_valid === 1'b1 && cfg_rst_n) begin
+          cfg_lone_request.back_address = cfg_out_data;
+          cfg_lone_request.back_step = cfg_lone_request.lone_steps + 1;
+          cfg_lone_request.answer_cycle = cycle;
+          cfg_lone_request.lost = 0;
+          cfg_lone_beat = 1;
+        end
+        cfg_lone_request.done = 1;
+      end
       cfg_out_run = (cfg_out_valid && cfg_rst_n) ? cfg_out_run + 1 : 0;
       if (cfg_out_run > 2) begin
         fail("cfg_out_valid high for more than the two beats of a frame");
       end
-      if (cfg_out_valid && !cfg_active && cfg_rst_n) begin
+      if (cfg_out_valid && !cfg_active && cfg_rst_n && !cfg_lone_beat) begin
         fail("frame on cfg_out with none on the ring");
       end
 
@@ -1217,25 +1247,43 @@ module azulene_cce_tb;
         cfg_active = 0;
       end
       if (cfg_active) begin
-        if (cfg_returned == 1) begin
+        // a lone address beat that is passed on comes back with nothing after it
+        if (cfg_returned == 1 && cfg_current.lone) begin
+          if (cfg_out_valid) begin
+            fail($sformatf("cfg_out_valid high again after the lone address beat %08h", cfg_current.back_address));
+          end
+        end else if (cfg_returned == 1) begin
           cfg_current.back_data = cfg_out_data;
           cfg_returned = 2;
           if (!cfg_out_valid) begin
             fail("frame came back with no data beat");
           end
-        end else if (cfg_returned == 0 && cfg_out_valid) begin
+        end else if (cfg_returned == 0 && cfg_out_valid && !cfg_lone_beat) begin
           cfg_current.back_address = cfg_out_data;
+          cfg_current.back_step = cfg_step;
+          cfg_current.answer_time = $realtime - CFG_PERIOD_NS / 2.0;
+          cfg_current.answer_cycle = cycle;
           cfg_returned = 1;
         end
         if (cfg_step == 0) begin
           cfg_in_valid = 1'b1;
           cfg_in_data = cfg_current.address_beat;
-        end else if (cfg_step == 1) begin
+          cfg_current.launch_cycle = cycle;
+        end else if (cfg_step == 1 && !cfg_current.lone) begin
           cfg_in_valid = 1'b1;
           cfg_in_data = cfg_current.data_beat;
         end
         cfg_step++;
-        if (cfg_returned == 2 || cfg_step > CFG_TIMEOUT) begin
+        if (cfg_current.lone && cfg_step > cfg_current.lone_steps) begin
+          cfg_current.lost = cfg_returned == 0;
+          if (cfg_returned == 0) begin
+            cfg_lone_request = cfg_current;
+            cfg_lone_open = 1;
+          end else begin
+            cfg_current.done = 1;
+          end
+          cfg_active = 0;
+        end else if (cfg_returned == 2 || cfg_step > CFG_TIMEOUT) begin
           cfg_current.lost = cfg_returned != 2;
           cfg_current.done = 1;
           cfg_active = 0;
@@ -1262,6 +1310,7 @@ module azulene_cce_tb;
       request.back_data = '0;
       request.lost = 0;
       request.done = 0;
+      request.lone = 0;
       cfg_requests.push_back(request);
       while (!request.done) begin
         @(negedge cfg_clk);
@@ -1558,15 +1607,25 @@ module azulene_cce_tb;
     end
   endfunction
 
-  // A second run named by +then starts where the first one ends, so that two short
-  // runs share one of the bench's entries.
+  // Runs named by +then (a comma-separated list) start one after the other where
+  // the run before ends, so that several short runs share one of the bench's entries.
   string follow_name = "";
-  bit follow_go = 0;
+  string run_chain [$];
+  int run_index = 0;
+
+  function automatic int chain_position(string name);
+    foreach (run_chain[i]) begin
+      if (run_chain[i] == name) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
 
   task automatic finish_run();
-    if (follow_name != "" && !follow_go) begin
-      test_name = follow_name;
-      follow_go = 1;
+    if (run_index + 1 < run_chain.size()) begin
+      run_index++;
+      test_name = run_chain[run_index];
       return;
     end
     if (failures == 0) begin
@@ -1618,9 +1677,28 @@ module azulene_cce_tb;
     if (!$value$plusargs("then=%s", follow_name)) begin
       follow_name = "";
     end
+    run_chain.push_back(test_name);
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i < follow_name.len(); i++) begin
+        if (follow_name[i] == 8'h2C) begin
+          run_chain.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(follow_name[i])};
+        end
+      end
+      if (name.len() > 0) begin
+        run_chain.push_back(name);
+      end
+    end
     verbose = $test$plusargs("verbose");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-    watchdog_us = watchdog_limit_us(test_name) + (follow_name != "" ? watchdog_limit_us(follow_name) : 0.0);
+    watchdog_us = 0.0;
+    foreach (run_chain[i]) begin
+      watchdog_us += watchdog_limit_us(run_chain[i]);
+    end
     model = new();
     for (int c = 0; c < CONTEXTS; c++) begin
       root_position[c] = -1;
@@ -1629,20 +1707,23 @@ module azulene_cce_tb;
     set_egress_budget(-1, -1);
     foreach (egress_drain_every[pool]) begin
       egress_drain_every[pool] = 1;
+      egress_room[pool] = EGRESS_BUFFER;
     end
     engines_on = 1;
     fork
       begin
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: the run is still going after %0.0f us", watchdog_us));
-        follow_name = "";
+        run_index = run_chain.size() - 1;
         finish_run();
       end
     join_none
-    if (!known_test(test_name) || (follow_name != "" && !known_test(follow_name))) begin
-      fail($sformatf("no run named '%s'", known_test(test_name) ? follow_name : test_name));
-      follow_name = "";
-      finish_run();
+    foreach (run_chain[i]) begin
+      if (!known_test(run_chain[i])) begin
+        fail($sformatf("no run named '%s'", run_chain[i]));
+        run_index = run_chain.size() - 1;
+        finish_run();
+      end
     end
     $display("run %s%s, seed %0d, clk %0.3f ns", test_name, follow_name != "" ? {" then ", follow_name} : "", seed,
              period_ns);

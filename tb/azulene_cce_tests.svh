@@ -2150,12 +2150,701 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Context disable: shared steps
+
+  // One register frame queued for the master, which launches it at the next
+  // falling edge of cfg_clk once the ring is free.
+  function automatic CfgRequest queue_frame(logic [31:0] address, logic [31:0] data, bit lone, int lone_steps);
+    CfgRequest request = new();
+    request.address_beat = address;
+    request.data_beat = data;
+    request.back_address = '0;
+    request.back_data = '0;
+    request.lost = 0;
+    request.done = 0;
+    request.lone = lone;
+    request.lone_steps = lone_steps;
+    request.back_step = -1;
+    cfg_requests.push_back(request);
+    return request;
+  endfunction
+
+  task automatic wait_frame(CfgRequest request);
+    while (!request.done) begin
+      @(negedge cfg_clk);
+    end
+  endtask
+
+  // the write of 0 to the enable bit, with the status it must come back with
+  task automatic check_disable_answer(CfgRequest request, int c, string phase);
+    if (request.lost || request.back_address != {1'b1, 1'b1, 2'b00, 4'd0, 8'h00, 16'(context_register(c, 0))}) begin
+      fail($sformatf("%s: disable of context %0d came back as %08h (lost %0d)", phase, c, request.back_address,
+                     request.lost));
+    end
+  endtask
+
+  // the disable as software sends it, with the transport engine left as it is
+  task automatic disable_only(int c, string phase);
+    CfgRequest request = queue_frame(address_beat(1, context_register(c, 0), 0), {30'h0, model.root[c], 1'b0}, 0, 0);
+    wait_frame(request);
+    check_disable_answer(request, c, phase);
+    model.disable_context(c);
+    reg_expect(context_register(c, 3), 32'h1, 32'h0, $sformatf("%s: context %0d disabled", phase, c));
+  endtask
+
+  // A falling edge of cfg_clk late in the low half of a clk cycle, clear of the
+  // bench's own edge, with the next rising edge of cfg_clk early in a clk cycle.
+  // A frame launched a fixed number of cfg_clk cycles after it crosses into clk
+  // with the same delay every time, so a sweep of clk offsets against it moves
+  // in single cycles.
+  // The edge is also taken in a given clk cycle modulo four, which moves the
+  // disable by single cycles against the bank rotation that egress keeps to.
+  task automatic align_cfg_phase(int lane);
+    realtime phase;
+    do begin
+      @(negedge cfg_clk);
+      phase = $realtime - period_ns / 2.0;
+      while (phase >= period_ns) begin
+        phase -= period_ns;
+      end
+    end while (phase < 0.65 * period_ns || phase >= 0.75 * period_ns || cycle % 4 != lane);
+  endtask
+
+  task automatic wait_egress_idle(int calm_cycles, int limit, string phase);
+    int waited = 0;
+    int calm = 0;
+    while (calm < calm_cycles) begin
+      @(posedge clk);
+      waited++;
+      calm = (ring_tx_valid || tx_open) ? 0 : calm + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s: ring egress still busy after %0d cycles", phase, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int chunks_sent_since(int c, int first);
+    int count = 0;
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (header_ctx(tx_log[i].header) == c) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // A context disabled while its forwards are granted back to back
+
+  localparam int GRANT_OFFSETS = 18;
+  localparam int GRANT_STOCK = 8;
+  localparam int GRANT_WAITING = 11;
+  localparam int GRANT_SCATTERS = 12;
+
+  // Twelve scatters of the root context fill their group and the shared entries
+  // of the ready list, and eleven continues of the judged context wait behind
+  // them, both without credit. Scatter credit then flows freely, and the judged
+  // context gets 72 ring credits at once. Its continues take the egress queue
+  // only while the older scatters lack credit, which ends once scatter credit
+  // has piled up. After the last scatter its continues are granted back to back
+  // as entries free, on credits that are all held, so the grant cycles do not
+  // follow credit pulses. The disable then lands at a swept offset from those
+  // grants, and no ring credit of the context moves until the queue has drained.
+  task automatic grant_offset(int r, int c, int offset, int frame_edges, int message);
+    RingJob continues [$];
+    CfgRequest request;
+    int first = tx_log.size();
+    int sent;
+    int left;
+    int count_before;
+    longint release_cycle;
+    string phase = $sformatf("disable at offset %0d", offset);
+
+    set_egress_budget(0, 0);
+    restart_egress_link();
+    host_queue.push_back(host_message(r, GRANT_SCATTERS * CHUNK_BYTES, message, 0, 0));
+    wait_host_taken(2000, phase);
+    continue_chunks(c, 1, GRANT_WAITING, message, continues);
+    foreach (continues[i]) begin
+      rx_jobs.push_back(continues[i]);
+    end
+    wait_delivered(c, 2000, phase);
+    wait_cycles(30);
+    if (model.tx_required_for(c) != GRANT_WAITING || model.tx_required_for(r) != GRANT_SCATTERS) begin
+      fail($sformatf("%s: %0d continues and %0d scatters wait, expected %0d and %0d", phase, model.tx_required_for(c),
+                     model.tx_required_for(r), GRANT_WAITING, GRANT_SCATTERS));
+    end
+
+    egress_room[0] = 1023;
+    egress_room[1 + c] = 1023;
+    align_cfg_phase(offset % 4);
+    fork
+      begin
+        wait_cycles(offset + 1);
+        release_cycle = cycle;
+        egress_budget[0] = -1;
+        egress_budget[1 + c] = GRANT_STOCK * FLITS_PER_CHUNK;
+      end
+      begin
+        repeat (frame_edges) @(negedge cfg_clk);
+        request = queue_frame(address_beat(1, context_register(c, 0), 0), {30'h0, model.root[c], 1'b0}, 0, 0);
+      end
+    join
+    wait_frame(request);
+    check_disable_answer(request, c, phase);
+    model.disable_context(c);
+    if (egress_budget[1 + c] != 0) begin
+      fail($sformatf("%s: %0d credits of the stock still ungiven at the answer", phase, egress_budget[1 + c]));
+    end
+
+    // Every grant made on the stock has left once egress has been idle a while.
+    wait_egress_idle(60, 2000, phase);
+    sent = chunks_sent_since(c, first);
+    left = model.tx_required_for(c);
+    $display("%s: frame launched %0d cycles after the release, answer in cycle %0d, %0d continues sent, %0d waiting",
+             phase, request.launch_cycle - release_cycle, cycle, sent, left);
+    if (sent > GRANT_STOCK) begin
+      fail($sformatf("%s: %0d continues left on %0d credits", phase, sent, GRANT_STOCK * FLITS_PER_CHUNK));
+    end
+
+    // The disable zeroed the engine's count and nothing was given since, so the
+    // waiting continues are judged on new credit alone.
+    egress_outstanding[1 + c] = 0;
+    egress_room[1 + c] = EGRESS_BUFFER;
+    if (left > 0) begin
+      count_before = tx_log.size();
+      egress_budget[1 + c] = FLITS_PER_CHUNK - 1;
+      wait_cycles(60);
+      if (tx_log.size() != count_before || model.tx_required_for(c) != left) begin
+        fail($sformatf("%s: a continue left on 8 credits after the disable", phase));
+      end
+      egress_budget[1 + c] = 1;
+      wait_cycles(60);
+      if (model.tx_required_for(c) != left - 1) begin
+        fail($sformatf("%s: %0d continues left on 9 credits after the disable, expected 1", phase,
+                       left - model.tx_required_for(c)));
+      end
+    end
+    egress_budget[1 + c] = -1;
+    wait_forwarded(c, 2000, phase);
+    wait_forwarded(r, 2000, phase);
+    egress_room[0] = EGRESS_BUFFER;
+    check_counters(c, phase);
+
+    // a fresh start for the next offset
+    transport_forget_context(c);
+    enable_context(c);
+    enable_context(r);
+    set_egress_budget(-1, -1);
+    wait_quiet(3000, phase);
+  endtask
+
+  task automatic test_disable_grant();
+    int r = 0;
+    int c = 2;
+    RingJob jobs [$];
+    int lap_chunk = 15;
+    CfgRequest request;
+    bring_up();
+
+    // This peer is the last of 16, so the root's twelve chunks all scatter and
+    // the chunks of context 2 with owners 1 to 14 continue their lap here.
+    plan_ring(16, 15, 1);
+    program_context(r, 15);
+    program_context(c, 0);
+    read_baseline();
+
+    for (int offset = 0; offset < GRANT_OFFSETS; offset++) begin
+      grant_offset(r, c, offset, 26, 150 + offset);
+    end
+
+    // A lap entry and a continue wait with no credit held. After the disable the
+    // continue needs 9 new credits and the lap entry 18.
+    set_egress_budget(-1, 0);
+    restart_egress_link();
+    rx_jobs.push_back(forwarded_chunk(c, lap_chunk, 170));
+    rx_jobs.push_back(forwarded_chunk(c, lap_chunk + 2, 170));
+    wait_delivered(c, 2000, "lap entry after the disable");
+    wait_cycles(30);
+    disable_only(c, "lap entry after the disable");
+    egress_budget[1 + c] = FLITS_PER_CHUNK;
+    wait_cycles(60);
+    if (model.tx_required_for(c) != 1 || forward_head(c, lap_chunk + 2, 0) < 0) begin
+      fail("lap entry after the disable: 9 new credits did not let exactly the continue leave");
+    end
+    egress_budget[1 + c] = 2 * FLITS_PER_CHUNK - 1;
+    wait_cycles(80);
+    if (model.tx_required_for(c) != 1) begin
+      fail("lap entry after the disable: the lap entry left on 17 new credits");
+    end
+    egress_budget[1 + c] = 1;
+    wait_cycles(60);
+    if (model.tx_required_for(c) != 0) begin
+      fail("lap entry after the disable: the lap entry did not leave on 18 new credits");
+    end
+    set_egress_budget(-1, -1);
+    check_counters(c, "lap entry after the disable");
+    transport_forget_context(c);
+    enable_context(c);
+    wait_quiet(3000, "lap entry after the disable");
+    check_slots_and_strays("disable_grant");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A context disabled while its ring slots wait or are being advertised
+
+  localparam int TRAIN_OFFSETS = 20;
+
+  // Chunks of context c end their lap at its root, this peer, so each one only
+  // takes a slot of the ring pool, whose refill is advertised as a train of nine
+  // pulses. A chunk of context d between them makes a slot of c wait for the
+  // wire. The disable lands at a swept offset from these trains. A chunk whose
+  // head and tail straddle the frame may end either way, so those are not given
+  // to the model and their errors are bounded instead.
+  task automatic train_offset(int c, int d, int offset, int frame_edges, int chunk);
+    RingJob jobs [$];
+    CfgRequest request;
+    logic [31:0] value;
+    realtime latest;
+    int certain = 0;
+    int unsure = 0;
+    int pulses_before;
+    string phase = $sformatf("disable at offset %0d", offset);
+
+    jobs.push_back(forwarded_chunk(c, chunk, 180));
+    jobs.push_back(forwarded_chunk(d, chunk, 180));
+    jobs.push_back(forwarded_chunk(c, chunk + 4, 180));
+    jobs.push_back(forwarded_chunk(c, chunk + 8, 180));
+    jobs.push_back(forwarded_chunk(c, chunk + 12, 180));
+    foreach (jobs[i]) begin
+      jobs[i].to_model = jobs[i].ctx != c;
+    end
+
+    align_cfg_phase(offset % 4);
+    fork
+      begin
+        wait_cycles(offset + 1);
+        foreach (jobs[i]) begin
+          rx_jobs.push_back(jobs[i]);
+        end
+      end
+      begin
+        repeat (frame_edges) @(negedge cfg_clk);
+        request = queue_frame(address_beat(1, context_register(c, 0), 0), {30'h0, model.root[c], 1'b0}, 0, 0);
+      end
+    join
+    wait_frame(request);
+    check_disable_answer(request, c, phase);
+    model.disable_context(c);
+
+    // The core took the disable at least three cfg_clk cycles before the answer
+    // left, and no train of c starts from then on. One core cycle is allowed for
+    // a pulse registered in the cycle of the disable.
+    latest = request.answer_time - 3.0 * CFG_PERIOD_NS + period_ns;
+    if (ring_credit_launch[c] > latest) begin
+      fail($sformatf("%s: ring credit of context %0d launched at %0.3f ns, after the disable (answer at %0.3f ns)", phase, c,
+                     ring_credit_launch[c], request.answer_time));
+    end
+    $display("%s: frame launched in cycle %0d, answer at %0.3f ns, last pulse of context %0d at %0.3f ns", phase,
+             request.launch_cycle, request.answer_time, c, ring_credit_launch[c]);
+
+    // The transport engine zeroes its count of the pool, and any later pulse of c fails.
+    ring_ingress_open[c] = 0;
+    ingress_view[1 + c] = 0;
+    for (int i = rx_jobs.size() - 1; i >= 0; i--) begin
+      if (rx_jobs[i].ctx == c) begin
+        rx_jobs.delete(i);
+      end
+    end
+    wait_ingress_sent(500, phase);
+    wait_cycles(40);
+
+    foreach (jobs[i]) begin
+      if (jobs[i].ctx != c || jobs[i].flit_cycle.size() == 0) begin
+        continue;
+      end
+      if (jobs[i].flit_cycle[0] > request.answer_cycle) begin
+        certain++;
+      end else if (jobs[i].flit_cycle[FLITS_PER_CHUNK - 1] >= request.launch_cycle) begin
+        unsure++;
+      end
+    end
+    reg_read(context_register(c, 3), value);
+    if (int'(value[15:8]) < certain || int'(value[15:8]) > certain + unsure) begin
+      fail($sformatf("%s: context %0d counts %0d errors, expected %0d to %0d", phase, c, value[15:8], certain,
+                     certain + unsure));
+    end
+
+    // At the enable the four slots set aside for the pool are advertised once.
+    pulses_before = ring_credit_pulses[c];
+    transport_forget_context(c);
+    enable_context(c);
+    wait_full_credits(1000, phase);
+    wait_cycles(40);
+    if (ring_credit_pulses[c] - pulses_before != ADV_MAX * FLITS_PER_CHUNK) begin
+      fail($sformatf("%s: %0d ring credits of context %0d after the enable, expected %0d for four slots", phase,
+                     ring_credit_pulses[c] - pulses_before, c, ADV_MAX * FLITS_PER_CHUNK));
+    end
+    wait_quiet(2000, phase);
+  endtask
+
+  task automatic test_disable_train();
+    int c = 3;
+    int d = 4;
+    bring_up();
+
+    // Both contexts are rooted here, and chunks 2, 6, 10 and so on end their lap here.
+    plan_ring(4, 1, 1);
+    program_context(c, 1);
+    program_context(d, 1);
+    read_baseline();
+    for (int offset = 0; offset < TRAIN_OFFSETS; offset++) begin
+      train_offset(c, d, offset, 2, 2 + 16 * (offset % 7));
+    end
+    check_counters(c, "disable_train");
+    check_counters(d, "disable_train");
+    check_slots_and_strays("disable_train");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Work of a disabled context, and the enable that clears it
+
+  task automatic test_disable_work();
+    int c = 4;
+    int r = 5;
+    RingJob jobs [$];
+    RingJob late [$];
+    HostMessage rejected;
+    logic [31:0] value;
+    bring_up();
+
+    // Context 4 is rooted elsewhere and context 5 here. Chunks 0 and 3 of each
+    // four continue their lap here, chunk 2 ends it here.
+    plan_ring(4, 1, 1);
+    program_context(c, 3);
+    program_context(r, 1);
+    read_baseline();
+
+    // Deliveries wait for the sink, and continues, scatters and a lap entry of the
+    // root wait for credit.
+    set_egress_budget(0, 0);
+    restart_egress_link();
+    sink_stall = 1;
+    for (int chunk = 0; chunk < 16; chunk++) begin
+      if (chunk % 4 != 1) begin
+        jobs.push_back(forwarded_chunk(c, chunk, 190));
+      end
+    end
+    foreach (jobs[i]) begin
+      rx_jobs.push_back(jobs[i]);
+    end
+    host_queue.push_back(host_message(r, 3 * CHUNK_BYTES, 191, 0, 0));
+    wait_ingress_sent(2000, "work before the disable");
+    wait_host_taken(2000, "work before the disable");
+    wait_full_credits(1000, "work before the disable");
+    wait_cycles(100);
+    if (model.host_required_for(c) != 12 || model.tx_required_for(c) != 8 || model.tx_required_for(r) != 3) begin
+      fail($sformatf("work before the disable: %0d deliveries, %0d continues and %0d root chunks wait, expected 12, 8 and 3",
+                     model.host_required_for(c), model.tx_required_for(c), model.tx_required_for(r)));
+    end
+
+    disable_only(c, "work of a disabled context");
+    disable_only(r, "work of a disabled context");
+    reg_expect(context_register(r, 5), 32'hFFFF, 32'h0, "right after the disable: context 5 chunks sent");
+    reg_expect(context_register(c, 3), 32'h0000_FF07, 32'h0, "right after the disable: context 4 status");
+    // The sink has taken nothing, so not all twelve can have been counted yet.
+    reg_read(context_register(c, 4), value);
+    if (value[15:0] >= 16'd12) begin
+      fail($sformatf("right after the disable: context 4 counts %0d deliveries with the sink stopped", value[15:0]));
+    end
+    reg_expect(context_register(c, 5), 32'hFFFF, 32'h0, "right after the disable: context 4 chunks sent");
+
+    // The waiting deliveries leave and are counted.
+    sink_stall = 0;
+    wait_delivered(c, 3000, "deliveries after the disable");
+    reg_expect(context_register(c, 4), 32'hFFFF, 32'd12, "deliveries after the disable");
+
+    // Ring chunks that arrive now fail the parse check, are counted as errors and
+    // neither forwarded nor delivered. The transport engine still holds the
+    // credits of four slots, and no pulse of the pool follows.
+    ring_ingress_open[c] = 0;
+    late.push_back(forwarded_chunk(c, 16, 192));
+    late.push_back(forwarded_chunk(c, 18, 192));
+    late.push_back(forwarded_chunk(c, 19, 192));
+    foreach (late[i]) begin
+      rx_jobs.push_back(late[i]);
+    end
+    wait_ingress_sent(1000, "ring chunks after the disable");
+    wait_cycles(100);
+    if (model.tx_required_for(c) != 8 || model.host_required_for(c) != 0) begin
+      fail("ring chunks after the disable: the model expects them forwarded or delivered");
+    end
+
+    // A message that starts on the disabled root context is dropped and counted once.
+    rejected = host_message(r, 2 * CHUNK_BYTES, 193, 0, 0);
+    host_queue.push_back(rejected);
+    wait_host_taken(1000, "message after the disable");
+
+    // Scatters, the lap entry and the continues leave once credit comes.
+    egress_budget[0] = -1;
+    wait_cycles(200);
+    if (model.tx_required_for(r) != 1) begin
+      fail($sformatf("root chunks after the disable: %0d due with scatter credit alone, expected the lap entry",
+                     model.tx_required_for(r)));
+    end
+    egress_budget[1 + r] = 2 * FLITS_PER_CHUNK;
+    egress_budget[1 + c] = -1;
+    wait_forwarded(r, 1000, "lap entry after the disable");
+    wait_forwarded(c, 2000, "continues after the disable");
+    wait_egress_idle(40, 1000, "forwards after the disable");
+
+    // Registers +3 to +5 have counted all of this.
+    check_counters(c, "counted after the disable");
+    check_counters(r, "counted after the disable");
+    reg_expect(context_register(c, 3), 32'h0000_0003, 32'h0, "counted after the disable: context 4 status");
+    if (model.errors[c] != 3 || model.errors[r] != 1) begin
+      fail($sformatf("counted after the disable: the model counts %0d and %0d errors, expected 3 and 1", model.errors[c],
+                     model.errors[r]));
+    end
+
+    // The enable clears the counters, and the contexts carry a new broadcast.
+    ingress_view[1 + c] = 0;
+    transport_forget_context(c);
+    transport_forget_context(r);
+    set_egress_budget(-1, -1);
+    enable_context(c);
+    enable_context(r);
+    wait_quiet(3000, "enable after the disable");
+    reg_expect(context_register(c, 3), 32'h0000_FF07, 32'h1, "enable after the disable: context 4 status");
+    reg_expect(context_register(c, 4), 32'hFFFF, 32'h0, "enable after the disable: context 4 deliveries");
+    reg_expect(context_register(c, 5), 32'hFFFF, 32'h0, "enable after the disable: context 4 chunks sent");
+    reg_expect(context_register(r, 3), 32'h0000_FF07, 32'h1, "enable after the disable: context 5 status");
+    queue_ring_message(c, 24, 300, 194, 0);
+    host_queue.push_back(host_message(r, 6 * CHUNK_BYTES + 70, 195, 0, 0));
+    wait_quiet(6000, "new broadcast after the enable");
+    check_counters(c, "new broadcast after the enable");
+    check_counters(r, "new broadcast after the enable");
+    check_slots_and_strays("disable_work");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Order of deliveries held back by the host
+
+  // With host_out_tready low the delivery queue takes four grants and the ready
+  // list holds the delivery reserve and the ten shared entries, so at most 16
+  // deliveries are granted or listed and the rest wait in the bitmap.
+  localparam int LISTED_DELIVERIES_MAX = 16;
+
+  function automatic bit same_order(int first [$], int second [$]);
+    if (first.size() != second.size()) begin
+      return 0;
+    end
+    foreach (first[i]) begin
+      if (first[i] != second[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic test_delivery_order();
+    RingJob arrivals [$];
+    int slot_of [$];
+    int expected [$];
+    int seen [$];
+    int first_host;
+    int listed = -1;
+    logic [31:0] value;
+    int a = 0;
+    int b = 1;
+    bring_up();
+
+    // Both contexts are rooted elsewhere, and chunks 2, 6, 10 and so on end their
+    // lap here, so each arrival is a delivery and nothing else. The slots of
+    // context 1 were set aside at the reset, below every slot that context 0
+    // takes from the free slots, so arrivals of the two contexts in turn end up
+    // out of slot order.
+    plan_ring(4, 1, 1);
+    program_context(a, 3);
+    program_context(b, 3);
+    read_baseline();
+
+    sink_stall = 1;
+    for (int i = 0; i < 20; i++) begin
+      arrivals.push_back(forwarded_chunk(a, 2 + 4 * i, 200));
+    end
+    for (int i = 0; i < 8; i++) begin
+      arrivals.push_back(forwarded_chunk(b, 2 + 4 * i, 200));
+      arrivals.push_back(forwarded_chunk(a, 82 + 4 * i, 200));
+    end
+    foreach (arrivals[i]) begin
+      rx_jobs.push_back(arrivals[i]);
+    end
+    wait_ingress_sent(2000, "deliveries held back");
+    wait_cycles(100);
+
+    // the slot of every chunk, from its map entry
+    foreach (arrivals[i]) begin
+      int chunk = header_chunk(arrivals[i].header);
+      reg_read(map_register(arrivals[i].ctx, chunk), value);
+      // a chunk read into the delivery queue may already be released
+      if (value[19:17] != 3'd2 && value[19:17] != 3'd4) begin
+        fail($sformatf("deliveries held back: map entry of context %0d chunk %0d in state %0d, expected stored or released",
+                       arrivals[i].ctx, chunk, value[19:17]));
+      end
+      slot_of.push_back(int'(value[16:10]));
+    end
+
+    first_host = host_log.size();
+    sink_stall = 0;
+    wait_quiet(4000, "deliveries held back");
+    for (int i = first_host; i < host_log.size(); i++) begin
+      foreach (arrivals[j]) begin
+        if (arrivals[j].ctx == host_log[i].ctx && header_chunk(arrivals[j].header) == host_log[i].chunk) begin
+          seen.push_back(j);
+        end
+      end
+    end
+
+    // The granted and listed deliveries leave in the order their chunks ended,
+    // the rest in ascending slot order. The split is found from the output.
+    for (int split = 4; split <= LISTED_DELIVERIES_MAX && listed < 0; split++) begin
+      int rest [$];
+      expected.delete();
+      for (int j = 0; j < split; j++) begin
+        expected.push_back(j);
+      end
+      for (int j = split; j < arrivals.size(); j++) begin
+        rest.push_back(j);
+      end
+      for (int j = 1; j < rest.size(); j++) begin
+        for (int k = j; k > 0 && slot_of[rest[k]] < slot_of[rest[k - 1]]; k--) begin
+          int swap = rest[k];
+          rest[k] = rest[k - 1];
+          rest[k - 1] = swap;
+        end
+      end
+      foreach (rest[j]) begin
+        expected.push_back(rest[j]);
+      end
+      if (same_order(expected, seen)) begin
+        listed = split;
+      end
+    end
+    if (listed < 0) begin
+      string text = "";
+      foreach (seen[i]) begin
+        text = {text, $sformatf(" %0d.%0d@%0d", arrivals[seen[i]].ctx, header_chunk(arrivals[seen[i]].header),
+                                slot_of[seen[i]])};
+      end
+      fail($sformatf("deliveries held back: order (context.chunk@slot)%s is not end order for up to %0d and slot order after",
+                     text, LISTED_DELIVERIES_MAX));
+    end else begin
+      $display("delivery order: %0d deliveries in end order, then %0d in slot order", listed, arrivals.size() - listed);
+    end
+    check_counters(a, "delivery_order");
+    check_counters(b, "delivery_order");
+    check_slots_and_strays("delivery_order");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring: an address beat with no data beat
+
+  // a lone address beat, and two cycles after it the next frame
+  task automatic lone_then_frame(logic [31:0] lone_beat, bit passed, logic [31:0] next_address, logic [31:0] next_data,
+                                 output logic [31:0] back_address, output logic [31:0] back_data, input string what);
+    CfgRequest lone = queue_frame(lone_beat, '0, 1, 1);
+    CfgRequest next = queue_frame(next_address, next_data, 0, 0);
+    wait_frame(lone);
+    wait_frame(next);
+    if (next.launch_cycle <= lone.launch_cycle) begin
+      fail($sformatf("%s: frames out of order", what));
+    end
+    if (passed) begin
+      logic [31:0] expected = lone_beat;
+      if (lone_beat[30] == 1'b0 && lone_beat[27:24] != 4'd0) begin
+        expected[27:24] = lone_beat[27:24] - 4'd1;
+      end
+      if (lone.lost || lone.back_step != 2 || lone.back_address != expected) begin
+        fail($sformatf("%s: lone beat %08h passed as %08h at falling edge %0d of cfg_clk, expected %08h at edge 2",
+                       what, lone_beat, lone.back_address, lone.back_step, expected));
+      end
+    end else if (!lone.lost) begin
+      fail($sformatf("%s: lone beat %08h that this node serves came out as %08h", what, lone_beat, lone.back_address));
+    end
+    if (next.lost) begin
+      fail($sformatf("%s: frame two cycles after the lone beat did not come back", what));
+    end
+    back_address = next.back_address;
+    back_data = next.back_data;
+  endtask
+
+  task automatic test_cfg_lone_beat();
+    logic [31:0] back_address;
+    logic [31:0] back_data;
+    logic [31:0] value;
+    bit lost;
+    CfgRequest quiet;
+    int reference = context_register(3, 2);
+    bring_up();
+
+    // A whole frame passed on, for its timing. The master drives a beat at a
+    // falling edge, and a beat that the node sends at the rising edge after the
+    // one that took it is seen at the second falling edge.
+    quiet = queue_frame(address_beat(0, REG_ID, 1), 32'h0BAD_F00D, 0, 0);
+    wait_frame(quiet);
+    $display("cfg_lone_beat: a passed frame's address beat comes back %0d cfg_clk cycles after it was sent",
+             quiet.back_step);
+
+    // served: dropped, no register written, the next frame served
+    lone_then_frame(address_beat(1, reference, 0), 0, address_beat(0, REG_ID, 0), '0, back_address, back_data,
+                    "served lone beat, then a served read");
+    if (back_address != {1'b0, 1'b1, 2'b00, 4'd0, 8'h00, 16'(REG_ID)} || back_data != ID_VALUE) begin
+      fail($sformatf("served lone beat, then a served read: answer %08h %08h", back_address, back_data));
+    end
+    lone_then_frame(address_beat(1, reference, 0), 0, address_beat(0, REG_ID, 4), 32'h1357_9BDF, back_address, back_data,
+                    "served lone beat, then a passed frame");
+    if (back_address != address_beat(0, REG_ID, 3) || back_data != 32'h1357_9BDF) begin
+      fail($sformatf("served lone beat, then a passed frame: came back as %08h %08h", back_address, back_data));
+    end
+    reg_expect(reference, '1, '0, "no register written by a lone address beat");
+
+    // passed: one beat out with the hop count less one, the next frame as usual
+    lone_then_frame(address_beat(1, reference, 2), 1, address_beat(1, reference, 0), 32'h0000_5A5A, back_address,
+                    back_data, "passed lone beat, then a served write");
+    if (back_address != {1'b1, 1'b1, 2'b00, 4'd0, 8'h00, 16'(reference)}) begin
+      fail($sformatf("passed lone beat, then a served write: answer %08h", back_address));
+    end
+    reg_expect(reference, '1, 32'h0000_5A5A, "write two cycles after a passed lone beat");
+    lone_then_frame(address_beat(0, REG_ID, 15), 1, address_beat(0, REG_LINKS, 1), 32'h2468_ACE0, back_address,
+                    back_data, "passed lone beat, then a passed frame");
+    if (back_address != address_beat(0, REG_LINKS, 0) || back_data != 32'h2468_ACE0) begin
+      fail($sformatf("passed lone beat, then a passed frame: came back as %08h %08h", back_address, back_data));
+    end
+    lone_then_frame(32'h6000_0001, 1, address_beat(0, REG_ID, 0), '0, back_address, back_data,
+                    "lone beat of a served frame, then a served read");
+    if (back_data != ID_VALUE) begin
+      fail($sformatf("lone beat of a served frame, then a served read: read %08h", back_data));
+    end
+
+    // a served lone beat leaves cfg_out quiet
+    quiet = queue_frame(address_beat(0, REG_ID, 0), '0, 1, 12);
+    wait_frame(quiet);
+    if (!quiet.lost) begin
+      fail($sformatf("served lone beat: %08h came out on cfg_out", quiet.back_address));
+    end
+    reg_expect(REG_ID, '1, ID_VALUE, "read after a served lone beat");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
       "reset_sweep": return 400.0;
       "credits": return 150.0;
       "resets": return 150.0;
+      "disable_grant": return 120.0;
       default: return 80.0;
     endcase
   endfunction
@@ -2168,238 +2857,294 @@
     case (name)
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
       "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
-      "paid_level", "other_level", "counters": return 1;
+      "paid_level", "other_level", "counters", "disable_grant", "disable_train", "disable_work", "delivery_order",
+      "cfg_lone_beat": return 1;
       default: return 0;
     endcase
   endfunction
 
-  initial begin
+  initial begin : start_workload
+    int position;
     wait (run_started);
-    if (test_name == "workload" || follow_name == "workload") begin
-      if (test_name != "workload") begin
-        wait (follow_go);
-      end
+    position = chain_position("workload");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_workload();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_latency
+    int position;
     wait (run_started);
-    if (test_name == "latency" || follow_name == "latency") begin
-      if (test_name != "latency") begin
-        wait (follow_go);
-      end
+    position = chain_position("latency");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_latency();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_grants
+    int position;
     wait (run_started);
-    if (test_name == "grants" || follow_name == "grants") begin
-      if (test_name != "grants") begin
-        wait (follow_go);
-      end
+    position = chain_position("grants");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_grants();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_bubbles
+    int position;
     wait (run_started);
-    if (test_name == "bubbles" || follow_name == "bubbles") begin
-      if (test_name != "bubbles") begin
-        wait (follow_go);
-      end
+    position = chain_position("bubbles");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_bubbles();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_parse
+    int position;
     wait (run_started);
-    if (test_name == "parse" || follow_name == "parse") begin
-      if (test_name != "parse") begin
-        wait (follow_go);
-      end
+    position = chain_position("parse");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_parse();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_framing
+    int position;
     wait (run_started);
-    if (test_name == "framing" || follow_name == "framing") begin
-      if (test_name != "framing") begin
-        wait (follow_go);
-      end
+    position = chain_position("framing");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_framing();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_head_storm
+    int position;
     wait (run_started);
-    if (test_name == "head_storm" || follow_name == "head_storm") begin
-      if (test_name != "head_storm") begin
-        wait (follow_go);
-      end
+    position = chain_position("head_storm");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_head_storm();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_contexts
+    int position;
     wait (run_started);
-    if (test_name == "contexts" || follow_name == "contexts") begin
-      if (test_name != "contexts") begin
-        wait (follow_go);
-      end
+    position = chain_position("contexts");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_contexts();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_credits
+    int position;
     wait (run_started);
-    if (test_name == "credits" || follow_name == "credits") begin
-      if (test_name != "credits") begin
-        wait (follow_go);
-      end
+    position = chain_position("credits");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_credits();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_stall
+    int position;
     wait (run_started);
-    if (test_name == "stall" || follow_name == "stall") begin
-      if (test_name != "stall") begin
-        wait (follow_go);
-      end
+    position = chain_position("stall");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_stall();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_resets
+    int position;
     wait (run_started);
-    if (test_name == "resets" || follow_name == "resets") begin
-      if (test_name != "resets") begin
-        wait (follow_go);
-      end
+    position = chain_position("resets");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_resets();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_reset_sweep
+    int position;
     wait (run_started);
-    if (test_name == "reset_sweep" || follow_name == "reset_sweep") begin
-      if (test_name != "reset_sweep") begin
-        wait (follow_go);
-      end
+    position = chain_position("reset_sweep");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_reset_sweep();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_registers
+    int position;
     wait (run_started);
-    if (test_name == "registers" || follow_name == "registers") begin
-      if (test_name != "registers") begin
-        wait (follow_go);
-      end
+    position = chain_position("registers");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_registers();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_ready_fill
+    int position;
     wait (run_started);
-    if (test_name == "ready_fill" || follow_name == "ready_fill") begin
-      if (test_name != "ready_fill") begin
-        wait (follow_go);
-      end
+    position = chain_position("ready_fill");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_ready_fill();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_slot_fill
+    int position;
     wait (run_started);
-    if (test_name == "slot_fill" || follow_name == "slot_fill") begin
-      if (test_name != "slot_fill") begin
-        wait (follow_go);
-      end
+    position = chain_position("slot_fill");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_slot_fill();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_pending_turns
+    int position;
     wait (run_started);
-    if (test_name == "pending_turns" || follow_name == "pending_turns") begin
-      if (test_name != "pending_turns") begin
-        wait (follow_go);
-      end
+    position = chain_position("pending_turns");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_pending_turns();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_map_clear
+    int position;
     wait (run_started);
-    if (test_name == "map_clear" || follow_name == "map_clear") begin
-      if (test_name != "map_clear") begin
-        wait (follow_go);
-      end
+    position = chain_position("map_clear");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_map_clear();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_slot_return
+    int position;
     wait (run_started);
-    if (test_name == "slot_return" || follow_name == "slot_return") begin
-      if (test_name != "slot_return") begin
-        wait (follow_go);
-      end
+    position = chain_position("slot_return");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_slot_return();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_paid_level
+    int position;
     wait (run_started);
-    if (test_name == "paid_level" || follow_name == "paid_level") begin
-      if (test_name != "paid_level") begin
-        wait (follow_go);
-      end
+    position = chain_position("paid_level");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_paid_level();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_other_level
+    int position;
     wait (run_started);
-    if (test_name == "other_level" || follow_name == "other_level") begin
-      if (test_name != "other_level") begin
-        wait (follow_go);
-      end
+    position = chain_position("other_level");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_other_level();
       finish_run();
     end
   end
 
-  initial begin
+  initial begin : start_counters
+    int position;
     wait (run_started);
-    if (test_name == "counters" || follow_name == "counters") begin
-      if (test_name != "counters") begin
-        wait (follow_go);
-      end
+    position = chain_position("counters");
+    if (position >= 0) begin
+      wait (run_index == position);
       test_counters();
+      finish_run();
+    end
+  end
+
+  initial begin : start_disable_grant
+    int position;
+    wait (run_started);
+    position = chain_position("disable_grant");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_disable_grant();
+      finish_run();
+    end
+  end
+
+  initial begin : start_disable_train
+    int position;
+    wait (run_started);
+    position = chain_position("disable_train");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_disable_train();
+      finish_run();
+    end
+  end
+
+  initial begin : start_disable_work
+    int position;
+    wait (run_started);
+    position = chain_position("disable_work");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_disable_work();
+      finish_run();
+    end
+  end
+
+  initial begin : start_delivery_order
+    int position;
+    wait (run_started);
+    position = chain_position("delivery_order");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_delivery_order();
+      finish_run();
+    end
+  end
+
+  initial begin : start_cfg_lone_beat
+    int position;
+    wait (run_started);
+    position = chain_position("cfg_lone_beat");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_cfg_lone_beat();
       finish_run();
     end
   end
