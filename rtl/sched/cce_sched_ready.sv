@@ -184,15 +184,16 @@ module cce_sched_ready
   // A ring grant is registered in paid and taken off its context's count at the
   // next edge. While paid is set the count still holds those nine credits, so the
   // flags are read one chunk higher. Disabling a context zeroes its count, because
-  // its ring order may change before it is enabled again. A grant in the cycle of
-  // a disable, or of a fall of eg_up, spent credits that the zeroing has already
-  // taken, so its payment is dropped in the next cycle rather than taken from the
-  // new count.
+  // its ring order may change before it is enabled again. The eligibility flags
+  // are a cycle behind the count, so a grant in the cycle of a disable, or of a
+  // fall of eg_up, and one in the next cycle still spend credits that the zeroing
+  // has taken. Their payments are dropped rather than taken from the new count.
   logic [CONTEXTS-1:0][CREDIT_W-1:0]   ring_credit;
   logic [CONTEXTS-1:0][RING_FLAGS-1:0] ring_at;
   logic [CONTEXTS-1:0]                 paid;
   logic [CONTEXTS-1:0]                 enabled_q;
   logic [CONTEXTS-1:0]                 zeroed;
+  logic [CONTEXTS-1:0]                 zeroed_before;
   logic [CONTEXTS-1:0]                 ring_in;
   logic [CONTEXTS-1:0]                 ring_one;
   logic [CONTEXTS-1:0]                 ring_two;
@@ -220,7 +221,7 @@ module cce_sched_ready
       if (~eg_up | (enabled_q[c] & ~ctx_enabled[c])) begin
         ring_next[c] = '0;
       end else begin
-        ring_next[c] = ring_credit[c] + CREDIT_W'(ring_in[c]) - ((paid[c] & ~zeroed[c]) ? CREDIT_W'(ONE_CHUNK) : '0);
+        ring_next[c] = ring_credit[c] + CREDIT_W'(ring_in[c]) - ((paid[c] & ~zeroed[c] & ~zeroed_before[c]) ? CREDIT_W'(ONE_CHUNK) : '0);
       end
       for (int n = 0; n < RING_FLAGS; n++) begin
         ring_at_next[c][n] = ring_next[c] >= CREDIT_W'(RING_LEVEL[n]);
@@ -324,6 +325,7 @@ module cce_sched_ready
       paid <= '0;
       enabled_q <= '0;
       zeroed <= '0;
+      zeroed_before <= '0;
       txq_space <= QUEUE_W'(TXQ_DEPTH);
       hxq_space <= QUEUE_W'(HXQ_DEPTH);
       deliver_ok <= 1'b1;
@@ -338,6 +340,7 @@ module cce_sched_ready
       paid <= paid_next;
       enabled_q <= ctx_enabled;
       zeroed <= {CONTEXTS{~eg_up}} | (enabled_q & ~ctx_enabled);
+      zeroed_before <= zeroed;
       txq_space <= (grant_scatter | grant_ring) ? txq_plus - QUEUE_W'(1) : txq_plus;
       hxq_space <= grant_deliver ? hxq_plus - QUEUE_W'(1) : hxq_plus;
       deliver_ok <= deliver_ok_next;
@@ -556,12 +559,14 @@ module cce_sched_ready
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    grant_scatter |-> scatter_credit >= CREDIT_W'(ONE_CHUNK))
     else $error("ready list: scatter credit below zero");
+  // A grant in the cycle after a disable spends credits from before it, which the
+  // zeroed count no longer holds.
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                   grant_kind[KIND_CONTINUE]
+                   grant_kind[KIND_CONTINUE] & ~zeroed[grant_ctx]
                    |-> ring_credit[grant_ctx] + CREDIT_W'(ring_in[grant_ctx]) >= CREDIT_W'(ONE_CHUNK) * CREDIT_W'(1 + paid[grant_ctx]))
     else $error("ready list: ring credit of context %0d below zero", grant_ctx);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                   grant_kind[KIND_LAP_ENTRY]
+                   grant_kind[KIND_LAP_ENTRY] & ~zeroed[grant_ctx]
                    |-> ring_credit[grant_ctx] + CREDIT_W'(ring_in[grant_ctx]) >= CREDIT_W'(ONE_CHUNK) * CREDIT_W'(2 + paid[grant_ctx]))
     else $error("ready list: lap entry of context %0d granted without two chunks of ring credit", grant_ctx);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
