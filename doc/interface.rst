@@ -216,8 +216,8 @@ data     [31:0]     write data, or read data on the way back
 An address beat that no data beat follows (``cfg_in_valid`` high for one cycle
 and low in the next) is a frame without its data beat. A node that would pass
 the frame on passes the lone beat in the same way, with the hop count less one
-where that applies, so ``cfg_out_valid`` is high for one cycle, one cycle after
-the beat was on ``cfg_in``, and nothing follows it. A node that would serve the
+where that applies, so ``cfg_out_valid`` is high for one cycle, with the delay of
+any passed address beat, and nothing follows it. A node that would serve the
 frame drops it. No register is accessed and nothing is sent on ``cfg_out``, so
 the ring master gets no answer and must send the frame again. Either way the
 node waits for a new frame again from the next cycle on, so an address beat
@@ -295,9 +295,9 @@ waiting                              credits received on ``ring_tx_credit`` afte
                                      (lap entry) of them have come, to the successor address held
                                      in register +2 at that time. Until then it keeps its slot and
                                      its list entry, if necessary until a core reset. A forward
-                                     granted in the cycle of the disable, on credits held before
-                                     it, is sent, and its credits are not taken from the new
-                                     count.
+                                     granted in the cycle of the disable or the next, on credits
+                                     held before it, is sent, and its credits are not taken from
+                                     the new count.
 a host message under way             its beats are taken up to ``host_in_tlast`` as usual. Every
                                      chunk completed after the disable is dropped without a count
                                      and adds nothing to register +5, and the chunk numbering and
@@ -436,7 +436,7 @@ within four turns, a pending continue whose group admits it enters within one
 round of the pending continues of the other contexts, and pending work is lost
 only as the forward of a chunk that ends bad. Within one kind the order can be
 checked. For example, at a non-root peer with ``host_out_tready`` held low,
-the delivery queue takes four grants and the list about twelve more deliveries,
+the delivery queue takes four grants and the list up to twelve more deliveries,
 and the chunks that end after that wait in the bitmap. When ``host_out_tready``
 rises and no other chunk arrives, ``host_out`` carries the granted and listed
 deliveries in the order their chunks ended, and then the waiting ones in

@@ -419,6 +419,14 @@ egress                 header and host grant fields                   ``compose_
                        fill indexes, lane registers                   every edge, so one edge of the reset knows them
 =====================  =============================================  ===============================================
 
+Traffic is also simulated in four states (``make four-state-traffic``, seven
+bench runs from an unknown start). It found the read phase's shift of the same
+mask, and passes since that shift is decoded only with a read. Two bench runs
+stay out of it, ``head_storm`` and ``paid_level``, because a forward cut short
+is sent in full from bank rows that were never written. Its payload and CRC are
+unknown there, which is data rather than control, and the bench cannot check
+the inverted CRC.
+
 This reading is not a proof. The four-state runs of the RTL and of each level's
 netlists show no unknown at a control output after either reset.
 
@@ -955,16 +963,17 @@ with a read                               no delivery left ``host_out``. The mas
                                           reset. Two-state behaviour is unchanged. The
                                           project check ``make four-state-traffic`` runs
                                           seven bench runs in four states.
-A ring credit payment in the cycle after  Tracing the disable rules (interface, Context
-a disable or a fall of ``ring_tx_up`` is  enable and disable) through the ready list showed
-dropped (``zeroed``)                      that a continue or lap entry granted in the cycle
-                                          of its context's disable paid its nine credits
-                                          from the count that the disable had just
-                                          zeroed. The 10-bit count wrapped to 1015 in a
-                                          simulation of the ready list alone, and the
-                                          context's forwards would have left without credit.
-                                          The bench run ``test=disable_grant`` judges it at
-                                          the pins.
+A ring credit payment in the two cycles   Tracing the disable rules (interface, Context
+after a disable or a fall of              enable and disable) through the ready list showed
+``ring_tx_up`` is dropped (``zeroed``,    that a continue or lap entry granted in the cycle
+``zeroed_before``)                        of its context's disable paid its nine credits
+                                          from the count that the disable had just zeroed.
+                                          The 10-bit count wrapped to 1015 in a simulation
+                                          of the ready list alone, and the context's
+                                          forwards would have left without credit. The bench
+                                          run ``test=disable_grant`` then showed the same
+                                          for a grant in the next cycle, whose eligibility
+                                          is a cycle behind the count.
 No credit train starts for a context in   The same trace showed that a train loaded for a
 the cycle of its disable                  context in the cycle of its disable escaped the
                                           abort, which looks only at the train under way.
