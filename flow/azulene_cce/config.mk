@@ -46,8 +46,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl
 # The control nets of the north band get the bus plan's run layers, M4 to M7, by a hook among the
-# tool scripts.
-export PRE_GLOBAL_ROUTE_TCL = $(TOOL_SCRIPTS)/control_layers.tcl
+# tool scripts, which the top's own hook sources before it keeps the port nets.
+export CONTROL_LAYERS_TCL = $(TOOL_SCRIPTS)/control_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
