@@ -40,9 +40,11 @@ flow_sdc = constraints/$(1)_func.sdc
 flow_views = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib)))
 flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/stamps/abstract.done))
 
-# Hooks of the routing stage kept here, since they use laypnr's own commands: the top's control
-# nets on their layers, which its config.mk names through TOOL_SCRIPTS.
-flow_route_hooks.azulene_cce := tools/control_layers.tcl flow/common/bus_end_eco.tcl
+# Scripts of the top's routing stage beyond the stock flow: its global route hook, the control
+# nets' layers that the hook sources (kept here, since they use laypnr's own command, and named in
+# its config.mk through TOOL_SCRIPTS) and the routed ECO's bus end step.
+flow_route_hooks.azulene_cce := tools/control_layers.tcl flow/common/bus_end_eco.tcl \
+  flow/azulene_cce/global_route.tcl
 
 # The stock flow, one stage at a time.
 flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
