@@ -53,7 +53,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # that loses is undone.
 set setup_margin [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists env(SLEW_MARGIN)] ? $env(SLEW_MARGIN) : 0}]
-repair_routed_timing -rounds $env(ECO_ROUNDS) -setup_margin $setup_margin -hold_margin $env(ECO_HOLD_MARGIN) \
+set hold_margin [expr {[info exists env(ECO_HOLD_MARGIN)] ? $env(ECO_HOLD_MARGIN) : $env(ECO_HOLD_MARGIN_DEFAULT)}]
+repair_routed_timing -rounds $env(ECO_ROUNDS) -setup_margin $setup_margin -hold_margin $hold_margin \
   -design_args [list -slew_margin $slew_margin] \
   -extract_args [list -ext_model_file $env(RCX_RULES)] \
   -repair_args [list -skip_size_down -copy_registers off] -hold_args [list -skip_size_down] \

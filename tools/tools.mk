@@ -171,7 +171,7 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.inputs
 	grep -h "Number of violations" $$($(1)_LOGS)/5_2_route.log | tail -1
 	cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_unrepaired.odb
 	$$(call flow_session,$(1)) ECO_DB_IN=$$($(1)_RESULTS)/5_2_route_unrepaired.odb ECO_DB_OUT=$$($(1)_RESULTS)/5_2_route.odb \
-	  ECO_SDC=$$(abspath $$(call flow_sdc,$(1))) ECO_ROUNDS=$(FLOW_ECO_ROUNDS) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  ECO_SDC=$$(abspath $$(call flow_sdc,$(1))) ECO_ROUNDS=$(FLOW_ECO_ROUNDS) ECO_HOLD_MARGIN_DEFAULT=$(FLOW_ECO_HOLD_MARGIN) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" env -u TIME_SCAN_PATHS \
 	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/tools/route_eco.tcl > $$($(1)_LOGS)/5_2_eco.log 2>&1
 	grep -h -E "^worst slack|Number of violations" $$($(1)_LOGS)/5_2_eco.log | tail -3
