@@ -106,6 +106,9 @@ export HOLD_SLACK_MARGIN = 3
 # +10.9 ps in the ECO's own timing and -7.6 ps in flat timing (34 ring_tx_data outputs under 10 ps). With 25 ps the flat
 # slack is +8.2 ps. At zero the ECO had left one ring input 0.6 ps short in sign-off.
 export ECO_SETUP_MARGIN = 25
+# Hold likewise: the host inputs that the ECO left 5 ps met read -2.4 ps at FF in flat timing, so
+# the top's ECO keeps 12 ps of hold in hand rather than the partitions' 5.
+export ECO_HOLD_MARGIN = 12
 # Slew is repaired 10% inside its limits. At the limit itself, 33 pins of the scan enable's tree
 # near the ring column ended 330 ps at SS in sign-off, against 320.
 export SLEW_MARGIN = 10
