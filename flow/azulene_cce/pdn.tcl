@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The M7 offset keeps the straps as far as it can from the partitions' clock pins, whose wires come
 # down through the gcells at the partitions' north edges. A strap over a partition's clock pin left
 # that gcell with one free track and overflowed it in global routing. The straps of both rails
-# stand 2.7 um apart, so the offset is taken on that period from the pins' places.
-set clock_pins {}
+# stand 2.7 um apart, so the offset is taken on that period from the pins' places. The die's west
+# and east edges are kept clear the same way: a VDD strap at 631.72 um covered the host pins' way in
+# on M5 and M6, and its vias to M6 stood 0.05 um from 39 of their vias.
+set clock_pins [list 0 [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in {cce_slice cce_sched}} {
     set box [[$inst findITerm clk] getBBox]
@@ -42,7 +44,7 @@ for {set step 0} {$step < 270} {incr step} {
     set strap_clearance $clearance
   }
 }
-puts [format "M7 straps at offset %.2f um, %.2f um from the nearest partition clock pin" $strap_offset $strap_clearance]
+puts [format "M7 straps at offset %.2f um, %.2f um from the nearest partition clock pin or die edge" $strap_offset $strap_clearance]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.4
