@@ -104,8 +104,10 @@ export HOLD_SLACK_MARGIN = 3
 # partitions' registers arrive earlier than the top's. The ring outputs, which end 40 ps after the
 # mean in the ring column, lose that difference in flat timing: with an aim of 5 ps they read
 # +10.9 ps in the ECO's own timing and -7.6 ps in flat timing (34 ring_tx_data outputs under 10 ps). With 25 ps the flat
-# slack is +8.2 ps. At zero the ECO had left one ring input 0.6 ps short in sign-off.
-export ECO_SETUP_MARGIN = 25
+# slack was +8.2 ps, until a layout with the scheduler's later outline read -1.6 ps in flat timing
+# on scan_out[6] (half a cycle in the functional mode), so the aim is now 35 ps. At zero the ECO
+# had left one ring input 0.6 ps short in sign-off.
+export ECO_SETUP_MARGIN = 35
 # Hold likewise: the host inputs that the ECO left 5 ps met read -2.4 ps at FF in flat timing, so
 # the top's ECO keeps 12 ps of hold in hand rather than the partitions' 5.
 export ECO_HOLD_MARGIN = 12
