@@ -1,34 +1,34 @@
 name,figure,value
 azulene_cce,bench_egress_flits_per_kcycle,1000
 azulene_cce,bench_forward_latency_cycles,9
-azulene_cce,cell_area_um2,6472.83
+azulene_cce,cell_area_um2,6564.78
 azulene_cce,core_area_um2,99818.4
 azulene_cce,die_area_um2,99856
 azulene_cce,die_aspect,4
 azulene_cce,excepted_endpoints,366
 azulene_cce,exceptions,17
-azulene_cce,hold_slack_ns,0.007893
+azulene_cce,hold_slack_ns,0.01406
 azulene_cce,max_delays_ns,15.943
 azulene_cce,period_ns,0.943
-azulene_cce,power_mw,147.163
-azulene_cce,setup_slack_ns,0.017232
-azulene_cce,synth_cells,26243
+azulene_cce,power_mw,146.92
+azulene_cce,setup_slack_ns,0.029758
+azulene_cce,synth_cells,26183
 azulene_cce,timed_endpoints,35254
-azulene_cce,wire_length_um,375463
+azulene_cce,wire_length_um,382577
 cce_sched,bench_egress_flits_per_kcycle,1000
 cce_sched,bench_forward_latency_cycles,9
-cce_sched,cell_area_um2,8545.7
-cce_sched,core_area_um2,17751.7
-cce_sched,die_area_um2,18364.9
+cce_sched,cell_area_um2,8729.6
+cce_sched,core_area_um2,17834.6
+cce_sched,die_area_um2,18449.2
 cce_sched,excepted_endpoints,0
 cce_sched,exceptions,2
-cce_sched,hold_slack_ns,0.009638
+cce_sched,hold_slack_ns,0.009687
 cce_sched,period_ns,0.943
-cce_sched,power_mw,24.6527
-cce_sched,setup_slack_ns,0.010895
-cce_sched,synth_cells,47753
-cce_sched,timed_endpoints,40545
-cce_sched,wire_length_um,571411
+cce_sched,power_mw,24.7632
+cce_sched,setup_slack_ns,0.012384
+cce_sched,synth_cells,48366
+cce_sched,timed_endpoints,40609
+cce_sched,wire_length_um,574304
 cce_slice,bench_egress_flits_per_kcycle,1000
 cce_slice,bench_forward_latency_cycles,9
 cce_slice,cell_area_um2,2199.19
