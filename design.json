@@ -76,7 +76,7 @@
       "+test=credits +seed=6 +then=stall",
       "+test=resets +seed=8 +then=other_level,disable_grant",
       "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=registers +seed=10 +then=cfg_lone_beat"
+      "+test=registers +seed=10 +then=cfg_lone_beat,disable_map"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2838,6 +2838,72 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Map entries of a disabled context, released after the disable
+
+  // Continues of the context are delivered and stored while it is enabled, and
+  // their forwards wait for ring credit, so no slot can be released before the
+  // disable. The credit comes after it, the forwards leave and the slots are
+  // freed, and every map entry must still read as it did before the disable.
+  task automatic test_disable_map();
+    int c = 2;
+    RingJob jobs [$];
+    logic [31:0] earlier [$];
+    logic [31:0] value;
+    string phase = "map after the disable";
+    bring_up();
+
+    // This peer is at position 1 of four and the root at 3, so chunks 0, 3, 4
+    // and 7 continue their lap here.
+    plan_ring(4, 1, 1);
+    program_context(c, 3);
+    read_baseline();
+
+    withhold_egress();
+    continue_chunks(c, 0, 6, 220, jobs);
+    foreach (jobs[i]) begin
+      rx_jobs.push_back(jobs[i]);
+    end
+    wait_delivered(c, 2000, phase);
+    wait_cycles(30);
+    if (model.tx_required_for(c) != jobs.size()) begin
+      fail($sformatf("%s: %0d forwards wait, expected %0d", phase, model.tx_required_for(c), jobs.size()));
+    end
+    foreach (jobs[i]) begin
+      int chunk = header_chunk(jobs[i].header);
+      logic [31:0] fields = {2'b00, 10'(header_len(jobs[i].header)), 3'd2, 7'h0, 5'(header_pos(jobs[i].header)),
+                             5'(header_owner(jobs[i].header))};
+      reg_read(map_register(c, chunk), value);
+      if ((value & 32'h3FFE_03FF) != fields) begin
+        fail($sformatf("%s: map entry of chunk %0d reads %08h before the disable, expected stored with %08h", phase,
+                       chunk, value, fields));
+      end
+      earlier.push_back(value);
+    end
+
+    disable_only(c, phase);
+    egress_budget[1 + c] = -1;
+    wait_forwarded(c, 2000, phase);
+    wait_egress_idle(40, 1000, phase);
+    wait_cycles(40);
+    reg_expect(REG_FREE, 32'h0000_00FF, 32'(baseline_free), $sformatf("%s: slots freed", phase));
+    foreach (jobs[i]) begin
+      int chunk = header_chunk(jobs[i].header);
+      reg_read(map_register(c, chunk), value);
+      if (value[29:0] != earlier[i][29:0]) begin
+        fail($sformatf("%s: map entry of chunk %0d reads %08h once its slot is released, expected %08h as before",
+                       phase, chunk, value, earlier[i]));
+      end
+    end
+    check_counters(c, phase);
+
+    transport_forget_context(c);
+    set_egress_budget(-1, -1);
+    enable_context(c);
+    wait_quiet(3000, phase);
+    check_slots_and_strays("disable_map");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -2858,7 +2924,7 @@
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
       "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
       "paid_level", "other_level", "counters", "disable_grant", "disable_train", "disable_work", "delivery_order",
-      "cfg_lone_beat": return 1;
+      "cfg_lone_beat", "disable_map": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3145,6 +3211,17 @@
     if (position >= 0) begin
       wait (run_index == position);
       test_cfg_lone_beat();
+      finish_run();
+    end
+  end
+
+  initial begin : start_disable_map
+    int position;
+    wait (run_started);
+    position = chain_position("disable_map");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_disable_map();
       finish_run();
     end
   end
