@@ -231,20 +231,20 @@ the layouts it built.
 ==========================================  ==============================================
 item                                        measured
 ==========================================  ==============================================
-``clk`` insertion to the top's reference    366.8 to 421.7 ps at SS, 230.9 to 265.6 ps at
+``clk`` insertion to the top's reference    391.5 to 452.2 ps at SS, 245.7 to 281.2 ps at
 register                                    FF (early to late), reference
-                                            ``u_host_tx.g_queue[2].last_flit[0]``
-``cfg_clk`` insertion to its reference      98.4 to 117.2 ps at SS, 58.8 to 69.2 ps at FF
+                                            ``u_ring_tx.lane_data[464]``
+``cfg_clk`` insertion to its reference      101.2 to 120.4 ps at SS, 59.0 to 69.2 ps at FF
 register
-partition clock pin to its reference        slice 164.6 to 197.1 ps, scheduler 197.0 to
-register, SS                                233.5 ps
-port registers' offset from the mean        20 ps at the top, 6 ps in a slice, 14 ps in
+partition clock pin to its reference        slice 164.6 to 197.1 ps, scheduler 197.5 to
+register, SS                                231.1 ps
+port registers' offset from the mean        20 ps at the top, 8 ps in a slice, 11 ps in
 arrival, SS                                 the scheduler
 setup and hold, sign-off                    met at SS, TT and FF in both modes at every
                                             level, and in flat timing of the assembled
                                             design
-power at TT, sign-off workload              147.2 mW, about 210 mA on each rail at 0.7 V
-static drop                                 1.18% at the top, 0.43% in a slice, 0.40% in
+power at TT, sign-off workload              146.9 mW, about 210 mA on each rail at 0.7 V
+static drop                                 1.18% at the top, 0.43% in a slice, 0.75% in
                                             the scheduler
 ==========================================  ==============================================
 

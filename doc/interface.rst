@@ -272,7 +272,11 @@ earlier. A testbench can therefore treat every chunk whose head reaches
 ``ring_rx`` after the answer's address beat has left ``cfg_out`` as arriving on
 a disabled context, and every chunk whose tail reached ``ring_rx`` before the
 frame's address beat reached ``cfg_in`` as received while it was enabled. For a
-chunk between these two points either outcome is allowed. After the disable:
+chunk between these two points either outcome is allowed. At the specified
+clocks a chunk's nine flits are shorter than a frame's passage through the node,
+so the row below for a chunk whose head came before the disable and whose tail
+after it applies to a chunk that the disable's own cycle splits, which is
+always between those two points. After the disable:
 
 ===================================  =============================================================
 work of the context                  outcome

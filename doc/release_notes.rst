@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 rests on commit ``7cf97cc``, on which the closing ``make signoff
+RELEASE=1`` ran from a clean checkout with an empty build folder in 110
+minutes. The commits after it add one bench run (``disable_map``) and change
+documents, run records and pictures, and every figure in the README comes from
+that run unless the README says otherwise.
+
+It differs from release 1.1 in these ways:
+
+- RTL. The ready list drops the ring credit payment of a grant in the two cycles
+  after its context's disable (or a fall of ``ring_tx_up``), ring ingress
+  starts no credit train for a context in the cycle of its disable, and the host
+  delivery decodes its read mask only with a read. Each has its row in the
+  specification's RTL freeze table.
+- Interface. The outcome of a disable for every kind of the context's work, the
+  ready list's order of new and pending work, and the register ring node's
+  handling of an address beat without a data beat.
+- Bench. Five runs judge these rules (``disable_grant``, ``disable_train``,
+  ``disable_work``, ``delivery_order`` and ``cfg_lone_beat``), chained after
+  existing entries. A project check runs seven bench runs in four states
+  (``make four-state-traffic``).
+- Layout. ``clk`` enters at the middle of the north edge. The routed ECO moves
+  its new cells on bus end nets into their columns, keeps the top's port nets
+  with their buffers, and aims 35 ps of setup and 12 ps of hold at the top. The
+  top's M7 straps keep clear of the die's west and east edges. The scheduler was
+  built again from its new RTL, the slice is as in release 1.1.
+
+=================  ==================  ====================================================
+level              sign-off            notes
+=================  ==================  ====================================================
+``cce_slice``      SIGNOFF PASS        release bars, record compared
+``cce_sched``      SIGNOFF PASS        release bars, record compared
+``azulene_cce``    SIGNOFF PASS        release bars, record compared, ``levels`` from the
+                                       partitions' runs
+=================  ==================  ====================================================
+
+The project's own checks in the same run:
+
+==========================  =========================================================
+check                       result
+==========================  =========================================================
+flat timing                 pass in both modes: setup +10.9 ps at SS, hold +1.7 ps at FF
+bus plan                    pass: 23 of 23 checks
+floorplan                   pass at every level
+SLVT share                  pass: 11.3% slice, 12.1% scheduler, 2.4% top
+four-state                  pass on the RTL and each level's synthesized netlist
+four-state traffic          pass: seven bench runs on the RTL
+forward latency             pass: 9 cycles on the assembled final netlists (limit 11)
+scan shift                  pass: 16 chains through the final netlists
+failing cases               pass: every check's bad inputs fail as expected
+==========================  =========================================================
+
+The limits of release 1.0 below still hold, but for the bus plan and the clock
+pin, which now pass and stand at the centre, and the mutant survivors, which
+the README lists for this release. The top's port registers spread 19.9 ps
+from their mean against the clock plan's 15 ps, and the scheduler's insertion
+is 214 ps against 180 ps.
+
 Release 1.1
 -----------
 

@@ -537,34 +537,36 @@ spent from the port budgets. What is spent is each port register's offset from
 that mean, so the tree balances the port registers at both ends of the strip,
 and the central entry keeps that balanced insertion short. ``cfg_clk`` enters at
 the west end of the north edge and drives only the register ring node in the
-band. The layouts do not yet follow the plan for ``clk``: the pin scripts leave
-the north edge's pins to the pin placer, which put ``clk`` 194 um from the west
-end.
+band. The top's pin script places ``clk`` at 316 um. Left to the pin placer it
+had stood 194 um from the west end.
 
 The budgets below were estimates at the slow corner. The measured figures are
-the sign-off command's, from the release ``make signoff`` of commit ``ce802ad``
+the sign-off command's, from the release ``make signoff`` of commit ``7cf97cc``
 (register clock pins at SS; README), and the reference latencies those that the
 hand-off constraints name.
 
 ========================================================  ==========  ============================
 item                                                      budget      measured
 ========================================================  ==========  ============================
-insertion, partition clock pin to the mean register       180 ps      181 ps (slice), 215 ps
+insertion, partition clock pin to the mean register       180 ps      181 ps (slice), 214 ps
                                                                       (scheduler)
-insertion, ``clk`` pin to the reference register of the   300 ps      367 to 422 ps (early to
+insertion, ``clk`` pin to the reference register of the   300 ps      392 to 452 ps (early to
 top's port budgets                                                    late)
-port register offset from the mean arrival                +/- 15 ps   within 6 ps (slice), 14 ps
+port register offset from the mean arrival                +/- 15 ps   within 8 ps (slice), 11 ps
                                                                       (scheduler), 20 ps (top)
 offset between launching and capturing sinks of one       40 ps       not measured apart
 strip crossing
 ========================================================  ==========  ============================
 
 The slice meets its insertion budget within a picosecond, and the scheduler and
-the top's reference do not. The top's port registers spread 20 ps from its mean
-(``u_host_tx.host_out_tdata[387]``, early), over the 15 ps budget and within the sign-off
-command's port skew limit of 5% of the period. Flat timing, whose mean counts
-the partitions' registers as well, is the check that these offsets leave the
-top's ports met (README).
+the top's reference do not. The top's port registers spread 19.9 ps from their
+mean (``u_host_tx.host_out_tdata[237]``, early), over the 15 ps budget and within
+the sign-off command's port skew limit of 5% of the period. The central pin
+does not hold that spread down by itself: it was 16.0 ps on the partitions of
+release 1.1 and 14.7 ps on the first layout with the disable fixes, and the
+top's tree changes with every change to the partitions' views. Flat timing,
+whose mean counts the partitions' registers as well, is the check that these
+offsets leave the top's ports met (README).
 
 The first trees put the partitions' insertion far over its budget. Reading them
 showed the cause. Without a buffer list the tree builder took RVT buffers, at
@@ -580,6 +582,14 @@ scheduler, whose SLVT share has room for them, and every clock gate is an LVT
 ICGx2. On the placed partitions of ``d779f7f`` this took the mean insertion at SS
 from 308 to 202 ps in the slice and from 363 to 222 ps in the scheduler, with
 the skew and the port registers' offsets within their limits.
+
+The scheduler's tree stays 34 ps over the budget. It has seven stages for 9,311
+sinks, and its clock gates sit about 120 ps down the tree, with the gated
+branches balanced below them. Three further settings of the tree builder were
+tried on the placed scheduler and judged at the tree step: copies of the clock
+gates (the builder made none, and the tree was unchanged), a skew limit of 45 ps
+in place of 30 (the same tree) and sink clusters of up to 40 registers (212 to
+231 ps against 219 to 237, for one stage more). None was taken.
 
 The derate on the insertion still costs each port path about 20 ps at SS, which
 the capture hop of 180 ps carries. The top balances its own sinks to the
@@ -890,22 +900,22 @@ forward latency                 9 cycles               bench, ``test=latency``, 
                                                        and on the netlists of every level;
                                                        ``make latency-netlist`` on the
                                                        assembled final netlists of
-                                                       ``ce802ad``
+                                                       ``7cf97cc``
 ring egress                     1,000 flits per 1,000  bench, ``test=workload``
                                 cycles
-synthesized cells               7,692 a slice, 47,753  ``make signoff`` of ``ce802ad``
-                                scheduler, 26,243 top
+synthesized cells               7,692 a slice, 48,366  ``make signoff`` of ``7cf97cc``
+                                scheduler, 26,183 top
 die                             632 x 158 um, 4.000    4:1 placement
-setup WNS at SS, sign-off (ps)  +12.9 slice, +10.9     ``make signoff`` of ``ce802ad``
-                                scheduler, +17.2 top
-hold WNS, sign-off (ps)         +7.8 slice, +9.6       ``make signoff`` of ``ce802ad``
-                                scheduler, +7.9 top
-flat timing (ps)                setup +8.2 at SS,      ``make signoff`` of ``ce802ad``
-                                hold +7.9 at FF
-static drop                     0.43% slice, 0.40%     ``make signoff`` of ``ce802ad``
+setup WNS at SS, sign-off (ps)  +12.9 slice, +12.4     ``make signoff`` of ``7cf97cc``
+                                scheduler, +29.8 top
+hold WNS, sign-off (ps)         +7.8 slice, +9.7       ``make signoff`` of ``7cf97cc``
+                                scheduler, +14.1 top
+flat timing (ps)                setup +10.9 at SS,     ``make signoff`` of ``7cf97cc``
+                                hold +1.7 at FF
+static drop                     0.43% slice, 0.75%     ``make signoff`` of ``7cf97cc``
                                 scheduler, 1.18% top
-clock pin slew at TT (ps)       23.7 slice, 28.0       ``make signoff`` of ``ce802ad``
-                                scheduler, 27.9 top
+clock pin slew at TT (ps)       23.7 slice, 33.3       ``make signoff`` of ``7cf97cc``
+                                scheduler, 27.3 top
 ==============================  =====================  ==================================
 
 RTL freeze

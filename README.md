@@ -13,53 +13,63 @@ and a host column of top logic (`azulene_cce`).
 
 ![Routed top level, 632 x 158 um](runs/pictures/azulene_cce_final.png)
 
-Release 1.1 (local tag `v1.1`, `doc/release_notes.rst`) rests on commit
-`ce802ad`. One `make signoff RELEASE=1` from a clean checkout of that commit
-gave **SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce` under the
+Release 1.2 (`doc/release_notes.rst`) rests on commit `7cf97cc`. One
+`make signoff RELEASE=1` from a clean checkout of that commit gave
+**SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce` under the
 sign-off command's release bars, with `lock` judged against the locked limits
 and every figure matching `runs/signoff.csv`. Every one of the project's own
 checks passed in the same run: flat timing in both modes, the bus plan (23 of
-23), the floorplan, SLVT share, four-state, forward latency and scan shift
-checks, and every failing case. The design is signed off in full at that
-commit. The commits after it up to the tag add bench runs and change documents,
-run records and pictures (After the release, below). The figures below come
-from that run unless a row says otherwise. `runs/*_signoff.txt` hold its
-verdict lines and `runs/flat_timing.txt` its flat timing.
+23), the floorplan, SLVT share, four-state after reset and in traffic, forward
+latency and scan shift checks, and every failing case. The design is signed off
+in full at that commit.
 
-Release 1.0 (`v1.0`, commit `09ff85d`) had failed one item of the bus plan
-check, 331 control runs on M2, which the control nets' routing layers closed.
+Release 1.2 differs from release 1.1 (`v1.1`, commit `ce802ad`, signed off in
+full) in three RTL fixes, each with its row in the specification's RTL freeze
+table. A context disabled in mid-traffic could have
+its ring credit count wrap and its forwards leave without credit, or send nine
+credit pulses after the disable, and the host delivery's read mask kept a
+four-state simulation from delivering anything. The interface now settles
+what a disable does to every kind of the context's work, the ready list's
+order and a lone register ring address beat, and new bench runs judge them.
+`clk` now enters at the centre of the north edge. The commits after
+`7cf97cc` add one bench run (`disable_map`) and change documents, run records
+and pictures. The figures below come from that run unless a row says
+otherwise. `runs/*_signoff.txt` hold its verdict lines and
+`runs/flat_timing.txt` its flat timing (run record `runs/release_1_2.rst`).
 
 ## Targets and results
 
-| target | required | measured (`make signoff` of `ce802ad`) |
+| target | required | measured (`make signoff` of `7cf97cc`) |
 |---|---|---|
-| forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`, netlists of `ce802ad`) |
+| forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`) |
 | ring egress, sustained | 1,000 flits per 1,000 cycles | 1,000 (bench `test=workload`) |
 | scheduler grants | one a cycle, back to back | met: `test=grants` passes, with no idle cycle behind an early forward |
 | contexts on different ring orders | no deadlock | ring model passes (53,420 states); bench `test=contexts` runs three contexts on three orders at full load |
-| setup at SS, 943 ps | no negative slack | +12.9 ps slice, +10.9 ps scheduler, +17.2 ps top (sign-off `slack`) |
-| hold at SS, TT and FF | no negative slack | +7.8 ps slice, +9.6 ps scheduler, +7.9 ps top (worst corner, FF) |
-| flat timing, both modes | no negative slack | setup +8.2 ps at SS, hold +7.9 ps at FF (`make flat-timing`) |
-| clock pin slew at TT | at most 60 ps | 23.7 ps slice, 28.0 ps scheduler, 27.9 ps top (sign-off `clocks`) |
-| partition clock insertion at SS | 180 ps (budget) | 180.8 ps slice, 215.2 ps scheduler, mean at the registers (scheduler over budget, specification, Clock plan) |
-| static IR drop | 1% in a partition, 2% at the top | 0.43% slice, 0.40% scheduler, 1.18% top, with the partitions' own power |
+| context disable in mid-traffic | no chunk without credit, no credit after the answer | met: `test=disable_grant` (18 disable timings) and `test=disable_train` (20) |
+| setup at SS, 943 ps | no negative slack | +12.9 ps slice, +12.4 ps scheduler, +29.8 ps top (sign-off `slack`) |
+| hold at SS, TT and FF | no negative slack | +7.8 ps slice, +9.7 ps scheduler, +14.1 ps top (worst corner, FF) |
+| flat timing, both modes | no negative slack | setup +10.9 ps at SS, hold +1.7 ps at FF (`make flat-timing`) |
+| clock pin slew at TT | at most 60 ps | 23.7 ps slice, 33.3 ps scheduler, 27.3 ps top (sign-off `clocks`) |
+| partition clock insertion at SS | 180 ps (budget) | 180.8 ps slice, 214.3 ps scheduler, mean at the registers (scheduler over budget, specification, Clock plan) |
+| static IR drop | 1% in a partition, 2% at the top | 0.43% slice, 0.75% scheduler, 1.18% top, with the partitions' own power |
 | slew and capacitance | within limits | pass at every level (sign-off `electrical`) |
 | DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler, 205 of 1,024 top; the router reports 0 violations on the whole layouts) |
-| size | twice each level's measured count | 7,692 slice, 47,753 scheduler, 26,243 top synthesized cells (limits 15,000, 88,000 and 50,000) |
-| utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.7% at placement (`make floorplan-checks`) |
+| size | twice each level's measured count | 7,692 slice, 48,366 scheduler, 26,183 top synthesized cells (limits 15,000, 88,000 and 50,000) |
+| utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.9% at placement (`make floorplan-checks`) |
 | outline | 4:1 strip, at most 99,856 um2 | 632 x 158 um, 99,856 um2 |
-| SLVT share | at most 25% of cells | 11.3% slice, 10.6% scheduler, 2.9% top on the routed layouts (`make vt-share`) |
-| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.2% and 98.2% top |
-| mutants | at least 85% | 93.3% slice, 93.3% scheduler, 93.3% top (control draws 90% each) |
-| power | (reported) | 27.1 mW a slice, 24.7 mW scheduler, 147.2 mW whole block at TT, sign-off workload |
-| scan | every chain shifts | 16 chains of 171 to 4,652 flops shift through the final netlists (`make scan-shift`) |
+| SLVT share | at most 25% of cells | 11.3% slice, 12.1% scheduler, 2.4% top on the routed layouts (`make vt-share`) |
+| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.3% and 98.3% top |
+| mutants | at least 85% | 93.3% slice, 93.3% scheduler, 96.7% top (control draws 85%, 95% and 95%) |
+| power | (reported) | 27.1 mW a slice, 24.8 mW scheduler, 146.9 mW whole block at TT, sign-off workload |
+| scan | every chain shifts | 16 chains of 171 to 4,660 flops shift through the final netlists (`make scan-shift`) |
+| four-state traffic | (project check) | seven bench runs carry traffic in four states from an unknown start (`make four-state-traffic`) |
 | bus plan | every check passes | 23 of 23 (`make bus-plan`) |
-| CI | about 20 minutes | 8.8 minutes (530 s) on a clean clone of `ce802ad` (`.ci/run`) |
+| CI | about 20 minutes | 9.7 minutes (579 s) on a clean clone of `7cf97cc` (`.ci/run`) |
 
 ## Status
 
-Closed, each with its reason in the specification's RTL freeze table or its run
-record (`runs/closure.rst`):
+Closed, each with its reason in the specification's RTL freeze table or a run
+record (`runs/closure.rst`, `runs/release_1_2.rst`):
 
 - Contexts on different ring orders: ring credits, slot reserves and ready-list
   continue groups per context, with the context beside every chunk and credit
@@ -72,8 +82,9 @@ record (`runs/closure.rst`):
 - Timing at every level and flat: lanes interleaved at the partition edges,
   minimum input delays from the assembled design, clock trees of LVT and SLVT
   buffers, LVT feedthrough repeaters at their planned sites, the scan enable
-  tree repaired in the routed ECO, and the top's ECO aiming 25 ps past zero so
-  that its ring outputs also meet the assembled design's earlier mean clock.
+  tree repaired in the routed ECO, and the top's ECO aiming 35 ps of setup and
+  12 ps of hold past zero, so that its ports also meet the assembled design's
+  earlier mean clock.
 - The top's drop: a denser grid from a drop analysis.
 - The scheduler's mutants: three bench runs that fill the slot table, serve
   pending continues of several contexts and read the map across a clear.
@@ -83,98 +94,76 @@ record (`runs/closure.rst`):
 - CI keeps what the requirements list.
 - Design review T7: `test=slot_return`.
 - Bus plan, control runs: every control net of the north band is given the
-  layers M4 to M7 before global routing, in place of a region adjustment of M2,
-  so no control run of over 12 um is left on M2 (331 in release 1.0). The hook
-  that does it names the router's own command and stands in `tools/`
-  (`tools/README.rst`; run record Closure of the partitions, The control
-  layers).
+  layers M4 to M7 before global routing, so no control run of over 12 um is
+  left on M2 (331 in release 1.0).
+- The clock pin: `clk` enters at the middle of the north edge, as the clock
+  plan sets, and the routed ECO moves its own new cells on a bus end net back
+  into their column and routes their nets again (one cell in release 1.2).
+- The context disable: the interface now gives the outcome for every kind of a
+  disabled context's work, and two faults that this reading found are fixed. A
+  continue granted in the cycle of its context's disable, or the next, paid its
+  credits from the zeroed count, which wrapped to 1015, and a credit train could
+  start for a context in the cycle of its disable and send nine pulses after it.
+- The ready list's order of new and pending work and the register ring node's
+  handling of an address beat without a data beat are specified and tested
+  (`test=delivery_order`, `test=cfg_lone_beat`).
+- Four-state traffic: the host delivery decodes its read mask only with a read,
+  so the RTL carries traffic in a four-state simulation (`make
+  four-state-traffic`, seven runs; `head_storm` and `paid_level` stay out,
+  since a forward cut short sends bank rows that were never written).
 
 Open:
 
-- Clock plan: the scheduler's clock insertion is 215 ps at SS against a 180 ps
-  budget, and the slice's 181 ps. The port budgets count from the mean arrival,
-  so this is not spent from them, but every boundary path pays OCV on it. The
-  top's port registers spread 20 ps from their mean against a 15 ps budget
-  (within the sign-off command's limit of 47 ps). The clock pin stands 194 um
-  from the west end, where the pin placer put it, not at the centre that the
-  clock plan sets. A trial with the pin at the centre lowered the spread to
-  16.0 ps and passed sign-off's slack and clocks checks and flat timing, but the
-  routed ECO left one hold buffer of a bus end net outside the ring column, so
-  the bus plan check failed and the trial was not taken (run record, The
-  control layers).
+- Clock plan: the scheduler's clock insertion is 214 ps at SS against a 180 ps
+  budget, with the slice at 181 ps. Three further settings of the tree builder
+  (copies of the clock gates, a looser skew limit, larger sink clusters) did
+  not shorten it (specification, Clock plan). The port budgets count from the
+  mean arrival, so this is not spent from them, but every boundary path pays OCV
+  on it. The top's port registers spread 19.9 ps from their mean
+  (`u_host_tx.host_out_tdata[237]`, early) against a 15 ps budget, within the
+  sign-off command's limit of 47 ps. With `clk` at the centre the spread was
+  16.0 ps on release 1.1's partitions and 14.7 ps on the first layout with the
+  disable fixes, and the top's tree changes with every change to the
+  partitions' views.
+- Flat hold at FF is +1.7 ps on the host inputs, thinner than the 4 to 6 ps by
+  which flat timing has read the partitions' inside worse than their own runs.
 - The scheduler grew 3.0% in synthesis for the map's queues, against the 1%
-  aimed at; its outline grew with it and the strip still fits the die.
-- Four-state simulation of traffic: in a four-state run of the RTL no delivery
-  leaves the host port, because the host delivery shifts a mask by the phase of
-  the chunk it reads, a register without a reset, and an unknown shift makes the
-  whole mask unknown. Two-state runs, from reset and from random register
-  values, pass, and `make four-state` (known control outputs after reset)
-  passes. The RTL is frozen, so the register is not given a reset.
-- Mutant survivors with no test, in the draws of the bench, coverage and
-  mutants runs of `d9678d1` after the release (below). None can be told apart
-  from the design at the pins within the specification: slice 6 (the boundary
-  clock gate's enable stuck open, which changes only the first edge after
-  power-up), 12 and control 96 and 99 (the bank hit and host push registers,
-  whose changes are overwritten before they are read, or need a push that the
-  top never issues); scheduler 4, 24 and control 101 (the first refill turn
-  after reset, and a disabled context's slot release and delivery, which the
-  specification leaves open); top 17 (the register ring reset synchronizer's
-  second stage, seen only under a reset shorter than the minimum), control 99
-  (a register ring data beat, seen only after an address beat with no data beat)
-  and control 102 (a term of the scheduler's pending refill that is 0 whenever
-  an arrival bids, by reading the RTL). Each was applied by hand to a copy of
-  the RTL and passed every bench run, also random host bubbles on four contexts
-  and ten core resets in mid-traffic (runs not kept in the bench).
-- The specification leaves open what happens to a disabled context's waiting
-  deliveries, forwards and map records, the order in which the pending kinds
-  are served and where that order starts after reset, and what the register ring
-  node does with an address beat that no data beat follows. The bench does not
-  judge them, and the survivors above that change only these have no test.
+  aimed at, and 0.7% more (48,366 cells) with the disable fix; its outline grew
+  with it and the strip still fits the die.
+- Mutant survivors with no test, in the release run's draws. None can be told
+  apart from the design at the pins within the specification: slice 6 (the
+  boundary clock gate's enable stuck open, which changes only the first edge
+  after power-up), 12 and control 96 and 99 (the bank hit and host push
+  registers, whose changes are overwritten before they are read, or need a push
+  that the top never issues); scheduler 4 (the first refill turn after reset,
+  whose order the interface leaves free) and control 101 (a chunk whose head
+  came before the disable and whose tail after it, which at the specified clocks
+  the disable's own cycle must split); top 17 (the register ring reset
+  synchronizer's second stage, seen only under a reset shorter than the
+  minimum) and control 102 (a term of the scheduler's pending refill that is 0
+  whenever an arrival bids, by reading the RTL). Scheduler survivor 24 (a map
+  release after a disable) is caught by `test=disable_map`, added after the
+  release commit. Slice control survivor 104 (`ro_sel_changed` held in reset),
+  new in this draw, was not analysed. The earlier survivors were applied by
+  hand to a copy of the RTL and passed every bench run, also random host
+  bubbles on four contexts and ten core resets in mid-traffic (runs not kept in
+  the bench).
 
 Noticed and left alone: the ready list never held its 32nd entry in any run,
 and the scheduler's error count never reached its saturation at 255; the drop
 analysis gives a partition no power when its own sign-off run is missing from
 the build folder or was made on an earlier GDS (the GDS writer dates each
 file, so a rebuilt partition's GDS differs), and a rebuilt partition then needs
-its power run again before the top's `--record` run; the
-routed ECO does not move its own new cells on a bus end net into the columns,
-which release 1.1 meets only because none landed outside; the flow's own final
-report of the scheduler reads -27.3 ps on `scan_en` into a clock gate, a path
-that the flow times with `scan_en` free and sign-off holds constant in both
-modes; the sign-off command read the top's ring outputs 62.8 ps met where the
-router's timer, with the same constraints and parasitics, read 10.9 ps in
-release 1.0 (run record Closure of the partitions, The release runs); the
-sign-off command's mutants check set a slice mutant aside in one run and
-counted it as a survivor in another on the same RTL and bench while the
-machine was loaded.
-
-## After the release
-
-Three bench changes came after the release commit, with no change to the design.
-`paid_level` now judges the lap entry of every context on its own four-chunk
-ring credit level, and fails on a copy of the RTL with any one context's level
-stuck at 0 (release 1.0's top survivor was context 7's). `counters` follows
-`parse` and delivers 512 chunks on context 7 with no new enable, so bit 9 of the
-context's delivered count is read, which catches the scheduler's control survivor 104. `other_level`
-follows `resets` and judges, for every context, a lap entry that arrives in the
-cycle after another context's ring grant: on exactly 27 ring credits it must be
-granted at once, on 26 it must be passed over (interface, Credits and egress
-queue). It fails on a copy of the RTL with the release run's top survivor 31
-(context 7's flag for three chunks of ring credit stuck at 0) and on the same
-change for context 3. It does not judge a credit arriving in the decision cycle,
-an entry already waiting in the ready list, or continues at their own
-boundary. The sign-off command's bench, coverage and mutants checks of every
-level then passed on `d9678d1` (`--only bench,coverage,mutants`), with the same
-figures as on `f3e06f1` before `other_level`, since neither draw held the
-release run's survivor 31:
-
-| figure | slice | scheduler | top |
-|---|---|---|---|
-| lines, branches | 100%, 100% | 98.9%, 97.4% | 99.2%, 98.2% |
-| mutants, all draw | 28 of 30 | 28 of 30 | 29 of 30 |
-| mutants, control draw | 18 of 20 | 19 of 20 | 18 of 20 |
-
-The layouts and the sign-off verdicts above are those of the release.
+its power run again before the top's `--record` run; the flow's own final
+report of the scheduler reads about -30 ps on `scan_en` into clock gates, a
+path that the flow times with `scan_en` free and sign-off holds constant in
+both modes; the top's layout holds 14,279 hold buffers, against 13,270 in
+release 1.1, since its ECO now keeps 12 ps of hold in hand; the sign-off command
+read the top's ring outputs 62.8 ps met where the router's timer, with the
+same constraints and parasitics, read 10.9 ps in release 1.0 (run record
+Closure of the partitions, The release runs); the sign-off command's mutants
+check set a slice mutant aside in one run and counted it as a survivor in
+another on the same RTL and bench while the machine was loaded.
 
 ## Layout of the repository
 
@@ -199,7 +188,7 @@ bench checks at every level, coverage and mutants of the top, the flow of
 `cce_slice` through placement with its placement checks and its equivalence
 proof against the RTL, early sign-off of every level (the placed partitions and
 the top's synthesized netlist) and the floorplan check with its failing cases.
-A clean clone of commit `ce802ad` took 8.8 minutes (`env -u HOME bash .ci/run`).
+A clean clone of commit `7cf97cc` took 9.7 minutes (`env -u HOME bash .ci/run`).
 
 `make signoff` runs outside CI. From a clean checkout it builds every level to
 GDS, writes the hand-off views (`make handoff`, under `build/handoff`), signs the
@@ -207,12 +196,12 @@ two partitions off side by side and then the top, and runs the project's own
 checks: the failing cases of the bus plan, flat timing and latency checks
 (`make check-cases`), `make flat-timing`, `make bus-plan`,
 `make floorplan-checks`, `make vt-share`, `make four-state`,
-`make latency-netlist` and `make scan-shift`. It fails if any level or check
+`make four-state-traffic`, `make latency-netlist` and `make scan-shift`. It fails if any level or check
 fails. It must run in a checkout beside the project's shared folder, so that the
 sign-off command can compare the locked limits (`lock`). `RELEASE=1` applies
 the sign-off command's release bars, under which an open item fails and the
 figures must match `runs/signoff.csv`; `RECORD=1` writes that file instead.
-The release run took 100 minutes (5,985 s) on this machine.
+The release run took 110 minutes (6,620 s) on this machine.
 
 Other targets: `make flow` (every level through placement), `make finish-LEVEL`
 (a level to GDS), `make abstract-LEVEL` (its LEF and Liberty views),
