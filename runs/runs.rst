@@ -6,7 +6,7 @@ setup uncertainty, ideal clocks up to placement, and SRAMs with a typical view
 only, so every slack here is an estimate. WNS and TNS are in ps against 943 ps.
 Area is the placed design area of the level, its macros included.
 The pictures in ``runs/pictures`` are the flow's layout pictures of each stage,
-reduced by ``scripts/shrink_picture.py`` (the final ones from R3, a partition's
+reduced by ``scripts/shrink_picture.py`` (the final ones from R4, a partition's
 to 480 pixels wide).
 
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
@@ -58,6 +58,23 @@ release R3             ce802ad      cce_slice     routed     +12.9   0       +7.
 release R3             ce802ad      cce_sched     routed     +10.9   0       +9.6    --        0      --
 release R3             ce802ad      azulene_cce   routed     +17.2   0       +7.9    45        0      --
 release R3, flat       ce802ad      assembled     routed     +8.2    0       +7.9    --        --     --
+clock pin C3           9e03700      azulene_cce   routed     +14.5   0       +9.7    --        0      --
+disable F1             bdd1a02      cce_sched     routed     +9.6    0       +9.6    --        0      --
+disable F1             bdd1a02      azulene_cce   routed     +7.8    0       +9.1    --        0      --
+disable F1, flat       bdd1a02      assembled     routed     +9.0    0       +9.1    --        --     --
+port nets F4           7b98321      cce_sched     routed     +12.4   0       +9.7    --        0      --
+port nets F4           7b98321      azulene_cce   routed     +12.8   0       +3.3    --        0      --
+port nets F4, flat     7b98321      assembled     routed     +10.9   0       -2.4    --        --     --
+hold margin F5         dbce283      azulene_cce   routed     +12.2   0       +11.2   --        39     --
+hold margin F5, flat   dbce283      assembled     routed     +10.9   0       +4.9    --        --     --
+strap offset F6        3635dac      azulene_cce   routed     --      --      --      10        0      --
+strap offset F6, flat  3635dac      assembled     routed     -1.6    -1.6    +1.6    --        --     --
+setup aim F7           d64aa28      azulene_cce   routed     +29.8   0       +14.1   10        0      --
+setup aim F7, flat     d64aa28      assembled     routed     +10.9   0       +1.7    --        --     --
+release R4             7cf97cc      cce_slice     routed     +12.9   0       +7.8    --        0      --
+release R4             7cf97cc      cce_sched     routed     +12.4   0       +9.7    --        0      --
+release R4             7cf97cc      azulene_cce   routed     +29.8   0       +14.1   10        0      --
+release R4, flat       7cf97cc      assembled     routed     +10.9   0       +1.7    --        --     --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,
@@ -68,7 +85,9 @@ edges over their adjusted capacity, each with free tracks left. Rows marked
 ``flat`` give the flat timing of the assembled design, setup at SS and hold at
 FF, from the partitions' and the top's sign-off outputs. A ``+`` after a
 commit marks a run of that commit with the change its record names, uncommitted
-at the time. The records below say what each run decided.
+at the time. The DRC count of F5 is the sign-off command's routing check (39
+spacings between the grid and the host pins' vias), where the router reported
+none. The records below say what each run decided.
 
 .. toctree::
 
@@ -78,3 +97,4 @@ at the time. The records below say what each run decided.
    full_pass
    closure
    function
+   release_1_2
