@@ -129,3 +129,53 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call scan_level,$(level))))
 
 scan-shift: $(foreach level,$(FLOW_LEVELS),scan-shift-$(level))
+
+# Hold buffer chains of each level's final layout by class, with the hold that their paths need at
+# FF without them, on the sign-off parasitics (HOLD_SPEF_DIR) in the functional mode.
+HOLD_OUT ?= $(CURDIR)/build/hold_classes
+HOLD_SPEF_DIR ?= $(CURDIR)/build/signoff
+.PHONY: hold-classes
+define hold_level
+.PHONY: hold-classes-$(1)
+hold-classes-$(1):
+	mkdir -p $(HOLD_OUT)
+	$$(call flow_session,$(1)) HOLD_DB=$$($(1)_RESULTS)/6_final.odb HOLD_SPEF=$(HOLD_SPEF_DIR)/$(1)/parasitics/FF.spef \
+	  HOLD_SDC=$(CURDIR)/constraints/$(1)_func.sdc HOLD_LIBERTY="$$$$FAST_LIB_FILES" HOLD_REPORT=$(HOLD_OUT)/$(1).csv \
+	  HOLD_ECO_MARGIN=$$$${ECO_HOLD_MARGIN:-$(FLOW_ECO_HOLD_MARGIN)} \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/hold_classes.tcl \
+	  > $(HOLD_OUT)/$(1).log 2>&1 || { tail -5 $(HOLD_OUT)/$(1).log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call hold_level,$(level))))
+
+hold-classes: $(foreach level,$(FLOW_LEVELS),hold-classes-$(level))
+	python3 scripts/hold_classes.py $(foreach level,$(FLOW_LEVELS),$(HOLD_OUT)/$(level).csv) --rst $(HOLD_OUT)/hold_classes.rst
+
+# Cell counts of each level's final layout: logic, hold buffers and clock cells apart, with taps
+.PHONY: cell-counts
+cell-counts:
+	mkdir -p build/cell_counts
+	@for level in $(FLOW_LEVELS); do \
+	  COUNT_DB=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb COUNT_REPORT=build/cell_counts/$$level.txt \
+	    $(FLOW_ROUTER) -exit -no_init $(FLOW_COMMON)/cell_counts.tcl > build/cell_counts/$$level.log 2>&1 \
+	    || { tail -3 build/cell_counts/$$level.log; exit 1; }; \
+	  cat build/cell_counts/$$level.txt; \
+	done
+
+# Clock arrival of each level's port registers at SS, on the sign-off parasitics: their mean and
+# the farthest register from it, and the partitions' clock pins at the top
+PORT_SPREAD_OUT ?= $(CURDIR)/build/port_spread
+.PHONY: port-spread
+define spread_level
+.PHONY: port-spread-$(1)
+port-spread-$(1):
+	mkdir -p $(PORT_SPREAD_OUT)
+	$$(call flow_session,$(1)) SPREAD_LIBERTY="$$$$SLOW_LIB_FILES" SPREAD_DB=$$($(1)_RESULTS)/6_final.odb \
+	  SPREAD_SPEF=$(HOLD_SPEF_DIR)/$(1)/parasitics/SS.spef SPREAD_SDC=$(CURDIR)/constraints/$(1)_func.sdc \
+	  SPREAD_REPORT=$(PORT_SPREAD_OUT)/$(1).txt \
+	  $(FLOW_ROUTER) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_COMMON)/port_spread.tcl \
+	  > $(PORT_SPREAD_OUT)/$(1).log 2>&1 || { tail -5 $(PORT_SPREAD_OUT)/$(1).log; exit 1; }
+	cat $(PORT_SPREAD_OUT)/$(1).txt
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call spread_level,$(level))))
+
+port-spread: $(foreach level,$(FLOW_LEVELS),port-spread-$(level))

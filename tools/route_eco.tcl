@@ -29,6 +29,11 @@ set ::clock_tree_built 1
 read_sdc $env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# A level's own clock step on the routed database, ahead of the repair
+if {[info exists env(ECO_CLOCK_TCL)] && $env(ECO_CLOCK_TCL) ne ""} {
+  source $env(ECO_CLOCK_TCL)
+}
+
 # scan enable tree
 # The functional constraints hold scan_en at 0, which leaves its tree without slews, so the repair
 # never saw it, while sign-off's electrical check judges its pins (up to 330 ps at SS at the top,

@@ -40,11 +40,17 @@ flow_sdc = constraints/$(1)_func.sdc
 flow_views = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib)))
 flow_views_done = $(if $(filter azulene_cce,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/stamps/abstract.done))
 
+# Scripts of the top's clock tree stage beyond the common ones: its trunk and group balance, and
+# the partitions' measured insertion that the balance reads.
+flow_cts_hooks.azulene_cce := $(addprefix flow/azulene_cce/,cts_prepare.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl) \
+  $(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/abstract/$(part)_slow_insertion.txt)
+
 # Scripts of the top's routing stage beyond the stock flow: its global route hook, the control
 # nets' layers that the hook sources (kept here, since they use laypnr's own command, and named in
 # its config.mk through TOOL_SCRIPTS) and the routed ECO's bus end step.
-flow_route_hooks.azulene_cce := tools/control_layers.tcl flow/common/bus_end_eco.tcl \
-  flow/azulene_cce/global_route.tcl
+flow_route_hooks.azulene_cce := tools/control_layers.tcl tools/clock_layers.tcl flow/common/bus_end_eco.tcl \
+  flow/azulene_cce/global_route.tcl flow/azulene_cce/clock_rebalance.tcl flow/azulene_cce/clock_balance.tcl \
+  flow/azulene_cce/clock_routed_balance.tcl
 
 # The stock flow, one stage at a time.
 flow_orfs = cd $(FLOW_BUILD)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
@@ -148,7 +154,7 @@ $$($(1)_STAMPS)/picture.done: $$($(1)_STAMPS)/picture.inputs
 	touch $$@
 # clock tree: SRAM clock pins off, tree, SRAM clock pins on the register tree, port budgets on the
 # tree, timing repair at both corners and legalization
-$(call flow_inputs,$$($(1)_STAMPS)/cts.inputs,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,cts_prepare.tcl cts_repair.tcl write_def.tcl report_stage.tcl) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/place.done)
+$(call flow_inputs,$$($(1)_STAMPS)/cts.inputs,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$(call flow_sdc,$(1)) $(addprefix $(FLOW_COMMON)/,cts_prepare.tcl cts_repair.tcl partition_clock.tcl write_def.tcl report_stage.tcl) $$(flow_cts_hooks.$(1)) $$($(1)_CONFIG) $$($(1)_VIEWS),$$($(1)_STAMPS)/place.done)
 $$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.inputs
 	$$(call flow_orfs,$(1)) do-4_1_cts do-4_cts
 	grep -h -E "SRAM clock pins|, beside " $$($(1)_LOGS)/4_1_cts.log
