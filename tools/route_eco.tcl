@@ -59,7 +59,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set setup_margin [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists env(SLEW_MARGIN)] ? $env(SLEW_MARGIN) : 0}]
 set hold_margin [expr {[info exists env(ECO_HOLD_MARGIN)] ? $env(ECO_HOLD_MARGIN) : $env(ECO_HOLD_MARGIN_DEFAULT)}]
-repair_routed_timing -rounds $env(ECO_ROUNDS) -setup_margin $setup_margin -hold_margin $hold_margin \
+
+# A level whose hold is repaired here alone may take more rounds than the others. At the top the
+# first round stops at the repair's limit of a fifth of the instances in hold buffers.
+set rounds [expr {[info exists env(ECO_LEVEL_ROUNDS)] ? $env(ECO_LEVEL_ROUNDS) : $env(ECO_ROUNDS)}]
+repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
   -design_args [list -slew_margin $slew_margin] \
   -extract_args [list -ext_model_file $env(RCX_RULES)] \
   -repair_args [list -skip_size_down -copy_registers off] -hold_args [list -skip_size_down] \
