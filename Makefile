@@ -72,7 +72,8 @@ vt-share:
 # the sign-off command on each level (partitions first, since the top's run reads their verdicts)
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CHECKS := check-cases flat-timing bus-plan floorplan-checks vt-share four-state four-state-traffic latency-netlist
+SIGNOFF_CHECKS := check-cases flat-timing bus-plan floorplan-checks vt-share four-state four-state-traffic latency-netlist \
+  hold-classes port-spread cell-counts
 
 .PHONY: signoff signoff-runs signoff-checks handoff
 signoff: handoff

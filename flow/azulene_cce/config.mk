@@ -48,7 +48,10 @@ export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl
 # The control nets of the north band get the bus plan's run layers, M4 to M7, by a hook among the
 # tool scripts, which the top's own hook sources before it keeps the port nets.
 export CONTROL_LAYERS_TCL = $(TOOL_SCRIPTS)/control_layers.tcl
+export CLOCK_LAYERS_TCL = $(TOOL_SCRIPTS)/clock_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))clock_rebalance.tcl
+export ECO_CLOCK_TCL = $(dir $(DESIGN_CONFIG))clock_routed_balance.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -75,9 +78,28 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cce_slice/abstra
   $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice_typical.lib \
   $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_typical.lib
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_prepare.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_repair.tcl
 export CLOCK_WIRE_LAYER = M5
+# The trunk (clock_trunk.tcl): three levels of a balanced binary tree, eight taps 79 um apart,
+# with repeaters at most 80 um apart, of BUFx24 buffers, which drive the first-level nodes' two
+# runs of 79 um with an edge inside the tree's aim. Feed buffers at each tap drive the top's gates
+# and registers. A partition pin takes a trunk output within 40 um, chosen by its stage at about
+# 32 ps a stage at SS (specification, Clock plan).
+export CLOCK_TRUNK_LEVELS = 3
+export CLOCK_TRUNK_SPACING = 80
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_STAGE = 32
+export CLOCK_TAP_REACH = 40
+export CLOCK_FEED_BUFFER = BUFx12f_ASAP7_75t_L
+# Groups are padded to the latest group's arrival at SS (clock_balance.tcl), the partitions with
+# the mean insertion that their own layouts measured.
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_TRIM = BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE = 4
+export PARTITION_INSERTION_FILES = $(PARTITION_VIEWS)/cce_slice/abstract/cce_slice_slow_insertion.txt \
+  $(PARTITION_VIEWS)/cce_sched/abstract/cce_sched_slow_insertion.txt
 export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_R
 export FEEDTHROUGH_REPEATERS = 1
 # The cells on the strip's end buses stay in their columns (bus plan), so one that the legalizer
@@ -94,23 +116,28 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CTS_CLOCK_GATE = ICGx2_ASAP7_75t_L
 export CTS_ARGS = -max_slew 35 -max_skew 30 -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired with 3 ps of margin on the tree, and the routed ECO keeps 5 ps more. With 10
-# ps the ring and host input ports took five hold buffers each (190 ps at SS), and their setup
-# missed by 7 ps at sign-off.
-export HOLD_SLACK_MARGIN = 3
-# The timing ECO on the routed database aims 25 ps past zero setup slack at the top. The port
-# budgets count from the mean clock arrival of the registers that a session holds: here the top's
-# own (388.8 ps at SS), in flat timing every register of the assembled design (370.2 ps), since the
-# partitions' registers arrive earlier than the top's. The ring outputs, which end 40 ps after the
-# mean in the ring column, lose that difference in flat timing: with an aim of 5 ps they read
-# +10.9 ps in the ECO's own timing and -7.6 ps in flat timing (34 ring_tx_data outputs under 10 ps). With 25 ps the flat
-# slack was +8.2 ps, until a layout with the scheduler's later outline read -1.6 ps in flat timing
-# on scan_out[6] (half a cycle in the functional mode), so the aim is now 35 ps. At zero the ECO
-# had left one ring input 0.6 ps short in sign-off.
-export ECO_SETUP_MARGIN = 35
-# Hold likewise: the host inputs that the ECO left 5 ps met read -2.4 ps at FF in flat timing, so
-# the top's ECO keeps 12 ps of hold in hand rather than the partitions' 5.
-export ECO_HOLD_MARGIN = 12
+# Hold is repaired once, by the routed ECO on extracted wires. Release 1.2 repaired it on the tree
+# and again at global routing on estimated wires, which left 6,034 and then 12,301 hold buffers
+# before routing, and at sign-off 6,955 of its 14,279 sat in chains whose paths met hold at FF
+# with the ECO's margin and without the chain. The tree's repair here is for setup alone, and the
+# repair at global routing is left out.
+export CTS_REPAIR_ARGS = -setup
+export SKIP_INCREMENTAL_REPAIR = 1
+# The timing ECO on the routed database aims 15 ps past zero setup slack at the top. Release 1.2
+# aimed 35 ps, because flat timing took its port budgets from a mean 19 ps earlier than the top's
+# own (the partitions' registers arrived before the top's) and read the ring outputs and
+# scan_out[6] up to 40 ps worse. With the partitions' registers now arriving with the top's, the
+# two means agree within 1 ps, and the ring inputs, whose hold buffers cost setup, need the room.
+export ECO_SETUP_MARGIN = 15
+# Hold: flat timing and the top's own sign-off agree on the ring and host inputs (2.2 ps on K7),
+# but both read hold 3 to 4 ps below the routed ECO's own timing of the same layout, whose
+# reference register for the port budgets comes out up to 4 ps earlier at FF on its own
+# extraction. With the default 5 ps the inputs read 2.2 ps at FF, and with 9 ps they read 6.6 ps
+# in sign-off and 6.9 ps in flat timing (K9), for 324 more hold buffers.
+export ECO_HOLD_MARGIN = 9
+# Hold is repaired in the routed ECO alone here, and its first round stops at the repair's limit
+# of a fifth of the instances (6,909 hold buffers on K10), so the ECO gets five rounds.
+export ECO_LEVEL_ROUNDS = 5
 # Slew is repaired 10% inside its limits. At the limit itself, 33 pins of the scan enable's tree
 # near the ring column ended 330 ps at SS in sign-off, against 320.
 export SLEW_MARGIN = 10

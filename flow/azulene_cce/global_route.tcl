@@ -1,7 +1,8 @@
 # Before global routing of the top, and again in the routed ECO
 
-# control nets on the bus plan's run layers
+# control nets on the bus plan's run layers, the clock trunk on its own
 source $::env(CONTROL_LAYERS_TCL)
+source $::env(CLOCK_LAYERS_TCL)
 
 # port nets
 # The setup repair after global routing had moved logic onto two host inputs, past their port

@@ -79,9 +79,14 @@ export FEEDTHROUGH_BUFFER = BUFx12f_ASAP7_75t_L
 export FEEDTHROUGH_REPEATERS = 2
 # Without a list the tree builder took RVT buffers, at about 40 ps a stage at SS, and eight
 # stages put the registers 360 ps after the clock pin. The tree is built of SLVT buffers and
-# LVT gates here. They are about 1,000 cells, and the scheduler's SLVT share was 9%.
+# gates here. They are about 1,100 cells, and the scheduler's SLVT share was 9%.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_CLOCK_GATE = ICGx2_ASAP7_75t_L
+# Each clock gate is moved to the centroid of its registers before the tree, and the gates are
+# ICGx8DC, which drive most groups without a buffer. Together they took the mean insertion at SS
+# from 225 to 205 ps at the tree step and from 215 to 196 ps on the routed layout. Either change
+# alone gained about half of that.
+export CTS_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
+export PARTITION_CLOCK_TCL = $(FLOW_SCRIPTS)/partition_clock.tcl
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 # The clock pins' slew limit of 60 ps is judged at the typical corner, and the tree aims at 35 ps
 # at the slow corner. A looser aim gave no shorter tree, because the fewer stages were each slower.

@@ -81,7 +81,12 @@ export FEEDTHROUGH_REPEATERS = 2
 # stages put the registers 300 ps after the clock pin. The tree is built of LVT buffers and gates
 # here, since the slice's SLVT share (22% after routing) leaves no room for an SLVT tree.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_CLOCK_GATE = ICGx2_ASAP7_75t_L
+# Each clock gate is moved to the centroid of its registers before the tree, and the gates are
+# ICGx8DC, which drive most groups without a buffer. Together they took the mean insertion at SS
+# from 194 to 184 ps at the tree step and from 183 to 175 ps on the routed layout. Either change
+# alone made the tree later.
+export CTS_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
+export PARTITION_CLOCK_TCL = $(FLOW_SCRIPTS)/partition_clock.tcl
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # The clock pins' slew limit of 60 ps is judged at the typical corner, and the tree aims at 35 ps
 # at the slow corner. A looser aim gave no shorter tree, because the fewer stages were each slower.

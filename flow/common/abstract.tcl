@@ -21,3 +21,24 @@ write_timing_model -library_name $env(DESIGN_NAME)_$env(ABSTRACT_CORNER) -cell_n
 if {$env(ABSTRACT_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $env(ABSTRACT_DIR)/$env(DESIGN_NAME).lef
 }
+
+# mean insertion at the registers
+# The top balances its own register groups to the partition's registers, through the partition's
+# mean late clock arrival at its registers at this corner, as the top measures its own.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set total 0.0
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr registers
+}
+if {$registers == 0} {
+  error "no register clock pins in $env(DESIGN_NAME)"
+}
+set channel [open $env(ABSTRACT_DIR)/$env(DESIGN_NAME)_$env(ABSTRACT_CORNER)_insertion.txt w]
+puts $channel [format "%s %s %.1f" $env(DESIGN_NAME) $env(ABSTRACT_CORNER) [expr {$total / $registers}]]
+close $channel

@@ -231,3 +231,8 @@ if {[info exists ::env(BUS_END_COLUMNS)]} {
   }
   puts "[llength $::bus_end_cells] bus end cells moved into their columns"
 }
+
+# partition clock gates
+if {[info exists ::env(PARTITION_CLOCK_TCL)]} {
+  source $::env(PARTITION_CLOCK_TCL)
+}

@@ -182,6 +182,33 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# clock arrival by level
+# The port budgets count from the mean arrival at every register of the session, here the
+# assembled design's, and the top's own run takes the top's registers alone. Where the
+# partitions' registers arrive apart from the top's, the two references differ by that much.
+set by_level [dict create]
+dict for {scene pins} [::clock_arrival::sinks clk] {
+  dict for {pin time} $pins {
+    set level azulene_cce
+    foreach {name folder} $partitions {
+      if {[string first "$name/" [get_full_name $pin]] == 0} {
+        set level $name
+      }
+    }
+    dict lappend by_level $level $time
+    dict lappend by_level all $time
+  }
+}
+if {![dict exists $by_level all]} {
+  fail "no register arrival of clk"
+}
+foreach level [lsort [dict keys $by_level]] {
+  set times [dict get $by_level $level]
+  note [format "clock arrival of clk at %s, mean of %s: %.1f ps over %d registers" $corner \
+    [expr {$level eq "all" ? "every register" : $level}] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
 # Registers that no clock reaches, endpoints without a constraint and loops would leave paths
 # out of the slack figures.
 with_output_to_variable untimed {

@@ -1,0 +1,32 @@
+# Cell counts of a level's layout by kind
+
+# Clock cells are the tree builder's, the SRAM clock buffers, the top's trunk, feeds and pads, and
+# the copies of the top's clock gates. Fill and decap cells are counted apart from the placed cells.
+
+read_db $env(COUNT_DB)
+set counts [dict create taps 0 fill 0 hold 0 clock 0 macros 0 logic 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set kind macros
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set kind taps
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set kind fill
+  } elseif {[string match hold* $name]} {
+    set kind hold
+  } elseif {[regexp {^(clkbuf_|clkload|sram_clock_buffer_|clk_trunk_|feed_|clk_pad)} $name] ||
+            ([string match ICG* [$master getName]] && [regexp {_tap[0-9]+$} $name])} {
+    set kind clock
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+}
+set placed [expr {[dict get $counts logic] + [dict get $counts hold] + [dict get $counts clock]}]
+set out [open $env(COUNT_REPORT) w]
+puts $out [format "%s placed %d logic %d hold %d clock %d taps %d macros %d fill %d" \
+  [[ord::get_db_block] getName] $placed [dict get $counts logic] [dict get $counts hold] \
+  [dict get $counts clock] [dict get $counts taps] [dict get $counts macros] [dict get $counts fill]]
+close $out
