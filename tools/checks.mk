@@ -148,7 +148,8 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call hold_level,$(level))))
 
 hold-classes: $(foreach level,$(FLOW_LEVELS),hold-classes-$(level))
-	python3 scripts/hold_classes.py $(foreach level,$(FLOW_LEVELS),$(HOLD_OUT)/$(level).csv) --rst $(HOLD_OUT)/hold_classes.rst
+	python3 scripts/hold_classes.py $(foreach level,$(FLOW_LEVELS),$(HOLD_OUT)/$(level).csv) --rst $(HOLD_OUT)/hold_classes.rst \
+	  --brief $(HOLD_OUT)/hold_classes_brief.rst
 
 # Cell counts of each level's final layout: logic, hold buffers and clock cells apart, with taps
 .PHONY: cell-counts
