@@ -73,9 +73,9 @@ vt-share:
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CHECKS := check-cases flat-timing bus-plan floorplan-checks vt-share four-state four-state-traffic latency-netlist \
-  hold-classes port-spread cell-counts
+  hold-classes port-spread cell-counts power-classes
 
-.PHONY: signoff signoff-runs signoff-checks handoff
+.PHONY: signoff signoff-runs signoff-checks handoff power-classes
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
@@ -127,6 +127,10 @@ floorplan-checks:
 	@status=0; for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py $$level build/flow/$$level/results/asap7/$$level/base/3_place.def || status=1; \
 	done; exit $$status
+
+# Power of each level's cells by kind (logic, hold buffers, clock cells) from its sign-off power run
+power-classes:
+	python3 scripts/power_classes.py $(foreach level,$(LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/power/instances.tsv)
 
 # Bus plan against the routed layouts of every level
 bus-plan:

@@ -92,7 +92,7 @@ def number(value):
     return f"{value:.1f}"
 
 
-def class_table(lines):
+def class_table(lines, brief=False):
     header = ["level", "class", "chains", "buffers"] + [name for name, _, _ in BINS] + [
         "need mean", "median", "max", "a", "b", "c", "crpr", "d", "e", "chain sum", "need <= 0"]
     body = []
@@ -105,6 +105,10 @@ def class_table(lines):
         else:
             cells += ["untimed"] + [""] * 10
         body.append(cells)
+    if brief:
+        dropped = {header.index(name) for name in ("median", "max", "chain sum")}
+        header = [cell for index, cell in enumerate(header) if index not in dropped]
+        body = [[cell for index, cell in enumerate(cells) if index not in dropped] for cells in body]
     return simple_table(header, body)
 
 
@@ -126,6 +130,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="CSV files, one a level")
     parser.add_argument("--rst", help="write the tables as reStructuredText here")
+    parser.add_argument("--brief", help="write the class table without median, maximum and chain sum here")
     arguments = parser.parse_args()
 
     problems = []
@@ -147,6 +152,9 @@ def main():
     if arguments.rst:
         with open(arguments.rst, "w") as handle:
             handle.write(classes + "\n\n" + ends + "\n")
+    if arguments.brief:
+        with open(arguments.brief, "w") as handle:
+            handle.write(class_table(by_class, brief=True) + "\n")
 
     if problems:
         for problem in problems:
