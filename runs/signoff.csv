@@ -1,45 +1,45 @@
 name,figure,value
 azulene_cce,bench_egress_flits_per_kcycle,1000
 azulene_cce,bench_forward_latency_cycles,9
-azulene_cce,cell_area_um2,6564.78
+azulene_cce,cell_area_um2,5780.49
 azulene_cce,core_area_um2,99818.4
 azulene_cce,die_area_um2,99856
 azulene_cce,die_aspect,4
 azulene_cce,excepted_endpoints,366
 azulene_cce,exceptions,17
-azulene_cce,hold_slack_ns,0.01406
+azulene_cce,hold_slack_ns,0.008905
 azulene_cce,max_delays_ns,15.943
 azulene_cce,period_ns,0.943
-azulene_cce,power_mw,146.92
-azulene_cce,setup_slack_ns,0.029758
-azulene_cce,synth_cells,26183
-azulene_cce,timed_endpoints,35254
-azulene_cce,wire_length_um,382577
+azulene_cce,power_mw,148.053
+azulene_cce,setup_slack_ns,0.006814
+azulene_cce,synth_cells,26154
+azulene_cce,timed_endpoints,35326
+azulene_cce,wire_length_um,363788
 cce_sched,bench_egress_flits_per_kcycle,1000
 cce_sched,bench_forward_latency_cycles,9
-cce_sched,cell_area_um2,8729.6
+cce_sched,cell_area_um2,8879.89
 cce_sched,core_area_um2,17834.6
 cce_sched,die_area_um2,18449.2
 cce_sched,excepted_endpoints,0
 cce_sched,exceptions,2
-cce_sched,hold_slack_ns,0.009687
+cce_sched,hold_slack_ns,0.010977
 cce_sched,period_ns,0.943
-cce_sched,power_mw,24.7632
-cce_sched,setup_slack_ns,0.012384
+cce_sched,power_mw,25.7491
+cce_sched,setup_slack_ns,0.012261
 cce_sched,synth_cells,48366
 cce_sched,timed_endpoints,40609
-cce_sched,wire_length_um,574304
+cce_sched,wire_length_um,574419
 cce_slice,bench_egress_flits_per_kcycle,1000
 cce_slice,bench_forward_latency_cycles,9
-cce_slice,cell_area_um2,2199.19
+cce_slice,cell_area_um2,2196.17
 cce_slice,core_area_um2,14148.6
 cce_slice,die_area_um2,14699.6
 cce_slice,excepted_endpoints,0
 cce_slice,exceptions,2
-cce_slice,hold_slack_ns,0.007767
+cce_slice,hold_slack_ns,0.007974
 cce_slice,period_ns,0.943
-cce_slice,power_mw,27.0935
-cce_slice,setup_slack_ns,0.012919
+cce_slice,power_mw,27.1558
+cce_slice,setup_slack_ns,0.005898
 cce_slice,synth_cells,7692
 cce_slice,timed_endpoints,15832
-cce_slice,wire_length_um,247367
+cce_slice,wire_length_um,246096
