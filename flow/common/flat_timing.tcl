@@ -182,6 +182,15 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# Registers that no clock reaches, endpoints without a constraint and loops would leave paths
+# out of the slack figures.
+with_output_to_variable untimed {
+  check_setup -no_clock -unconstrained_endpoints -loops
+}
+if {[string trim $untimed] ne ""} {
+  fail "not all is timed: [join [split [string trim $untimed] \n] { }]"
+}
+
 # clock arrival by level
 # The port budgets count from the mean arrival at every register of the session, here the
 # assembled design's, and the top's own run takes the top's registers alone. Where the
@@ -207,15 +216,6 @@ foreach level [lsort [dict keys $by_level]] {
   note [format "clock arrival of clk at %s, mean of %s: %.1f ps over %d registers" $corner \
     [expr {$level eq "all" ? "every register" : $level}] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
-}
-
-# Registers that no clock reaches, endpoints without a constraint and loops would leave paths
-# out of the slack figures.
-with_output_to_variable untimed {
-  check_setup -no_clock -unconstrained_endpoints -loops
-}
-if {[string trim $untimed] ne ""} {
-  fail "not all is timed: [join [split [string trim $untimed] \n] { }]"
 }
 
 # timing
