@@ -119,10 +119,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired once, by the routed ECO on extracted wires. Release 1.2 repaired it on the tree
 # and again at global routing on estimated wires, which left 6,034 and then 12,301 hold buffers
 # before routing, and at sign-off 6,955 of its 14,279 sat in chains whose paths met hold at FF
-# with the ECO's margin and without the chain. The tree's repair here is for setup alone, and the
-# repair at global routing is left out.
+# with the ECO's margin and without the chain. The tree's repair here is for setup alone. The
+# repair after global routing still buffers long wires and repairs setup, since the bus plan's
+# control runs need its repeaters (15 runs over 120 um without it), and a hold margin of minus a
+# period there leaves every hold end to the ECO.
 export CTS_REPAIR_ARGS = -setup
-export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = -943
 # The timing ECO on the routed database aims 15 ps past zero setup slack at the top. Release 1.2
 # aimed 35 ps, because flat timing took its port budgets from a mean 19 ps earlier than the top's
 # own (the partitions' registers arrived before the top's) and read the ring outputs and
@@ -133,10 +135,10 @@ export ECO_SETUP_MARGIN = 15
 # but both read hold 3 to 4 ps below the routed ECO's own timing of the same layout, whose
 # reference register for the port budgets comes out up to 4 ps earlier at FF on its own
 # extraction. With the default 5 ps the inputs read 2.2 ps at FF, and with 9 ps they read 6.6 ps
-# in sign-off and 6.9 ps in flat timing (K9), for 324 more hold buffers.
+# in sign-off and 6.9 ps in flat timing (K9). The first round of the repair stops at its limit of
+# a fifth of the instances in hold buffers, 7,244 with either margin on the release layout, so
+# the margin costs no buffers there, and the ECO gets five rounds.
 export ECO_HOLD_MARGIN = 9
-# Hold is repaired in the routed ECO alone here, and its first round stops at the repair's limit
-# of a fifth of the instances (6,909 hold buffers on K10), so the ECO gets five rounds.
 export ECO_LEVEL_ROUNDS = 5
 # Slew is repaired 10% inside its limits. At the limit itself, 33 pins of the scan enable's tree
 # near the ring column ended 330 ps at SS in sign-off, against 320.
