@@ -1,20 +1,20 @@
 name,figure,value
 azulene_cce,bench_egress_flits_per_kcycle,1000
 azulene_cce,bench_forward_latency_cycles,9
-azulene_cce,cell_area_um2,5780.49
+azulene_cce,cell_area_um2,5937.62
 azulene_cce,core_area_um2,99818.4
 azulene_cce,die_area_um2,99856
 azulene_cce,die_aspect,4
 azulene_cce,excepted_endpoints,366
 azulene_cce,exceptions,17
-azulene_cce,hold_slack_ns,0.008905
+azulene_cce,hold_slack_ns,0.010546
 azulene_cce,max_delays_ns,15.943
 azulene_cce,period_ns,0.943
-azulene_cce,power_mw,148.053
-azulene_cce,setup_slack_ns,0.006814
+azulene_cce,power_mw,148.356
+azulene_cce,setup_slack_ns,0.022713
 azulene_cce,synth_cells,26154
 azulene_cce,timed_endpoints,35326
-azulene_cce,wire_length_um,363788
+azulene_cce,wire_length_um,364777
 cce_sched,bench_egress_flits_per_kcycle,1000
 cce_sched,bench_forward_latency_cycles,9
 cce_sched,cell_area_um2,8879.89
