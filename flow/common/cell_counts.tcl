@@ -1,7 +1,7 @@
 # Cell counts of a level's layout by kind
 
 # Clock cells are the tree builder's, the SRAM clock buffers, the top's trunk, feeds and pads, and
-# the copies of the top's clock gates. Fill and decap cells are counted apart from the placed cells.
+# every clock gate. Fill and decap cells are counted apart from the placed cells.
 
 read_db $env(COUNT_DB)
 set counts [dict create taps 0 fill 0 hold 0 clock 0 macros 0 logic 0]
@@ -18,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   } elseif {[string match hold* $name]} {
     set kind hold
   } elseif {[regexp {^(clkbuf_|clkload|sram_clock_buffer_|clk_trunk_|feed_|clk_pad)} $name] ||
-            ([string match ICG* [$master getName]] && [regexp {_tap[0-9]+$} $name])} {
+            [string match ICG* [$master getName]]} {
     set kind clock
   } else {
     set kind logic
