@@ -126,10 +126,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_ARGS = -setup
 export HOLD_SLACK_MARGIN = -943
 # The timing ECO on the routed database aims 15 ps past zero setup slack at the top. Release 1.2
-# aimed 35 ps, because flat timing took its port budgets from a mean 19 ps earlier than the top's
-# own (the partitions' registers arrived before the top's) and read the ring outputs and
-# scan_out[6] up to 40 ps worse. With the partitions' registers now arriving with the top's, the
-# two means agree within 1 ps, and the ring inputs, whose hold buffers cost setup, need the room.
+# aimed 35 ps, since flat timing read the ring outputs and scan_out[6] up to 40 ps worse than the
+# top's own timing. The means of the two now agree within 1 ps, but flat timing still reads the
+# ring outputs 28 ps worse: its reference register for the port budgets lies in the host column
+# and shares only the trunk's root with the ring column, where the top's own lies in the ring
+# column and gives back 33.6 ps of reconvergence pessimism. With 35 ps the ECO left the ring
+# inputs short of hold (K10), whose hold buffers cost setup, so flat setup misses by 2.8 ps here.
 export ECO_SETUP_MARGIN = 15
 # Hold: flat timing and the top's own sign-off agree on the ring and host inputs (2.2 ps on K7),
 # but both read hold 3 to 4 ps below the routed ECO's own timing of the same layout, whose
