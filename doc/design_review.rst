@@ -8,7 +8,9 @@ R9. A second review of the revised plan found six more cases by reading alone,
 listed as S1 to S6. The plan was fixed wherever a finding held. The change that
 fixed S2 changed the architecture, and its own review, by a reader who had only
 the requirements, the specification and the change, found ten more faults,
-listed as T1 to T10.
+listed as T1 to T10. The top's clock trunk and group balance (specification,
+Clock plan) had a review of the same kind, after the first six trials of the
+change and before the release layouts, and its findings are U1 to U11.
 
 A test named ``test=NAME`` is a run of the top-level testbench on the RTL, and
 the model runs are those of ``make model``. A status of "passes" means the named
@@ -277,3 +279,125 @@ judged by the runs named in the run records.
        does not grow (see the specification's sizes and margins).
      - scheduler synthesis before and after
      - fixed in the RTL
+
+Clock trunk and group balance
+-----------------------------
+
+The trials that the U rows name are in the run record of release 1.3 (K6 is the
+layout that the review read, K7 the one after the fixes). Every U row was judged
+by a run on those layouts, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 15 8
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - run
+     - status
+   * - U1
+     - The balance measured every group once, before any pad, and later only
+       the gate groups. A pad in front of a partition pin moved the trunk node
+       it hangs on, so the feeds were padded from stale arrivals: the ungated
+       register groups ended 412 to 416 ps against a target of 437.5 ps, and the
+       groups spread over 32 ps after the tree.
+     - high
+     - Each pass measures every group again after its pads, in up to three
+       rounds, until all are within the tolerance or no pad can help.
+     - K7 tree step: rounds at 25.5, 13.5 and 10.0 ps from the target
+     - fixed
+   * - U2
+     - The target was the latest group at every pass and pads were only added,
+       so it rose from 437.5 to 465.1 ps over the three passes, with 550 pads.
+     - high
+     - A later pass keeps the target at the latest group that has no pad to
+       give up, and takes pads out of groups that have come out late.
+     - K7: targets 475.4, 477.8 and 470.2 ps; the later passes added 91 and 68
+       pads net
+     - fixed in part: the target after the tree is still the latest group
+       (the columns' port gates), see the run record
+   * - U3
+     - A pad could move a group further from the target than no pad, since the
+       last pad was added whenever the rest exceeded half of a first guess of
+       15 ps, and a pad is up to 29 ps.
+     - medium
+     - The pad step starts at 20 ps and follows the measured pad. The last pad
+       takes the size and threshold that comes nearest, and is taken out where
+       none comes nearer than no pad.
+     - K7 logs
+     - fixed
+   * - U4
+     - The trunk's east and west taps differed by 23 ps, and the slew at the
+       second-level nodes' inputs was 51 ps at SS, against the tree's aim of
+       35 ps.
+     - medium
+     - Trunk buffers are BUFx24 and the partition pins no longer hang on the
+       first nodes with long pad chains (U8).
+     - K7, trunk arrivals on extracted wires
+     - fixed in part: see the run record for the taps' spread
+   * - U5
+     - The rule of twice the width was written as the layers' least width, so
+       the trunk's resistance was not halved.
+     - medium
+     - The rule keeps twice the spacing only, and the specification no longer
+       claims a wider wire.
+     - K7 routed DEF
+     - fixed
+   * - U6
+     - The routed ECO's hold margin of 12 ps was dropped without a derivation.
+     - medium
+     - Flat timing now prints the mean clock arrival of each level, and the
+       partitions' registers arrive within 8 ps of the top's (they were 13 ps
+       earlier at FF), so flat timing and the top's own sign-off agree. Both
+       still read the ring inputs 3 to 4 ps below the ECO's own timing, so the
+       top's ECO keeps 9 ps, derived in its settings from K7 and K9.
+     - flat timing of R4, K7 and K9
+     - fixed at the cause of the disagreement; the margin is 9 ps, not the
+       default (README)
+   * - U7
+     - Moving hold repair to the routed ECO gives the ring inputs five hold
+       buffers each, drops the setup repair after global routing unstated, and
+       the text said the tree's repair is for setup alone though it inserted 6
+       hold buffers.
+     - medium
+     - The repair after global routing runs again for long wires and setup
+       with a hold margin of minus a period (it also buffers the bus plan's
+       control runs, K13), and the specification says that the tree's repair
+       still pads a few ends. The ring inputs' buffers are the derate on the
+       insertion (hold classes table), and the ECO's setup aim is 15 ps.
+     - K7 ECO log; K13; hold classes
+     - fixed
+   * - U8
+     - The earliest trunk output within reach put slices 0 and 1 on the root
+       side with chains of 8 and 9 pads, which also shrank their common clock
+       path with the columns.
+     - medium
+     - A partition pin takes the output that brings its registers nearest the
+       others by stage count, so the slices hang on taps and the scheduler on a
+       first-level node.
+     - K7 tree log (slices on stage-4 outputs)
+     - fixed
+   * - U9
+     - The pad delay was given three ways, the pins named were incomplete, the
+       repair text disagreed with the log, and the insertion budget was not
+       updated.
+     - low
+     - Text corrected from the K7 and release figures.
+     - reading
+     - fixed in the documents
+   * - U10
+     - No step checked that a clock gate copy has the original's inputs.
+     - low
+     - The trunk script stops if any input pin of a copy differs from its
+       gate's, and sign-off's equivalence check proves the final netlist.
+     - release run, ``equiv``
+     - fixed
+   * - U11
+     - ``cfg_clk`` was padded at every pass for no benefit.
+     - low
+     - It is balanced after the tree only.
+     - K7 logs
+     - fixed
+

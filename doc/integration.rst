@@ -222,6 +222,16 @@ either, ``scan_*`` (func)                                   572          0      
 Output minimum delays are 0. The SRAMs have a typical view only, so every timing
 view that includes them is an estimate.
 
+The top's own ports keep minimum delays of 0 at the mean clock arrival of its
+port registers, for inputs and outputs alike: the DMA and the transport engine
+may change the block's inputs right after that edge, and the block may change
+its outputs right after it too. A larger input minimum delay would take hold
+buffers off the ring and host inputs, whose hold is now most of the top's, but
+it changes the contract with the neighbours. It would need the neighbour's
+launching register's clock-to-output at FF and the chip's clock skew between
+that register and our reference register, neither of which this release has,
+so the delays stay 0.
+
 Measured and not measured
 -------------------------
 

@@ -529,16 +529,81 @@ checks this plan against the routed database.
 Clock plan
 ----------
 
-``clk`` enters at the centre of the north edge and runs as a trunk east and west
-along the north band. Each partition takes it through one pin on its north edge,
-and the columns are fed from the ends of the trunk. Port delays count from the
-mean clock arrival at the port registers, so the tree's insertion delay is not
-spent from the port budgets. What is spent is each port register's offset from
-that mean, so the tree balances the port registers at both ends of the strip,
-and the central entry keeps that balanced insertion short. ``cfg_clk`` enters at
-the west end of the north edge and drives only the register ring node in the
-band. The top's pin script places ``clk`` at 316 um. Left to the pin placer it
-had stood 194 um from the west end.
+``clk`` enters at the centre of the north edge, and a trunk of buffers carries it
+east and west along the north band to every group of sinks in the strip: the
+five partition clock pins, the top's clock gates and the top's ungated
+registers. Port delays count from the mean clock arrival at the port registers,
+so the insertion delay is not spent from the port budgets. Two things are
+spent. Each port register's offset from the mean comes off its port's budget,
+and the 5% early and late derate on the insertion is paid on every port path,
+because the reference register's clock and the port register's clock share only
+the part of the tree above them. At FF that derate is most of the hold that the
+ring and host inputs need (Timing budgets). ``cfg_clk`` enters at the west end
+of the north edge and drives only the register ring node in the band.
+
+The trunk is a balanced binary tree laid out along x. The root buffer at the
+centre drives two nodes a quarter of the strip away, each of those drives two
+nodes an eighth away, and the third level ends in eight taps 79 um apart, at
+39.5 um plus a multiple of 79 um. Every tap therefore lies behind the same
+number of stages and the same length of wire, five BUFx24 stages, because a run
+longer than 80 um gets a repeater in its middle (the root's two runs of 158 um).
+On the routed trials a stage took 30 to 35 ps at SS and 79 um of trunk wire
+about 11 ps. Without repeaters the root's runs took about 120 ps to the first
+nodes, against 90 ps with them, and their edges missed the tree's 35 ps slew
+aim. With BUFx16f buffers the second-level nodes, each driving two runs of
+79 um, saw 51 ps edges at SS, so every trunk buffer is a BUFx24. The trunk and
+feed nets are routed on M6 and M7, which the band's control nets (M4 to M7)
+share, at twice the layers' spacing. A tap serves 39.5 um to either side, so
+the ring column (0 to 36 um) lies under tap 0 and the host column (606 to
+632 um) under tap 7.
+
+At each tap one feed buffer drives the top's clock gates and another its
+ungated registers, and the tree builder builds only the trees below the feeds
+and the gates. A clock gate whose registers lie under more than one tap is
+copied, one copy a tap, and each gate stands at the middle of its registers.
+The host column's skid and port gates, for example, had registers from 295 to
+628 um, and 41 copies were made in all. A copy takes every input net of its
+gate, and the trunk script stops if one differs.
+
+A partition's registers come a whole partition tree after its pin, so each pin
+takes the trunk output within 40 um that brings its registers nearest the
+others. Outputs are ranked by stage at 32 ps a stage plus the partition's own
+insertion. The scheduler, whose tree is the longest, can come no earlier than
+from the west first-level node, and that sets the aim. Each slice takes the
+output that comes nearest to it, which is a tap or a second-level node. Taking
+the earliest
+output within reach had put slices 0 and 1 on the root side, behind chains of
+eight and nine pads that also shortened their common clock path with the
+columns.
+
+Each group (a partition pin with the partition's own mean insertion, a gate's
+registers, or a feed's registers) is then delayed by a chain of pad buffers at
+its root to one target arrival at SS, with a common chain at each feed and the
+rest at each gate or pin. A pad is 12 to 29 ps at SS, so the last pad of a chain
+takes the size and threshold that comes nearest to the need, or is left out
+where none comes nearer than none. The balance runs three times: after the tree
+on placement estimates, after global routing, and in the routed ECO on extracted
+wires, because the placement estimate saw the column groups balanced where
+global routing and extraction put the ring column's gated trees 16 ps after the
+port registers' mean and the host column's 13 ps before it. After the tree the
+target is the latest group, which is the ring column's port gate of 768
+registers. A later pass keeps the target at the latest group that has no pad to
+give up, takes pads out of groups that came out late, and measures every group
+again after its pads, up to three rounds. ``cfg_clk`` is balanced after the tree
+only, since its ports have 2.5 ns and its paths to ``clk`` are bounded apart.
+The partitions' registers then arrive with the top's, so the mean that flat
+timing takes over every register of the assembled design is the top's own
+(Timing budgets). The scripts are ``clock_trunk.tcl``, ``clock_balance.tcl`` and
+its two later passes at the top.
+
+The trunk leaves its taps about 20 ps apart on the routed layout, the west taps
+later, since the scheduler's pin and its pads hang on the west first-level
+node. The balance takes that up with the rest. Hold is repaired once, by the
+routed ECO on extracted wires, and not on the tree or after global routing,
+where estimated wires had left 6,955 of release 1.2's 14,279 hold buffers in
+chains whose paths met hold at FF without them (run record of release 1.3). The
+tree's own repair is for setup and still pads a few ends, and the repair after
+global routing keeps to long wires and setup.
 
 The budgets below were estimates at the slow corner. The measured figures are
 the sign-off command's, from the release ``make signoff`` of commit ``7cf97cc``
@@ -583,17 +648,44 @@ ICGx2. On the placed partitions of ``d779f7f`` this took the mean insertion at S
 from 308 to 202 ps in the slice and from 363 to 222 ps in the scheduler, with
 the skew and the port registers' offsets within their limits.
 
-The scheduler's tree stays 34 ps over the budget. It has seven stages for 9,311
-sinks, and its clock gates sit about 120 ps down the tree, with the gated
-branches balanced below them. Three further settings of the tree builder were
-tried on the placed scheduler and judged at the tree step: copies of the clock
-gates (the builder made none, and the tree was unchanged), a skew limit of 45 ps
-in place of 30 (the same tree) and sink clusters of up to 40 registers (212 to
-231 ps against 219 to 237, for one stage more). None was taken.
+The scheduler's tree stayed 34 ps over the budget with the tree builder's
+settings alone (seven stages for 9,311 sinks, its clock gates about 120 ps down
+the tree, and copies of the gates, a skew limit of 45 ps or clusters of 40 sinks
+changed nothing). Three designed trees were then tried on the placed scheduler
+and judged at the tree step, each with the gates at their registers and the
+tree builder building only below the taps: a grid of 17 taps fed column by
+column from a root at the pin, a trunk split by direction with repeaters at
+most 80 um apart, and 27 to 45 taps placed at the centres of register clusters
+and fed by a repeated trunk. All three came out at 218 to 239 ps before any
+balance, later than the builder's own tree (223 ps in the same session),
+because each trunk stage took 40 to 50 ps against the builder's 35 to 45, and
+balanced to their latest group they would have put the mean past 250 ps.
 
-The derate on the insertion still costs each port path about 20 ps at SS, which
-the capture hop of 180 ps carries. The top balances its own sinks to the
-partitions' sinks through the insertion that their views give.
+What the partitions take from this is the gates. Placement leaves a clock gate
+beside the logic of its enable, up to 104 um from its registers in the
+scheduler, so each gate is moved to the middle of its registers before the tree
+(``partition_clock.tcl``), and the gates are ICGx8DC, which drive most groups
+without a buffer behind them (SLVT in the scheduler, LVT in the slice). Together
+they took the mean insertion at SS from 225 to 205 ps at the scheduler's tree
+step and from 215 to 196 ps on its routed layout, and in the slice from 183 to
+175 ps. The scheduler is still over 180 ps, for three reasons: the
+south-western gates of the map and the contexts lie 180 to 190 um from the
+clock pin, where repeated clock wire costs about 0.55 ps/um at SS; the groups
+that spread over the whole partition need about 90 ps behind their gate; and
+about 840 first-level sinks need four levels of 35 to 45 ps ahead of the gates.
+
+The budget is therefore re-derived. A partition's insertion is spent only
+through the derate on the part of the clock that a boundary path's launch and
+capture do not share. The top's trunk and balance put the partition's
+registers at the top's arrival, so that part is the partition's own insertion
+on one side and the top's tree below the trunk node on the other, and each
+boundary path pays 5% of both at SS, early against late: about 0.1 x 200 = 20 ps
+for the scheduler. The launch hop of 150 ps and the capture hop of 180 ps in the
+strip crossing budget carry that (Strip crossing), and the partitions' own port
+budgets count from their mean arrival, so the insertion itself costs them
+nothing. The insertion budget is 200 ps for the scheduler and stays 180 ps for
+the slice. Each partition's sign-off, with its port budgets, and flat timing of
+the assembled design show that the budgets close (README).
 
 Power plan
 ----------
@@ -883,9 +975,32 @@ cells. The 51-entry row was taken before two compares were shared (the
 admission of the 11 groups and the set-aside limit of the nine pools), and the
 34-entry row before the last fix of the in-use counts, so both are a little
 high. The 32-entry list leaves 10 shared entries beside the
-22 reserved ones. The top's share of the change (the set-aside queues and the
-ring credit turns in ``cce_ring_rx``, about 300 flops) was not synthesized, and
-the floorplan was not re-derived.
+22 reserved ones.
+
+The top's share of the change (the set-aside queues and the ring credit turns in
+``cce_ring_rx``) and the later fixes are now in every level's synthesis, and the
+floorplan was re-derived from them: each level's outline follows from its
+synthesized area at the floorplan step, and the strip still fits the die. The
+final layouts of release 1.3 (``make cell-counts``) hold these placed cells,
+with taps and fill apart, against release 1.2's:
+
+=============  =======================  =======  ============  ======  =====
+level          placed cells             logic    hold buffers  clock   taps
+=============  =======================  =======  ============  ======  =====
+``cce_slice``  10,788 (10,972)          9,950    674           164     2,072
+``cce_sched``  60,383 (59,384)          57,919   1,379         1,085   2,905
+top logic      40,374 (47,294)          32,083   7,250         1,041   3,087
+block          143,909 (150,566)        129,802  11,325        2,782   14,280
+=============  =======================  =======  ============  ======  =====
+
+Logic counts the synthesized cells with the buffers and resized cells of the
+timing repairs, and clock the tree's buffers, the clock gates, the SRAM clock
+buffers and, at the top, the trunk, its feeds and pads. The block places
+143,909 cells, 33% above the planned 108,000. The logic alone is 20% above it,
+mostly in the scheduler (48,366 synthesized cells against about 18,000 planned,
+for the per-context ring credits and the fixes since), and the hold buffers
+take 11,325 more, 18,108 in release 1.2. No logic was added or removed to come
+nearer the planned count.
 
 Measured
 --------

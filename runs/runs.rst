@@ -75,6 +75,29 @@ release R4             7cf97cc      cce_slice     routed     +12.9   0       +7.
 release R4             7cf97cc      cce_sched     routed     +12.4   0       +9.7    --        0      --
 release R4             7cf97cc      azulene_cce   routed     +29.8   0       +14.1   10        0      --
 release R4, flat       7cf97cc      assembled     routed     +10.9   0       +1.7    --        --     --
+trunk K1               8795a77+     azulene_cce   tree       -122.6  --      -65.6   --        --     --
+trunk K2               8795a77+     azulene_cce   tree       -39.5   --      +4.7    --        --     --
+trunk K3               8795a77+     azulene_cce   tree       +0.1    0       +4.3    --        --     --
+hold in ECO H1         8795a77+     azulene_cce   routed     +32.9   0       +7.8    --        0      --
+trunk K4               8795a77+     azulene_cce   routed     +8.6    0       +9.6    --        0      --
+trunk K5               8795a77+     azulene_cce   routed     +32.0   0       +6.0    --        0      --
+trunk K6               8795a77+     azulene_cce   routed     -28.7   -82.7   -20.3   --        0      --
+trunk K7               8795a77+     azulene_cce   routed     +47.9   0       +2.2    --        0      --
+trunk K7, flat         8795a77+     assembled     routed     +10.9   0       +2.2    --        --     --
+hold margin K9         8795a77+     azulene_cce   routed     --      --      +6.6    --        0      --
+hold margin K9, flat   8795a77+     assembled     routed     +10.9   0       +6.9    --        --     --
+gates P1               8795a77+     cce_slice     routed     +5.9    0       +8.0    --        0      7,875
+gates P1               8795a77+     cce_sched     routed     +12.3   0       +11.0   --        0      10,744
+P1 partitions K10,     8795a77+     assembled     routed     +11.7   0       -0.2    --        --     --
+flat
+limit 30% K11          8795a77+     azulene_cce   routed     +18.8   0       +2.2    --        0      --
+setup aim 15 K12       8795a77+     azulene_cce   routed     +6.8    0       +8.9    --        0      --
+setup aim 15 K12,      8795a77+     assembled     routed     +6.5    0       +8.0    --        --     --
+flat
+repair again K13       9b1b0b1      azulene_cce   routed     +22.7   0       +10.5   --        0      83,275
+repair again K13,      9b1b0b1      assembled     routed     +2.2    0       +8.0    --        --     --
+flat
+hold margin 5 K14      9b1b0b1+     azulene_cce   routed     +20.8   0       +8.8    --        0      --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,
@@ -87,7 +110,9 @@ FF, from the partitions' and the top's sign-off outputs. A ``+`` after a
 commit marks a run of that commit with the change its record names, uncommitted
 at the time. The DRC count of F5 is the sign-off command's routing check (39
 spacings between the grid and the host pins' vias), where the router reported
-none. The records below say what each run decided.
+none. The records below say what each run decided. The rows from K1 on are
+those of release 1.3; the area of its trials is given where the trial's
+database was kept, and each later trial rebuilt the top over the one before.
 
 .. toctree::
 
@@ -98,3 +123,4 @@ none. The records below say what each run decided.
    closure
    function
    release_1_2
+   release_1_3
