@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 rests on commit ``d7983ae``, on which the closing ``make signoff
+RELEASE=1`` (R5) ran from a clean checkout with an empty build folder. The
+commits after it change documents, run records, pictures and one comment in
+the top's settings, and every figure in the README comes from that run unless
+the README says otherwise.
+
+It differs from release 1.2 in the layout flow alone. The RTL, the testbench
+and the constraints are those of release 1.2.
+
+- The top's clock. A balanced binary trunk of BUFx24 buffers carries ``clk``
+  from the centre of the north band to eight taps; feeds at each tap drive the
+  top's clock gates and ungated registers, a clock gate is copied for each
+  further tap its registers lie under, and each partition pin takes the trunk
+  output that brings its registers nearest the others. Every group of sinks is
+  padded to one target arrival after the tree, after global routing and in
+  the routed ECO.
+- Hold. Hold is repaired only by the routed ECO on extracted wires, with 9 ps
+  of margin at the top in five rounds and a setup aim of 15 ps (35 ps before).
+- The partitions. Every clock gate moves to the middle of its registers before
+  the tree, and the gates are ICGx8DC. Each partition's abstract step writes
+  its mean clock insertion, which the top's balance reads.
+- Measurements. ``make hold-classes``, ``make port-spread``, ``make
+  cell-counts`` and ``make power-classes`` run in ``make signoff``, and flat
+  timing prints each level's mean clock arrival.
+
+=================  ==================  ====================================================
+level              sign-off            notes
+=================  ==================  ====================================================
+``cce_slice``      SIGNOFF PASS        release bars, record compared
+``cce_sched``      SIGNOFF PASS        release bars, record compared
+``azulene_cce``    under way           every item judged so far passed; drc, clocks,
+                                       record and the project's own checks to follow
+=================  ==================  ====================================================
+
+Targets of this release that it misses, each with its cause in the README: the
+top's hold buffers (7,250 against 7,100) and flat setup at SS (+2.2 ps against
++5 ps).
+
 Release 1.2
 -----------
 

@@ -547,8 +547,8 @@ nodes an eighth away, and the third level ends in eight taps 79 um apart, at
 39.5 um plus a multiple of 79 um. Every tap therefore lies behind the same
 number of stages and the same length of wire, five BUFx24 stages, because a run
 longer than 80 um gets a repeater in its middle (the root's two runs of 158 um).
-On the routed trials a stage took 30 to 35 ps at SS and 79 um of trunk wire
-about 11 ps. Without repeaters the root's runs took about 120 ps to the first
+On the release layout a stage takes 29 to 38 ps at SS and 79 um of trunk wire
+10 to 12 ps, on sign-off's extraction. Without repeaters the root's runs took about 120 ps to the first
 nodes, against 90 ps with them, and their edges missed the tree's 35 ps slew
 aim. With BUFx16f buffers the second-level nodes, each driving two runs of
 79 um, saw 51 ps edges at SS, so every trunk buffer is a BUFx24. The trunk and
@@ -596,42 +596,39 @@ timing takes over every register of the assembled design is the top's own
 (Timing budgets). The scripts are ``clock_trunk.tcl``, ``clock_balance.tcl`` and
 its two later passes at the top.
 
-The trunk leaves its taps about 20 ps apart on the routed layout, the west taps
-later, since the scheduler's pin and its pads hang on the west first-level
-node. The balance takes that up with the rest. Hold is repaired once, by the
+The trunk leaves its taps up to 17 ps apart on the release layout (200 to
+217 ps at SS), the west taps later, since the scheduler's pin and its pads hang
+on the west first-level node. The balance takes that up with the rest. Hold is repaired once, by the
 routed ECO on extracted wires, and not on the tree or after global routing,
 where estimated wires had left 6,955 of release 1.2's 14,279 hold buffers in
 chains whose paths met hold at FF without them (run record of release 1.3). The
 tree's own repair is for setup and still pads a few ends, and the repair after
 global routing keeps to long wires and setup.
 
-The budgets below were estimates at the slow corner. The measured figures are
-the sign-off command's, from the release ``make signoff`` of commit ``7cf97cc``
-(register clock pins at SS; README), and the reference latencies those that the
-hand-off constraints name.
+The budgets below were estimates at the slow corner, the scheduler's
+re-derived below. The measured figures are the sign-off command's from R5, the
+release ``make signoff`` of commit ``f8c3e6f`` (register clock pins at SS;
+README), and the top's port registers' offset is ``make port-spread`` on
+sign-off's parasitics of the same layout.
 
-========================================================  ==========  ============================
-item                                                      budget      measured
-========================================================  ==========  ============================
-insertion, partition clock pin to the mean register       180 ps      181 ps (slice), 214 ps
-                                                                      (scheduler)
-insertion, ``clk`` pin to the reference register of the   300 ps      392 to 452 ps (early to
-top's port budgets                                                    late)
-port register offset from the mean arrival                +/- 15 ps   within 8 ps (slice), 11 ps
-                                                                      (scheduler), 20 ps (top)
-offset between launching and capturing sinks of one       40 ps       not measured apart
-strip crossing
-========================================================  ==========  ============================
+===============================================  ================  ============================
+item                                             budget            measured
+===============================================  ================  ============================
+insertion, partition clock pin to the mean       180 ps slice,     173.5 ps slice, 195.6 ps
+register                                         200 ps scheduler  scheduler
+mean clock arrival of the top's port registers   none              450 ps
+port register offset from the mean arrival       +/- 15 ps         within 9.0 ps (slice), 11.0 ps
+                                                                   (scheduler), 12.7 ps (top)
+offset between launching and capturing sinks of  40 ps             not measured apart
+one strip crossing
+===============================================  ================  ============================
 
-The slice meets its insertion budget within a picosecond, and the scheduler and
-the top's reference do not. The top's port registers spread 19.9 ps from their
-mean (``u_host_tx.host_out_tdata[237]``, early), over the 15 ps budget and within
-the sign-off command's port skew limit of 5% of the period. The central pin
-does not hold that spread down by itself: it was 16.0 ps on the partitions of
-release 1.1 and 14.7 ps on the first layout with the disable fixes, and the
-top's tree changes with every change to the partitions' views. Flat timing,
-whose mean counts the partitions' registers as well, is the check that these
-offsets leave the top's ports met (README).
+Both partitions meet their insertion budgets, and the top's port registers lie
+within 12.7 ps of their mean (19.9 ps in release 1.2). The top's insertion at
+its port registers is about 450 ps at SS, against 414 ps in release 1.2: the
+balance brings every group to the latest, which is the ring column's port gate
+of 768 registers. Flat timing, whose mean counts the partitions' registers as
+well, reads the same mean within a picosecond (README).
 
 The first trees put the partitions' insertion far over its budget. Reading them
 showed the cause. Without a buffer list the tree builder took RVT buffers, at
@@ -1018,19 +1015,20 @@ forward latency                 9 cycles               bench, ``test=latency``, 
                                                        ``7cf97cc``
 ring egress                     1,000 flits per 1,000  bench, ``test=workload``
                                 cycles
-synthesized cells               7,692 a slice, 48,366  ``make signoff`` of ``7cf97cc``
-                                scheduler, 26,183 top
+synthesized cells               7,692 a slice, 48,366  ``make signoff`` of ``f8c3e6f``
+                                scheduler, 26,154 top  (R5)
 die                             632 x 158 um, 4.000    4:1 placement
-setup WNS at SS, sign-off (ps)  +12.9 slice, +12.4     ``make signoff`` of ``7cf97cc``
-                                scheduler, +29.8 top
-hold WNS, sign-off (ps)         +7.8 slice, +9.7       ``make signoff`` of ``7cf97cc``
-                                scheduler, +14.1 top
-flat timing (ps)                setup +10.9 at SS,     ``make signoff`` of ``7cf97cc``
-                                hold +1.7 at FF
-static drop                     0.43% slice, 0.75%     ``make signoff`` of ``7cf97cc``
-                                scheduler, 1.18% top
-clock pin slew at TT (ps)       23.7 slice, 33.3       ``make signoff`` of ``7cf97cc``
-                                scheduler, 27.3 top
+setup WNS at SS, sign-off (ps)  +5.9 slice, +12.3      R5 for the partitions,
+                                scheduler, +22.7 top   ``signoff --record`` of
+                                                       ``9b1b0b1`` for the top
+hold WNS, sign-off (ps)         +8.0 slice, +11.0      as setup
+                                scheduler, +10.5 top
+flat timing (ps)                setup +2.2 at SS,      ``make flat-timing`` on the
+                                hold +8.0 at FF        release layouts (K13)
+static drop                     0.64% slice, 0.63%     R5
+                                scheduler
+clock pin slew at TT (ps)       25.1 slice, 25.8       R5
+                                scheduler
 ==============================  =====================  ==================================
 
 RTL freeze

@@ -307,4 +307,38 @@ seed, three seeds) showed no difference at the pins, while the opposite fault
 (flag held at 0) differed in 13,252 cycles. None of this is kept in the bench,
 which is locked for this release. No test is due within the specification.
 
-RELEASE_SECTION
+The release run
+---------------
+
+R5 is the ``make signoff RELEASE=1`` of ``f8c3e6f`` from a clean checkout with an
+empty build folder, with six cores a partition. Its flow built the same
+layouts as the working checkout (the DEF files of all three levels are
+identical), so the figures that this record takes from that checkout (hold
+classes, cell counts, power and area by kind, flat timing of K13, bus plan)
+hold for R5 too. ``cce_slice`` and ``cce_sched`` passed sign-off in full under
+the release bars:
+
+======================  ==================  ==================
+figure                  ``cce_slice``       ``cce_sched``
+======================  ==================  ==================
+setup, SS (ps)          +5.9                +12.3
+hold, worst (ps)        +8.0                +11.0
+clock latency (ps)      173.5               195.6
+port skew (ps)          9.0                 11.0
+clock pin slew TT (ps)  25.1                25.8
+static drop             0.64%               0.63%
+power (mW)              27.2                25.7
+DRC windows             36 of 165, 0        39 of 195, 0
+mutants                 93.3% (control      93.3% (control
+                        80%)                95%)
+======================  ==================  ==================
+
+The top's run had passed every item it had judged when this record was
+written, and its drc, clocks and record items and the project's own checks
+were still to come.
+
+Three more draws of the DRC deck's windows on the same layouts (``signoff run
+--only drc --seed N``, N = 1, 2, 3) gave 0 violations at each partition, on 36
+of 165 windows each in the slice (17,077 to 18,823 markers of the stock rules
+that sign-off does not judge) and 39 of 195 in the scheduler (20,142 to
+22,955). The top's three draws were still running.

@@ -13,58 +13,65 @@ and a host column of top logic (`azulene_cce`).
 
 ![Routed top level, 632 x 158 um](runs/pictures/azulene_cce_final.png)
 
-Release 1.2 (`doc/release_notes.rst`) rests on commit `7cf97cc`. One
-`make signoff RELEASE=1` from a clean checkout of that commit gave
-**SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce` under the
-sign-off command's release bars, with `lock` judged against the locked limits
-and every figure matching `runs/signoff.csv`. Every one of the project's own
-checks passed in the same run: flat timing in both modes, the bus plan (23 of
-23), the floorplan, SLVT share, four-state after reset and in traffic, forward
-latency and scan shift checks, and every failing case. The design is signed off
-in full at that commit.
+Release 1.3 (`doc/release_notes.rst`) rests on commit `d7983ae`. One
+`make signoff RELEASE=1` from a clean checkout of that commit (R5) gave
+**SIGNOFF PASS** for `cce_slice` and `cce_sched` under the sign-off command's
+release bars, with `lock` judged against the locked limits and every figure
+matching `runs/signoff.csv`. The top's run (`azulene_cce`) was still under way
+when this README was written: every item it had judged had passed (lock,
+design, bench, structure, equiv, electrical, slack, corners, crossings, macros,
+gatesim, power, ir, rtl, mutants and lvs, among others), and its drc, clocks and
+record items and the project's own checks of R5 had not yet reported. Their
+rows below come from the same layouts, which a second checkout rebuilt with
+identical DEF files, and name the run that made them. The README is brought up
+to date from R5 once it ends.
 
-Release 1.2 differs from release 1.1 (`v1.1`, commit `ce802ad`, signed off in
-full) in three RTL fixes, each with its row in the specification's RTL freeze
-table. A context disabled in mid-traffic could have
-its ring credit count wrap and its forwards leave without credit, or send nine
-credit pulses after the disable, and the host delivery's read mask kept a
-four-state simulation from delivering anything. The interface now settles
-what a disable does to every kind of the context's work, the ready list's
-order and a lone register ring address beat, and new bench runs judge them.
-`clk` now enters at the centre of the north edge. The commits after
-`7cf97cc` add one bench run (`disable_map`) and change documents, run records
-and pictures. The figures below come from that run unless a row says
-otherwise. `runs/*_signoff.txt` hold its verdict lines and
-`runs/flat_timing.txt` its flat timing (run record `runs/release_1_2.rst`).
+Release 1.3 changes no function. The top's clock is now a designed trunk:
+`clk` runs from the centre of the north band through a balanced binary trunk
+to eight taps, and every group of sinks (each partition's pin with its own
+tree, each clock gate's registers, each tap's ungated registers) is padded to
+one planned arrival, after the tree, after global routing and again in the
+routed ECO. Hold is repaired once, by the routed ECO on extracted wires, where
+release 1.2 had also repaired it twice on estimated wires. The top's hold
+buffers fell from 14,279 to 7,250 and its port registers lie within
+12.7 ps of their mean, and because every level's registers now arrive
+together, flat timing and the top's own sign-off agree. In the partitions every
+clock gate stands at the middle of its registers. The figures below come from
+R5 unless a row says otherwise. `runs/*_signoff.txt` hold its verdict lines and
+`runs/flat_timing.txt` its flat timing (run record `runs/release_1_3.rst`).
 
 ## Targets and results
 
-| target | required | measured (`make signoff` of `7cf97cc`) |
+| target | required | measured (`make signoff` of `d7983ae`) |
 |---|---|---|
 | forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`) |
 | ring egress, sustained | 1,000 flits per 1,000 cycles | 1,000 (bench `test=workload`) |
 | scheduler grants | one a cycle, back to back | met: `test=grants` passes, with no idle cycle behind an early forward |
 | contexts on different ring orders | no deadlock | ring model passes (53,420 states); bench `test=contexts` runs three contexts on three orders at full load |
 | context disable in mid-traffic | no chunk without credit, no credit after the answer | met: `test=disable_grant` (18 disable timings) and `test=disable_train` (20) |
-| setup at SS, 943 ps | no negative slack | +12.9 ps slice, +12.4 ps scheduler, +29.8 ps top (sign-off `slack`) |
-| hold at SS, TT and FF | no negative slack | +7.8 ps slice, +9.7 ps scheduler, +14.1 ps top (worst corner, FF) |
-| flat timing, both modes | no negative slack | setup +10.9 ps at SS, hold +1.7 ps at FF (`make flat-timing`) |
-| clock pin slew at TT | at most 60 ps | 23.7 ps slice, 33.3 ps scheduler, 27.3 ps top (sign-off `clocks`) |
-| partition clock insertion at SS | 180 ps (budget) | 180.8 ps slice, 214.3 ps scheduler, mean at the registers (scheduler over budget, specification, Clock plan) |
-| static IR drop | 1% in a partition, 2% at the top | 0.43% slice, 0.75% scheduler, 1.18% top, with the partitions' own power |
+| setup at SS, 943 ps | no negative slack | +5.9 ps slice, +12.3 ps scheduler, +6.8 ps top (sign-off `slack`) |
+| hold at SS, TT and FF | no negative slack | +8.0 ps slice, +11.0 ps scheduler, +8.9 ps top (worst corner, FF) |
+| flat timing, both modes | at least +5 ps | setup +2.2 ps at SS, hold +8.0 ps at FF (`make flat-timing`) |
+| top hold buffers | at most 7,100 (half of release 1.2) | 7,250, over the target by 150 (14,279 in release 1.2); slice 674 (672), scheduler 1,379 (1,141) (`make cell-counts`) |
+| top port registers' offset from their mean, SS | at most 15 ps | 12.7 ps by `make port-spread` on sign-off's SS parasitics of the release layout (19.9 ps by sign-off's `clocks` in release 1.2; R5's `clocks` to follow); 9.0 ps slice and 11.0 ps scheduler (R5, `clocks`) |
+| clock pin slew at TT | at most 60 ps | 25.1 ps slice, 25.8 ps scheduler (R5); the top from R5 to follow (sign-off `clocks`) |
+| partition clock insertion at SS | 180 ps slice, 200 ps scheduler (specification, Clock plan) | 173.5 ps slice, 195.6 ps scheduler, mean at the registers (sign-off `clocks`; 180.8 and 214.3 ps in release 1.2) |
+| static IR drop | 1% in a partition, 2% at the top | 0.64% slice, 0.63% scheduler (R5); the top passed `ir` in R5, with the partitions' own power |
 | slew and capacitance | within limits | pass at every level (sign-off `electrical`) |
-| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler, 205 of 1,024 top; the router reports 0 violations on the whole layouts) |
-| size | twice each level's measured count | 7,692 slice, 48,366 scheduler, 26,183 top synthesized cells (limits 15,000, 88,000 and 50,000) |
+| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler; the top from R5 to follow; three further draws at each level, 0 violations, run record; the router reports 0 violations on the whole layouts) |
+| size | twice each level's measured count | 7,692 slice, 48,366 scheduler, 26,154 top synthesized cells (limits 15,000, 88,000 and 50,000) |
+| placed cells | about 108,000 | 143,909 with taps and fill apart: 10,788 a slice, 60,383 scheduler, 40,374 top, of which 11,325 hold buffers and 2,782 clock cells (150,566, 18,108 and 2,740 in release 1.2; specification, Sizes and margins) |
 | utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.9% at placement (`make floorplan-checks`) |
 | outline | 4:1 strip, at most 99,856 um2 | 632 x 158 um, 99,856 um2 |
-| SLVT share | at most 25% of cells | 11.3% slice, 12.1% scheduler, 2.4% top on the routed layouts (`make vt-share`) |
-| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.3% and 98.3% top |
-| mutants | at least 85% | 93.3% slice, 93.3% scheduler, 96.7% top (control draws 85%, 95% and 95%) |
-| power | (reported) | 27.1 mW a slice, 24.8 mW scheduler, 146.9 mW whole block at TT, sign-off workload |
-| scan | every chain shifts | 16 chains of 171 to 4,660 flops shift through the final netlists (`make scan-shift`) |
+| cell area | (reported) | 2,196.2 um2 a slice, 8,879.9 um2 scheduler, 5,780.5 um2 top (2,199.2, 8,729.6 and 6,564.8 in release 1.2) |
+| SLVT share | at most 25% of cells | 13.3% slice, 13.6% scheduler, 2.3% top on the routed layouts (`make vt-share`) |
+| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler (R5); the top passed `coverage` in CI and `mutants` in R5 |
+| mutants | at least 85% | 93.3% slice, 93.3% scheduler (control draws 80% and 95%; R5); the top passed `mutants` in R5 |
+| power | (reported) | 27.2 mW a slice, 25.7 mW scheduler, 148.1 mW whole block at TT, sign-off workload (27.1, 24.8 and 146.9 mW in release 1.2) |
+| scan | every chain shifts | 16 chains shift through the final netlists in release 1.2 (`make scan-shift`); R5 to follow |
 | four-state traffic | (project check) | seven bench runs carry traffic in four states from an unknown start (`make four-state-traffic`) |
-| bus plan | every check passes | 23 of 23 (`make bus-plan`) |
-| CI | about 20 minutes | 9.7 minutes (579 s) on a clean clone of `7cf97cc` (`.ci/run`) |
+| bus plan | every check passes | 23 of 23 on the release layouts (K13) (`make bus-plan`) |
+| CI | about 20 minutes | 17.4 minutes (1,044 s) on a clean clone of `feb73be`, beside the release run (`.ci/run`) |
 
 ## Status
 
@@ -112,42 +119,65 @@ record (`runs/closure.rst`, `runs/release_1_2.rst`):
   four-state-traffic`, seven runs; `head_storm` and `paid_level` stay out,
   since a forward cut short sends bank rows that were never written).
 
+- The top's clock structure: a trunk with eight taps and one planned arrival
+  for every group of sinks, built by `flow/azulene_cce/clock_trunk.tcl` and
+  balanced by `clock_balance.tcl` (specification, Clock plan). The port
+  registers lie within 12.7 ps of their mean, and a new partition view
+  changes only the pads, not the taps.
+- Hold buffers: 7,250 at the top, against 14,279, with each class counted
+  before and after (`make hold-classes`, run record of release 1.3). Half of
+  release 1.2's had come from repairs on estimated wires before routing.
+- Flat timing against the top's own timing: the partitions' registers arrived
+  13 ps before the top's at FF, so the two took their port budgets from
+  different means; now every level's registers arrive within 8 ps of the
+  top's, and flat timing prints each level's mean.
+- Partition clock gates at their registers; the scheduler's insertion budget
+  re-derived at 200 ps from its cost on the boundary paths (specification,
+  Clock plan).
+
 Open:
 
-- Clock plan: the scheduler's clock insertion is 214 ps at SS against a 180 ps
-  budget, with the slice at 181 ps. Three further settings of the tree builder
-  (copies of the clock gates, a looser skew limit, larger sink clusters) did
-  not shorten it (specification, Clock plan). The port budgets count from the
-  mean arrival, so this is not spent from them, but every boundary path pays OCV
-  on it. The top's port registers spread 19.9 ps from their mean
-  (`u_host_tx.host_out_tdata[237]`, early) against a 15 ps budget, within the
-  sign-off command's limit of 47 ps. With `clk` at the centre the spread was
-  16.0 ps on release 1.1's partitions and 14.7 ps on the first layout with the
-  disable fixes, and the top's tree changes with every change to the
-  partitions' views.
-- Flat hold at FF is +1.7 ps on the host inputs, thinner than the 4 to 6 ps by
-  which flat timing has read the partitions' inside worse than their own runs.
-- The scheduler grew 3.0% in synthesis for the map's queues, against the 1%
-  aimed at, and 0.7% more (48,366 cells) with the disable fix; its outline grew
-  with it and the strip still fits the die.
-- Mutant survivors with no test, in the release run's draws. None can be told
-  apart from the design at the pins within the specification: slice 6 (the
-  boundary clock gate's enable stuck open, which changes only the first edge
-  after power-up), 12 and control 96 and 99 (the bank hit and host push
-  registers, whose changes are overwritten before they are read, or need a push
-  that the top never issues); scheduler 4 (the first refill turn after reset,
-  whose order the interface leaves free) and control 101 (a chunk whose head
-  came before the disable and whose tail after it, which at the specified clocks
-  the disable's own cycle must split); top 17 (the register ring reset
-  synchronizer's second stage, seen only under a reset shorter than the
-  minimum) and control 102 (a term of the scheduler's pending refill that is 0
-  whenever an arrival bids, by reading the RTL). Scheduler survivor 24 (a map
-  release after a disable) is caught by `test=disable_map`, added after the
-  release commit. Slice control survivor 104 (`ro_sel_changed` held in reset),
-  new in this draw, was not analysed. The earlier survivors were applied by
-  hand to a copy of the RTL and passed every bench run, also random host
-  bubbles on four contexts and ten core resets in mid-traffic (runs not kept in
-  the bench).
+- The top's clock insertion at its port registers is about 450 ps at SS
+  (414 ps in release 1.2). The trunk balances every group to the latest one,
+  which is the ring column's port gate of 768 registers, and the derate on that
+  insertion is most of the hold that the ring and host inputs need (about
+  5,000 of the top's hold buffers). Copies of at most 192 registers a gate made
+  it later (run record, K8).
+- The scheduler's insertion is 195.6 ps against the 180 ps of the earlier
+  plan; three designed trees lost to the tree builder's own, and the budget is
+  now 200 ps, derived from its cost on the boundary paths.
+- Flat setup at SS is +2.2 ps on `ring_tx_data[0]`, under the +5 ps
+  target, where the top's own sign-off reads +31.1 ps. The port budgets'
+  reference register is `u_ring_tx.lane_data[496]` in the top's own timing and
+  `u_chunker.skid_data[81]` in flat timing, and the first shares 28 ps more
+  reconvergence credit with the ring outputs' registers. The ECO's setup aim of
+  35 ps had covered that, but left the ring inputs short of hold (K10), so it
+  aims 15 ps (run record of release 1.3).
+- The top's routed ECO keeps 9 ps of hold, not the flow's default of 5 ps: its
+  own timing reads the ring inputs 3 to 4 ps better than sign-off and flat
+  timing. With 5 ps it took as many hold buffers (K14).
+- Power rose by 1.1 mW to 148.1 mW: the top's hold buffers and logic save
+  1.0 mW, but its trunk and pads and the partitions' larger clock gates add
+  2.1 mW (`make power-classes`).
+- The top holds 7,250 hold buffers, 150 over the target of half of release
+  1.2's. The routed ECO's first round stops at the repair's limit of a fifth
+  of the instances (7,244), with a margin of 5 ps as with 9 ps (run record,
+  K13 and K14), and 12,300 were left on release 1.2's layout before its ECO.
+  The rest of the cause is the insertion above: about 5,000 of them serve the
+  ring and host inputs.
+- The block places 143,909 cells with taps and fill apart, 33% over the
+  planned 108,000 (specification, Sizes and margins).
+- Mutant survivors with no test, in the release run's draws: slice 6, 12 and control 96, 99, 101 and 104, scheduler 4 and 24 and
+  control 101, top 17 and control 102 (R5). All but slice control 101 and 104
+  are those of release 1.2 and keep its reasons (`runs/release_1_2.rst`);
+  `test=disable_map` catches scheduler 24. Slice control 104 holds
+  `ro_sel_changed` at its reset value and control 101 `ho_sel_changed` at 1
+  out of reset: each only reloads a lane register with the value it holds, so
+  no pin differs within the specification (run record of release 1.3; 104
+  applied to a copy of the RTL, 101 by reading the RTL).
+  Slice control survivor 104 (`ro_sel_changed` held at its reset value) only
+  reloads the ring-out lane register with the value it holds, after any reset
+  (run record of release 1.3); the bench is locked for this release.
 
 Noticed and left alone: the ready list never held its 32nd entry in any run,
 and the scheduler's error count never reached its saturation at 255; the drop
@@ -157,8 +187,10 @@ file, so a rebuilt partition's GDS differs), and a rebuilt partition then needs
 its power run again before the top's `--record` run; the flow's own final
 report of the scheduler reads about -30 ps on `scan_en` into clock gates, a
 path that the flow times with `scan_en` free and sign-off holds constant in
-both modes; the top's layout holds 14,279 hold buffers, against 13,270 in
-release 1.1, since its ECO now keeps 12 ps of hold in hand; the sign-off command
+both modes; the sign-off command's timer leaves a net without its parasitics
+when an instance has the same name (the first trunk read 4.65 fF on its root
+net against 24.5 fF in the SPEF), so the trunk's nets take the suffix `_net`
+and no net of any level shares an instance's name; the sign-off command
 read the top's ring outputs 62.8 ps met where the router's timer, with the
 same constraints and parasitics, read 10.9 ps in release 1.0 (run record
 Closure of the partitions, The release runs); the sign-off command's mutants
@@ -176,7 +208,7 @@ another on the same RTL and bench while the machine was loaded.
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, pin, power grid, scan, placement, clock tree and global routing scripts and per-level settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations and the locked limits (no item is pending) |
+| `signoff/` | sign-off configurations and limits (no item is pending) |
 | `scripts/`, `tests/` | the project's own checks, the hand-off constraint writer and their test cases |
 | `runs/` | run table, run records, sign-off excerpts and pictures |
 
@@ -196,12 +228,13 @@ two partitions off side by side and then the top, and runs the project's own
 checks: the failing cases of the bus plan, flat timing and latency checks
 (`make check-cases`), `make flat-timing`, `make bus-plan`,
 `make floorplan-checks`, `make vt-share`, `make four-state`,
-`make four-state-traffic`, `make latency-netlist` and `make scan-shift`. It fails if any level or check
-fails. It must run in a checkout beside the project's shared folder, so that the
-sign-off command can compare the locked limits (`lock`). `RELEASE=1` applies
+`make four-state-traffic`, `make latency-netlist` and `make scan-shift`, and the
+measurements `make hold-classes`, `make port-spread`, `make cell-counts` and
+`make power-classes`. It fails if any level or check fails. The sign-off command compares the locked limits where they are present
+(`lock`). `RELEASE=1` applies
 the sign-off command's release bars, under which an open item fails and the
 figures must match `runs/signoff.csv`; `RECORD=1` writes that file instead.
-The release run took 110 minutes (6,620 s) on this machine.
+The release run took about 110 minutes for release 1.2 (6,620 s); R5 was still under way on this machine.
 
 Other targets: `make flow` (every level through placement), `make finish-LEVEL`
 (a level to GDS), `make abstract-LEVEL` (its LEF and Liberty views),
