@@ -241,20 +241,20 @@ the layouts it built.
 ==========================================  ==============================================
 item                                        measured
 ==========================================  ==============================================
-``clk`` insertion to the top's reference    391.5 to 452.2 ps at SS, 245.7 to 281.2 ps at
+``clk`` insertion to the top's reference    419.0 to 485.1 ps at SS, 262.4 to 301.0 ps at
 register                                    FF (early to late), reference
-                                            ``u_ring_tx.lane_data[464]``
-``cfg_clk`` insertion to its reference      101.2 to 120.4 ps at SS, 59.0 to 69.2 ps at FF
+                                            ``u_ring_tx.lane_data[496]``
+``cfg_clk`` insertion to its reference      89.2 to 109.4 ps at SS, 51.6 to 62.2 ps at FF
 register
-partition clock pin to its reference        slice 164.6 to 197.1 ps, scheduler 197.5 to
-register, SS                                231.1 ps
-port registers' offset from the mean        20 ps at the top, 8 ps in a slice, 11 ps in
-arrival, SS                                 the scheduler
+partition clock pin to its reference        slice 156.2 to 190.7 ps, scheduler 179.9 to
+register, SS                                211.4 ps
+port registers' offset from the mean        11.6 ps at the top, 9.0 ps in a slice,
+arrival, SS                                 11.0 ps in the scheduler
 setup and hold, sign-off                    met at SS, TT and FF in both modes at every
                                             level, and in flat timing of the assembled
                                             design
-power at TT, sign-off workload              146.9 mW, about 210 mA on each rail at 0.7 V
-static drop                                 1.18% at the top, 0.43% in a slice, 0.75% in
+power at TT, sign-off workload              148.4 mW, about 212 mA on each rail at 0.7 V
+static drop                                 1.19% at the top, 0.64% in a slice, 0.63% in
                                             the scheduler
 ==========================================  ==============================================
 

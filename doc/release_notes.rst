@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 rests on commit ``d7983ae``, on which the closing ``make signoff
+Release 1.3 rests on commit ``f8c3e6f``, on which the closing ``make signoff
 RELEASE=1`` (R5) ran from a clean checkout with an empty build folder. The
 commits after it change documents, run records, pictures and one comment in
 the top's settings, and every figure in the README comes from that run unless
@@ -34,9 +34,25 @@ level              sign-off            notes
 =================  ==================  ====================================================
 ``cce_slice``      SIGNOFF PASS        release bars, record compared
 ``cce_sched``      SIGNOFF PASS        release bars, record compared
-``azulene_cce``    under way           every item judged so far passed; drc, clocks,
-                                       record and the project's own checks to follow
+``azulene_cce``    SIGNOFF PASS        release bars, record compared, ``levels`` from the
+                                       partitions' runs
 =================  ==================  ====================================================
+
+The run took 139 minutes, and every project check passed in it:
+
+==========================  =========================================================
+check                       result
+==========================  =========================================================
+flat timing                 pass in both modes: setup +2.2 ps at SS, hold +8.0 ps at FF
+bus plan                    pass: 23 of 23 checks
+floorplan                   pass at every level
+SLVT share                  pass: 13.3% slice, 13.6% scheduler, 2.3% top
+four-state                  pass on the RTL and each level's synthesized netlist
+four-state traffic          pass: seven bench runs on the RTL
+forward latency             pass: 9 cycles on the assembled final netlists (limit 11)
+scan shift                  pass: 16 chains through the final netlists
+failing cases               pass: every check's bad inputs fail as expected
+==========================  =========================================================
 
 Targets of this release that it misses, each with its cause in the README: the
 top's hold buffers (7,250 against 7,100) and flat setup at SS (+2.2 ps against

@@ -608,24 +608,23 @@ global routing keeps to long wires and setup.
 The budgets below were estimates at the slow corner, the scheduler's
 re-derived below. The measured figures are the sign-off command's from R5, the
 release ``make signoff`` of commit ``f8c3e6f`` (register clock pins at SS;
-README), and the top's port registers' offset is ``make port-spread`` on
-sign-off's parasitics of the same layout.
+README).
 
 ===============================================  ================  ============================
 item                                             budget            measured
 ===============================================  ================  ============================
 insertion, partition clock pin to the mean       180 ps slice,     173.5 ps slice, 195.6 ps
 register                                         200 ps scheduler  scheduler
-mean clock arrival of the top's port registers   none              450 ps
+mean clock arrival of the top's registers        none              452 ps
 port register offset from the mean arrival       +/- 15 ps         within 9.0 ps (slice), 11.0 ps
-                                                                   (scheduler), 12.7 ps (top)
+                                                                   (scheduler), 11.6 ps (top)
 offset between launching and capturing sinks of  40 ps             not measured apart
 one strip crossing
 ===============================================  ================  ============================
 
 Both partitions meet their insertion budgets, and the top's port registers lie
-within 12.7 ps of their mean (19.9 ps in release 1.2). The top's insertion at
-its port registers is about 450 ps at SS, against 414 ps in release 1.2: the
+within 11.6 ps of their mean (19.9 ps in release 1.2). The top's insertion at
+its registers is 452 ps at SS, against about 414 ps in release 1.2: the
 balance brings every group to the latest, which is the ring column's port gate
 of 768 registers. Flat timing, whose mean counts the partitions' registers as
 well, reads the same mean within a picosecond (README).
@@ -1015,20 +1014,19 @@ forward latency                 9 cycles               bench, ``test=latency``, 
                                                        ``7cf97cc``
 ring egress                     1,000 flits per 1,000  bench, ``test=workload``
                                 cycles
-synthesized cells               7,692 a slice, 48,366  ``make signoff`` of ``f8c3e6f``
-                                scheduler, 26,154 top  (R5)
+synthesized cells               7,692 a slice, 48,366  R5, the ``make signoff`` of
+                                scheduler, 26,154 top  ``f8c3e6f``
 die                             632 x 158 um, 4.000    4:1 placement
-setup WNS at SS, sign-off (ps)  +5.9 slice, +12.3      R5 for the partitions,
-                                scheduler, +22.7 top   ``signoff --record`` of
-                                                       ``9b1b0b1`` for the top
-hold WNS, sign-off (ps)         +8.0 slice, +11.0      as setup
+setup WNS at SS, sign-off (ps)  +5.9 slice, +12.3      R5
+                                scheduler, +22.7 top
+hold WNS, sign-off (ps)         +8.0 slice, +11.0      R5
                                 scheduler, +10.5 top
-flat timing (ps)                setup +2.2 at SS,      ``make flat-timing`` on the
-                                hold +8.0 at FF        release layouts (K13)
+flat timing (ps)                setup +2.2 at SS,      R5, ``make flat-timing``
+                                hold +8.0 at FF
 static drop                     0.64% slice, 0.63%     R5
-                                scheduler
+                                scheduler, 1.19% top
 clock pin slew at TT (ps)       25.1 slice, 25.8       R5
-                                scheduler
+                                scheduler, 25.8 top
 ==============================  =====================  ==================================
 
 RTL freeze

@@ -333,9 +333,25 @@ mutants                 93.3% (control      93.3% (control
                         80%)                95%)
 ======================  ==================  ==================
 
-The top's run had passed every item it had judged when this record was
-written, and its drc, clocks and record items and the project's own checks
-were still to come.
+The top passed as well (``SIGNOFF PASS azulene_cce: 30 passed``, ``record`` 18
+of 18), with setup +22.7 ps at SS, hold +10.5 ps, clock latency 452.1 ps,
+port skew 11.6 ps, clock pin slew 25.8 ps, static drop 1.19%, 148.4 mW for the
+whole block, coverage 99.3% of lines and 98.3% of branches, mutants 96.7%
+(control 95%) and the DRC deck on 205 of 1,024 windows with 0 violations
+(244,307 markers of the stock rules that are not judged). Every project check
+passed, and the run took 139 minutes (8,333 s) beside other runs::
+
+   SIGNOFF PASS cce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS cce_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS azulene_cce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: 4 of 4 sessions pass, report in build/flat_timing/flat_timing.rpt
+   check_bus_plan: 23 passed, 0 failed, 0 of 3 levels not read, 22 s
+   forward latency on the final netlists: 9 cycles (limit 11)
+   scan shift done: 16 chains, 4756 shifts
+
+The hand-off constraints name ``u_ring_tx.lane_data[496]`` as the top's
+reference register, at 419.0 to 485.1 ps at SS and 262.4 to 301.0 ps at FF
+(release 1.2: 391.5 to 452.2 and 245.7 to 281.2 ps).
 
 Three more draws of the DRC deck's windows on the same layouts (``signoff run
 --only drc --seed N``, N = 1, 2, 3) gave 0 violations at each partition, on 36

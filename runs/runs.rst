@@ -6,7 +6,7 @@ setup uncertainty, ideal clocks up to placement, and SRAMs with a typical view
 only, so every slack here is an estimate. WNS and TNS are in ps against 943 ps.
 Area is the placed design area of the level, its macros included.
 The pictures in ``runs/pictures`` are the flow's layout pictures of each stage,
-reduced by ``scripts/shrink_picture.py`` (the final ones from R4, a partition's
+reduced by ``scripts/shrink_picture.py`` (the final ones from R5, a partition's
 to 480 pixels wide).
 
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
@@ -98,6 +98,10 @@ repair again K13       9b1b0b1      azulene_cce   routed     +22.7   0       +10
 repair again K13,      9b1b0b1      assembled     routed     +2.2    0       +8.0    --        --     --
 flat
 hold margin 5 K14      9b1b0b1+     azulene_cce   routed     +20.8   0       +8.8    --        0      --
+release R5             f8c3e6f      cce_slice     routed     +5.9    0       +8.0    --        0      7,875
+release R5             f8c3e6f      cce_sched     routed     +12.3   0       +11.0   --        0      10,744
+release R5             f8c3e6f      azulene_cce   routed     +22.7   0       +10.5   --        0      83,275
+release R5, flat       f8c3e6f      assembled     routed     +2.2    0       +8.0    --        --     --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,

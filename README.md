@@ -13,18 +13,19 @@ and a host column of top logic (`azulene_cce`).
 
 ![Routed top level, 632 x 158 um](runs/pictures/azulene_cce_final.png)
 
-Release 1.3 (`doc/release_notes.rst`) rests on commit `d7983ae`. One
+Release 1.3 (`doc/release_notes.rst`) rests on commit `f8c3e6f`. One
 `make signoff RELEASE=1` from a clean checkout of that commit (R5) gave
-**SIGNOFF PASS** for `cce_slice` and `cce_sched` under the sign-off command's
-release bars, with `lock` judged against the locked limits and every figure
-matching `runs/signoff.csv`. The top's run (`azulene_cce`) was still under way
-when this README was written: every item it had judged had passed (lock,
-design, bench, structure, equiv, electrical, slack, corners, crossings, macros,
-gatesim, power, ir, rtl, mutants and lvs, among others), and its drc, clocks and
-record items and the project's own checks of R5 had not yet reported. Their
-rows below come from the same layouts, which a second checkout rebuilt with
-identical DEF files, and name the run that made them. The README is brought up
-to date from R5 once it ends.
+**SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce` under the
+sign-off command's release bars, with `lock` judged against the locked limits
+and every figure matching `runs/signoff.csv` (`record`, 18 of 18 at the top).
+Every one of the project's own checks passed in the same run: flat timing in
+both modes, the bus plan (23 of 23), the floorplan, SLVT share, four-state
+after reset and in traffic, forward latency and scan shift, and every failing
+case, and the new measurements (hold classes, port spread, cell counts, power
+by kind) ran. The design is signed off in full at that commit. Two of this
+release's targets are missed, each listed below with its cause: the top's
+hold buffers (7,250 against 7,100) and flat setup at SS (+2.2 ps against
++5 ps).
 
 Release 1.3 changes no function. The top's clock is now a designed trunk:
 `clk` runs from the centre of the north band through a balanced binary trunk
@@ -34,43 +35,44 @@ one planned arrival, after the tree, after global routing and again in the
 routed ECO. Hold is repaired once, by the routed ECO on extracted wires, where
 release 1.2 had also repaired it twice on estimated wires. The top's hold
 buffers fell from 14,279 to 7,250 and its port registers lie within
-12.7 ps of their mean, and because every level's registers now arrive
-together, flat timing and the top's own sign-off agree. In the partitions every
+11.6 ps of their mean, and because every level's registers now arrive
+together, flat timing and the top's own sign-off take their port budgets from
+the same mean. In the partitions every
 clock gate stands at the middle of its registers. The figures below come from
 R5 unless a row says otherwise. `runs/*_signoff.txt` hold its verdict lines and
 `runs/flat_timing.txt` its flat timing (run record `runs/release_1_3.rst`).
 
 ## Targets and results
 
-| target | required | measured (`make signoff` of `d7983ae`) |
+| target | required | measured (`make signoff` of `f8c3e6f`) |
 |---|---|---|
 | forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`) |
 | ring egress, sustained | 1,000 flits per 1,000 cycles | 1,000 (bench `test=workload`) |
 | scheduler grants | one a cycle, back to back | met: `test=grants` passes, with no idle cycle behind an early forward |
 | contexts on different ring orders | no deadlock | ring model passes (53,420 states); bench `test=contexts` runs three contexts on three orders at full load |
 | context disable in mid-traffic | no chunk without credit, no credit after the answer | met: `test=disable_grant` (18 disable timings) and `test=disable_train` (20) |
-| setup at SS, 943 ps | no negative slack | +5.9 ps slice, +12.3 ps scheduler, +6.8 ps top (sign-off `slack`) |
-| hold at SS, TT and FF | no negative slack | +8.0 ps slice, +11.0 ps scheduler, +8.9 ps top (worst corner, FF) |
+| setup at SS, 943 ps | no negative slack | +5.9 ps slice, +12.3 ps scheduler, +22.7 ps top (sign-off `slack`) |
+| hold at SS, TT and FF | no negative slack | +8.0 ps slice, +11.0 ps scheduler, +10.5 ps top (worst corner, FF) |
 | flat timing, both modes | at least +5 ps | setup +2.2 ps at SS, hold +8.0 ps at FF (`make flat-timing`) |
 | top hold buffers | at most 7,100 (half of release 1.2) | 7,250, over the target by 150 (14,279 in release 1.2); slice 674 (672), scheduler 1,379 (1,141) (`make cell-counts`) |
-| top port registers' offset from their mean, SS | at most 15 ps | 12.7 ps by `make port-spread` on sign-off's SS parasitics of the release layout (19.9 ps by sign-off's `clocks` in release 1.2; R5's `clocks` to follow); 9.0 ps slice and 11.0 ps scheduler (R5, `clocks`) |
-| clock pin slew at TT | at most 60 ps | 25.1 ps slice, 25.8 ps scheduler (R5); the top from R5 to follow (sign-off `clocks`) |
+| top port registers' offset from their mean, SS | at most 15 ps | 11.6 ps (sign-off `clocks`, port skew; 19.9 ps in release 1.2), 12.7 ps by `make port-spread`; 9.0 ps slice, 11.0 ps scheduler |
+| clock pin slew at TT | at most 60 ps | 25.1 ps slice, 25.8 ps scheduler, 25.8 ps top (sign-off `clocks`) |
 | partition clock insertion at SS | 180 ps slice, 200 ps scheduler (specification, Clock plan) | 173.5 ps slice, 195.6 ps scheduler, mean at the registers (sign-off `clocks`; 180.8 and 214.3 ps in release 1.2) |
-| static IR drop | 1% in a partition, 2% at the top | 0.64% slice, 0.63% scheduler (R5); the top passed `ir` in R5, with the partitions' own power |
+| static IR drop | 1% in a partition, 2% at the top | 0.64% slice, 0.63% scheduler, 1.19% top, with the partitions' own power |
 | slew and capacitance | within limits | pass at every level (sign-off `electrical`) |
-| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler; the top from R5 to follow; three further draws at each level, 0 violations, run record; the router reports 0 violations on the whole layouts) |
+| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler, 205 of 1,024 top; three further draws at each level, 0 violations, run record; the router reports 0 violations on the whole layouts) |
 | size | twice each level's measured count | 7,692 slice, 48,366 scheduler, 26,154 top synthesized cells (limits 15,000, 88,000 and 50,000) |
 | placed cells | about 108,000 | 143,909 with taps and fill apart: 10,788 a slice, 60,383 scheduler, 40,374 top, of which 11,325 hold buffers and 2,782 clock cells (150,566, 18,108 and 2,740 in release 1.2; specification, Sizes and margins) |
 | utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.9% at placement (`make floorplan-checks`) |
 | outline | 4:1 strip, at most 99,856 um2 | 632 x 158 um, 99,856 um2 |
-| cell area | (reported) | 2,196.2 um2 a slice, 8,879.9 um2 scheduler, 5,780.5 um2 top (2,199.2, 8,729.6 and 6,564.8 in release 1.2) |
+| cell area | (reported) | 2,196.2 um2 a slice, 8,879.9 um2 scheduler, 5,937.6 um2 top (2,199.2, 8,729.6 and 6,564.8 in release 1.2); by kind in the run record |
 | SLVT share | at most 25% of cells | 13.3% slice, 13.6% scheduler, 2.3% top on the routed layouts (`make vt-share`) |
-| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler (R5); the top passed `coverage` in CI and `mutants` in R5 |
-| mutants | at least 85% | 93.3% slice, 93.3% scheduler (control draws 80% and 95%; R5); the top passed `mutants` in R5 |
-| power | (reported) | 27.2 mW a slice, 25.7 mW scheduler, 148.1 mW whole block at TT, sign-off workload (27.1, 24.8 and 146.9 mW in release 1.2) |
-| scan | every chain shifts | 16 chains shift through the final netlists in release 1.2 (`make scan-shift`); R5 to follow |
+| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.3% and 98.3% top |
+| mutants | at least 85% | 93.3% slice, 93.3% scheduler, 96.7% top (control draws 80%, 95% and 95%) |
+| power | (reported) | 27.2 mW a slice, 25.7 mW scheduler, 148.4 mW whole block at TT, sign-off workload (27.1, 24.8 and 146.9 mW in release 1.2) |
+| scan | every chain shifts | 16 chains of 171 to 4,660 flops shift through the final netlists (`make scan-shift`) |
 | four-state traffic | (project check) | seven bench runs carry traffic in four states from an unknown start (`make four-state-traffic`) |
-| bus plan | every check passes | 23 of 23 on the release layouts (K13) (`make bus-plan`) |
+| bus plan | every check passes | 23 of 23 (`make bus-plan`) |
 | CI | about 20 minutes | 17.4 minutes (1,044 s) on a clean clone of `feb73be`, beside the release run (`.ci/run`) |
 
 ## Status
@@ -122,7 +124,7 @@ record (`runs/closure.rst`, `runs/release_1_2.rst`):
 - The top's clock structure: a trunk with eight taps and one planned arrival
   for every group of sinks, built by `flow/azulene_cce/clock_trunk.tcl` and
   balanced by `clock_balance.tcl` (specification, Clock plan). The port
-  registers lie within 12.7 ps of their mean, and a new partition view
+  registers lie within 11.6 ps of their mean, and a new partition view
   changes only the pads, not the taps.
 - Hold buffers: 7,250 at the top, against 14,279, with each class counted
   before and after (`make hold-classes`, run record of release 1.3). Half of
@@ -137,9 +139,10 @@ record (`runs/closure.rst`, `runs/release_1_2.rst`):
 
 Open:
 
-- The top's clock insertion at its port registers is about 450 ps at SS
-  (414 ps in release 1.2). The trunk balances every group to the latest one,
-  which is the ring column's port gate of 768 registers, and the derate on that
+- The top's clock insertion is 452 ps at SS, mean at its registers (sign-off
+  `clocks`; about 414 ps in release 1.2). The trunk balances every group to
+  the latest one, which is the ring column's port gate of 768 registers, and
+  the derate on that
   insertion is most of the hold that the ring and host inputs need (about
   5,000 of the top's hold buffers). Copies of at most 192 registers a gate made
   it later (run record, K8).
@@ -156,28 +159,27 @@ Open:
 - The top's routed ECO keeps 9 ps of hold, not the flow's default of 5 ps: its
   own timing reads the ring inputs 3 to 4 ps better than sign-off and flat
   timing. With 5 ps it took as many hold buffers (K14).
-- Power rose by 1.1 mW to 148.1 mW: the top's hold buffers and logic save
-  1.0 mW, but its trunk and pads and the partitions' larger clock gates add
-  2.1 mW (`make power-classes`).
+- Power rose by 1.4 mW to 148.4 mW: the top's hold buffers and logic save
+  0.7 mW, but its trunk, feeds and pads and the partitions' larger clock gates
+  add 2.1 mW (`make power-classes`, run record of release 1.3).
 - The top holds 7,250 hold buffers, 150 over the target of half of release
   1.2's. The routed ECO's first round stops at the repair's limit of a fifth
   of the instances (7,244), with a margin of 5 ps as with 9 ps (run record,
-  K13 and K14), and 12,300 were left on release 1.2's layout before its ECO.
-  The rest of the cause is the insertion above: about 5,000 of them serve the
-  ring and host inputs.
+  K13 and K14), and about 5,000 of them serve the ring and host inputs, whose
+  need is the derate on the insertion above.
 - The block places 143,909 cells with taps and fill apart, 33% over the
   planned 108,000 (specification, Sizes and margins).
-- Mutant survivors with no test, in the release run's draws: slice 6, 12 and control 96, 99, 101 and 104, scheduler 4 and 24 and
-  control 101, top 17 and control 102 (R5). All but slice control 101 and 104
+- Mutant survivors with no test, in the release run's draws: slice 6, 12
+  and control 96, 99, 101 and 104, scheduler 4 and 24 and control 101, top 17
+  and control 102 (R5). All but slice control 101 and 104
   are those of release 1.2 and keep its reasons (`runs/release_1_2.rst`);
   `test=disable_map` catches scheduler 24. Slice control 104 holds
   `ro_sel_changed` at its reset value and control 101 `ho_sel_changed` at 1
   out of reset: each only reloads a lane register with the value it holds, so
   no pin differs within the specification (run record of release 1.3; 104
-  applied to a copy of the RTL, 101 by reading the RTL).
-  Slice control survivor 104 (`ro_sel_changed` held at its reset value) only
-  reloads the ring-out lane register with the value it holds, after any reset
-  (run record of release 1.3); the bench is locked for this release.
+  applied to a copy of the RTL, 101 by reading the RTL). The bench is locked
+  for this release, so neither has a test; the slice's control draw scores
+  80% with them.
 
 Noticed and left alone: the ready list never held its 32nd entry in any run,
 and the scheduler's error count never reached its saturation at 255; the drop
@@ -195,7 +197,9 @@ read the top's ring outputs 62.8 ps met where the router's timer, with the
 same constraints and parasitics, read 10.9 ps in release 1.0 (run record
 Closure of the partitions, The release runs); the sign-off command's mutants
 check set a slice mutant aside in one run and counted it as a survivor in
-another on the same RTL and bench while the machine was loaded.
+another on the same RTL and bench while the machine was loaded; the routed
+ECO's hold repair puts in hold buffers up to its limit in its first round, so
+419 of the 1,036 host input chains still need nothing at FF.
 
 ## Layout of the repository
 
@@ -234,7 +238,7 @@ measurements `make hold-classes`, `make port-spread`, `make cell-counts` and
 (`lock`). `RELEASE=1` applies
 the sign-off command's release bars, under which an open item fails and the
 figures must match `runs/signoff.csv`; `RECORD=1` writes that file instead.
-The release run took about 110 minutes for release 1.2 (6,620 s); R5 was still under way on this machine.
+The release run took 139 minutes (8,333 s) on this machine, beside other runs.
 
 Other targets: `make flow` (every level through placement), `make finish-LEVEL`
 (a level to GDS), `make abstract-LEVEL` (its LEF and Liberty views),
