@@ -357,4 +357,6 @@ Three more draws of the DRC deck's windows on the same layouts (``signoff run
 --only drc --seed N``, N = 1, 2, 3) gave 0 violations at each partition, on 36
 of 165 windows each in the slice (17,077 to 18,823 markers of the stock rules
 that sign-off does not judge) and 39 of 195 in the scheduler (20,142 to
-22,955). The top's three draws were still running.
+22,955). The top's three draws, at two threads each beside R5, had run the
+deck on about 161 of their 205 windows each when this record was closed, and
+did not finish; they give no result.

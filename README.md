@@ -60,7 +60,7 @@ R5 unless a row says otherwise. `runs/*_signoff.txt` hold its verdict lines and
 | partition clock insertion at SS | 180 ps slice, 200 ps scheduler (specification, Clock plan) | 173.5 ps slice, 195.6 ps scheduler, mean at the registers (sign-off `clocks`; 180.8 and 214.3 ps in release 1.2) |
 | static IR drop | 1% in a partition, 2% at the top | 0.64% slice, 0.63% scheduler, 1.19% top, with the partitions' own power |
 | slew and capacitance | within limits | pass at every level (sign-off `electrical`) |
-| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler, 205 of 1,024 top; three further draws at each level, 0 violations, run record; the router reports 0 violations on the whole layouts) |
+| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler, 205 of 1,024 top; three further draws in each partition, 0 violations, and the top's not finished, run record; the router reports 0 violations on the whole layouts) |
 | size | twice each level's measured count | 7,692 slice, 48,366 scheduler, 26,154 top synthesized cells (limits 15,000, 88,000 and 50,000) |
 | placed cells | about 108,000 | 143,909 with taps and fill apart: 10,788 a slice, 60,383 scheduler, 40,374 top, of which 11,325 hold buffers and 2,782 clock cells (150,566, 18,108 and 2,740 in release 1.2; specification, Sizes and margins) |
 | utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.9% at placement (`make floorplan-checks`) |
