@@ -86,6 +86,12 @@ offset given by its chunk index in ``host_out_tuser``. A set error bit tells
 software that a chunk of the context was lost and the broadcast must be
 repeated.
 
+``rst_n`` is the reset of both host streams. A core reset ends a delivery under
+way without ``host_out_tlast`` and withdraws a beat that was waiting for
+``host_out_tready``, since ``rst_n`` may be applied alone at any time. The DMA
+therefore resets its receive path with ``rst_n``, or discards the packet that
+the reset cut (interface, Resets).
+
 Register ring
 -------------
 

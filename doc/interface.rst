@@ -129,7 +129,9 @@ slot set aside                                         dropped flit is counted i
 A bad chunk is never delivered, and the errors field of the context on
 ``ring_rx_ctx`` counts it. That context's next delivery carries the error bit,
 even when the header names another context. If its forward was granted before the fault showed, the
-forwarded copy is sent in full with its CRC inverted. A head fails the parse
+forwarded copy is sent in full with its CRC inverted. A forward not yet granted
+is dropped if it still waits in the pending bitmap, and is sent with its CRC
+inverted if it already holds a ready-list entry. A head fails the parse
 check when its context is not enabled, when its context differs from
 ``ring_rx_ctx``, when its owner or position is not below the ring size, or when
 it is of the scatter class and names another peer as the owner. The root's
@@ -158,7 +160,8 @@ length is 64 bytes for each beat but its last, plus the keep bits set in the
 last beat. A message holds at most 128 chunks. A message that goes on past its
 128th chunk ends there: that chunk closes the context, and the beats after it are
 taken and dropped and counted once in the context's errors. A last beat whose
-keep bits are all low carries no byte, so the message ends at the beat before it.
+keep bits are all low carries no byte, so the message ends at the beat before it,
+and such a beat after the 128th chunk is not counted.
 A message with no byte at all is dropped and counted, and the context stays open.
 
 A context is open for host ingress while it is enabled, this peer is its root
@@ -209,8 +212,10 @@ address  [27:24]    hop count: a node serves a frame whose count is 0 and that
                     is not served, and otherwise passes it on with the count
                     less one (a served frame, or a count of 0 already used,
                     passes unchanged)
+address  [23:16]    unused, and they come back as sent
 address  [15:0]     register word address
-data     [31:0]     write data, or read data on the way back
+data     [31:0]     write data, which a write's answer returns unchanged, or
+                    read data on the way back
 =======  =========  ===========================================================
 
 An address beat that no data beat follows (``cfg_in_valid`` high for one cycle
@@ -234,21 +239,30 @@ word address                  type  contents
 0x0001                        RO    [0] ``ring_rx_up``, [1] ``ring_tx_up``, [2] link error:
                                     a head's context differed from ``ring_rx_ctx`` under a
                                     good CRC (sticky until ``rst_n``)
-0x0002                        RO    [15:0] flits dropped outside any chunk (``rx_stray``)
-0x0003                        RO    [7:0] free slots
+0x0002                        RO    [15:0] flits dropped outside any chunk (``rx_stray``),
+                                    wrapping past 65,535
+0x0003                        RO    [7:0] free slots: slots neither set aside for a pool,
+                                    nor held for the next root chunks (two), nor in use;
+                                    90 when the engine is idle
 0x0100 + 16c + 0              RW    context c control: [0] enable, [1] this peer is root
 0x0100 + 16c + 1              RW    [5:0] ring size N (1 to 32), [12:8] own rank, [20:16]
                                     successor rank
 0x0100 + 16c + 2              RW    [28:0] successor transport address
 0x0100 + 16c + 3              RO    [0] enabled, [1] clearing, [2] message closed (root),
-                                    [15:8] errors (bad chunks, rejected host messages)
-0x0100 + 16c + 4              RO    [15:0] chunks delivered to the host since enable
-0x0100 + 16c + 5              RO    [15:0] chunks sent on the ring since enable
+                                    [15:8] errors (bad chunks, rejected host messages),
+                                    stopping at 255
+0x0100 + 16c + 4              RO    [15:0] chunks delivered to the host since enable,
+                                    wrapping past 65,535
+0x0100 + 16c + 5              RO    [15:0] chunks sent on the ring since enable,
+                                    wrapping past 65,535
 0x1000 + 2e                   RW    ring order entry e = {ctx, position}: [28:0] transport
-                                    address
+                                    address; a read returns the stored entry's address, not
+                                    an address word written since without its rank
 0x1000 + 2e + 1               RW    [4:0] rank; a write stores the whole entry with the
-                                    address word last written
-0x2000 + {ctx, chunk}         RO    ownership map entry: [4:0] owner, [9:5] position,
+                                    address word last written to any entry
+0x2000 + {ctx, chunk}         RO    ownership map entry: [4:0] owner, [9:5] position
+                                    (the hops taken, the pos of the chunk's header: 0 for a
+                                    root's scatter, 1 for its lap entry),
                                     [16:10] slot, [19:17] state, [29:20] length
 ============================  ====  ============================================================
 
@@ -510,6 +524,11 @@ after the release. A register access to the ring order during that walk is
 answered when the walk ends. The map is an SRAM and keeps stale entries, and a
 context's map entries are cleared when it is enabled. A
 chunk open on either link is lost, and the downstream peer sees it as truncated.
+``rst_n`` is also the reset of both host streams. It clears ``host_out_tvalid``
+and ``host_out_tlast`` whatever the packet's progress, so a packet under way ends
+without ``host_out_tlast``, and a beat offered while ``host_out_tready`` is low is
+withdrawn. The DMA must reset its receive path with ``rst_n``, or discard a
+packet that a core reset cut.
 ``ring_rx_up`` rises once the slot pool is ready, and the pool starts to set
 slots aside in the same cycle, one a cycle, the ring pools first. The ring pools
 hold their four slots each after 32 cycles and the scatter pool after 36, and

@@ -618,8 +618,9 @@ register                                         200 ps scheduler  scheduler
 mean clock arrival of the top's registers        none              452 ps
 port register offset from the mean arrival       +/- 15 ps         within 9.0 ps (slice), 11.0 ps
                                                                    (scheduler), 11.6 ps (top)
-offset between launching and capturing sinks of  40 ps             not measured apart
-one strip crossing
+offset between launching and capturing sinks of  22 ps             at most 20.6 ps, the top's
+one strip crossing                                                 and the slice's port
+                                                                   register offsets added
 ===============================================  ================  ============================
 
 Both partitions meet their insertion budgets, and the top's port registers lie
@@ -803,8 +804,9 @@ capture: pin to register, including setup                      180 ps
 =============================================================  ======
 
 The longest crossing then takes 150 + 151 + 3 x 135 + 180 = 886 ps with the 5%
-OCV applied. The 27 ps left cover the five channel wires and the clock offset
-between the crossing's two ends.
+OCV applied. The 27 ps left cover the five channel wires, about 1 ps each
+across a channel of at most 12 um (an estimate), and 22 ps of clock offset
+between the crossing's two ends (Clock plan).
 
 A feedthrough is two repeaters and the wire between the pins, so its delay grows
 with the partition's width. The scheduler is 124.4 um wide and a slice 102.6 um,

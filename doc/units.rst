@@ -291,7 +291,7 @@ Protocol rules the units implement
 Root. Chunk i of the message on context c goes to the owner at ring position
 q = i mod N. Ring order entry {c, q} gives its rank r and address a. If r is this
 peer's own rank the chunk enters the lap here (``LAP_ENTRY``, class 1, pos 1,
-dest the successor's address); otherwise it is a ``SCATTER`` (class 0, pos 0,
+dest the successor's address), unless N is 1, when it is not sent; otherwise it is a ``SCATTER`` (class 0, pos 0,
 dest a). The root delivers nothing of its own message.
 
 Peer, on an accepted head. The parse check passes when context c is enabled,
