@@ -146,7 +146,7 @@ rx_arrive_slot[6:0]     rx->s
 rx_arrive_class         rx->s   from ``ring_rx_class``
 rx_arrive_ctx[2:0]      rx->s   from ``ring_rx_ctx``
 rx_arrive_phase[1:0]    rx->s   bank of D0
-rx_arrive_hdr[63:0]     rx->s   the header as received
+rx_arrive_hdr[63:0]     rx->s   the header as received, but for a head with its tail (below)
 rx_done_valid           rx->s   the chunk in ``rx_done_slot`` has ended
 rx_done_slot[6:0]       rx->s
 rx_done_bad             rx->s   CRC failed, flit count wrong, or ended by reset of the link
@@ -168,6 +168,14 @@ and no pulse is sent while ``ring_rx_up`` is low. On a rise of
 queue, and on a fall it is cleared together with a train under way. ``rx_take`` and
 ``rx_arrive_valid`` come in the same cycle. ``rx_done`` follows every accepted
 head exactly once, also for bad chunks.
+
+A head with ``ring_rx_tail`` set is accepted into its slot like any other head,
+but it opens no chunk, so the flits after it are outside any chunk. It ends bad
+at once, and its ``rx_done`` comes one cycle later than for a chunk cut short at
+a head, so that two ends never fall in one cycle. Its header reaches the
+scheduler with the inverse of ``ring_rx_ctx`` in the context field. The parse
+check therefore fails, the chunk is never forwarded, and its error is charged to
+``ring_rx_ctx``.
 
 The scheduler records every arrival and every end in its ownership map, each
 after a wait in the queue of its source. An end that still finds its arrival

@@ -2,8 +2,9 @@
 // A head opens a chunk when its credit pool (scatter, or the ring class of its
 // context) has a set-aside slot here, and its eight data flits must follow back to back. Each data flit is written through the
 // e-bus to bank (phase + f) of its slot. A gap, a head inside the chunk or a
-// misplaced tail ends the chunk at once as bad. A full chunk ends when its CRC
-// has been checked, four edges after the tail.
+// misplaced tail ends the chunk at once as bad, and a head that carries the tail
+// takes its slot and ends there. A full chunk ends when its CRC has been checked,
+// four edges after the tail.
 module cce_ring_rx
   import cce_pkg::*;
 (
@@ -136,6 +137,7 @@ module cce_ring_rx
   logic              end_bad;
   logic              end_checked;
   logic              stray;
+  logic              lone_head;
 
   assign head_in     = link_valid && link_head;
   assign data_flit   = chunk_open && link_valid && !link_head;
@@ -145,7 +147,10 @@ module cce_ring_rx
   assign end_checked = last_flit && link_tail;
 
   // A missing flit, a head inside the chunk, an early tail or a ninth flit
-  // without a tail all end the chunk here as bad.
+  // without a tail all end the chunk here as bad. An accepted head with its tail
+  // bit opens no chunk, and its bad end is taken in the next cycle, when
+  // chunk_slot holds its slot. No other chunk can end in that cycle, because a
+  // chunk open at that head ended with it.
   always_comb begin
     chunk_end = 1'b0;
     end_bad   = 1'b0;
@@ -160,6 +165,17 @@ module cce_ring_rx
         chunk_end = 1'b1;
         end_bad   = !link_tail;
       end
+    end else if (lone_head) begin
+      chunk_end = 1'b1;
+      end_bad   = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lone_head <= 1'b0;
+    end else begin
+      lone_head <= accept && link_tail;
     end
   end
 
@@ -168,7 +184,7 @@ module cce_ring_rx
       chunk_open <= 1'b0;
       chunk_flit <= 3'd0;
     end else if (accept) begin
-      chunk_open <= 1'b1;
+      chunk_open <= !link_tail;
       chunk_flit <= 3'd0;
     end else begin
       if (chunk_end) begin
@@ -272,6 +288,13 @@ module cce_ring_rx
     end
   end
 
+  // A head with its tail bit goes to the scheduler with the inverse of
+  // ring_rx_ctx in its header's context field, so it fails the parse check and
+  // is never forwarded, and its error is charged to ring_rx_ctx.
+  logic [CTX_W-1:0] arrive_hdr_ctx;
+
+  assign arrive_hdr_ctx = link_tail ? ~link_ctx : link_data[HDR_CTX_LSB +: CTX_W];
+
   // D0 is written at the access edge two after its command, which is the
   // bank that edge_count names in the head's cycle.
   always_ff @(posedge arrive_clk) begin
@@ -279,7 +302,7 @@ module cce_ring_rx
     rx_arrive_class <= link_class;
     rx_arrive_ctx   <= link_ctx;
     rx_arrive_phase <= edge_count;
-    rx_arrive_hdr   <= link_data[HDR_W-1:0];
+    rx_arrive_hdr   <= {link_data[HDR_W-1:CTX_W], arrive_hdr_ctx};
   end
 
   // ring-in writes
@@ -645,6 +668,8 @@ module cce_ring_rx
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(rx_adv) && (rx_slot_valid == |rx_adv))
     else $error("ring ingress: more than one pool given a slot in a cycle");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lone_head |-> !chunk_open)
+    else $error("ring ingress: a head with its tail ended in the same cycle as an open chunk");
 `endif
 
 endmodule
