@@ -346,6 +346,11 @@ scatter count and the queue counts are updated in the grant cycle, and a ring
 grant's context pays at the next edge. After a ring-egress grant, the next
 cycle's eligibility of every ring entry and of the bid is taken as if its own
 context had paid 9 credits. Disabling context c zeroes its ring credit count.
+While ``eg_up`` is low, the scatter count and every ring count are zero, and
+they count again from the first ``eg_credit`` pulse after the rise. A grant in a
+cycle in which ``eg_up`` is low was judged on credits from before the fall and
+takes nothing from the zeroed counts, and the same holds for a ring grant in the
+cycle of its context's disable or the next.
 
 Links. ``ring_rx_up`` rises once the core is out of reset and the scheduler's
 slot pool is ready. The engine holds no egress credit while ``ring_tx_up`` is

@@ -140,10 +140,14 @@ module cce_sched_ready
   logic [QUEUE_W-1:0]  hxq_space;
 
   logic [CREDIT_W-1:0] scatter_plus;
+  logic [CREDIT_W-1:0] scatter_left;
   logic [QUEUE_W-1:0]  txq_plus;
   logic [QUEUE_W-1:0]  hxq_plus;
 
+  // A scatter granted in the cycle in which eg_up falls was judged on credits
+  // from before the fall. The zeroed count must not pay for it, or it wraps.
   assign scatter_plus = eg_up ? scatter_credit + CREDIT_W'(eg_credit[CLASS_SCATTER]) : '0;
+  assign scatter_left = eg_up ? scatter_plus - CREDIT_W'(ONE_CHUNK) : '0;
   assign txq_plus = txq_space + QUEUE_W'(tx_free);
   assign hxq_plus = hxq_space + QUEUE_W'(hx_free);
 
@@ -185,9 +189,10 @@ module cce_sched_ready
   // next edge. While paid is set the count still holds those nine credits, so the
   // flags are read one chunk higher. Disabling a context zeroes its count, because
   // its ring order may change before it is enabled again. The eligibility flags
-  // are a cycle behind the count, so a grant in the cycle of a disable, or of a
-  // fall of eg_up, and one in the next cycle still spend credits that the zeroing
-  // has taken. Their payments are dropped rather than taken from the new count.
+  // are a cycle behind the count, so a grant in the cycle of a disable and one in
+  // the next cycle still spend credits that the zeroing has taken, as does a grant
+  // in the cycle in which eg_up falls. Their payments are dropped rather than
+  // taken from the new count.
   logic [CONTEXTS-1:0][CREDIT_W-1:0]   ring_credit;
   logic [CONTEXTS-1:0][RING_FLAGS-1:0] ring_at;
   logic [CONTEXTS-1:0]                 paid;
@@ -333,7 +338,7 @@ module cce_sched_ready
       ring_ok <= '0;
       eligible <= '0;
     end else begin
-      scatter_credit <= grant_scatter ? scatter_plus - CREDIT_W'(ONE_CHUNK) : scatter_plus;
+      scatter_credit <= grant_scatter ? scatter_left : scatter_plus;
       scatter_at <= scatter_at_next;
       ring_credit <= ring_next;
       ring_at <= ring_at_next;
@@ -578,6 +583,9 @@ module cce_sched_ready
     else $error("ready list: insertion into a full list");
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) insert_valid |-> |(admit & insert_group))
     else $error("ready list: insertion past the group reserves");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !eg_up |=> (scatter_credit == '0) && (ring_credit == '0))
+    else $error("ready list: credit count not zero after a cycle with eg_up low");
 
   for (genvar n = 0; n < SCATTER_FLAGS; n++) begin : g_scatter_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) scatter_at[n] == (scatter_credit >= CREDIT_W'(SCATTER_LEVEL[n])))
