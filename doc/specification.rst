@@ -310,9 +310,10 @@ arrival until its end reaches the map.
   more is enough.
 - Root chunks. They go first, and the read stage is held for three cycles at
   most (behind two writes to its bank, and a clear write when it holds a slot
-  free or a read-back). Two root chunks in a row therefore wait in two entries. The next one comes later than they leave, because every root
-  chunk needs a host slot, and the pool offers the next one three cycles after
-  a take at the earliest.
+  free or a read-back). The work unit starts an owner read at most once in
+  three cycles, so root chunks reach the map at least three cycles apart. Each
+  leaves its queue within four cycles of its arrival, before the next root
+  chunk but one can come, so two entries are enough.
 
 For example, heads H0 to H5 reach the map in cycles 0 to 5, each ending the
 chunk before it, and the map is idle. The arrivals of H0 to H3 go straight into

@@ -245,6 +245,14 @@ The scheduler numbers root chunks of each context from 0 and closes the context'
 message after the chunk with ``root_chunk_last``. ``cce_host_tx`` holds
 ``HXQ_DEPTH`` grants.
 
+Each root chunk then reads its owner's rank from the ring order SRAM, where the
+header read of a scatter grant goes first. Root chunks wait for that read in a
+queue of four, in the order they came, and owner reads start at least three
+cycles apart. The chunker's reports cannot be held back, so the pool raises
+``hi_slot_valid`` only while fewer than four offered slots have a root chunk
+that has not yet left the queue. The queue therefore never overflows, and
+``host_in_tready`` falls only for want of a slot or buffer space.
+
 Register access
 ---------------
 

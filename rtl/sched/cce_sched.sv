@@ -395,6 +395,8 @@ module cce_sched
 
   logic                     release_valid;
   logic [SLOT_W-1:0]        release_slot;
+  logic                     host_offer;
+  logic                     root_room;
   logic [7:0]               free_count;
   logic                     pool_up;
   logic                     order_ready;
@@ -435,6 +437,7 @@ module cce_sched
     .release_valid (release_valid),
     .release_slot  (release_slot),
     .release_ctx   (release_ctx),
+    .root_room     (root_room),
     .pool_ready    (pool_ready),
     .pool_up       (pool_up),
     .rx_slot_valid (rx_slot_valid),
@@ -442,6 +445,7 @@ module cce_sched
     .rx_adv        (rx_adv),
     .hi_slot_valid (hi_slot_valid),
     .hi_slot_id    (hi_slot_id),
+    .host_offer    (host_offer),
     .free_count    (free_count)
   );
 
@@ -500,6 +504,8 @@ module cce_sched
     .root_len           (root_len_q),
     .root_phase         (root_phase_q),
     .root_last          (root_last_q),
+    .host_offer         (host_offer),
+    .root_room          (root_room),
     .tx_done_valid      (tx_done_q),
     .tx_done_slot       (tx_done_slot_q),
     .hx_done_valid      (hx_done_q),

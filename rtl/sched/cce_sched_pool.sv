@@ -18,6 +18,7 @@ module cce_sched_pool
   input  logic                 release_valid,
   input  logic [SLOT_W-1:0]    release_slot,
   input  logic [CTX_W-1:0]     release_ctx,
+  input  logic                 root_room,
 
   output logic                 pool_ready,
   output logic                 pool_up,
@@ -26,6 +27,7 @@ module cce_sched_pool
   output logic [POOLS-1:0]     rx_adv,
   output logic                 hi_slot_valid,
   output logic [SLOT_W-1:0]    hi_slot_id,
+  output logic                 host_offer,
   output logic [7:0]           free_count
 );
 
@@ -178,7 +180,8 @@ module cce_sched_pool
     end
   end
 
-  assign host_may = ~host_offered & (free_count > 8'(unused_total));
+  // The work unit must have room for the root chunk of every slot offered.
+  assign host_may = ~host_offered & root_room & (free_count > 8'(unused_total));
   assign free_any = free_count != 8'd0;
 
   always_comb begin
@@ -285,6 +288,16 @@ module cce_sched_pool
     .scan_en   (scan_en),
     .gated_clk (host_clk)
   );
+
+  // The work unit counts an offer a cycle late, which is safe because the next
+  // offer waits for the chunker's take.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_offer <= 1'b0;
+    end else begin
+      host_offer <= to_host;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,7 +6,9 @@
 // delivery still reads it.
 module cce_sched_work
   import cce_pkg::*;
-(
+#(
+  parameter int ROOT_WAIT = 4
+) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
@@ -27,6 +29,8 @@ module cce_sched_work
   input  logic [LEN_W-1:0]               root_len,
   input  logic [1:0]                     root_phase,
   input  logic                           root_last,
+  input  logic                           host_offer,
+  output logic                           root_room,
   input  logic                           tx_done_valid,
   input  logic [SLOT_W-1:0]              tx_done_slot,
   input  logic                           hx_done_valid,
@@ -185,55 +189,108 @@ module cce_sched_work
   assign map_arrive_entry = {head_len, STATE_RECEIVING, arrive_slot, head_pos, head_owner};
 
   // root chunk numbering and owner lookup
-  logic               hold_valid;
-  logic               hold_drop;
-  logic [SLOT_W-1:0]  hold_slot;
-  logic [CTX_W-1:0]   hold_ctx;
-  logic [LEN_W-1:0]   hold_len;
-  logic [1:0]         hold_phase;
-  logic [CHUNK_W-1:0] hold_chunk;
-  logic [RANK_W-1:0]  hold_position;
-  logic               root_accept;
-  logic               hold_leave;
-  logic               hold_clk;
+  // Root chunks wait in a queue for the ring order SRAM, which serves a scatter's
+  // header first, so a lookup can wait for several cycles. The pool offers the
+  // chunker a slot only while fewer than ROOT_WAIT offered slots have not yet left
+  // this queue, which bounds the root chunks that can be here at once, because the
+  // chunker's reports cannot be held back. Lookups start at least three cycles
+  // apart, so that a queue drained after a wait does not overrun the map's queue
+  // of root chunks.
+  localparam int ROOT_PTR_W = $clog2(ROOT_WAIT);
+
+  logic                  hold_valid;
+  logic                  hold_drop;
+  logic [SLOT_W-1:0]     hold_slot;
+  logic [CTX_W-1:0]      hold_ctx;
+  logic [LEN_W-1:0]      hold_len;
+  logic [1:0]            hold_phase;
+  logic [CHUNK_W-1:0]    hold_chunk;
+  logic [RANK_W-1:0]     hold_position;
+  logic                  root_accept;
+  logic                  hold_leave;
+  logic [ROOT_PTR_W:0]   hold_write;
+  logic [ROOT_PTR_W:0]   hold_read;
+  logic [ROOT_PTR_W:0]   root_out;
+  logic [1:0]            looked_up;
 
   assign root_accept = ctx_enabled[root_ctx] & ctx_root[root_ctx];
   assign root_advance = root_valid & root_accept;
   assign root_advance_ctx = root_ctx;
   assign root_advance_last = root_last;
 
-  assign order_request = hold_valid & ~hold_drop;
+  assign hold_valid = hold_write != hold_read;
+  assign order_request = hold_valid & ~hold_drop & ~|looked_up;
   assign order_address = {hold_ctx, hold_position};
   assign hold_leave = hold_valid & (hold_drop | order_grant);
 
-  cce_clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (root_valid | hold_leave),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
+  // offered slots whose root chunk has not yet left the queue
+  assign root_room = root_out < (ROOT_PTR_W + 1)'(ROOT_WAIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (root_valid) begin
-      hold_valid <= 1'b1;
-    end else if (hold_leave) begin
-      hold_valid <= 1'b0;
+      hold_write <= '0;
+      hold_read <= '0;
+      root_out <= '0;
+      looked_up <= '0;
+    end else begin
+      hold_write <= hold_write + (ROOT_PTR_W + 1)'(root_valid);
+      hold_read <= hold_read + (ROOT_PTR_W + 1)'(hold_leave);
+      root_out <= root_out + (ROOT_PTR_W + 1)'(host_offer) - (ROOT_PTR_W + 1)'(hold_leave);
+      looked_up <= {looked_up[0], hold_leave & ~hold_drop};
     end
   end
 
-  always_ff @(posedge hold_clk) begin
-    if (root_valid) begin
-      hold_drop <= ~root_accept;
-      hold_slot <= root_slot;
-      hold_ctx <= root_ctx;
-      hold_len <= root_len;
-      hold_phase <= root_phase;
-      hold_chunk <= ctx_next_chunk[root_ctx];
-      hold_position <= ctx_next_position[root_ctx];
+  logic [ROOT_WAIT-1:0]              entry_drop;
+  logic [ROOT_WAIT-1:0][SLOT_W-1:0]  entry_slot;
+  logic [ROOT_WAIT-1:0][CTX_W-1:0]   entry_ctx;
+  logic [ROOT_WAIT-1:0][LEN_W-1:0]   entry_len;
+  logic [ROOT_WAIT-1:0][1:0]         entry_phase;
+  logic [ROOT_WAIT-1:0][CHUNK_W-1:0] entry_chunk;
+  logic [ROOT_WAIT-1:0][RANK_W-1:0]  entry_position;
+
+  for (genvar e = 0; e < ROOT_WAIT; e++) begin : g_hold
+    logic               entry_clk;
+    logic               drop_q;
+    logic [SLOT_W-1:0]  slot_q;
+    logic [CTX_W-1:0]   ctx_q;
+    logic [LEN_W-1:0]   len_q;
+    logic [1:0]         phase_q;
+    logic [CHUNK_W-1:0] chunk_q;
+    logic [RANK_W-1:0]  position_q;
+
+    cce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (root_valid & (hold_write[ROOT_PTR_W-1:0] == ROOT_PTR_W'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      drop_q <= ~root_accept;
+      slot_q <= root_slot;
+      ctx_q <= root_ctx;
+      len_q <= root_len;
+      phase_q <= root_phase;
+      chunk_q <= ctx_next_chunk[root_ctx];
+      position_q <= ctx_next_position[root_ctx];
     end
+
+    assign entry_drop[e] = drop_q;
+    assign entry_slot[e] = slot_q;
+    assign entry_ctx[e] = ctx_q;
+    assign entry_len[e] = len_q;
+    assign entry_phase[e] = phase_q;
+    assign entry_chunk[e] = chunk_q;
+    assign entry_position[e] = position_q;
   end
+
+  assign hold_drop = entry_drop[hold_read[ROOT_PTR_W-1:0]];
+  assign hold_slot = entry_slot[hold_read[ROOT_PTR_W-1:0]];
+  assign hold_ctx = entry_ctx[hold_read[ROOT_PTR_W-1:0]];
+  assign hold_len = entry_len[hold_read[ROOT_PTR_W-1:0]];
+  assign hold_phase = entry_phase[hold_read[ROOT_PTR_W-1:0]];
+  assign hold_chunk = entry_chunk[hold_read[ROOT_PTR_W-1:0]];
+  assign hold_position = entry_position[hold_read[ROOT_PTR_W-1:0]];
 
   // root chunk owner read
   logic               owner_valid;
@@ -803,8 +860,14 @@ module cce_sched_work
     else $error("work: ring egress finished slot %0d, which had no forward", tx_done_slot);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hx_done_valid |-> deliver_due[hx_done_slot])
     else $error("work: host delivery finished slot %0d, which had no delivery", hx_done_slot);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) root_valid |-> !hold_valid | hold_leave)
-    else $error("work: root chunk while the last one still waits for the ring order");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   root_valid |-> (hold_write - hold_read) != (ROOT_PTR_W + 1)'(ROOT_WAIT) | hold_leave)
+    else $error("work: root chunk while all %0d held root chunks still wait for the ring order", ROOT_WAIT);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   root_out >= hold_write - hold_read && root_out <= (ROOT_PTR_W + 1)'(ROOT_WAIT))
+    else $error("work: %0d offered slots for %0d waiting root chunks", root_out, hold_write - hold_read);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) root_valid |-> root_out != hold_write - hold_read)
+    else $error("work: root chunk in slot %0d, which was never offered", root_slot);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    done_valid & (pending[KIND_LAP_ENTRY][done_slot] | pending[KIND_CONTINUE][done_slot]
                                  | (stage_valid & stage_kind[1] & (stage_slot == done_slot))) |-> !bad[done_slot])
