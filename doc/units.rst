@@ -146,7 +146,7 @@ rx_arrive_slot[6:0]     rx->s
 rx_arrive_class         rx->s   from ``ring_rx_class``
 rx_arrive_ctx[2:0]      rx->s   from ``ring_rx_ctx``
 rx_arrive_phase[1:0]    rx->s   bank of D0
-rx_arrive_hdr[63:0]     rx->s   the header as received
+rx_arrive_hdr[63:0]     rx->s   the header as received, but for a head with its tail (below)
 rx_done_valid           rx->s   the chunk in ``rx_done_slot`` has ended
 rx_done_slot[6:0]       rx->s
 rx_done_bad             rx->s   CRC failed, flit count wrong, or ended by reset of the link
@@ -168,6 +168,14 @@ and no pulse is sent while ``ring_rx_up`` is low. On a rise of
 queue, and on a fall it is cleared together with a train under way. ``rx_take`` and
 ``rx_arrive_valid`` come in the same cycle. ``rx_done`` follows every accepted
 head exactly once, also for bad chunks.
+
+A head with ``ring_rx_tail`` set is accepted into its slot like any other head,
+but it opens no chunk, so the flits after it are outside any chunk. It ends bad
+at once, and its ``rx_done`` comes one cycle later than for a chunk cut short at
+a head, so that two ends never fall in one cycle. Its header reaches the
+scheduler with the inverse of ``ring_rx_ctx`` in the context field. The parse
+check therefore fails, the chunk is never forwarded, and its error is charged to
+``ring_rx_ctx``.
 
 The scheduler records every arrival and every end in its ownership map, each
 after a wait in the queue of its source. An end that still finds its arrival
@@ -236,6 +244,14 @@ hx_done_slot[6:0]        htx->s
 The scheduler numbers root chunks of each context from 0 and closes the context's
 message after the chunk with ``root_chunk_last``. ``cce_host_tx`` holds
 ``HXQ_DEPTH`` grants.
+
+Each root chunk then reads its owner's rank from the ring order SRAM, where the
+header read of a scatter grant goes first. Root chunks wait for that read in a
+queue of four, in the order they came, and owner reads start at least three
+cycles apart. The chunker's reports cannot be held back, so the pool raises
+``hi_slot_valid`` only while fewer than four offered slots have a root chunk
+that has not yet left the queue. The queue therefore never overflows, and
+``host_in_tready`` falls only for want of a slot or buffer space.
 
 Register access
 ---------------
@@ -338,6 +354,11 @@ scatter count and the queue counts are updated in the grant cycle, and a ring
 grant's context pays at the next edge. After a ring-egress grant, the next
 cycle's eligibility of every ring entry and of the bid is taken as if its own
 context had paid 9 credits. Disabling context c zeroes its ring credit count.
+While ``eg_up`` is low, the scatter count and every ring count are zero, and
+they count again from the first ``eg_credit`` pulse after the rise. A grant in a
+cycle in which ``eg_up`` is low was judged on credits from before the fall and
+takes nothing from the zeroed counts, and the same holds for a ring grant in the
+cycle of its context's disable or the next.
 
 Links. ``ring_rx_up`` rises once the core is out of reset and the scheduler's
 slot pool is ready. The engine holds no egress credit while ``ring_tx_up`` is
