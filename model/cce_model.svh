@@ -198,11 +198,17 @@ package cce_model_pkg;
       link_error = 0;
     endfunction
 
-    // egress link down: whatever is queued may be dropped
-    function void egress_down();
+    // The chunk open on egress when ring_tx_up falls is lost, and every other one
+    // granted stays due. Its count in register +5 stays, since that counts grants.
+    function string abandon_tx(header_t header, logic cls);
       foreach (tx_wait[i]) begin
-        tx_wait[i].optional = 1;
+        if (tx_wait[i].header == header && tx_wait[i].cls == cls) begin
+          tx_wait.delete(i);
+          return "";
+        end
       end
+      return $sformatf("egress chunk cut by the fall of ring_tx_up was never due (%s, class %0d)",
+                       ChunkFormat::text(header), cls);
     endfunction
 
     // host message start: 1 when accepted, else rejected and counted
@@ -294,6 +300,13 @@ package cce_model_pkg;
         host_wait.push_back(expect_host);
         delivered[c]++;
       end
+    endfunction
+
+    // A head with ring_rx_tail ends its chunk bad before any forward is granted, so
+    // the chunk is neither forwarded nor delivered and its error goes to the link's context.
+    function void chunk_ended_at_head(int link_ctx);
+      errors[link_ctx]++;
+      error_pending[link_ctx] = 1;
     endfunction
 
     // match a chunk seen on ring egress; empty string when it was expected

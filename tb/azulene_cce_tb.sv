@@ -13,7 +13,6 @@ module azulene_cce_tb;
   localparam int EGRESS_BUFFER = 36;
   localparam int EGRESS_DRAIN_DELAY = 3;
   localparam int CREDIT_AFTER_UP = 4;
-  localparam int LINK_DOWN_GRACE = 4;
   localparam int RESET_SETTLE = 3;
   localparam int RELEASE_EDGES = 3;
   localparam real CFG_PERIOD_NS = 5.0;
@@ -299,6 +298,7 @@ module azulene_cce_tb;
     bit good;
     bit idle_ring;
     bit early_fault;
+    bit fault_at_head;
     longint not_before;
     longint flit_cycle [$];
     string label;
@@ -310,6 +310,7 @@ module azulene_cce_tb;
       good = 1;
       idle_ring = 0;
       early_fault = 0;
+      fault_at_head = 0;
       not_before = 0;
       cls = CLASS_RING;
       ctx = 0;
@@ -487,7 +488,10 @@ module azulene_cce_tb;
           if (next.is_chunk && !next.ignore_up) begin
             ingress_view[pool] -= FLITS_PER_CHUNK;
           end
-          if (next.to_model) begin
+          // a chunk that ends at its own head is found bad before any forward grant
+          if (next.to_model && next.fault_at_head) begin
+            model.chunk_ended_at_head(next.ctx);
+          end else if (next.to_model) begin
             int queued = model.tx_wait.size();
             model.ring_chunk(next.header, next.cls, next.ctx, next.good, next.payload);
             rx_by_key[chunk_key(next.header)] = next;
@@ -572,6 +576,39 @@ module azulene_cce_tb;
   longint egress_up_cycle = 0;
   longint egress_down_cycle = -100;
   longint reset_fall_cycle = -100;
+
+  // A run can check that every chunk starts on nine credits of its pool, as well
+  // as that each flit has one.
+  bit chunk_credit_check = 0;
+
+  // Falls of ring_tx_up that a run plans, each timed from the head of a chunk on
+  // ring_tx and lasting a given number of cycles
+  class LinkFall;
+    int ctx;
+    int chunk;
+    int offset;
+    int length;
+  endclass
+
+  LinkFall fall_plan [$];
+  longint fall_start = -1;
+  int fall_length = 0;
+  int falls_done = 0;
+  TxRecord abandoned_log [$];
+
+  function automatic void plan_fall(int ctx, int chunk, int offset, int length);
+    LinkFall fall = new();
+    fall.ctx = ctx;
+    fall.chunk = chunk;
+    fall.offset = offset;
+    fall.length = length;
+    fall_plan.push_back(fall);
+  endfunction
+
+  function automatic bit egress_wanted();
+    bit planned_low = fall_start >= 0 && cycle >= fall_start && cycle < fall_start + fall_length;
+    return egress_up_request && ring_rx_up && !planned_low;
+  endfunction
 
   function automatic void measure_start();
     tx_flits = 0;
@@ -660,10 +697,52 @@ module azulene_cce_tb;
     end
   endfunction
 
+  // The open chunk is lost at a fall of ring_tx_up. The transport engine drops it
+  // and it must not be sent again, while its count in register +5 stays.
+  function automatic void abandon_egress_chunk();
+    header_t header = tx_head_flit[HDR_W-1:0];
+    string mismatch = model.abandon_tx(header, tx_cls);
+    TxRecord record = new();
+    if (mismatch != "") begin
+      fail(mismatch);
+    end else if (uncounted_forward.exists(chunk_key(header))) begin
+      uncounted_forward.delete(chunk_key(header));
+      model.sent[header_ctx(header)]++;
+    end
+    if (verbose) begin
+      $display("cycle %0d: egress %s class %0d abandoned after %0d flits, head in cycle %0d", cycle,
+               ChunkFormat::text(header), tx_cls, tx_count, tx_head_cycle);
+    end
+    record.header = header;
+    record.cls = tx_cls;
+    record.stomped = 0;
+    record.head_cycle = tx_head_cycle;
+    record.tail_cycle = cycle;
+    abandoned_log.push_back(record);
+  endfunction
+
   function automatic void egress_step();
-    bit discard = in_reset_window() || (!ring_tx_up && cycle - egress_down_cycle <= LINK_DOWN_GRACE);
+    bit discard = in_reset_window();
+    bit falling;
     logic cls = ring_tx_class;
     int pool;
+
+    // a planned fall starts counting at the head it waits for
+    if (ring_tx_valid && ring_tx_head && !discard && fall_plan.size() > 0) begin
+      header_t header = ring_tx_data[HDR_W-1:0];
+      if (header_ctx(header) == fall_plan[0].ctx && header_chunk(header) == fall_plan[0].chunk) begin
+        fall_start = cycle + fall_plan[0].offset;
+        fall_length = fall_plan[0].length;
+        void'(fall_plan.pop_front());
+      end
+    end
+
+    // The bench moves ring_tx_up after this step, so the value seen here is the one
+    // that the engine sampled at the edge that launched this flit. A flit may leave
+    // in the cycle in which the pin falls, since it was loaded before the fall could
+    // be seen, and its chunk is the open one that the transport engine discards. No
+    // flit may follow while the pin is low, nor in the cycle after a low of one cycle.
+    falling = ring_tx_up && !egress_wanted() && !discard;
 
     if (!ring_tx_valid) begin
       if (tx_open && !discard) begin
@@ -677,7 +756,7 @@ module azulene_cce_tb;
       return;
     end
     if (!ring_tx_up) begin
-      fail("flit on ring_tx while ring_tx_up is low");
+      fail("flit on ring_tx although ring_tx_up was low in the cycle before");
       return;
     end
 
@@ -688,6 +767,9 @@ module azulene_cce_tb;
 
     // the partner's buffer of the flit's pool
     pool = pool_of(cls, int'(ring_tx_ctx));
+    if (chunk_credit_check && ring_tx_head && egress_outstanding[pool] < FLITS_PER_CHUNK) begin
+      fail($sformatf("pool %0d chunk started on %0d credits, fewer than a chunk", pool, egress_outstanding[pool]));
+    end
     if (egress_outstanding[pool] <= 0) begin
       fail($sformatf("pool %0d flit sent with no credit, the partner's %0d-flit buffer overflows", pool,
                      egress_room[pool]));
@@ -738,12 +820,18 @@ module azulene_cce_tb;
     if (ring_tx_tail) begin
       if (tx_count != FLITS_PER_CHUNK) begin
         fail($sformatf("ring_tx_tail on flit %0d of a chunk", tx_count));
+      end else if (falling) begin
+        abandon_egress_chunk();
       end else begin
         finish_egress_chunk(ring_tx_crc);
       end
       tx_open = 0;
     end else if (tx_count == FLITS_PER_CHUNK) begin
       fail("no ring_tx_tail on D7");
+      tx_open = 0;
+    end
+    if (falling && tx_open) begin
+      abandon_egress_chunk();
       tx_open = 0;
     end
   endfunction
@@ -783,15 +871,15 @@ module azulene_cce_tb;
       end
     end
 
-    // the partner lowers its side while the engine's ingress is down
-    want_up = egress_up_request && ring_rx_up;
+    // the partner lowers its side while the engine's ingress is down, or as a run plans
+    want_up = egress_wanted();
     if (ring_tx_up && !want_up) begin
       ring_tx_up = 1'b0;
       egress_down_cycle = cycle;
+      falls_done++;
       foreach (egress_outstanding[pool]) begin
         egress_outstanding[pool] = 0;
       end
-      model.egress_down();
     end else if (!ring_tx_up && want_up) begin
       ring_tx_up = 1'b1;
       egress_up_cycle = cycle;
@@ -1438,6 +1526,8 @@ module azulene_cce_tb;
     host_current = null;
     tx_open = 0;
     packet_open = 0;
+    fall_plan.delete();
+    fall_start = -1;
     model.core_reset();
     for (int c = 0; c < CONTEXTS; c++) begin
       transport_forget_context(c);
@@ -1457,6 +1547,7 @@ module azulene_cce_tb;
     reset_fall_cycle = cycle;
     flush_traffic();
     expected_strays = 0;
+    chunk_credit_check = 0;
     #(30.0);
     cfg_reset_pin(1'b1);
     core_reset_pin(1'b1);
