@@ -65,18 +65,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +then=tail_on_head",
       "+test=latency +seed=1 +then=slot_fill",
-      "+test=grants +seed=1 +then=ready_fill",
-      "+test=bubbles +seed=2 +then=pending_turns",
+      "+test=grants +seed=1 +then=ready_fill,root_stomp",
+      "+test=bubbles +seed=2 +then=pending_turns,tx_up_fall",
       "+test=parse +seed=3 +then=counters,delivery_order",
       "+test=framing +seed=4 +then=map_clear,disable_work",
       "+test=head_storm +seed=11 +then=slot_return,disable_train",
       "+test=contexts +seed=5 +then=paid_level",
-      "+test=credits +seed=6 +then=stall",
+      "+test=credits +seed=6 +then=stall,scatter_fall",
       "+test=resets +seed=8 +then=other_level,disable_grant",
       "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=registers +seed=10 +then=cfg_lone_beat,disable_map"
+      "+test=registers +seed=10 +then=cfg_lone_beat,disable_map,root_hold"
     ]
   },
   "spec": "doc/specification.rst",

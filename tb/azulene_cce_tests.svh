@@ -2904,6 +2904,427 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // A head with ring_rx_tail, which ends its own chunk bad
+
+  // The chunk ends at its head, so the data flits after it are strays.
+  function automatic RingJob tail_on_head(RingJob job, int data_flits);
+    while (job.data.size() > 1 + data_flits) begin
+      void'(job.data.pop_back());
+      void'(job.head.pop_back());
+      void'(job.tail.pop_back());
+      void'(job.crc.pop_back());
+      void'(job.gap_before.pop_back());
+    end
+    job.tail[0] = 1;
+    job.good = 0;
+    job.fault_at_head = 1;
+    job.label = {"tail on the head of ", job.label};
+    expected_strays += data_flits;
+    return job;
+  endfunction
+
+  task automatic expect_tail_on_head(RingJob job, string phase);
+    int first_tx = tx_log.size();
+    int first_host = host_log.size();
+    send_and_settle(job, phase);
+    if (tx_log.size() != first_tx || host_log.size() != first_host) begin
+      fail($sformatf("%s: %0d egress chunks and %0d deliveries, expected none", phase, tx_log.size() - first_tx,
+                     host_log.size() - first_host));
+    end
+    reg_expect(REG_STRAY, 32'h0000_FFFF, 32'(expected_strays), {phase, ": flits dropped outside a chunk"});
+    reg_expect(context_register(job.ctx, 3), 32'h0000_FF00, 32'(model.errors[job.ctx] % 256) << 8,
+               {phase, ": errors"});
+  endtask
+
+  task automatic test_tail_on_head();
+    bring_up();
+
+    // This peer is at position 2 of four and context 0 is rooted at 0, so chunk 3
+    // ends its lap here, chunk 1 continues it and chunk 2 enters it.
+    plan_ring(4, 2, 1);
+    program_context(0, 0);
+    program_context(1, 0);
+    read_baseline();
+    send_and_settle(forwarded_chunk(0, 7, 1), "good chunk");
+
+    // H with the tail, then D0 to D7 under the good CRC
+    expect_tail_on_head(tail_on_head(forwarded_chunk(0, 3, 1), DATA_FLITS), "tail on the head of a last hop");
+    send_and_settle(forwarded_chunk(0, 11, 1), "delivery after a tail on the head");
+    send_and_settle(forwarded_chunk(0, 15, 1), "second delivery after a tail on the head");
+
+    // neither the continue nor the lap entry is forwarded, stomped or not
+    expect_tail_on_head(tail_on_head(forwarded_chunk(0, 1, 1), DATA_FLITS), "tail on the head of a continue");
+    send_and_settle(forwarded_chunk(0, 5, 1), "continue after a tail on the head");
+    expect_tail_on_head(tail_on_head(forwarded_chunk(0, 2, 1), DATA_FLITS), "tail on the head of a lap entry");
+    send_and_settle(forwarded_chunk(0, 6, 1), "lap entry after a tail on the head");
+
+    // A lone head with the tail, on the other context, with a good chunk of that
+    // context right behind it. Only that context counts the error and carries the bit.
+    rx_jobs.push_back(tail_on_head(forwarded_chunk(1, 9, 2), 0));
+    rx_jobs.push_back(forwarded_chunk(1, 13, 2));
+    wait_quiet(3000, "lone head with the tail, then a good chunk");
+    send_and_settle(forwarded_chunk(0, 19, 1), "context 0 after the other context's fault");
+
+    // the slots come back to their pools, so four more chunks per pool still fit
+    for (int chunk = 20; chunk < 36; chunk++) begin
+      rx_jobs.push_back(forwarded_chunk(0, chunk, 3));
+    end
+    wait_quiet(4000, "traffic after the faults");
+
+    check_counters(0, "tail_on_head");
+    check_counters(1, "tail_on_head");
+    check_slots_and_strays("tail_on_head");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Root chunks written into the slot of a bad ring chunk
+
+  // slot field of a map entry
+  task automatic read_map_slot(int c, int chunk, output int slot, output int state);
+    logic [31:0] value;
+    reg_read(map_register(c, chunk), value);
+    slot = int'(value[16:10]);
+    state = int'(value[19:17]);
+  endtask
+
+  // One ring chunk of the root's own context comes back bad at the end of its lap
+  // and is neither forwarded nor delivered. Root chunks then take its slot: the
+  // first of a six-chunk message, or every free slot while egress is held.
+  task automatic root_after_bad(int c, RingJob bad, bit reenable, bit fill, int message, string phase);
+    int bad_slot;
+    int state;
+    int first = tx_log.size();
+    int stomped = 0;
+
+    enable_context(c);
+    $display("%s: %s", phase, bad.label);
+    send_and_settle(bad, phase);
+    read_map_slot(c, header_chunk(bad.header), bad_slot, state);
+    $display("%s: the bad chunk was in slot %0d (map state %0d)", phase, bad_slot, state);
+    if (reenable) begin
+      enable_context(c);
+    end
+    wait_cycles(50);
+
+    if (!fill) begin
+      host_queue.push_back(host_message(c, 6 * CHUNK_BYTES, message, 0, 0));
+      wait_quiet(3000, phase);
+      for (int chunk = 0; chunk < 6; chunk++) begin
+        int slot;
+        read_map_slot(c, chunk, slot, state);
+        if (slot == bad_slot) begin
+          $display("%s: root chunk %0d took slot %0d", phase, chunk, slot);
+        end
+      end
+    end else begin
+      withhold_egress();
+      host_queue.push_back(host_message(c, CHUNKS * CHUNK_BYTES, message, 0, 0));
+      wait_host_held_off(200, 5000, phase);
+      expect_pool_taken(phase);
+      set_egress_budget(-1, -1);
+      wait_quiet(6000, phase);
+    end
+
+    for (int i = first; i < tx_log.size(); i++) begin
+      stomped += tx_log[i].stomped;
+    end
+    if (stomped != 0) begin
+      fail($sformatf("%s: %0d root chunks left with their CRC inverted", phase, stomped));
+    end
+    check_counters(c, phase);
+  endtask
+
+  task automatic test_root_stomp();
+    int c = 3;
+    RingJob bad;
+    bring_up();
+
+    // This peer is the root of a ring of two, so the odd chunks come back here at
+    // the end of their lap and the even ones are its own lap entries.
+    plan_ring(2, 0, 1);
+    program_context(c, 0);
+    read_baseline();
+
+    // CRC error on D7, six chunks at one beat a cycle 50 cycles later
+    bad = forwarded_chunk(c, 1, 10);
+    bad.data[8][200] = ~bad.data[8][200];
+    bad.good = 0;
+    root_after_bad(c, bad, 0, 0, 11, "CRC error, then six root chunks");
+
+    // the same with the root chunks taking every free slot
+    bad = forwarded_chunk(c, 5, 12);
+    bad.data[8][13] = ~bad.data[8][13];
+    bad.good = 0;
+    root_after_bad(c, bad, 0, 1, 13, "CRC error, then every free slot");
+
+    // a gap before D4, whose last four flits are strays
+    bad = forwarded_chunk(c, 3, 14);
+    bad.gap_before[5] = 1;
+    bad.good = 0;
+    expected_strays += 4;
+    root_after_bad(c, bad, 0, 1, 15, "gap inside the chunk");
+
+    // no tail on D7
+    bad = forwarded_chunk(c, 127, 16);
+    bad.tail[8] = 0;
+    bad.crc[8] = '0;
+    bad.good = 0;
+    root_after_bad(c, bad, 0, 1, 17, "tail missing on D7");
+
+    // a CRC error on another chunk index, then a disable and enable
+    bad = forwarded_chunk(c, 63, 18);
+    bad.data[3][400] = ~bad.data[3][400];
+    bad.good = 0;
+    root_after_bad(c, bad, 1, 0, 19, "CRC error, disable and enable, then six root chunks");
+    bad = forwarded_chunk(c, 9, 20);
+    bad.data[8][0] = ~bad.data[8][0];
+    bad.good = 0;
+    root_after_bad(c, bad, 1, 1, 21, "CRC error, disable and enable, then every free slot");
+
+    check_slots_and_strays("root_stomp");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring_tx_up falls while root chunks stream
+
+  // Root chunks of one class must leave in ascending index order. Granted chunks
+  // leave in grant order, and entries of one kind are granted oldest first, but a
+  // lap entry needs twice the credit of a scatter, so the two classes may pass
+  // each other.
+  task automatic check_class_order(int c, int first, string phase);
+    int last [2] = '{-1, -1};
+    for (int i = first; i < tx_log.size(); i++) begin
+      int chunk = header_chunk(tx_log[i].header);
+      if (header_ctx(tx_log[i].header) != c) begin
+        continue;
+      end
+      if (chunk <= last[tx_log[i].cls]) begin
+        fail($sformatf("%s: root chunk %0d of class %0d left after chunk %0d", phase, chunk, tx_log[i].cls,
+                       last[tx_log[i].cls]));
+      end
+      last[tx_log[i].cls] = chunk;
+    end
+  endtask
+
+  // A message of root chunks with ring_tx_up low for length cycles from offset
+  // cycles after the head of chunk target leaves. Every chunk but the one open in
+  // the first low cycle must leave once, paid from credits given after the rise.
+  task automatic fall_under_root(int c, int chunks, int target, int offset, int length, int message, string phase);
+    int first = tx_log.size();
+    int first_lost = abandoned_log.size();
+    int falls_before = falls_done;
+
+    enable_context(c);
+    plan_fall(c, target, offset, length);
+    host_queue.push_back(host_message(c, chunks * CHUNK_BYTES, message, 0, 0));
+    wait_quiet(8000, phase);
+    if (fall_plan.size() != 0 || falls_done != falls_before + 1) begin
+      fail($sformatf("%s: the planned fall did not happen", phase));
+      fall_plan.delete();
+    end
+
+    // the target is open in the first low cycle, from its head to its tail
+    if (abandoned_log.size() != first_lost + 1) begin
+      fail($sformatf("%s: %0d chunks cut by the fall, expected one", phase, abandoned_log.size() - first_lost));
+    end else if (header_chunk(abandoned_log[first_lost].header) != target) begin
+      fail($sformatf("%s: chunk %0d was cut by the fall, expected chunk %0d", phase,
+                     header_chunk(abandoned_log[first_lost].header), target));
+    end
+    if (tx_log.size() - first != chunks - 1) begin
+      fail($sformatf("%s: %0d root chunks left whole, expected %0d", phase, tx_log.size() - first, chunks - 1));
+    end
+    check_class_order(c, first, phase);
+    check_counters(c, phase);
+  endtask
+
+  task automatic test_tx_up_fall();
+    int c = 2;
+    bring_up();
+
+    // This peer is the root at position 0 of eight, so chunks 0, 8, 16 and so on
+    // are its own lap entries and the others scatters.
+    plan_ring(8, 0, 1);
+    program_context(c, 0);
+    read_baseline();
+    chunk_credit_check = 1;
+    egress_room[0] = 1023;
+    egress_room[1 + c] = 1023;
+
+    // 50 cycles low while chunk 10 is open, the fall at several points of it
+    fall_under_root(c, 40, 10, 4, 50, 30, "fall inside chunk 10");
+    fall_under_root(c, 40, 10, 0, 50, 31, "fall with the head of chunk 10");
+    fall_under_root(c, 40, 10, 1, 50, 32, "fall after the head of chunk 10");
+    fall_under_root(c, 40, 10, 8, 50, 33, "fall with the tail of chunk 10");
+    fall_under_root(c, 40, 9, 8, 50, 35, "fall with the tail of chunk 9, before chunk 10 leaves");
+
+    // one cycle low
+    fall_under_root(c, 40, 10, 4, 1, 36, "one cycle low inside chunk 10");
+    fall_under_root(c, 40, 10, 0, 1, 37, "one cycle low with the head of chunk 10");
+    fall_under_root(c, 40, 10, 1, 1, 38, "one cycle low after the head of chunk 10");
+    fall_under_root(c, 40, 10, 8, 1, 39, "one cycle low with the tail of chunk 10");
+    fall_under_root(c, 40, 10, 2, 2, 40, "two cycles low inside chunk 10");
+    fall_under_root(c, 40, 10, 3, 3, 41, "three cycles low inside chunk 10");
+
+    egress_room[0] = EGRESS_BUFFER;
+    egress_room[1 + c] = EGRESS_BUFFER;
+    check_slots_and_strays("tx_up_fall");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring_tx_up falls in every cycle of a scatter's turn
+
+  localparam int SCATTER_OFFSETS = 10;
+
+  task automatic test_scatter_fall();
+    int c = 0;
+    int lengths [4] = '{1, 2, 40, 3};
+    bring_up();
+
+    // This peer is the root at position 0 of sixteen, so 15 chunks in 16 are scatters.
+    plan_ring(16, 0, 1);
+    program_context(c, 0);
+    read_baseline();
+    chunk_credit_check = 1;
+    egress_room[0] = 1023;
+    egress_room[1 + c] = 1023;
+
+    // The scatter count builds up while egress is idle around each enable, so the
+    // first fall of a message comes with credits to spare and the grants follow
+    // the egress queue, one in every nine cycles. The second comes once the count
+    // has restarted from zero, when each grant waits for its ninth credit. Falls
+    // 0 to 9 cycles after a head leaves meet a grant whatever its phase.
+    foreach (lengths[l]) begin
+      for (int offset = 0; offset < SCATTER_OFFSETS; offset++) begin
+        int first = tx_log.size();
+        int first_lost = abandoned_log.size();
+        int falls_before = falls_done;
+        string phase = $sformatf("scatters with %0d cycles low from %0d cycles after a head", lengths[l], offset);
+
+        enable_context(c);
+        plan_fall(c, 6, offset, lengths[l]);
+        plan_fall(c, 17, offset, lengths[l]);
+        host_queue.push_back(host_message(c, 24 * CHUNK_BYTES, 60 + offset, 0, 0));
+        wait_quiet(3000, phase);
+        if (fall_plan.size() != 0 || falls_done != falls_before + 2) begin
+          fail($sformatf("%s: %0d of the two planned falls happened", phase, falls_done - falls_before));
+          fall_plan.delete();
+        end
+        if (abandoned_log.size() - first_lost > 2 || tx_log.size() - first + abandoned_log.size() - first_lost != 24) begin
+          fail($sformatf("%s: %0d chunks left whole and %0d were cut, expected 24 in all and at most one a fall", phase,
+                         tx_log.size() - first, abandoned_log.size() - first_lost));
+        end
+        check_counters(c, phase);
+      end
+    end
+
+    egress_room[0] = EGRESS_BUFFER;
+    egress_room[1 + c] = EGRESS_BUFFER;
+    check_slots_and_strays("scatter_fall");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short root messages beside back-to-back ring chunks
+
+  // Contexts rooted here are enabled again by a single write of 1 each, which
+  // disables the context for the length of its clear. The transport engine
+  // forgets both ring pools of the context before the frame and gives egress
+  // credit again once the clear is over. Every write goes out before the first
+  // poll, since a clear takes longer than a frame.
+  task automatic reenable_roots(int first, int last);
+    for (int c = first; c <= last; c++) begin
+      ring_egress_open[c] = 0;
+      egress_outstanding[1 + c] = 0;
+      ingress_view[1 + c] = 0;
+      model.disable_context(c);
+      reg_write(context_register(c, 0), 32'h3);
+    end
+    for (int c = first; c <= last; c++) begin
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        reg_read(context_register(c, 3), status);
+        polls++;
+        if (polls > 50) begin
+          fail($sformatf("context %0d not enabled again after %0d polls (status %08h)", c, polls, status));
+          break;
+        end
+      end while (!(status[0] && !status[1]));
+      model.enable_context(c);
+      ring_egress_open[c] = 1;
+    end
+  endtask
+
+  // two to five chunks, the last one one or two beats long
+  function automatic HostMessage short_tail_message(int c, int message);
+    int chunks = 2 + random_below(4);
+    int bytes = (chunks - 1) * CHUNK_BYTES + random_below(2) * BEAT_BYTES + 1 + random_below(BEAT_BYTES);
+    return host_message(c, bytes, message, 0, 0);
+  endfunction
+
+  localparam int HOLD_ROOTS = 7;
+  localparam int HOLD_ROUNDS = 20;
+
+  // one message on each root context of a group, each starting in a random cycle
+  // of the nine that a ring chunk takes
+  task automatic root_messages(int first, int last, int message, string phase);
+    for (int c = first; c <= last; c++) begin
+      HostMessage item = short_tail_message(c, message);
+      item.not_before = cycle + random_below(FLITS_PER_CHUNK);
+      host_queue.push_back(item);
+    end
+    wait_host_taken(3000, phase);
+    for (int c = first; c <= last; c++) begin
+      wait_forwarded(c, 3000, phase);
+    end
+  endtask
+
+  task automatic test_root_hold();
+    int ring_message = 0;
+    bring_up();
+
+    // Context 0 is rooted at position 3, and this peer at position 1 delivers all
+    // of its chunks and forwards three in four. Contexts 1 to 7 are rooted here.
+    plan_ring(4, 1, 1);
+    program_context(0, 3);
+    for (int c = 1; c <= HOLD_ROOTS; c++) begin
+      program_context(c, 1);
+    end
+    read_baseline();
+
+    // The root contexts take turns in two groups: while one group sends its
+    // messages, the other is enabled again for its next. The ring chunks of
+    // context 0 keep arriving back to back all the while.
+    for (int half = 0; half < 2 * HOLD_ROUNDS; half++) begin
+      int first = half % 2 == 0 ? 1 : 5;
+      int last = half % 2 == 0 ? 4 : HOLD_ROOTS;
+      string phase = $sformatf("short root messages, round %0d", half / 2);
+      while (rx_jobs.size() < 2 * CHUNKS) begin
+        queue_ring_message(0, CHUNKS, CHUNK_BYTES, 230 + ring_message % 20, 0);
+        ring_message++;
+      end
+      fork
+        root_messages(first, last, half / 2, phase);
+        if (half > 0) begin
+          int other = first == 1 ? 5 : 1;
+          int other_last = other == 1 ? 4 : HOLD_ROOTS;
+          for (int c = other; c <= other_last; c++) begin
+            reg_expect(context_register(c, 5), 32'h0000_FFFF, 32'(model.sent[c]),
+                       $sformatf("%s: context %0d chunks sent before it is enabled again", phase, c));
+          end
+          reenable_roots(other, other_last);
+        end
+      join
+    end
+    $display("root_hold: %0d root messages", HOLD_ROUNDS * HOLD_ROOTS);
+
+    wait_quiet(20000, "short root messages");
+    for (int c = 0; c <= HOLD_ROOTS; c++) begin
+      check_counters(c, "short root messages");
+    end
+    check_slots_and_strays("root_hold");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -2924,7 +3345,8 @@
       "workload", "latency", "grants", "bubbles", "parse", "framing", "head_storm", "contexts", "credits", "stall", "resets",
       "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
       "paid_level", "other_level", "counters", "disable_grant", "disable_train", "disable_work", "delivery_order",
-      "cfg_lone_beat", "disable_map": return 1;
+      "cfg_lone_beat", "disable_map", "tail_on_head", "root_stomp", "tx_up_fall", "scatter_fall",
+      "root_hold": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3222,6 +3644,61 @@
     if (position >= 0) begin
       wait (run_index == position);
       test_disable_map();
+      finish_run();
+    end
+  end
+
+  initial begin : start_tail_on_head
+    int position;
+    wait (run_started);
+    position = chain_position("tail_on_head");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_tail_on_head();
+      finish_run();
+    end
+  end
+
+  initial begin : start_root_stomp
+    int position;
+    wait (run_started);
+    position = chain_position("root_stomp");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_root_stomp();
+      finish_run();
+    end
+  end
+
+  initial begin : start_tx_up_fall
+    int position;
+    wait (run_started);
+    position = chain_position("tx_up_fall");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_tx_up_fall();
+      finish_run();
+    end
+  end
+
+  initial begin : start_scatter_fall
+    int position;
+    wait (run_started);
+    position = chain_position("scatter_fall");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_scatter_fall();
+      finish_run();
+    end
+  end
+
+  initial begin : start_root_hold
+    int position;
+    wait (run_started);
+    position = chain_position("root_hold");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_root_hold();
       finish_run();
     end
   end
