@@ -199,11 +199,21 @@ tx_done_slot[6:0]      tx->s
 ``cce_ring_tx`` holds ``TXQ_DEPTH`` grants. The scheduler keeps the count of free
 entries and grants ring egress only while one is free. ``ring_tx_ctx`` is driven
 from the context field of ``tx_hdr`` on every flit of the chunk, since every
-outgoing chunk keeps the context of the chunk it came from. ``cce_ring_tx`` keeps a
-bitmap of bad slots, set by ``rx_done_bad`` and cleared by ``rx_take``, and
-inverts the CRC of a chunk whose source slot is marked bad when its tail leaves.
-While ``ring_tx_up`` is low it sends nothing, and drops the queue: every queued
-grant then gives ``tx_done`` and ``tx_free``.
+outgoing chunk keeps the context of the chunk it came from. ``cce_ring_tx`` also
+takes ``hi_slot_valid`` and ``hi_slot_id``.
+
+The bad-slot bitmap in ``cce_ring_tx`` marks the slot of every chunk that
+``rx_done_bad`` reports. The mark belongs to that chunk and is cleared when a new
+chunk is written into the slot from either side: a ring head arriving in it
+(``rx_arrive_valid``), or the chunker taking it for a root chunk, which
+``cce_ring_tx`` sees as the fall of ``hi_slot_valid`` with the slot on
+``hi_slot_id``. A grant reads the mark of its slot in the cycle after the grant and
+follows the slot from then on. The tail of a grant whose mark is set leaves with its
+CRC inverted, so only the forward of a bad ring chunk granted before the fault
+showed is stomped, and a root chunk never is.
+
+While ``ring_tx_up`` is low ``cce_ring_tx`` sends nothing, and drops the queue: every
+queued grant then gives ``tx_done`` and ``tx_free``.
 
 Host path and scheduler
 -----------------------

@@ -42,6 +42,8 @@ module cce_ring_tx
   input  logic                   rx_done_valid,
   input  logic [SLOT_W-1:0]      rx_done_slot,
   input  logic                   rx_done_bad,
+  input  logic                   hi_slot_valid,
+  input  logic [SLOT_W-1:0]      hi_slot_id,
 
   output logic                   ro_read,
   output logic [1:0]             ro_bank,
@@ -576,12 +578,46 @@ module cce_ring_tx
     crc_state <= crc_next;
   end
 
-  // bad source slots, marked by ingress until the slot is taken again
+  // the chunker's take of a slot, seen as the scheduler withdraws its offer
+  logic              offer_q;
+  logic              offer_before;
+  logic              offer_clk;
+  logic              host_take;
+  logic [SLOT_W-1:0] host_take_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_q      <= 1'b0;
+      offer_before <= 1'b0;
+    end else begin
+      offer_q      <= hi_slot_valid;
+      offer_before <= offer_q;
+    end
+  end
+
+  cce_clock_gate u_offer_gate (
+    .clk       (clk),
+    .enable    (!rst_n || hi_slot_valid),
+    .scan_en   (scan_en),
+    .gated_clk (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    if (!rst_n) begin
+      host_take_slot <= '0;
+    end else begin
+      host_take_slot <= hi_slot_id;
+    end
+  end
+
+  assign host_take = offer_before && !offer_q;
+
+  // bad source slots, marked by ingress until a new chunk is written into the slot
   logic             bad_clk;
 
   cce_clock_gate u_bad_gate (
     .clk       (clk),
-    .enable    (!rst_n || rx_arrive_valid || (rx_done_valid && rx_done_bad)),
+    .enable    (!rst_n || rx_arrive_valid || host_take || (rx_done_valid && rx_done_bad)),
     .scan_en   (scan_en),
     .gated_clk (bad_clk)
   );
@@ -592,6 +628,9 @@ module cce_ring_tx
     end else begin
       if (rx_arrive_valid) begin
         bad_slots[rx_arrive_slot] <= 1'b0;
+      end
+      if (host_take) begin
+        bad_slots[host_take_slot] <= 1'b0;
       end
       if (rx_done_valid && rx_done_bad) begin
         bad_slots[rx_done_slot] <= 1'b1;
