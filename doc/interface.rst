@@ -106,8 +106,16 @@ the sequence given in :doc:`integration`.
 
 On egress the engine counts the credits of each pool up to 1,023, and holds
 none while ``ring_tx_up`` is low. How a grant spends them is given in
-:ref:`credit-order`. A chunk open on egress when ``ring_tx_up`` falls is
-abandoned, and the transport engine discards it.
+:ref:`credit-order`. After ``ring_tx_up`` falls, a flit can leave only in the
+first cycle in which it is low, never later while it stays low, and not in the
+cycle after a low of one cycle. Such a flit belongs to the chunk open on egress at
+the fall (the chunk with a flit on ``ring_tx`` in that first low cycle, or whose
+head left before it and whose tail did not), which is abandoned, and the transport
+engine discards it. Every other granted chunk stays queued and leaves whole after
+the rise, in grant order, each once nine credits of its pool have been received
+after the rise. A chunk of the ring class that still waits for those credits when
+its context is disabled is dropped instead, once it reaches the head of the queue.
+The abandoned chunk and a dropped one each count once in register +5.
 
 The engine checks each received chunk. The outcomes are:
 
@@ -471,8 +479,9 @@ and, for a scatter, its 9 credits in the grant cycle. A ring grant's 9 credits
 are taken from its context's count at the end of the next cycle, before the
 second pick after the grant. Two back-to-back grants never spend the same
 credits, because the pick in between counts them as spent, as below. Chunks
-leave on ``ring_tx`` in grant order, and a queued chunk never waits for credit,
-so the queue cannot hold one context behind another.
+leave on ``ring_tx`` in grant order. A queued chunk waits for credit only after a
+fall of ``ring_tx_up``, as described under Ring links, and only then can the
+queue hold one context behind another.
 
 In the cycle after a ring-egress grant, the pick judges every ring-class entry
 and the arriving forward as if their own context had just paid for that grant,

@@ -181,9 +181,9 @@ Ring egress and scheduler
 =====================  ======  ============================================================
 signal                 dir     meaning
 =====================  ======  ============================================================
-eg_credit[1:0]         tx->s   registered ``ring_tx_credit``: one flit of credit of class c
-eg_credit_ctx[2:0]     tx->s   registered ``ring_tx_credit_ctx``, the context of
-                               ``eg_credit[1]``
+eg_credit[1:0]         tx->s   one flit of credit of class c: registered ``ring_tx_credit``,
+                               less the pulses kept for grants that owe credit
+eg_credit_ctx[2:0]     tx->s   the context of ``eg_credit[1]``
 eg_up                  tx->s   registered ``ring_tx_up``
 tx_grant_valid         s->tx   a ring-egress grant (edge 4 for an early forward)
 tx_grant_slot[6:0]     s->tx
@@ -191,8 +191,10 @@ tx_grant_phase[1:0]    s->tx
 tx_grant_class         s->tx
 tx_hdr_valid           s->tx   the outgoing header of the oldest grant without one,
 tx_hdr[63:0]           s->tx   at most three edges after its grant
-tx_free                tx->s   pulse: a grant queue entry was freed (tail sent or chunk dropped)
-tx_done_valid          tx->s   the last bank read or copy of ``tx_done_slot`` was performed
+tx_free                tx->s   pulse: a grant queue entry was freed (tail sent, chunk
+                               abandoned at a fall of ``ring_tx_up``, or chunk dropped)
+tx_done_valid          tx->s   the last bank read or copy of ``tx_done_slot`` was performed,
+                               or the chunk was abandoned or dropped before it
 tx_done_slot[6:0]      tx->s
 =====================  ======  ============================================================
 
@@ -200,7 +202,7 @@ tx_done_slot[6:0]      tx->s
 entries and grants ring egress only while one is free. ``ring_tx_ctx`` is driven
 from the context field of ``tx_hdr`` on every flit of the chunk, since every
 outgoing chunk keeps the context of the chunk it came from. ``cce_ring_tx`` also
-takes ``hi_slot_valid`` and ``hi_slot_id``.
+takes ``rx_ctx_enabled``, ``hi_slot_valid`` and ``hi_slot_id``.
 
 The bad-slot bitmap in ``cce_ring_tx`` marks the slot of every chunk that
 ``rx_done_bad`` reports. The mark belongs to that chunk and is cleared when a new
@@ -208,12 +210,39 @@ chunk is written into the slot from either side: a ring head arriving in it
 (``rx_arrive_valid``), or the chunker taking it for a root chunk, which
 ``cce_ring_tx`` sees as the fall of ``hi_slot_valid`` with the slot on
 ``hi_slot_id``. A grant reads the mark of its slot in the cycle after the grant and
-follows the slot from then on. The tail of a grant whose mark is set leaves with its
-CRC inverted, so only the forward of a bad ring chunk granted before the fault
-showed is stomped, and a root chunk never is.
+follows the slot from then on, until a new chunk is written into it. The tail of a
+grant whose mark is set leaves with its CRC inverted, so only the forward of a bad
+ring chunk granted before the fault showed is stomped, and a root chunk never is.
 
-While ``ring_tx_up`` is low ``cce_ring_tx`` sends nothing, and drops the queue: every
-queued grant then gives ``tx_done`` and ``tx_free``.
+The ``ring_tx_up`` pin gates the valid, head, tail, class and context registers of
+the port directly. A flit can therefore leave in the first cycle in which the pin is
+low, but in no later cycle while it is low, nor in the cycle after a low of one
+cycle. The rest of ``cce_ring_tx`` sees the fall a cycle later through ``eg_up``.
+The chunk open on the link at the fall is abandoned: the chunk with a flit on
+``ring_tx`` in that first low cycle, or whose head left before it and whose tail did
+not. Its entry is freed with ``tx_free``, and with ``tx_done`` if its reads or copies
+were cut short. Every other grant stays queued in grant order and is sent in full
+after the rise. A kept grant whose reads or copies were all done is sent from the
+ring-out buffer, which still holds it, because the next chunk's reads start only once
+the head before them has left. The reads of any other kept grant are done again from
+its slot, and ``tx_done`` comes once for each chunk.
+
+Every kept grant was paid from credits that the transport engine no longer holds.
+So was every grant that reaches ``cce_ring_tx`` while ``eg_up`` is low or in the two
+cycles after a low cycle, since the scheduler's input register and its registered
+eligibility put its grants two cycles behind ``eg_up``. Each such grant owes nine
+credits of its own pool and leaves only once they have been received after the
+rise. Credit pulses normally pass straight from the port to ``eg_credit``. While a
+queued grant owes credit, they pass through one more register instead: a pulse of
+an owing grant's pool goes to the oldest grant that owes it and is not passed on,
+and any other pulse reaches ``eg_credit`` a cycle later. A ring pulse that arrives
+while an owing ring grant still waits for its header, which names its pool, waits
+in a queue of four until the header has come. The scheduler's counts therefore
+hold only credits that no queued grant will spend. A later fall clears what the
+owing grants have collected. An owing ring grant whose context is disabled
+(``rx_ctx_enabled``) collects nothing more, and when it reaches the head of the
+queue it is dropped with ``tx_free``, and with ``tx_done`` if its reads were not
+done. An owing scatter waits for scatter credit whatever its context.
 
 Host path and scheduler
 -----------------------
@@ -352,7 +381,8 @@ context had paid 9 credits. Disabling context c zeroes its ring credit count.
 Links. ``ring_rx_up`` rises once the core is out of reset and the scheduler's
 slot pool is ready. The engine holds no egress credit while ``ring_tx_up`` is
 low. A chunk that is open on ingress when the core resets is lost with the
-reset; on egress, a chunk open when ``ring_tx_up`` falls is abandoned.
+reset; on egress, a chunk open when ``ring_tx_up`` falls is abandoned, and the
+other granted chunks wait for credits received after the rise.
 
 Per-context ring credits in the units
 -------------------------------------
@@ -375,7 +405,8 @@ top ports                ``ring_rx_ctx``, ``ring_rx_credit_ctx``, ``ring_tx_ctx`
                          header's context against ``ring_rx_ctx``, carried to
                          ``rx_done_mismatch``
 ``cce_ring_tx``          ``ring_tx_ctx`` from ``tx_hdr`` on every flit; ``eg_credit_ctx``
-                         registered from ``ring_tx_credit_ctx``
+                         from ``ring_tx_credit_ctx``; after a fall of ``ring_tx_up``, ring
+                         pulses kept for owing grants of the header's context
 ``cce_sched`` pool       a count of set-aside slots and an 8-bit in-use count for each of
                          the nine pools, the held class of every slot with its context
                          from the slot table, the return of a freed ring slot to its

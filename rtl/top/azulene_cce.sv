@@ -240,6 +240,7 @@ module azulene_cce
     .rx_done_valid   (rx_done_valid),
     .rx_done_slot    (rx_done_slot),
     .rx_done_bad     (rx_done_bad),
+    .rx_ctx_enabled  (rx_ctx_enabled),
     .hi_slot_valid   (hi_slot_valid),
     .hi_slot_id      (hi_slot_id),
     .ro_read         (ro_read),
