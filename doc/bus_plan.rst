@@ -184,8 +184,9 @@ ring-side commands     ``ri_*`` from ``cce_ring_rx``,          32    ring column
                        ``ro_*`` from ``cce_ring_tx``
 host-side commands     ``hi_*`` from ``cce_chunker``,          33    host column and every slice    slices
                        ``ho_*`` from ``cce_host_tx``
-ring handshakes        ``rx_*``, ``pool_ready``, ``eg_*``,     194   ring column and ``u_sched``
-                       ``tx_*``
+ring handshakes        ``rx_*``, ``pool_ready``, ``eg_*``,     202   ring column and ``u_sched``
+                       ``tx_*``, and ``hi_slot_valid`` and
+                       ``hi_slot_id``, which also go east
 host handshakes        ``hi_slot_*``, ``hi_take``,             85    host column and ``u_sched``    the four slices
                        ``ctx_host_open``, ``root_chunk_*``,
                        ``host_reject_*``, ``hx_*``

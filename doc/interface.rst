@@ -261,8 +261,9 @@ word address                  type  contents
                                     stopping at 255
 0x0100 + 16c + 4              RO    [15:0] chunks delivered to the host since enable,
                                     wrapping past 65,535
-0x0100 + 16c + 5              RO    [15:0] chunks sent on the ring since enable,
-                                    wrapping past 65,535
+0x0100 + 16c + 5              RO    [15:0] chunks sent on the ring since enable, each
+                                    granted chunk once, one abandoned at a fall of
+                                    ``ring_tx_up`` too, wrapping past 65,535
 0x1000 + 2e                   RW    ring order entry e = {ctx, position}: [28:0] transport
                                     address; a read returns the stored entry's address, not
                                     an address word written since without its rank
@@ -315,6 +316,9 @@ disable and whose tail comes after   bid for before the disable is kept, as belo
 a delivery already waiting           delivered on ``host_out`` as usual and counted in register
                                      +4, with the error bit as usual
 a scatter already waiting (root)     sent when scatter credits allow, and counted in register +5
+a ring chunk in the egress queue     dropped when it reaches the head of the queue, and counted
+that waits for credit after a fall   in register +5 (Ring links)
+of ``ring_tx_up``
 a lap entry or continue already      kept. The ring credit count of the context is zeroed, and
 waiting                              credits received on ``ring_tx_credit`` after the disable are
                                      counted again. The forward is sent once 9 (continue) or 18
