@@ -184,9 +184,8 @@ ring-side commands     ``ri_*`` from ``cce_ring_rx``,          32    ring column
                        ``ro_*`` from ``cce_ring_tx``
 host-side commands     ``hi_*`` from ``cce_chunker``,          33    host column and every slice    slices
                        ``ho_*`` from ``cce_host_tx``
-ring handshakes        ``rx_*``, ``pool_ready``, ``eg_*``,     202   ring column and ``u_sched``
-                       ``tx_*``, and ``hi_slot_valid`` and
-                       ``hi_slot_id``, which also go east
+ring handshakes        ``rx_*``, ``pool_ready``, ``eg_*``,     215   ring column and ``u_sched``
+                       ``tx_*``
 host handshakes        ``hi_slot_*``, ``hi_take``,             85    host column and ``u_sched``    the four slices
                        ``ctx_host_open``, ``root_chunk_*``,
                        ``host_reject_*``, ``hx_*``
@@ -194,8 +193,9 @@ configuration          ``core_req_*``, ``core_rsp_*``          85    ``cce_cfg_n
                                                                      and ``u_sched``
 =====================  ======================================  ====  =============================  =========================
 
-The 65 command bits go to all four slices alike, and the scheduler has 364
-control pins. In the top, a control wire runs along the band on M4 or M6 and
+The 65 command bits go to all four slices alike, and the scheduler has 385
+control pins. ``hi_slot_valid`` and ``hi_slot_id`` of the host handshakes go to
+the ring column as well. In the top, a control wire runs along the band on M4 or M6 and
 drops to a pin or a cell on M5 or M7. Short pieces on M2 and M3 serve pin access
 and jogs, and a piece counts as a run when it is longer than 12 um, the height
 of the band. A horizontal run must lie in the band, above the partitions' north

@@ -10,7 +10,9 @@ fixed S2 changed the architecture, and its own review, by a reader who had only
 the requirements, the specification and the change, found ten more faults,
 listed as T1 to T10. The top's clock trunk and group balance (specification,
 Clock plan) had a review of the same kind, after the first six trials of the
-change and before the release layouts, and its findings are U1 to U11.
+change and before the release layouts, and its findings are U1 to U11. The
+repairs of release 1.4 to the ring links and the root chunks' path had their own
+review, V1 to V13.
 
 A test named ``test=NAME`` is a run of the top-level testbench on the RTL, and
 the model runs are those of ``make model``. A status of "passes" means the named
@@ -401,3 +403,137 @@ by a run on those layouts, named in the last column.
      - K7 logs
      - fixed
 
+
+Link repairs
+------------
+
+The repairs of a fall of ``ring_tx_up``, of a head flit with its tail, of the
+bad mark on root chunks, of the scatter count and of the root chunks' wait for
+the ring order (interface, Ring links and Host ingress; unit interfaces) had a
+review of the same kind, by a reader who had only the requirements and the
+documents. Its findings are V1 to V13. Where a finding rests on an order of
+events that the documents left open, the RTL was read to judge it, and the row
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 15 8
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - V1
+     - When the last owing grant takes its ninth pulse, a pulse held in the
+       delayed register and a new pulse of the same class could meet on
+       ``eg_credit`` and one be lost.
+     - high
+     - Not reachable in the RTL: a pulse taken into the register keeps its class
+       on the delayed path one more cycle, and a waiting ring pulse goes out
+       ahead of a new one. The unit interfaces now say so.
+     - reading of ``cce_ring_tx``; no run counts the credits after a fall
+     - no test
+   * - V2
+     - Two falls a few cycles apart: ring pulses waiting for a header from
+       before the second fall could be paid out after it.
+     - high
+     - Not reachable in the RTL: a fall empties the pulse queue and the delayed
+       register with the collected counts. The unit interfaces now say so.
+     - reading of ``cce_ring_tx``; ``test=tx_up_fall`` has single lows of 1 to
+       50 cycles, none two within a few cycles
+     - no test
+   * - V3
+     - The window of grants that owe credit is exact with no margin, and a
+       header later than two cycles would overflow the queue of four.
+     - high
+     - The last grant judged on credits from before the fall reaches
+       ``cce_ring_tx`` in the third cycle after the first low cycle, which the
+       window covers, and the first grant on fresh credits comes at least nine
+       cycles later. The header comes two cycles after its grant, and an
+       assertion watches the queue.
+     - ``test=scatter_fall``, ``test=tx_up_fall``
+     - passes
+   * - V4
+     - A flit that the sender loaded before ``eg_up`` showed the fall could leave
+       in the cycle after a one-cycle low.
+     - medium
+     - The port registers are gated by ``eg_up`` as well as by the pin. The unit
+       interfaces now say so, and that the pin gates data, not a clock.
+     - ``test=tx_up_fall`` (fails a flit in the cycle after a one-cycle low)
+     - passes
+   * - V5
+     - A fall of ``ring_tx_up`` during a reconfiguration: the transport engine
+       advertises a disabled context's space afresh, and the engine counts
+       credits for slots that the new successor does not hold.
+     - high
+     - The integration notes now say that the transport engine advertises no
+       ring credit of a context being set up again until its enable.
+     - the bench's transport engine follows that rule (testbench plan)
+     - fixed in the documents
+   * - V6
+     - The chunk abandoned at a fall is lost downstream, and no error bit shows
+       it, while register +5 counts it.
+     - medium
+     - None. The interface allows the loss of the open chunk, and software sees
+       it as a missing delivery.
+     - reading
+     - open
+   * - V7
+     - The pool could offer the next slot with ``hi_slot_valid`` held high, so
+       that ``cce_ring_tx`` would miss the take and keep a stale bad mark.
+     - medium
+     - Not reachable in the RTL: the pool offers the next slot only once the
+       take has cleared the last offer, so the valid is low for a cycle after
+       every take. The unit interfaces now say so.
+     - ``test=root_stomp`` (root chunks in every free slot)
+     - passes
+   * - V8
+     - Root chunks dropped after a disable might never leave the queue of four,
+       so that the pool stops offering slots.
+     - medium
+     - Not reachable in the RTL: a dropped root chunk passes through the queue.
+       The unit interfaces now say so.
+     - reading of ``cce_sched_work``; no run drops root chunks after a disable
+     - no test
+   * - V9
+     - A grant dropped at a disable never puts its head on the link, and reads
+       wait for the head before them.
+     - low
+     - Not reachable in the RTL, whose wait counts from the last head that
+       entered the sender. Text corrected.
+     - reading; no run drops a waiting chunk
+     - no test
+   * - V10
+     - The end of a head with its tail reaches the map one cycle after its
+       arrival, against the map queues' premise of four, and the map model
+       leaves that case out.
+     - low
+     - The end merges into its waiting arrival. Neither the premise nor the
+       model was changed.
+     - ``test=tail_on_head``
+     - passes; model open
+   * - V11
+     - The bus plan's counts of the ring handshakes and the scheduler's control
+       pins were short.
+     - low
+     - Counted from the scheduler's ports: 215 and 385.
+     - reading
+     - fixed in the documents
+   * - V12
+     - ``host_in_tready`` now also falls while four root chunks wait for their
+       owner's lookup.
+     - low
+     - The interface counts that queue as buffer space.
+     - ``test=root_hold``
+     - fixed in the documents
+   * - V13
+     - Outside the repairs: enabling a context again by writing 1 peer by peer
+       loses the credits that a peer whose clear has ended advertised to a
+       predecessor written later, and the next broadcast hangs.
+     - high
+     - The integration notes now have software write 0 on every peer before 1
+       on any, as for a new ring order.
+     - the bench disables before it enables (testbench plan)
+     - fixed in the documents

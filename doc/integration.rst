@@ -39,7 +39,9 @@ credit classes only work if it keeps to the following rules.
   pulses that follow the rise of ``ring_rx_up``.
 - Whenever ``ring_rx_up`` is low it also lowers ``ring_tx_up`` and discards any
   chunk that the engine had open on egress. After ``ring_rx_up`` rises it raises
-  ``ring_tx_up`` and advertises all its free egress space afresh as credits.
+  ``ring_tx_up`` and advertises all its free egress space afresh as credits,
+  except for a context that software is setting up again, whose ring credits it
+  advertises only once that context is enabled.
 - It reacts to a fall of ``ring_rx_up`` within the reaction time that the reset
   derivation in :ref:`resets` allows.
 
@@ -60,6 +62,12 @@ slots afresh to the new predecessor. A peer enabled before its predecessor keeps
 its credits, since the predecessor counts ring credits of a disabled context
 from its disable on.
 
+Software runs a context's next broadcast on the same ring order in the same
+way: it writes 0 to the context's enable bit on every peer, and only then 1 on
+any peer. Writing 1 to an enabled context instead, peer by peer, can lose
+credits. A peer whose clear has ended advertises its slots to its predecessor,
+and the predecessor's own write of 1, if it comes later, zeroes that count.
+
 For example, context 0 runs A-B-C and is moved to A-C-B. While it ran, B's pool
 for context 0 sent its credits to A. After every peer has disabled the context,
 A's count of that pool is zero, and after the enable C's slots are credited to
@@ -75,7 +83,8 @@ context, and each other peer delivers the chunks it receives on ``host_out``.
 The context's counters at each peer show when it is done: a non-root peer has
 delivered every chunk and sent every forward, and the root has closed its
 message and sent every chunk. Software enables the context again, on all peers,
-only after all of them report completion. An enable clears the context's map, so
+only after all of them report completion, and disables it on all of them
+first, as below. An enable clears the context's map, so
 a peer enabled early would drop chunks of the broadcast that is still running.
 
 The DMA sends one message per enable. Beats on a context that is not open are
@@ -150,8 +159,9 @@ ports                         edge        layer and place
 ``host_in_tdata``             east        M6, at the heights of slice 3's ``w_in`` pins
 other ``ring_*``              west        M4 and M6
 other ``host_*``              east        M4 and M6
-``cfg_*``, ``clk``,           north       M5, placed by the pin placer: ``clk`` at 193.9 um
-``cfg_clk``, resets, scan                 and ``cfg_clk`` at 83.2 um from the west end
+``cfg_*``, ``clk``,           north       M5: ``clk`` at the middle, 316.0 um from the west
+``cfg_clk``, resets, scan                 end, and the others placed by the pin placer,
+                                          ``cfg_clk`` at 85.3 um (release layout)
 ============================  ==========  =====================================================
 
 The block routes signals on M1 to M7 and leaves M8 and M9 to its supply grid.

@@ -177,7 +177,8 @@ and its message has not yet ended. Its message closes after the beat with
 ``host_in_tlast`` and stays closed until the context is enabled again, so the
 host sends one message per enable. A message on a context that is not open is
 taken and dropped, beat by beat, and counted once in that context's errors. The
-engine lowers ``host_in_tready`` only to wait for a free slot or buffer space,
+engine lowers ``host_in_tready`` only to wait for a free slot or buffer space
+(four root chunks at most wait for their owner's lookup),
 and holds it low during reset.
 
 Host delivery

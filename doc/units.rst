@@ -223,7 +223,9 @@ grant whose mark is set leaves with its CRC inverted, so only the forward of a b
 ring chunk granted before the fault showed is stomped, and a root chunk never is.
 
 The ``ring_tx_up`` pin gates the valid, head, tail, class and context registers of
-the port directly. A flit can therefore leave in the first cycle in which the pin is
+the port directly, as data and not through a clock gate, and ``eg_up`` gates them
+as well, so a flit that the sender loaded before ``eg_up`` showed the fall does
+not leave after it. A flit can therefore leave in the first cycle in which the pin is
 low, but in no later cycle while it is low, nor in the cycle after a low of one
 cycle. The rest of ``cce_ring_tx`` sees the fall a cycle later through ``eg_up``.
 The chunk open on the link at the fall is abandoned: the chunk with a flit on
@@ -232,7 +234,7 @@ not. Its entry is freed with ``tx_free``, and with ``tx_done`` if its reads or c
 were cut short. Every other grant stays queued in grant order and is sent in full
 after the rise. A kept grant whose reads or copies were all done is sent from the
 ring-out buffer, which still holds it, because the next chunk's reads start only once
-the head before them has left. The reads of any other kept grant are done again from
+the head before them has left (or its grant was dropped). The reads of any other kept grant are done again from
 its slot, and ``tx_done`` comes once for each chunk.
 
 Every kept grant was paid from credits that the transport engine no longer holds.
@@ -243,9 +245,14 @@ credits of its own pool and leaves only once they have been received after the
 rise. Credit pulses normally pass straight from the port to ``eg_credit``. While a
 queued grant owes credit, they pass through one more register instead: a pulse of
 an owing grant's pool goes to the oldest grant that owes it and is not passed on,
-and any other pulse reaches ``eg_credit`` a cycle later. A ring pulse that arrives
+and any other pulse reaches ``eg_credit`` a cycle later. A pulse taken into
+that register keeps its class on the delayed path for one more cycle, and a
+waiting ring pulse goes out ahead of a new one, so no two pulses of a class meet
+on ``eg_credit`` in one cycle. A ring pulse that arrives
 while an owing ring grant still waits for its header, which names its pool, waits
-in a queue of four until the header has come. The scheduler's counts therefore
+in a queue of four until the header has come. It comes two cycles after its
+grant, so two entries are used at most, and an assertion watches for overflow.
+A fall empties the queue and the delayed register with the collected counts. The scheduler's counts therefore
 hold only credits that no queued grant will spend. A later fall clears what the
 owing grants have collected. An owing ring grant whose context is disabled
 (``rx_ctx_enabled``) collects nothing more, and when it reaches the head of the
@@ -289,8 +296,12 @@ header read of a scatter grant goes first. Root chunks wait for that read in a
 queue of four, in the order they came, and owner reads start at least three
 cycles apart. The chunker's reports cannot be held back, so the pool raises
 ``hi_slot_valid`` only while fewer than four offered slots have a root chunk
-that has not yet left the queue. The queue therefore never overflows, and
-``host_in_tready`` falls only for want of a slot or buffer space.
+that has not yet left the queue. A root chunk dropped after its context's
+disable still passes through the queue, so it releases its place too. The queue
+therefore never overflows, and ``host_in_tready`` falls only for want of a slot
+or buffer space, this queue counting as buffer space. After every take
+``hi_slot_valid`` is low for at least one cycle, because the pool offers the next
+slot only once the take has cleared the last offer.
 
 Register access
 ---------------
