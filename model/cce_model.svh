@@ -211,6 +211,38 @@ package cce_model_pkg;
                        ChunkFormat::text(header), cls);
     endfunction
 
+    // where root chunk number chunk of context c stands among the chunks due, or -1
+    function int root_tx_index(int c, int chunk);
+      foreach (tx_wait[i]) begin
+        if (header_ctx(tx_wait[i].header) == c && header_chunk(tx_wait[i].header) == chunk
+            && (tx_wait[i].origin == "scatter" || tx_wait[i].origin == "lap entry at root")) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // A root chunk that must never leave: one completed after its context's
+    // disable, or one dropped from the egress queue. The caller settles register +5.
+    function string cancel_root_tx(int c, int chunk);
+      int i = root_tx_index(c, chunk);
+      if (i < 0) begin
+        return $sformatf("root chunk %0d of context %0d was not due", chunk, c);
+      end
+      tx_wait.delete(i);
+      return "";
+    endfunction
+
+    // a root chunk that may leave or not
+    function string free_root_tx(int c, int chunk);
+      int i = root_tx_index(c, chunk);
+      if (i < 0) begin
+        return $sformatf("root chunk %0d of context %0d was not due", chunk, c);
+      end
+      tx_wait[i].optional = 1;
+      return "";
+    endfunction
+
     // host message start: 1 when accepted, else rejected and counted
     function bit host_message(int c);
       if (!enabled[c] || !root[c] || closed[c]) begin

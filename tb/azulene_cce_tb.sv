@@ -581,32 +581,50 @@ module azulene_cce_tb;
   // as that each flit has one.
   bit chunk_credit_check = 0;
 
+  // cycles from a rise of ring_tx_up to the first credit the partner gives
+  int credit_after_up = CREDIT_AFTER_UP;
+
   // Falls of ring_tx_up that a run plans, each timed from the head of a chunk on
-  // ring_tx and lasting a given number of cycles
+  // ring_tx. A plan holds one low or several, each of a given number of cycles,
+  // with the link up for gap[i] cycles between low i and low i + 1.
   class LinkFall;
     int ctx;
     int chunk;
     int offset;
-    int length;
+    int length [$];
+    int gap [$];
   endclass
 
   LinkFall fall_plan [$];
-  longint fall_start = -1;
-  int fall_length = 0;
+  longint low_start [$];
+  longint low_end [$];
   int falls_done = 0;
   TxRecord abandoned_log [$];
 
-  function automatic void plan_fall(int ctx, int chunk, int offset, int length);
+  function automatic void plan_falls(int ctx, int chunk, int offset, int lengths [$], int gaps [$]);
     LinkFall fall = new();
     fall.ctx = ctx;
     fall.chunk = chunk;
     fall.offset = offset;
-    fall.length = length;
+    fall.length = lengths;
+    fall.gap = gaps;
     fall_plan.push_back(fall);
   endfunction
 
+  function automatic void plan_fall(int ctx, int chunk, int offset, int length);
+    int lengths [$];
+    int gaps [$];
+    lengths.push_back(length);
+    plan_falls(ctx, chunk, offset, lengths, gaps);
+  endfunction
+
   function automatic bit egress_wanted();
-    bit planned_low = fall_start >= 0 && cycle >= fall_start && cycle < fall_start + fall_length;
+    bit planned_low = 0;
+    foreach (low_start[i]) begin
+      if (cycle >= low_start[i] && cycle < low_end[i]) begin
+        planned_low = 1;
+      end
+    end
     return egress_up_request && ring_rx_up && !planned_low;
   endfunction
 
@@ -731,9 +749,17 @@ module azulene_cce_tb;
     if (ring_tx_valid && ring_tx_head && !discard && fall_plan.size() > 0) begin
       header_t header = ring_tx_data[HDR_W-1:0];
       if (header_ctx(header) == fall_plan[0].ctx && header_chunk(header) == fall_plan[0].chunk) begin
-        fall_start = cycle + fall_plan[0].offset;
-        fall_length = fall_plan[0].length;
-        void'(fall_plan.pop_front());
+        LinkFall fall = fall_plan.pop_front();
+        longint start = cycle + fall.offset;
+        low_start.delete();
+        low_end.delete();
+        foreach (fall.length[i]) begin
+          low_start.push_back(start);
+          low_end.push_back(start + fall.length[i]);
+          if (i < fall.gap.size()) begin
+            start += fall.length[i] + fall.gap[i];
+          end
+        end
       end
     end
 
@@ -887,7 +913,7 @@ module azulene_cce_tb;
 
     // Ring credits of all contexts share one wire, one pulse a cycle, and the
     // contexts with free space take turns.
-    if (ring_tx_up && cycle - egress_up_cycle >= CREDIT_AFTER_UP) begin
+    if (ring_tx_up && cycle - egress_up_cycle >= credit_after_up) begin
       if (egress_may_credit(0)) begin
         credits[CLASS_SCATTER] = 1'b1;
         egress_grant(0);
@@ -946,6 +972,7 @@ module azulene_cce_tb;
     bit accepted;
     bit done;
     longint blocked_max;
+    longint taken_cycle [$];
 
     function new();
       not_before = 0;
@@ -1017,6 +1044,7 @@ module azulene_cce_tb;
     end
 
     if (taken && host_current != null) begin
+      host_current.taken_cycle.push_back(cycle);
       host_beat++;
       if (host_beat == host_current.data.size()) begin
         host_current.done = 1;
@@ -1527,7 +1555,8 @@ module azulene_cce_tb;
     tx_open = 0;
     packet_open = 0;
     fall_plan.delete();
-    fall_start = -1;
+    low_start.delete();
+    low_end.delete();
     model.core_reset();
     for (int c = 0; c < CONTEXTS; c++) begin
       transport_forget_context(c);
@@ -1548,6 +1577,7 @@ module azulene_cce_tb;
     flush_traffic();
     expected_strays = 0;
     chunk_credit_check = 0;
+    credit_after_up = CREDIT_AFTER_UP;
     #(30.0);
     cfg_reset_pin(1'b1);
     core_reset_pin(1'b1);

@@ -3325,6 +3325,534 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Egress credit counts after falls of ring_tx_up
+
+  // chunks of pool p on ring_tx from entry first of the log on
+  function automatic int pool_chunks_since(int p, int first);
+    int count = 0;
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (pool_of(tx_log[i].cls, header_ctx(tx_log[i].header)) == p) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // At rest the engine must hold exactly the credits of each pool that the
+  // transport engine gave since the last rise, less the flits it took. With no
+  // credit coming, n chunks of a pool are offered with credits for all but one
+  // flit of them, and exactly n - 1 must leave. One credit more must let the last
+  // one go. A count one short holds it back, and a count one over sends it on
+  // eight credits, which the flit check catches. The scatter pool is judged on a
+  // message of context root, and each ring pool on continues of its context.
+  task automatic expect_held_credits(int root, int ring_contexts [$], int message, string phase);
+    int pools [$];
+    int held [$];
+    int chunks [$];
+    int first = tx_log.size();
+    int waited = 0;
+    bit short_count;
+    string text = "";
+    RingJob jobs [$];
+
+    pools.push_back(0);
+    foreach (ring_contexts[i]) begin
+      pools.push_back(1 + ring_contexts[i]);
+    end
+    foreach (pools[i]) begin
+      egress_budget[pools[i]] = 0;
+    end
+    wait_cycles(16);
+    foreach (pools[i]) begin
+      int p = pools[i];
+      held.push_back(egress_outstanding[p]);
+      chunks.push_back(egress_outstanding[p] / FLITS_PER_CHUNK + 1);
+      egress_room[p] = 1023;
+      egress_budget[p] = chunks[i] * FLITS_PER_CHUNK - 1 - egress_outstanding[p];
+      text = {text, $sformatf(" pool %0d %0d", p, egress_outstanding[p])};
+    end
+    $display("%s: credits held at rest:%s", phase, text);
+
+    host_queue.push_back(host_message(root, chunks[0] * CHUNK_BYTES, message, 0, 0));
+    foreach (ring_contexts[i]) begin
+      continue_chunks(ring_contexts[i], 40, chunks[i + 1], message, jobs);
+      foreach (jobs[j]) begin
+        rx_jobs.push_back(jobs[j]);
+      end
+    end
+
+    // all but the last chunk of each pool
+    do begin
+      @(posedge clk);
+      waited++;
+      short_count = 0;
+      foreach (pools[i]) begin
+        if (pool_chunks_since(pools[i], first) < chunks[i] - 1) begin
+          short_count = 1;
+        end
+      end
+    end while (short_count && waited < 3000);
+    wait_cycles(150);
+    foreach (pools[i]) begin
+      int left = pool_chunks_since(pools[i], first);
+      if (left != chunks[i] - 1) begin
+        fail($sformatf("%s: %0d chunks of pool %0d left on credits for %0d chunks less one flit, with %0d held at rest",
+                       phase, left, pools[i], chunks[i], held[i]));
+      end
+    end
+
+    // the last flit of credit
+    foreach (pools[i]) begin
+      egress_budget[pools[i]] = 1;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      short_count = 0;
+      foreach (pools[i]) begin
+        if (pool_chunks_since(pools[i], first) < chunks[i]) begin
+          short_count = 1;
+        end
+      end
+    end while (short_count && waited < 1000);
+    foreach (pools[i]) begin
+      int left = pool_chunks_since(pools[i], first);
+      if (left != chunks[i]) begin
+        fail($sformatf("%s: the last of %0d chunks of pool %0d did not leave on exactly its credits, %0d held at rest",
+                       phase, chunks[i], pools[i], held[i]));
+      end
+    end
+
+    foreach (pools[i]) begin
+      egress_room[pools[i]] = EGRESS_BUFFER;
+      egress_budget[pools[i]] = -1;
+    end
+    wait_quiet(3000, phase);
+  endtask
+
+  localparam int FALL_CHUNKS = 24;
+
+  // Context c is rooted here at position 0 of eight, so chunks 0, 8 and 16 are
+  // its own lap entries and the others scatters. Context s is rooted here too,
+  // last in its own order, so its first seven chunks are all scatters. Context d
+  // is rooted elsewhere, and its chunks that come here are forwarded as
+  // continues and lap entries, or end their lap here.
+  task automatic fall_setup(int c, int s, int d);
+    int order [$];
+    bring_up();
+    plan_ring(8, 0, 1);
+    for (int p = 0; p < 8; p++) begin
+      order.push_back((p + 1) % 8);
+    end
+    plan_order(s, order);
+    program_context(c, 0);
+    program_context(s, 7);
+    program_context(d, 4);
+    read_baseline();
+    chunk_credit_check = 1;
+  endtask
+
+  // A root message of c and chunks of d that come round the ring, with
+  // ring_tx_up low for each of lengths from offset cycles after the head of
+  // chunk target, and up for gaps between the lows. The target is the chunk
+  // open at the first fall and is lost, and every other chunk must leave whole,
+  // each on nine credits of its pool given after the last rise. The counts of the
+  // three pools are then judged at rest.
+  task automatic fall_case(int c, int s, int d, int target, int offset, int lengths [$], int gaps [$], int message,
+                           string phase);
+    int first = tx_log.size();
+    int first_lost = abandoned_log.size();
+    int falls_before = falls_done;
+    int root_whole = 0;
+    int ring_contexts [$];
+
+    reenable_roots(c, s);
+    plan_falls(c, target, offset, lengths, gaps);
+    host_queue.push_back(host_message(c, FALL_CHUNKS * CHUNK_BYTES, message, 0, 0));
+    queue_ring_message(d, 16, CHUNK_BYTES, message, 0);
+    wait_quiet(8000, phase);
+
+    if (fall_plan.size() != 0 || falls_done != falls_before + lengths.size()) begin
+      fail($sformatf("%s: %0d of %0d planned falls happened", phase, falls_done - falls_before, lengths.size()));
+      fall_plan.delete();
+    end
+    if (abandoned_log.size() != first_lost + 1) begin
+      fail($sformatf("%s: %0d chunks cut by the falls, expected one", phase, abandoned_log.size() - first_lost));
+    end else if (header_ctx(abandoned_log[first_lost].header) != c
+                 || header_chunk(abandoned_log[first_lost].header) != target) begin
+      fail($sformatf("%s: %s was cut by the falls, expected chunk %0d of context %0d", phase,
+                     ChunkFormat::text(abandoned_log[first_lost].header), target, c));
+    end
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (header_ctx(tx_log[i].header) == c) begin
+        root_whole++;
+      end
+    end
+    if (root_whole != FALL_CHUNKS - 1) begin
+      fail($sformatf("%s: %0d root chunks left whole, expected %0d", phase, root_whole, FALL_CHUNKS - 1));
+    end
+    check_class_order(c, first, phase);
+    check_counters(c, phase);
+    check_counters(d, phase);
+
+    ring_contexts.push_back(c);
+    ring_contexts.push_back(d);
+    expect_held_credits(s, ring_contexts, message + 100, phase);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Falls of ring_tx_up a few cycles apart
+
+  localparam int BURST_CASES = 18;
+
+  // Lows of one to three cycles, up one to six cycles between them. Patterns 0,
+  // 1 and 6 to 9 end in a low of one cycle soon after a rise, while ring pulses
+  // from that rise may still wait for a header.
+  function automatic void burst_pattern(int index, output int lengths [$], output int gaps [$]);
+    int table_lengths [10][3] = '{'{1, 1, 0}, '{2, 1, 0}, '{1, 3, 2}, '{3, 3, 0}, '{1, 1, 2},
+                                  '{2, 2, 3}, '{1, 1, 0}, '{2, 1, 0}, '{1, 1, 0}, '{1, 1, 0}};
+    int table_gaps [10][2] = '{'{1, 0}, '{3, 0}, '{2, 6}, '{6, 0}, '{4, 1},
+                               '{5, 3}, '{2, 0}, '{1, 0}, '{3, 0}, '{5, 0}};
+    lengths.delete();
+    gaps.delete();
+    for (int k = 0; k < 3; k++) begin
+      if (table_lengths[index][k] != 0) begin
+        if (k > 0) begin
+          gaps.push_back(table_gaps[index][k - 1]);
+        end
+        lengths.push_back(table_lengths[index][k]);
+      end
+    end
+  endfunction
+
+  task automatic test_fall_burst();
+    int c = 5;
+    int s = 6;
+    int d = 1;
+    int patterns [BURST_CASES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0, 1, 2, 3, 4, 5, 6, 7};
+    int offsets [BURST_CASES] = '{1, 0, 2, 3, 4, 5, 1, 0, 1, 0, 2, 6, 7, 8, 0, 1, 5, 3};
+    int delays [BURST_CASES] = '{0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 1, 0};
+    fall_setup(c, s, d);
+
+    // The first fall comes 0 to 8 cycles after the head of chunk 10, and credits
+    // come in the cycle in which ring_tx_up rises, or the next.
+    for (int i = 0; i < BURST_CASES; i++) begin
+      int lengths [$];
+      int gaps [$];
+      string text = "";
+      burst_pattern(patterns[i], lengths, gaps);
+      foreach (lengths[k]) begin
+        if (k > 0) begin
+          text = {text, ","};
+        end
+        text = {text, $sformatf("%0d", lengths[k])};
+      end
+      credit_after_up = delays[i];
+      fall_case(c, s, d, 10, offsets[i], lengths, gaps, 400 + i,
+                $sformatf("lows of %s cycles from %0d cycles after the head of chunk 10, credit %0d cycles after a rise",
+                          text, offsets[i], delays[i]));
+    end
+    check_counters(s, "fall_burst");
+    check_slots_and_strays("fall_burst");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Credits counted over single falls of ring_tx_up
+
+  localparam int COUNT_CASES = 10;
+
+  task automatic test_fall_count();
+    int c = 5;
+    int s = 6;
+    int d = 1;
+    int lengths [5] = '{1, 2, 3, 12, 40};
+    fall_setup(c, s, d);
+
+    for (int i = 0; i < COUNT_CASES; i++) begin
+      int low [$];
+      int gaps [$];
+      int offset = (4 * i) % FLITS_PER_CHUNK;
+      low.push_back(lengths[i % 5]);
+      credit_after_up = i < 5 ? 0 : CREDIT_AFTER_UP;
+      fall_case(c, s, d, 10, offset, low, gaps, 440 + i,
+                $sformatf("%0d cycles low from %0d cycles after the head of chunk %0d, credit %0d cycles after the rise",
+                          low[0], offset, 10, credit_after_up));
+    end
+    check_counters(s, "fall_count");
+    check_slots_and_strays("fall_count");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A chunk that waits for credit after a fall, its context disabled
+
+  localparam int DROP_CHUNKS = 24;
+
+  // Root chunks of r stream with credits to spare, so the egress queue runs
+  // ahead, and ring_tx_up falls while chunk target is open. The partner then
+  // gives no credit of the scatter pool or of r's ring pool, so every chunk kept
+  // in the queue waits and a continue of e, granted after the rise, waits behind
+  // them. Register +5 counts grants, and from it and the chunks seen we know which
+  // root chunks wait in the queue. Once r is disabled, a lap entry among them
+  // must be dropped and never leave, the scatters must still wait for scatter
+  // credit and then leave, and the continues of e follow. The lap entries still
+  // in the ready list leave on ring credit of r given after the disable.
+  task automatic drop_case(int r, int e, int target, int offset, int message, string phase);
+    int first = tx_log.size();
+    int first_lost = abandoned_log.size();
+    int falls_before = falls_done;
+    int waited = 0;
+    int granted;
+    int out_count = 0;
+    int last_out = -1;
+    int queued_lap = 0;
+    int queued_scatter = 0;
+    int listed_lap = 0;
+    int ring_granted;
+    longint flits;
+    logic [31:0] value;
+    RingJob jobs [$];
+
+    if (!model.enabled[r]) begin
+      transport_forget_context(r);
+    end
+    enable_context(r);
+    egress_room[0] = 1023;
+    egress_room[1 + r] = 1023;
+    plan_fall(r, target, offset, 40);
+    host_queue.push_back(host_message(r, DROP_CHUNKS * CHUNK_BYTES, message, 0, 0));
+
+    while (falls_done == falls_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    egress_budget[0] = 0;
+    egress_budget[1 + r] = 0;
+    while (!ring_tx_up && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (falls_done != falls_before + 1 || !ring_tx_up) begin
+      fail($sformatf("%s: the planned fall did not happen", phase));
+      return;
+    end
+    flits = tx_flits;
+    wait_cycles(20);
+    ring_granted = model.sent[e];
+    continue_chunks(e, 0, 2, message, jobs);
+    foreach (jobs[i]) begin
+      rx_jobs.push_back(jobs[i]);
+    end
+    wait_host_taken(2000, phase);
+    wait_ingress_sent(2000, phase);
+    wait_cycles(150);
+    if (tx_flits != flits) begin
+      fail($sformatf("%s: %0d flits left after the rise with no credit of the kept chunks' pools", phase,
+                     tx_flits - flits));
+    end
+
+    // the root chunks out so far, in index order before the fall
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (header_ctx(tx_log[i].header) == r) begin
+        out_count++;
+        if (header_chunk(tx_log[i].header) > last_out) begin
+          last_out = header_chunk(tx_log[i].header);
+        end
+      end
+    end
+    for (int i = first_lost; i < abandoned_log.size(); i++) begin
+      if (header_ctx(abandoned_log[i].header) == r) begin
+        out_count++;
+        if (header_chunk(abandoned_log[i].header) > last_out) begin
+          last_out = header_chunk(abandoned_log[i].header);
+        end
+      end
+    end
+    if (out_count != last_out + 1 || abandoned_log.size() != first_lost + 1) begin
+      fail($sformatf("%s: %0d root chunks up to chunk %0d and %0d cut before the rise, expected chunks 0 to %0d %s",
+                     phase, out_count, last_out, abandoned_log.size() - first_lost, last_out, "with the last cut"));
+    end
+    reg_read(context_register(e, 5), value);
+    if (int'(value[15:0]) <= ring_granted) begin
+      fail($sformatf("%s: no continue of context %0d was granted behind the kept chunks", phase, e));
+    end
+    reg_read(context_register(r, 5), value);
+    granted = int'(value[15:0]);
+    for (int chunk = last_out + 1; chunk < granted; chunk++) begin
+      if (chunk % ring_size == own_position(r)) begin
+        string mismatch = model.cancel_root_tx(r, chunk);
+        if (mismatch != "") begin
+          fail(mismatch);
+        end
+        queued_lap++;
+      end else begin
+        queued_scatter++;
+      end
+    end
+    for (int chunk = granted; chunk < DROP_CHUNKS; chunk++) begin
+      listed_lap += chunk % ring_size == own_position(r);
+    end
+    $display("%s: chunks %0d to %0d of context %0d wait in the egress queue, %0d lap entries and %0d scatters", phase,
+             last_out + 1, granted - 1, r, queued_lap, queued_scatter);
+    if (queued_lap == 0 || queued_scatter == 0) begin
+      fail($sformatf("%s: the egress queue holds %0d lap entries and %0d scatters, the run needs both", phase, queued_lap,
+                     queued_scatter));
+    end
+
+    // The disable drops the lap entry once it is at the head of the queue, and
+    // the scatters go on waiting for scatter credit.
+    disable_only(r, phase);
+    flits = tx_flits;
+    wait_cycles(150);
+    if (tx_flits != flits) begin
+      fail($sformatf("%s: %0d flits left after the disable with no scatter credit", phase, tx_flits - flits));
+    end
+    egress_budget[0] = -1;
+    waited = 0;
+    while ((model.tx_required_for(r) != listed_lap || model.tx_required_for(e) != 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    if (model.tx_required_for(r) != listed_lap || model.tx_required_for(e) != 0) begin
+      fail($sformatf("%s: on scatter credit alone %0d chunks of context %0d and %0d of context %0d still due, expected %0d",
+                     phase, model.tx_required_for(r), r, model.tx_required_for(e), e, listed_lap));
+    end
+
+    // ring credit of r from after the disable
+    egress_budget[1 + r] = -1;
+    wait_forwarded(r, 2000, phase);
+    wait_quiet(3000, phase);
+    check_counters(r, phase);
+    check_counters(e, phase);
+    egress_room[0] = EGRESS_BUFFER;
+    egress_room[1 + r] = EGRESS_BUFFER;
+  endtask
+
+  task automatic test_fall_disable();
+    int r = 3;
+    int e = 4;
+    bring_up();
+
+    // Context 3 is rooted here at position 1 of four, so chunks 1, 5, 9 and so on
+    // are its own lap entries. Context 4 is rooted elsewhere.
+    plan_ring(4, 1, 1);
+    program_context(r, 1);
+    program_context(e, 3);
+    read_baseline();
+    chunk_credit_check = 1;
+
+    drop_case(r, e, 8, 4, 460, "a lap entry first in the queue");
+    drop_case(r, e, 7, 2, 461, "a scatter first in the queue, then a lap entry");
+    drop_case(r, e, 12, 8, 462, "the fall with the tail, a lap entry first in the queue");
+    check_slots_and_strays("fall_disable");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A root message cut by its context's disable
+
+  localparam int CUT_CHUNKS = 24;
+
+  // The message on r runs at one beat a cycle and r is disabled after the host
+  // has taken the first first_chunks chunks. A chunk whose last beat was taken before the
+  // frame's address beat reached cfg_in must leave, one whose last beat came
+  // after the answer left cfg_out must not, and one between may go either way.
+  // The beats after the disable are taken all the same, more than five chunks
+  // are dropped, and register +5 counts exactly the chunks that left. A message
+  // on context t must then be taken and sent, so the slots are still offered.
+  task automatic cut_message(int r, int t, int first_chunks, int message, string phase);
+    HostMessage item = host_message(r, CUT_CHUNKS * CHUNK_BYTES, message, 0, 0);
+    CfgRequest request;
+    int first = tx_log.size();
+    int waited = 0;
+    int dropped = 0;
+    int unsure = 0;
+    int left = 0;
+    bit seen [CUT_CHUNKS];
+
+    if (!model.enabled[r]) begin
+      transport_forget_context(r);
+    end
+    enable_context(r);
+    enable_context(t);
+    host_queue.push_back(item);
+    while (item.taken_cycle.size() < first_chunks * DATA_FLITS && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    request = queue_frame(address_beat(1, context_register(r, 0), 0), {30'h0, model.root[r], 1'b0}, 0, 0);
+    wait_frame(request);
+    check_disable_answer(request, r, phase);
+    model.disable_context(r);
+
+    for (int chunk = 0; chunk < CUT_CHUNKS; chunk++) begin
+      int last_beat = DATA_FLITS * chunk + DATA_FLITS - 1;
+      string mismatch = "";
+      if (last_beat < item.taken_cycle.size() && item.taken_cycle[last_beat] < request.launch_cycle) begin
+        continue;
+      end else if (last_beat < item.taken_cycle.size() && item.taken_cycle[last_beat] <= request.answer_cycle) begin
+        // one that has already left is no longer due
+        void'(model.free_root_tx(r, chunk));
+        unsure++;
+      end else begin
+        mismatch = model.cancel_root_tx(r, chunk);
+        dropped++;
+      end
+      if (mismatch != "") begin
+        fail(mismatch);
+      end
+    end
+    if (dropped < 5) begin
+      fail($sformatf("%s: only %0d chunks completed after the disable, the run needs five", phase, dropped));
+    end
+
+    wait_host_taken(2000, phase);
+    wait_quiet(4000, phase);
+
+    // the chunks that left are the first ones of the message, and +5 counts them
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (header_ctx(tx_log[i].header) == r) begin
+        seen[header_chunk(tx_log[i].header)] = 1;
+        left++;
+      end
+    end
+    for (int chunk = 0; chunk < left; chunk++) begin
+      if (!seen[chunk]) begin
+        fail($sformatf("%s: %0d chunks of the cut message left, but not chunk %0d", phase, left, chunk));
+      end
+    end
+    $display("%s: disable frame from cycle %0d to %0d, %0d of %0d chunks left, %0d might have, %0d must not", phase,
+             request.launch_cycle, request.answer_cycle, left, CUT_CHUNKS, unsure, dropped);
+    model.sent[r] = left;
+    check_counters(r, phase);
+    reg_expect(context_register(r, 3), 32'h0000_0007, 32'h0,
+               $sformatf("%s: context %0d status after its message", phase, r));
+
+    // host ingress goes on for another context
+    host_queue.push_back(host_message(t, 6 * CHUNK_BYTES + 100, message + 50, 0, 0));
+    wait_host_taken(1000, {phase, ": message on another context"});
+    wait_forwarded(t, 2000, {phase, ": message on another context"});
+    wait_quiet(3000, phase);
+    check_counters(t, phase);
+  endtask
+
+  task automatic test_root_disable();
+    int r = 2;
+    int t = 6;
+    bring_up();
+
+    // Both contexts are rooted here at position 1 of four.
+    plan_ring(4, 1, 1);
+    program_context(r, 1);
+    program_context(t, 1);
+    read_baseline();
+
+    cut_message(r, t, 2, 470, "disable after two chunks");
+    cut_message(r, t, 9, 471, "disable after nine chunks");
+    check_slots_and_strays("root_disable");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -3346,7 +3874,7 @@
       "reset_sweep", "registers", "ready_fill", "slot_fill", "pending_turns", "map_clear", "slot_return",
       "paid_level", "other_level", "counters", "disable_grant", "disable_train", "disable_work", "delivery_order",
       "cfg_lone_beat", "disable_map", "tail_on_head", "root_stomp", "tx_up_fall", "scatter_fall",
-      "root_hold": return 1;
+      "root_hold", "fall_burst", "fall_count", "fall_disable", "root_disable": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3699,6 +4227,50 @@
     if (position >= 0) begin
       wait (run_index == position);
       test_root_hold();
+      finish_run();
+    end
+  end
+
+  initial begin : start_fall_burst
+    int position;
+    wait (run_started);
+    position = chain_position("fall_burst");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_fall_burst();
+      finish_run();
+    end
+  end
+
+  initial begin : start_fall_count
+    int position;
+    wait (run_started);
+    position = chain_position("fall_count");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_fall_count();
+      finish_run();
+    end
+  end
+
+  initial begin : start_fall_disable
+    int position;
+    wait (run_started);
+    position = chain_position("fall_disable");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_fall_disable();
+      finish_run();
+    end
+  end
+
+  initial begin : start_root_disable
+    int position;
+    wait (run_started);
+    position = chain_position("root_disable");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_root_disable();
       finish_run();
     end
   end
