@@ -433,17 +433,20 @@ says so.
      - Not reachable in the RTL: a pulse taken into the register keeps its class
        on the delayed path one more cycle, and a waiting ring pulse goes out
        ahead of a new one. The unit interfaces now say so.
-     - reading of ``cce_ring_tx``; no run counts the credits after a fall
-     - no test
+     - ``test=fall_count`` (after falls, the last of N chunks leaves on exactly
+       its credits)
+     - passes
    * - V2
      - Two falls a few cycles apart: ring pulses waiting for a header from
        before the second fall could be paid out after it.
      - high
-     - Not reachable in the RTL: a fall empties the pulse queue and the delayed
-       register with the collected counts. The unit interfaces now say so.
-     - reading of ``cce_ring_tx``; ``test=tx_up_fall`` has single lows of 1 to
-       50 cycles, none two within a few cycles
-     - no test
+     - Held. A fall emptied the pulse queue, but in a low of one cycle of
+       ``eg_up`` the queue still gave out a waiting pulse, which the scheduler
+       then counted after the rise, one credit too many. The queue now gives out
+       nothing while ``eg_up`` is low.
+     - ``test=fall_burst`` (two and three falls 1 to 6 cycles apart; failed
+       before the fix)
+     - passes
    * - V3
      - The window of grants that owe credit is exact with no margin, and a
        header later than two cycles would overflow the queue of four.
@@ -495,16 +498,18 @@ says so.
      - medium
      - Not reachable in the RTL: a dropped root chunk passes through the queue.
        The unit interfaces now say so.
-     - reading of ``cce_sched_work``; no run drops root chunks after a disable
-     - no test
+     - ``test=root_disable`` (16 root chunks dropped in a row, then a message
+       on another context)
+     - passes
    * - V9
      - A grant dropped at a disable never puts its head on the link, and reads
        wait for the head before them.
      - low
      - Not reachable in the RTL, whose wait counts from the last head that
        entered the sender. Text corrected.
-     - reading; no run drops a waiting chunk
-     - no test
+     - ``test=fall_disable`` (a waiting lap entry dropped at its context's
+       disable, and the continue behind it sent)
+     - passes
    * - V10
      - The end of a head with its tail reaches the map one cycle after its
        arrival, against the map queues' premise of four, and the map model

@@ -252,7 +252,8 @@ on ``eg_credit`` in one cycle. A ring pulse that arrives
 while an owing ring grant still waits for its header, which names its pool, waits
 in a queue of four until the header has come. It comes two cycles after its
 grant, so two entries are used at most, and an assertion watches for overflow.
-A fall empties the queue and the delayed register with the collected counts. The scheduler's counts therefore
+A fall empties the queue and the delayed register with the collected counts,
+and while ``eg_up`` is low, also for a single cycle, no pulse is given out. The scheduler's counts therefore
 hold only credits that no queued grant will spend. A later fall clears what the
 owing grants have collected. An owing ring grant whose context is disabled
 (``rx_ctx_enabled``) collects nothing more, and when it reaches the head of the

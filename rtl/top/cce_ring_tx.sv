@@ -338,7 +338,8 @@ module cce_ring_tx
 
   // A ring pulse cannot be given out while an owing ring chunk still waits for
   // its header, which names its context. Such pulses wait here in order, and
-  // then one is given out a cycle ahead of any new one.
+  // then one is given out a cycle ahead of any new one. A fall voids them, also
+  // in a single low cycle of eg_up, so none is given out while eg_up is low.
   logic [DEFER_W-1:0] defer_count;
   logic [DEFER_W-1:0] defer_next;
   logic [CTX_W-1:0]   defer_ctx [DEFER_DEPTH];
@@ -350,9 +351,9 @@ module cce_ring_tx
   assign scatter_in  = held_credit[CLASS_SCATTER] && eg_up;
   assign ring_live   = held_credit[CLASS_RING] && eg_up;
   assign ring_wait   = |ring_unknown;
-  assign defer_pop   = !ring_wait && defer_count != '0;
+  assign defer_pop   = eg_up && !ring_wait && defer_count != '0;
   assign defer_push  = ring_live && (ring_wait || defer_count != '0);
-  assign ring_in     = !ring_wait && (defer_count != '0 || ring_live);
+  assign ring_in     = eg_up && !ring_wait && (defer_count != '0 || ring_live);
   assign ring_in_ctx = defer_count != '0 ? defer_ctx[0] : held_ctx;
   assign defer_next  = eg_up ? defer_count + DEFER_W'(defer_push) - DEFER_W'(defer_pop) : '0;
 
