@@ -55,17 +55,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1 +then=slot_fill",
-      "+test=grants +seed=1 +then=ready_fill",
-      "+test=bubbles +seed=2 +then=pending_turns",
-      "+test=parse +seed=3 +then=counters",
-      "+test=framing +seed=4 +then=map_clear",
-      "+test=head_storm +seed=11 +then=slot_return",
-      "+test=contexts +seed=5 +then=paid_level",
-      "+test=credits +seed=6 +then=stall",
-      "+test=resets +seed=8 +then=other_level",
+      "+test=latency +seed=1 +then=slot_fill,fall_count",
+      "+test=grants +seed=1 +then=ready_fill,root_stomp",
+      "+test=bubbles +seed=2 +then=pending_turns,tx_up_fall",
+      "+test=parse +seed=3 +then=counters,delivery_order",
+      "+test=framing +seed=4 +then=map_clear,disable_work,tail_on_head,fall_disable",
+      "+test=head_storm +seed=11 +then=slot_return,disable_train,fall_burst",
+      "+test=contexts +seed=5 +then=paid_level,root_disable",
+      "+test=credits +seed=6 +then=stall,scatter_fall",
+      "+test=resets +seed=8 +then=other_level,disable_grant",
       "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10 +then=cfg_lone_beat,disable_map,root_hold"
     ]
   },
   "spec": "doc/specification.rst",
