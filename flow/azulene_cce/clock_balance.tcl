@@ -117,7 +117,8 @@ proc pad_before {root} {
 }
 
 # Takes out the pad in front of a root pin, which then hangs on the pad's input net. In the
-# routed ECO that net loses its wire, to be routed again.
+# routed ECO that net loses its wire, to be routed again. A trimmed pad is dont_touch, so that
+# the repairs keep it, and is released here first.
 proc remove_pad {root} {
   set pad [pad_before $root]
   set pin [sta::sta_to_db_pin [get_pins $root]]
@@ -128,6 +129,7 @@ proc remove_pad {root} {
   $pin disconnect
   $pin connect $input
   [$pin getInst] setDoNotTouch $kept
+  $pad setDoNotTouch 0
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output
   if {$::clock_balance_wires eq "extraction" && [$input getWire] ne "NULL"} {

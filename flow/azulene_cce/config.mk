@@ -61,7 +61,9 @@ export SCAN_CHAINS = clk 5 10 cfg_clk 1 15
 export SCAN_TILE = 5.4
 export SCAN_END_EXCLUDE = *stage1*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_RESIZE_TCL = $(dir $(DESIGN_CONFIG))place_repair.tcl
+# the cell that port buffering gives the inputs
+export PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export TNS_END_PERCENT = 100
 export REPORT_PATHS = ring_to_slice3 u_ring_rx.* u_slice3 \
   host_to_slice0 u_chunker.* u_slice0 \
