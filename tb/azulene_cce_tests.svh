@@ -3325,6 +3325,182 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Chunks kept over a fall of ring_tx_up, paid one chunk of credit at a time
+
+  localparam int DOSE_GAP = 30;
+
+  function automatic int due_in_pool(int pool, bit lap_only);
+    int count = 0;
+    foreach (model.tx_wait[i]) begin
+      if (!model.tx_wait[i].optional && pool_of(model.tx_wait[i].cls, header_ctx(model.tx_wait[i].header)) == pool
+          && (!lap_only || model.tx_wait[i].origin == "lap entry at root")) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Once ring_tx_up is back, the partner gives nine credits at a time for every
+  // chunk still due, and nine more to a ring pool whose lap entries may still
+  // need 18 to be granted. The pools take turns, or each gets all of its credit
+  // before the next one gets any. Nothing else is given, so a chunk that leaves
+  // without nine credits of its own pool fails at its head, and one whose credits
+  // went to another chunk is still due at the end.
+  task automatic pay_by_doses(int pools [$], bit in_turn, string phase);
+    int doses [CREDIT_POOLS];
+    int given = 1;
+    foreach (doses[pool]) begin
+      doses[pool] = 0;
+    end
+    foreach (pools[i]) begin
+      doses[pools[i]] = due_in_pool(pools[i], 0) + (due_in_pool(pools[i], 1) > 0 ? 1 : 0);
+    end
+    while (given > 0) begin
+      given = 0;
+      foreach (pools[i]) begin
+        if (doses[pools[i]] > 0 && (in_turn || given == 0)) begin
+          egress_budget[pools[i]] = FLITS_PER_CHUNK;
+          doses[pools[i]]--;
+          given++;
+          wait_cycles(DOSE_GAP);
+        end
+      end
+    end
+    wait_cycles(4 * DOSE_GAP);
+    foreach (pools[i]) begin
+      if (due_in_pool(pools[i], 0) != 0) begin
+        fail($sformatf("%s: %0d chunks of pool %0d still due on credit for every one", phase, due_in_pool(pools[i], 0),
+                       pools[i]));
+      end
+    end
+  endtask
+
+  function automatic int chunks_started();
+    return tx_log.size() + abandoned_log.size() + int'(tx_open);
+  endfunction
+
+  // ring_tx_up low for length cycles once heads more chunks have started on
+  // ring_tx, from into flits inside the last of them. The partner gives no credit
+  // from the fall on.
+  task automatic fall_after_heads(int heads, int into, int length, string phase);
+    int started = chunks_started();
+    int waited = 0;
+    while (!(tx_open && tx_count >= into && chunks_started() >= started + heads)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: only %0d chunks started on ring_tx", phase, chunks_started() - started));
+        return;
+      end
+    end
+    drop_link(length, phase);
+  endtask
+
+  task automatic drop_link(int length, string phase);
+    int falls_before = falls_done;
+    set_egress_budget(0, 0);
+    egress_up_request = 0;
+    wait_cycles(length);
+    egress_up_request = 1;
+    while (!ring_tx_up) begin
+      @(posedge clk);
+    end
+    if (falls_done != falls_before + 1) begin
+      fail($sformatf("%s: %0d falls of ring_tx_up, expected one", phase, falls_done - falls_before));
+    end
+    wait_cycles(DOSE_GAP);
+  endtask
+
+  // Continues of context ring and scatters and lap entries of context root wait
+  // in the ready list with no egress credit. Credit then comes on both wires, the
+  // grants outrun the link and fill the egress queue, and ring_tx_up falls inside
+  // a later chunk. With refill, scatter credit alone then lets the scatters among
+  // the kept chunks leave until a ring chunk heads the queue, and more scatters
+  // are granted behind it, until a second fall makes every queued chunk owe its
+  // credit afresh. Every chunk but one open at a fall must leave, paid after the
+  // last rise.
+  task automatic fall_with_queue_full(int root, int ring, int heads, int into, bit in_turn, bit refill, int message,
+                                      string phase);
+    int first = tx_log.size();
+    int first_lost = abandoned_log.size();
+    int pools [$] = '{0, 1 + root, 1 + ring};
+    RingJob continues [$];
+
+    withhold_egress();
+    enable_context(root);
+    continue_chunks(ring, 16 * (message % 8), 4, message, continues);
+    foreach (continues[i]) begin
+      rx_jobs.push_back(continues[i]);
+    end
+    host_queue.push_back(host_message(root, 13 * CHUNK_BYTES, message, 0, 0));
+    wait_ingress_sent(2000, phase);
+    wait_host_taken(2000, phase);
+    wait_cycles(100);
+    set_egress_budget(-1, -1);
+    fall_after_heads(heads, into, 20, phase);
+    if (refill) begin
+      egress_budget[0] = -1;
+      wait_cycles(150);
+      drop_link(20, phase);
+    end
+    pay_by_doses(pools, in_turn, phase);
+    set_egress_budget(-1, -1);
+    wait_quiet(3000, phase);
+    if (abandoned_log.size() - first_lost < 1 || abandoned_log.size() - first_lost > 1 + int'(refill)) begin
+      fail($sformatf("%s: %0d chunks cut by %0d falls", phase, abandoned_log.size() - first_lost, 1 + int'(refill)));
+    end
+    if (tx_log.size() - first + abandoned_log.size() - first_lost != 17) begin
+      fail($sformatf("%s: %0d chunks left whole and %0d were cut, expected 17 in all", phase, tx_log.size() - first,
+                     abandoned_log.size() - first_lost));
+    end
+    check_class_order(root, first, phase);
+    check_class_order(ring, first, phase);
+    check_counters(root, phase);
+    check_counters(ring, phase);
+  endtask
+
+  task automatic test_kept_credit();
+    bring_up();
+
+    // This peer is at position 0 of four and the root of context 1, so its chunks
+    // 0, 4 and 8 are lap entries and the others scatters. Context 2 is rooted at
+    // position 2, and its chunks 2 and 3 in every four continue here.
+    plan_ring(4, 0, 1);
+    program_context(1, 0);
+    program_context(2, 2);
+    read_baseline();
+    chunk_credit_check = 1;
+    foreach (egress_room[pool]) begin
+      egress_room[pool] = 1023;
+    end
+
+    // Each round grants 17 chunks, so the next round with the fall after as many
+    // heads finds the same chunks in the queue, each one place further on. The
+    // fall comes four flits into a chunk after eight or nine heads and one flit
+    // into it after ten or eleven. In every other round the pools take turns for
+    // credit after the rise, and in the others every scatter is paid first.
+    for (int heads = 8; heads < 12; heads++) begin
+      for (int turn = 0; turn < 4; turn++) begin
+        fall_with_queue_full(1, 2, heads, heads < 10 ? 4 : 1, turn % 2 == 0, 0, 70 + 4 * (heads - 8) + turn,
+                             $sformatf("fall after %0d heads, turn %0d", heads, turn));
+      end
+    end
+
+    // A second fall while a ring chunk that owes its credit heads the queue, with
+    // scatters granted on new credit behind it
+    for (int turn = 0; turn < 4; turn++) begin
+      fall_with_queue_full(1, 2, 8, 4, 0, 1, 90 + turn,
+                           $sformatf("second fall behind a waiting ring chunk, turn %0d", turn));
+    end
+
+    foreach (egress_room[pool]) begin
+      egress_room[pool] = EGRESS_BUFFER;
+    end
+    set_egress_budget(-1, -1);
+    check_slots_and_strays("kept_credit");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -3347,6 +3523,7 @@
       "paid_level", "other_level", "counters", "disable_grant", "disable_train", "disable_work", "delivery_order",
       "cfg_lone_beat", "disable_map", "tail_on_head", "root_stomp", "tx_up_fall", "scatter_fall",
       "root_hold": return 1;
+      "kept_credit": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3702,3 +3879,15 @@
       finish_run();
     end
   end
+
+  initial begin : start_kept_credit
+    int position;
+    wait (run_started);
+    position = chain_position("kept_credit");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_kept_credit();
+      finish_run();
+    end
+  end
+
