@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1 +then=slot_fill",
-      "+test=grants +seed=1 +then=ready_fill,root_stomp",
+      "+test=grants +seed=1 +then=ready_fill,root_stomp,age_order",
       "+test=bubbles +seed=2 +then=pending_turns,tx_up_fall,kept_credit",
       "+test=parse +seed=3 +then=counters,delivery_order",
       "+test=framing +seed=4 +then=map_clear,disable_work,tail_on_head",

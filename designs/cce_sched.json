@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1 +then=slot_fill",
-      "+test=grants +seed=1 +then=ready_fill",
+      "+test=grants +seed=1 +then=ready_fill,age_order",
       "+test=bubbles +seed=2 +then=pending_turns",
       "+test=parse +seed=3 +then=counters",
       "+test=framing +seed=4 +then=map_clear",

@@ -3501,6 +3501,117 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Age order of the ready list with entries used again
+
+  int age_next_chunk [CONTEXTS];
+  int age_arrived [CONTEXTS][$];
+
+  // count continues of ctx, one at a time, each in the list before the next arrives
+  task automatic continues_one_by_one(int ctx, int count, int message, string phase);
+    RingJob picked [$];
+    for (int i = 0; i < count; i++) begin
+      continue_chunks(ctx, age_next_chunk[ctx], 1, message, picked);
+      age_next_chunk[ctx] = header_chunk(picked[0].header) + 1;
+      age_arrived[ctx].push_back(header_chunk(picked[0].header));
+      rx_jobs.push_back(picked[0]);
+      wait_ingress_sent(1000, phase);
+      wait_cycles(24);
+    end
+  endtask
+
+  // The continues of one context all wait for the same credit, so they must be
+  // granted oldest first, which is the order in which they arrived.
+  task automatic check_arrival_order(int c, int first, string phase);
+    int seen [$];
+    for (int i = first; i < tx_log.size(); i++) begin
+      if (header_ctx(tx_log[i].header) == c && tx_log[i].cls == CLASS_RING
+          && header_chunk(tx_log[i].header) >= age_arrived[c][0]) begin
+        seen.push_back(header_chunk(tx_log[i].header));
+      end
+    end
+    if (seen != age_arrived[c]) begin
+      string expected = "";
+      string left = "";
+      foreach (age_arrived[c][i]) begin
+        expected = {expected, $sformatf(" %0d", age_arrived[c][i])};
+      end
+      foreach (seen[i]) begin
+        left = {left, $sformatf(" %0d", seen[i])};
+      end
+      fail($sformatf("%s: continues of context %0d left as%s, they arrived as%s", phase, c, left, expected));
+    end
+  endtask
+
+  task automatic test_age_order();
+    int first;
+    int lead;
+    bring_up();
+
+    // This peer is at position 1 of four and the root of every context, so the
+    // continues that arrive here are not delivered and only wait for ring credit.
+    plan_ring(4, 1, 1);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      program_context(c, 1);
+      age_next_chunk[c] = 16;
+      age_arrived[c].delete();
+    end
+    read_baseline();
+    withhold_egress();
+    first = tx_log.size();
+
+    // The list fills one entry at a time, lowest entry first: four scatters and
+    // two lap entries of context 7, then continues of contexts 2, 3 and 4, one
+    // of context 0, continues of contexts 5, 6 and 7, two more of context 0, six
+    // more of context 2 in the shared entries, and two of context 1 in its
+    // reserve. Only the delivery reserve and one entry are then left free.
+    host_queue.push_back(host_message(7, 6 * CHUNK_BYTES, 90, 0, 0));
+    wait_host_taken(3000, "ready list filled in order");
+    wait_cycles(100);
+    continues_one_by_one(2, 2, 91, "ready list filled in order");
+    continues_one_by_one(3, 2, 91, "ready list filled in order");
+    continues_one_by_one(4, 2, 91, "ready list filled in order");
+    continues_one_by_one(0, 1, 91, "ready list filled in order");
+    continues_one_by_one(5, 2, 91, "ready list filled in order");
+    continues_one_by_one(6, 2, 91, "ready list filled in order");
+    continues_one_by_one(7, 2, 91, "ready list filled in order");
+    continues_one_by_one(0, 2, 91, "ready list filled in order");
+    continues_one_by_one(2, 6, 91, "ready list filled in order");
+    continues_one_by_one(1, 2, 91, "ready list filled in order");
+    wait_cycles(100);
+    if (tx_log.size() != first) begin
+      fail($sformatf("ready list filled in order: %0d chunks left with no egress credit", tx_log.size() - first));
+    end
+
+    // Credit for one chunk of context 0 takes its oldest continue out of the list
+    // and frees that entry, low in the list, while the group keeps its reserve. A
+    // third continue of context 1 then takes it, younger than the two of context 1
+    // above it.
+    egress_budget[1 + 0] = FLITS_PER_CHUNK;
+    wait_cycles(200);
+    if (tx_log.size() != first + 1) begin
+      fail($sformatf("entry freed low in the list: %0d chunks left on credit for one", tx_log.size() - first));
+    end else if (header_ctx(tx_log[first].header) != 0 || header_chunk(tx_log[first].header) != age_arrived[0][0]) begin
+      fail($sformatf("entry freed low in the list: %s left, expected the oldest continue of context 0 (chunk %0d)",
+                     ChunkFormat::text(tx_log[first].header), age_arrived[0][0]));
+    end
+    continues_one_by_one(1, 1, 91, "entry freed low in the list");
+
+    // All three continues of context 1 become eligible together on its credit.
+    lead = tx_log.size();
+    egress_budget[1 + 1] = -1;
+    wait_forwarded(1, 1500, "continues of context 1 in age order");
+    check_arrival_order(1, lead, "continues of context 1 in age order");
+
+    set_egress_budget(-1, -1);
+    wait_quiet(6000, "ready list filled in order");
+    for (int c = 0; c < CONTEXTS; c++) begin
+      check_arrival_order(c, first, "ready list filled in order");
+      check_counters(c, "ready list filled in order");
+    end
+    check_slots_and_strays("age_order");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   function automatic real watchdog_limit_us(string name);
     case (name)
@@ -3523,7 +3634,7 @@
       "paid_level", "other_level", "counters", "disable_grant", "disable_train", "disable_work", "delivery_order",
       "cfg_lone_beat", "disable_map", "tail_on_head", "root_stomp", "tx_up_fall", "scatter_fall",
       "root_hold": return 1;
-      "kept_credit": return 1;
+      "kept_credit", "age_order": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3891,3 +4002,13 @@
     end
   end
 
+  initial begin : start_age_order
+    int position;
+    wait (run_started);
+    position = chain_position("age_order");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_age_order();
+      finish_run();
+    end
+  end
