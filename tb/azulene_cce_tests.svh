@@ -3542,6 +3542,21 @@
     end
   endtask
 
+  // Credit for one chunk of ctx must let exactly its continue number index leave,
+  // the oldest one waiting.
+  task automatic free_oldest_continue(int ctx, int index, string phase);
+    int sent = tx_log.size();
+    egress_budget[1 + ctx] = FLITS_PER_CHUNK;
+    wait_cycles(200);
+    if (tx_log.size() != sent + 1) begin
+      fail($sformatf("%s: %0d chunks left on credit for one", phase, tx_log.size() - sent));
+    end else if (header_ctx(tx_log[sent].header) != ctx
+                 || header_chunk(tx_log[sent].header) != age_arrived[ctx][index]) begin
+      fail($sformatf("%s: %s left, expected continue %0d of context %0d (chunk %0d)", phase,
+                     ChunkFormat::text(tx_log[sent].header), index, ctx, age_arrived[ctx][index]));
+    end
+  endtask
+
   task automatic test_age_order();
     int first;
     int lead;
@@ -3585,16 +3600,12 @@
     // Credit for one chunk of context 0 takes its oldest continue out of the list
     // and frees that entry, low in the list, while the group keeps its reserve. A
     // third continue of context 1 then takes it, younger than the two of context 1
-    // above it.
-    egress_budget[1 + 0] = FLITS_PER_CHUNK;
-    wait_cycles(200);
-    if (tx_log.size() != first + 1) begin
-      fail($sformatf("entry freed low in the list: %0d chunks left on credit for one", tx_log.size() - first));
-    end else if (header_ctx(tx_log[first].header) != 0 || header_chunk(tx_log[first].header) != age_arrived[0][0]) begin
-      fail($sformatf("entry freed low in the list: %s left, expected the oldest continue of context 0 (chunk %0d)",
-                     ChunkFormat::text(tx_log[first].header), age_arrived[0][0]));
-    end
+    // above it. The next continue of context 0 then leaves in the same way, and a
+    // new one of context 0 takes its entry, so the list ages once more.
+    free_oldest_continue(0, 0, "entry freed low in the list");
     continues_one_by_one(1, 1, 91, "entry freed low in the list");
+    free_oldest_continue(0, 1, "entry freed low in the list");
+    continues_one_by_one(0, 1, 91, "entry freed low in the list");
 
     // All three continues of context 1 become eligible together on its credit.
     lead = tx_log.size();
