@@ -3332,15 +3332,6 @@
     int count = 0;
     for (int i = first; i < tx_log.size(); i++) begin
       if (pool_of(tx_log[i].cls, header_ctx(tx_log[i].header)) == p) begin
-  // Chunks kept over a fall of ring_tx_up, paid one chunk of credit at a time
-
-  localparam int DOSE_GAP = 30;
-
-  function automatic int due_in_pool(int pool, bit lap_only);
-    int count = 0;
-    foreach (model.tx_wait[i]) begin
-      if (!model.tx_wait[i].optional && pool_of(model.tx_wait[i].cls, header_ctx(model.tx_wait[i].header)) == pool
-          && (!lap_only || model.tx_wait[i].origin == "lap entry at root")) begin
         count++;
       end
     end
@@ -3859,6 +3850,24 @@
     cut_message(r, t, 2, 470, "disable after two chunks");
     cut_message(r, t, 9, 471, "disable after nine chunks");
     check_slots_and_strays("root_disable");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Chunks kept over a fall of ring_tx_up, paid one chunk of credit at a time
+
+  localparam int DOSE_GAP = 30;
+
+  function automatic int due_in_pool(int pool, bit lap_only);
+    int count = 0;
+    foreach (model.tx_wait[i]) begin
+      if (!model.tx_wait[i].optional && pool_of(model.tx_wait[i].cls, header_ctx(model.tx_wait[i].header)) == pool
+          && (!lap_only || model.tx_wait[i].origin == "lap entry at root")) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Once ring_tx_up is back, the partner gives nine credits at a time for every
   // chunk still due, and nine more to a ring pool whose lap entries may still
   // need 18 to be granted. The pools take turns, or each gets all of its credit
@@ -4528,13 +4537,6 @@
     if (position >= 0) begin
       wait (run_index == position);
       test_fall_burst();
-  initial begin : start_kept_credit
-    int position;
-    wait (run_started);
-    position = chain_position("kept_credit");
-    if (position >= 0) begin
-      wait (run_index == position);
-      test_kept_credit();
       finish_run();
     end
   end
@@ -4568,6 +4570,21 @@
     if (position >= 0) begin
       wait (run_index == position);
       test_root_disable();
+      finish_run();
+    end
+  end
+
+  initial begin : start_kept_credit
+    int position;
+    wait (run_started);
+    position = chain_position("kept_credit");
+    if (position >= 0) begin
+      wait (run_index == position);
+      test_kept_credit();
+      finish_run();
+    end
+  end
+
   initial begin : start_age_order
     int position;
     wait (run_started);
