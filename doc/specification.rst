@@ -464,7 +464,7 @@ um, the die is 142 + 12 + 4 = 158 um tall and 4 x 158 = 632 um wide, and the
 13.2 um left over goes to the two columns in the plan's 28:20 ratio. The slice
 keeps its four SRAMs, so it narrows from 114 um to 102.6 um, and each partition
 is sized from its synthesized cell area with an allowance for placement repair
-(8% in the slice, 5.5% in the scheduler), as the run records give.
+(8% in each, as placement added in the release layouts; run records).
 
 ======  ======================================================
 edge    ports
@@ -927,14 +927,14 @@ region                cells (um2)      macros       util.   area needed    outli
 ====================  ===============  ===========  ======  =============  =============
 ``cce_slice``, plan   2,340            5,618        52%     15,304         114 x 134
 ``cce_sched``, plan   2,340            1,780        54%     7,630          57 x 134
-``cce_slice``         1,546 + 8%       5,618        52%     14,569         102.6 x 142
-``cce_sched``         7,044 + 5.5%     1,780        54%     17,659         124.4 x 142
+``cce_slice``         1,609 + 8%       5,618        52%     14,149         103.5 x 142
+``cce_sched``         7,515 + 8%       1,780        54%     18,332         133.5 x 142
 ====================  ===============  ===========  ======  =============  =============
 
 The plan's rows come from the estimate above. The measured rows take the
-synthesized cell area with every flop at its scan flop's size (1,326 + 220 um2 in
-the slice, 6,342 + 702 um2 in the scheduler) and the placement allowance, from the
-4:1 placement run. The ring and host columns take what the strip leaves, 35.7 and
+synthesized cell area with every flop at its scan flop's size (1,379 + 230 um2 in
+the slice, 6,826 + 689 um2 in the scheduler) and the placement allowance, as
+``size.tcl`` works them out for the release layouts (area needed is the core). The ring and host columns take what the strip leaves, 35.7 and
 25.4 um.
 
 The ready list is the scheduler's main lever on size. Its age matrix alone holds

@@ -19,11 +19,12 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
 # size.tcl works the outline out from the synthesized netlist: the cell area, with every flop at
 # its scan flop's size and an allowance for placement, plus the macros, at the target utilization,
 # over the height of the strip.
-# The allowance is what placement added to the cell area in the trial run (5.5%): taps, port
-# buffers and repair, less what resizing saved. It holds the placed utilization to the target,
-# and the clock tree comes on top of it.
+# The allowance is what placement added to the cell area: taps, port buffers and repair, less
+# what resizing saved. It was 5.5% in the trial run and 8.0% in the layout of release 1.4, where
+# 5.5% placed the cells at 55.0%. It holds the placed utilization to the target, and
+# the clock tree comes on top of it.
 export PARTITION_UTILIZATION = 0.54
-export PARTITION_ALLOWANCE = 0.055
+export PARTITION_ALLOWANCE = 0.08
 include $(dir $(DESIGN_CONFIG))../common/strip.mk
 export PARTITION_MARGIN_X = 1.08
 export PARTITION_MARGIN_Y = 1.08
