@@ -257,20 +257,17 @@ the layouts it built.
 ==========================================  ==============================================
 item                                        measured
 ==========================================  ==============================================
-``clk`` insertion to the top's reference    419.0 to 485.1 ps at SS, 262.4 to 301.0 ps at
-register                                    FF (early to late), reference
-                                            ``u_ring_tx.lane_data[496]``
-``cfg_clk`` insertion to its reference      89.2 to 109.4 ps at SS, 51.6 to 62.2 ps at FF
-register
-partition clock pin to its reference        slice 156.2 to 190.7 ps, scheduler 179.9 to
-register, SS                                211.4 ps
-port registers' offset from the mean        11.6 ps at the top, 9.0 ps in a slice,
-arrival, SS                                 11.0 ps in the scheduler
+``clk`` insertion at the top's registers    mean 468 ps at SS and 292 ps at FF
+``cfg_clk`` insertion at its registers      mean 83.6 ps at SS and 48.1 ps at FF
+partition clock pin to the mean register,   slice 173.5 ps, scheduler 188.6 ps
+SS
+port registers' offset from the mean        9.7 ps at the top, 9.0 ps in a slice,
+arrival                                     12.1 ps in the scheduler
 setup and hold, sign-off                    met at SS, TT and FF in both modes at every
                                             level, and in flat timing of the assembled
                                             design
-power at TT, sign-off workload              148.4 mW, about 212 mA on each rail at 0.7 V
-static drop                                 1.19% at the top, 0.64% in a slice, 0.63% in
+power at TT, sign-off workload              148.9 mW, about 213 mA on each rail at 0.7 V
+static drop                                 1.17% at the top, 0.64% in a slice, 0.45% in
                                             the scheduler
 ==========================================  ==============================================
 

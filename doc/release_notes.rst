@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 rests on commit ``8e24be1``, on which the closing ``make signoff
+RECORD=1`` (R9) ran from a clean checkout with an empty build folder. The
+commits after it change documents, run records, pictures and the record of
+figures, and every figure in the README comes from that run unless the README
+says otherwise.
+
+R9 gave SIGNOFF PASS at every level, and every project check passed in it. The
+sign-off command then ran again on R9's layouts with its release bars, a level
+at a time, and gave SIGNOFF PASS at every level with the figures matching the
+record.
+
+It repairs five faults of the RTL and closes gaps in the documents:
+
+- RTL. A head flit with ``ring_rx_tail`` ends its chunk bad at the head. The bad
+  mark of a slot is cleared when the chunker takes it, so no root chunk is
+  stomped. A fall of ``ring_tx_up`` abandons only the chunk open on egress; every
+  other granted chunk stays queued and is paid again from nine credits of its
+  pool received after the rise, which ring egress keeps back from the
+  scheduler. A scatter granted while ``eg_up`` is low takes nothing from the
+  zeroed count. Root chunks wait for their owner's lookup in a queue of four, and
+  the pool offers the next slot only while there is room in it.
+- Interface and notes. Register 0x0003, the wrap of 0x0002, +4 and +5, the map
+  entry's position, the register ring's answers, the ring order words, the
+  outcome of a forward not yet granted when its chunk turns bad, an empty last
+  beat after the 128th chunk, the root of a one-peer ring, the host streams'
+  reset, the flits that can leave after a fall of ``ring_tx_up``, the sequence
+  for running a context again, and the north pins from the release layout. The
+  clock plan's crossing offset now agrees with the strip crossing split.
+- Bench. Eleven runs: ``tail_on_head``, ``root_stomp``, ``tx_up_fall``,
+  ``scatter_fall`` and ``root_hold`` for the five faults, ``fall_burst``,
+  ``fall_count``, ``fall_disable`` and ``root_disable`` for the design review's
+  rows V1, V2, V8 and V9, and ``kept_credit`` and ``age_order`` for three mutants
+  that had survived. The partitions' sign-off runs the top's list of runs.
+- Flow. The top puts a buffer back on an input whose port buffer setup repair
+  removed, the clock balance releases a trimmed pad before it takes it out, and
+  the scheduler's placement allowance is 8%.
+
 Release 1.3
 -----------
 

@@ -607,29 +607,31 @@ tree's own repair is for setup and still pads a few ends, and the repair after
 global routing keeps to long wires and setup.
 
 The budgets below were estimates at the slow corner, the scheduler's
-re-derived below. The measured figures are the sign-off command's from R5, the
-release ``make signoff`` of commit ``f8c3e6f`` (register clock pins at SS;
+re-derived below. The measured figures are the sign-off command's from R9, the
+release ``make signoff`` of commit ``8e24be1`` (register clock pins at SS;
 README).
 
 ===============================================  ================  ============================
 item                                             budget            measured
 ===============================================  ================  ============================
-insertion, partition clock pin to the mean       180 ps slice,     173.5 ps slice, 195.6 ps
+insertion, partition clock pin to the mean       180 ps slice,     173.5 ps slice, 188.6 ps
 register                                         200 ps scheduler  scheduler
-mean clock arrival of the top's registers        none              452 ps
-port register offset from the mean arrival       +/- 15 ps         within 9.0 ps (slice), 11.0 ps
-                                                                   (scheduler), 11.6 ps (top)
-offset between launching and capturing sinks of  22 ps             at most 20.6 ps, the top's
+mean clock arrival of the top's registers        none              468 ps
+port register offset from the mean arrival       +/- 15 ps         within 9.0 ps (slice), 12.1 ps
+                                                                   (scheduler), 9.7 ps (top)
+offset between launching and capturing sinks of  22 ps             at most 18.7 ps, the top's
 one strip crossing                                                 and the slice's port
                                                                    register offsets added
 ===============================================  ================  ============================
 
 Both partitions meet their insertion budgets, and the top's port registers lie
-within 11.6 ps of their mean (19.9 ps in release 1.2). The top's insertion at
-its registers is 452 ps at SS, against about 414 ps in release 1.2: the
-balance brings every group to the latest, which is the ring column's port gate
-of 768 registers. Flat timing, whose mean counts the partitions' registers as
-well, reads the same mean within a picosecond (README).
+within 9.7 ps of their mean. The top's insertion at its registers is 468 ps at
+SS, against about 414 ps in release 1.2: the balance brings every group to the
+latest, which is the ring column's port gate of 768 registers. Flat timing,
+whose mean counts the partitions' registers as well, reads 470.3 ps over all
+registers and 467.9 ps over the top's own (README). The crossing's offset of
+22 ps is tighter than two port register offsets of 15 ps would allow, and the
+measured offsets of the top and the slice add up to 18.7 ps within it.
 
 The first trees put the partitions' insertion far over its budget. Reading them
 showed the cause. Without a buffer list the tree builder took RVT buffers, at
@@ -980,25 +982,25 @@ The top's share of the change (the set-aside queues and the ring credit turns in
 ``cce_ring_rx``) and the later fixes are now in every level's synthesis, and the
 floorplan was re-derived from them: each level's outline follows from its
 synthesized area at the floorplan step, and the strip still fits the die. The
-final layouts of release 1.3 (``make cell-counts``) hold these placed cells,
-with taps and fill apart, against release 1.2's:
+final layouts of release 1.4 (``make cell-counts``) hold these placed cells,
+with taps and fill apart, against release 1.3's:
 
 =============  =======================  =======  ============  ======  =====
 level          placed cells             logic    hold buffers  clock   taps
 =============  =======================  =======  ============  ======  =====
-``cce_slice``  10,788 (10,972)          9,950    674           164     2,072
-``cce_sched``  60,383 (59,384)          57,919   1,379         1,085   2,905
-top logic      40,374 (47,294)          32,083   7,250         1,041   3,087
-block          143,909 (150,566)        129,802  11,325        2,782   14,280
+``cce_slice``  10,788 (10,788)          9,950    674           164     2,072
+``cce_sched``  56,855 (60,383)          54,847   900           1,108   2,905
+top logic      41,989 (40,374)          33,463   7,522         1,004   3,087
+block          141,996 (143,909)        128,110  11,118        2,768   14,280
 =============  =======================  =======  ============  ======  =====
 
 Logic counts the synthesized cells with the buffers and resized cells of the
 timing repairs, and clock the tree's buffers, the clock gates, the SRAM clock
 buffers and, at the top, the trunk, its feeds and pads. The block places
-143,909 cells, 33% above the planned 108,000. The logic alone is 20% above it,
-mostly in the scheduler (48,366 synthesized cells against about 18,000 planned,
+141,996 cells, 31% above the planned 108,000. The logic alone is 19% above it,
+mostly in the scheduler (48,733 synthesized cells against about 18,000 planned,
 for the per-context ring credits and the fixes since), and the hold buffers
-take 11,325 more, 18,108 in release 1.2. No logic was added or removed to come
+take 11,118 more, 18,108 in release 1.2. No logic was added or removed to come
 nearer the planned count.
 
 Measured
@@ -1014,22 +1016,22 @@ forward latency                 9 cycles               bench, ``test=latency``, 
                                                        and on the netlists of every level;
                                                        ``make latency-netlist`` on the
                                                        assembled final netlists of
-                                                       ``7cf97cc``
+                                                       ``8e24be1`` (R9)
 ring egress                     1,000 flits per 1,000  bench, ``test=workload``
                                 cycles
-synthesized cells               7,692 a slice, 48,366  R5, the ``make signoff`` of
-                                scheduler, 26,154 top  ``f8c3e6f``
+synthesized cells               7,692 a slice, 48,733  R9, the ``make signoff`` of
+                                scheduler, 26,931 top  ``8e24be1``
 die                             632 x 158 um, 4.000    4:1 placement
-setup WNS at SS, sign-off (ps)  +5.9 slice, +12.3      R5
-                                scheduler, +22.7 top
-hold WNS, sign-off (ps)         +8.0 slice, +11.0      R5
-                                scheduler, +10.5 top
-flat timing (ps)                setup +2.2 at SS,      R5, ``make flat-timing``
-                                hold +8.0 at FF
-static drop                     0.64% slice, 0.63%     R5
-                                scheduler, 1.19% top
-clock pin slew at TT (ps)       25.1 slice, 25.8       R5
-                                scheduler, 25.8 top
+setup WNS at SS, sign-off (ps)  +5.9 slice, +12.1      R9
+                                scheduler, +23.5 top
+hold WNS, sign-off (ps)         +8.0 slice, +9.4       R9
+                                scheduler, +4.7 top
+flat timing (ps)                setup +11.3 at SS,     R9, ``make flat-timing``
+                                hold +6.7 at FF
+static drop                     0.64% slice, 0.45%     R9
+                                scheduler, 1.17% top
+clock pin slew at TT (ps)       25.1 slice, 26.3       R9
+                                scheduler, 27.6 top
 ==============================  =====================  ==================================
 
 RTL freeze

@@ -6,7 +6,7 @@ setup uncertainty, ideal clocks up to placement, and SRAMs with a typical view
 only, so every slack here is an estimate. WNS and TNS are in ps against 943 ps.
 Area is the placed design area of the level, its macros included.
 The pictures in ``runs/pictures`` are the flow's layout pictures of each stage,
-reduced by ``scripts/shrink_picture.py`` (the final ones from R5, a partition's
+reduced by ``scripts/shrink_picture.py`` (the final ones from R9, a partition's
 to 480 pixels wide).
 
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
@@ -102,6 +102,13 @@ release R5             f8c3e6f      cce_slice     routed     +5.9    0       +8.
 release R5             f8c3e6f      cce_sched     routed     +12.3   0       +11.0   --        0      10,744
 release R5             f8c3e6f      azulene_cce   routed     +22.7   0       +10.5   --        0      83,275
 release R5, flat       f8c3e6f      assembled     routed     +2.2    0       +8.0    --        --     --
+repairs R7             2e635e5      cce_slice     routed     +5.9    0       +8.0    --        0      7,875
+repairs R7             2e635e5      cce_sched     routed     +16.1   0       +10.4   --        0      10,710
+repairs R7             2e635e5      azulene_cce   routed     +20.3   0       +5.6    --        --     83,574
+release R9             8e24be1      cce_slice     routed     +5.9    0       +8.0    --        0      7,875
+release R9             8e24be1      cce_sched     routed     +12.1   0       +9.4    --        0      10,575
+release R9             8e24be1      azulene_cce   routed     +23.5   0       +4.7    --        0      83,968
+release R9, flat       8e24be1      assembled     routed     +11.3   0       +6.7    --        --     --
 =====================  ===========  ============  =========  ======  ======  ======  ========  =====  ==========
 
 A dash is a figure that the stage does not give yet. From the closure runs on,
@@ -116,7 +123,9 @@ at the time. The DRC count of F5 is the sign-off command's routing check (39
 spacings between the grid and the host pins' vias), where the router reported
 none. The records below say what each run decided. The rows from K1 on are
 those of release 1.3; the area of its trials is given where the trial's
-database was kept, and each later trial rebuilt the top over the one before.
+database was kept, and each later trial rebuilt the top over the one before. R7 and R9 are those of
+release 1.4. R7's top failed sign-off's port buffer check and was stopped before
+its DRC ended, so its row gives the flow's own timing.
 
 .. toctree::
 
@@ -128,3 +137,4 @@ database was kept, and each later trial rebuilt the top over the one before.
    function
    release_1_2
    release_1_3
+   release_1_4

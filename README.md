@@ -13,64 +13,68 @@ and a host column of top logic (`azulene_cce`).
 
 ![Routed top level, 632 x 158 um](runs/pictures/azulene_cce_final.png)
 
-Release 1.3 (`doc/release_notes.rst`) rests on commit `f8c3e6f`. One
-`make signoff RELEASE=1` from a clean checkout of that commit (R5) gave
-**SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce` under the
-sign-off command's release bars, with `lock` judged against the locked limits
-and every figure matching `runs/signoff.csv` (`record`, 18 of 18 at the top).
-Every one of the project's own checks passed in the same run: flat timing in
-both modes, the bus plan (23 of 23), the floorplan, SLVT share, four-state
-after reset and in traffic, forward latency and scan shift, and every failing
-case, and the new measurements (hold classes, port spread, cell counts, power
-by kind) ran. The design is signed off in full at that commit. Two of this
-release's targets are missed, each listed below with its cause: the top's
-hold buffers (7,250 against 7,100) and flat setup at SS (+2.2 ps against
-+5 ps).
+Release 1.4 (`doc/release_notes.rst`) rests on commit `8e24be1`. One
+`make signoff RECORD=1` from a clean checkout of that commit (R9, 89 minutes)
+gave **SIGNOFF PASS** for `cce_slice`, `cce_sched` and `azulene_cce`, with
+`lock` judged against the locked limits, and wrote the record
+`runs/signoff.csv`. Every one of the project's own checks passed in the same
+run: flat timing in both modes, the bus plan (23 of 23), the floorplan, SLVT
+share, four-state after reset and in traffic, forward latency, scan shift and
+every failing case, and the measurements (hold classes, port spread, cell
+counts, power by kind) ran. The sign-off command was then run again on R9's
+layouts with its release bars, under which the figures must match that record:
+**SIGNOFF PASS** at every level, with `record` 16 of 16 in each partition and
+18 of 18 at the top. The design is signed off at that commit. One target of this
+release is missed, listed below with its cause: the top's hold buffers (7,522
+against 7,100).
 
-Release 1.3 changes no function. The top's clock is now a designed trunk:
-`clk` runs from the centre of the north band through a balanced binary trunk
-to eight taps, and every group of sinks (each partition's pin with its own
-tree, each clock gate's registers, each tap's ungated registers) is padded to
-one planned arrival, after the tree, after global routing and again in the
-routed ECO. Hold is repaired once, by the routed ECO on extracted wires, where
-release 1.2 had also repaired it twice on estimated wires. The top's hold
-buffers fell from 14,279 to 7,250 and its port registers lie within
-11.6 ps of their mean, and because every level's registers now arrive
-together, flat timing and the top's own sign-off take their port budgets from
-the same mean. In the partitions every
-clock gate stands at the middle of its registers. The figures below come from
-R5 unless a row says otherwise. `runs/*_signoff.txt` hold its verdict lines and
-`runs/flat_timing.txt` its flat timing (run record `runs/release_1_3.rst`).
+Release 1.4 repairs five faults of the RTL that simulation against the
+interface found, four of which lost or corrupted chunks: a head flit with its
+tail bit was taken as a plain head, a root chunk written into a slot freed by a
+bad ring chunk left with its CRC inverted, a fall of `ring_tx_up` dropped every
+chunk granted behind the open one, a scatter granted as `ring_tx_up` fell
+wrapped the scatter credit count, and a root chunk that waited for the ring
+order was overwritten by the next. Each has a bench run that failed on the RTL
+of release 1.3 and passes now, and the repairs had a design review of their own
+(V1 to V13), whose runs found one more fault, now mended. The repairs went
+through a new run of every stage, so no ECO script or metal patch stands for
+them. The scheduler and the top were laid out again and the slice's layout is
+unchanged. The documents also close thirteen gaps that a verifier met and two
+errors (the north pins and the clock plan's crossing offset), and the review
+added the sequence in which software runs a context again. The figures below come from R9 unless a row says
+otherwise. `runs/*_signoff.txt` hold its verdict lines and
+`runs/flat_timing.txt` its flat timing (run record `runs/release_1_4.rst`).
 
 ## Targets and results
 
-| target | required | measured (`make signoff` of `f8c3e6f`) |
+| target | required | measured (`make signoff` of `8e24be1`) |
 |---|---|---|
 | forward latency, idle ring | at most 11 cycles | 9 cycles on the RTL (bench `test=latency`), on each level's netlist (sign-off `gatesim`) and on the assembled final netlists of all levels (`make latency-netlist`) |
 | ring egress, sustained | 1,000 flits per 1,000 cycles | 1,000 (bench `test=workload`) |
 | scheduler grants | one a cycle, back to back | met: `test=grants` passes, with no idle cycle behind an early forward |
 | contexts on different ring orders | no deadlock | ring model passes (53,420 states); bench `test=contexts` runs three contexts on three orders at full load |
 | context disable in mid-traffic | no chunk without credit, no credit after the answer | met: `test=disable_grant` (18 disable timings) and `test=disable_train` (20) |
-| setup at SS, 943 ps | no negative slack | +5.9 ps slice, +12.3 ps scheduler, +22.7 ps top (sign-off `slack`) |
-| hold at SS, TT and FF | no negative slack | +8.0 ps slice, +11.0 ps scheduler, +10.5 ps top (worst corner, FF) |
-| flat timing, both modes | at least +5 ps | setup +2.2 ps at SS, hold +8.0 ps at FF (`make flat-timing`) |
-| top hold buffers | at most 7,100 (half of release 1.2) | 7,250, over the target by 150 (14,279 in release 1.2); slice 674 (672), scheduler 1,379 (1,141) (`make cell-counts`) |
-| top port registers' offset from their mean, SS | at most 15 ps | 11.6 ps (sign-off `clocks`, port skew; 19.9 ps in release 1.2), 12.7 ps by `make port-spread`; 9.0 ps slice, 11.0 ps scheduler |
-| clock pin slew at TT | at most 60 ps | 25.1 ps slice, 25.8 ps scheduler, 25.8 ps top (sign-off `clocks`) |
-| partition clock insertion at SS | 180 ps slice, 200 ps scheduler (specification, Clock plan) | 173.5 ps slice, 195.6 ps scheduler, mean at the registers (sign-off `clocks`; 180.8 and 214.3 ps in release 1.2) |
-| static IR drop | 1% in a partition, 2% at the top | 0.64% slice, 0.63% scheduler, 1.19% top, with the partitions' own power |
+| a fall of `ring_tx_up` | only the chunk open at the fall is lost, and every other chunk leaves on credits received after the rise | met: `test=tx_up_fall`, `scatter_fall`, `fall_burst`, `fall_count`, `fall_disable` and `kept_credit` |
+| setup at SS, 943 ps | no negative slack | +5.9 ps slice, +12.1 ps scheduler, +23.5 ps top (sign-off `slack`) |
+| hold at SS, TT and FF | no negative slack | +8.0 ps slice, +9.4 ps scheduler, +4.7 ps top (worst corner, FF) |
+| flat timing, both modes | at least +5 ps | setup +11.3 ps at SS, hold +6.7 ps at FF (`make flat-timing`; +2.2 and +8.0 ps in release 1.3) |
+| top hold buffers | at most 7,100 (half of release 1.2) | 7,522, over the target by 422 (7,250 in release 1.3, 14,279 in release 1.2); slice 674, scheduler 900 (1,379) (`make cell-counts`) |
+| top port registers' offset from their mean, SS | at most 15 ps | 9.7 ps (sign-off `clocks`, port skew; 11.6 ps in release 1.3), 8.1 ps by `make port-spread`; 9.0 ps slice, 12.1 ps scheduler |
+| clock pin slew at TT | at most 60 ps | 25.1 ps slice, 26.3 ps scheduler, 27.6 ps top (sign-off `clocks`) |
+| partition clock insertion at SS | 180 ps slice, 200 ps scheduler (specification, Clock plan) | 173.5 ps slice, 188.6 ps scheduler, mean at the registers (sign-off `clocks`; 173.5 and 195.6 ps in release 1.3) |
+| static IR drop | 1% in a partition, 2% at the top | 0.64% slice, 0.45% scheduler, 1.17% top, with the partitions' own power |
 | slew and capacitance | within limits | pass at every level (sign-off `electrical`) |
-| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 39 of 195 scheduler, 205 of 1,024 top; three further draws in each partition, 0 violations, and the top's not finished, run record; the router reports 0 violations on the whole layouts) |
-| size | twice each level's measured count | 7,692 slice, 48,366 scheduler, 26,154 top synthesized cells (limits 15,000, 88,000 and 50,000) |
-| placed cells | about 108,000 | 143,909 with taps and fill apart: 10,788 a slice, 60,383 scheduler, 40,374 top, of which 11,325 hold buffers and 2,782 clock cells (150,566, 18,108 and 2,740 in release 1.2; specification, Sizes and margins) |
-| utilization | 52% slice, 54% scheduler (placed) | 52.2% and 54.9% at placement (`make floorplan-checks`) |
+| DRC, LVS | clean | pass at every level (the DRC deck runs on a sample of windows: 36 of 165 slice, 42 of 210 scheduler, 205 of 1,024 top; no further draws were run on these layouts; the router reports 0 violations on the whole layouts) |
+| size | twice each level's measured count | 7,692 slice, 48,733 scheduler, 26,931 top synthesized cells (limits 15,000, 88,000 and 50,000) |
+| placed cells | about 108,000 | 141,996 with taps and fill apart: 10,788 a slice, 56,855 scheduler, 41,989 top, of which 11,118 hold buffers and 2,768 clock cells (143,909, 11,325 and 2,782 in release 1.3; specification, Sizes and margins) |
+| utilization | 52% slice, 54% scheduler (placed) | 52.2% and 53.5% at placement (`make floorplan-checks`) |
 | outline | 4:1 strip, at most 99,856 um2 | 632 x 158 um, 99,856 um2 |
-| cell area | (reported) | 2,196.2 um2 a slice, 8,879.9 um2 scheduler, 5,937.6 um2 top (2,199.2, 8,729.6 and 6,564.8 in release 1.2); by kind in the run record |
-| SLVT share | at most 25% of cells | 13.3% slice, 13.6% scheduler, 2.3% top on the routed layouts (`make vt-share`) |
-| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.3% and 98.3% top |
-| mutants | at least 85% | 93.3% slice, 93.3% scheduler, 96.7% top (control draws 80%, 95% and 95%) |
-| power | (reported) | 27.2 mW a slice, 25.7 mW scheduler, 148.4 mW whole block at TT, sign-off workload (27.1, 24.8 and 146.9 mW in release 1.2) |
-| scan | every chain shifts | 16 chains of 171 to 4,660 flops shift through the final netlists (`make scan-shift`) |
+| cell area | (reported) | 2,196.2 um2 a slice, 8,710.5 um2 scheduler, 6,124.8 um2 top (2,196.2, 8,879.9 and 5,937.6 in release 1.3) |
+| SLVT share | at most 25% of cells | 13.3% slice, 10.8% scheduler, 3.2% top on the routed layouts (`make vt-share`) |
+| coverage | at least 90% | lines and branches: 100% and 100% slice, 98.9% and 97.4% scheduler, 99.3% and 98.4% top |
+| mutants | at least 85% | 93.3% slice, 96.7% scheduler, 96.7% top (control draws 90%, 95% and 100%) |
+| power | (reported) | 27.1 mW a slice, 25.9 mW scheduler, 148.9 mW whole block at TT, sign-off workload (27.2, 25.7 and 148.4 mW in release 1.3) |
+| scan | every chain shifts | 16 chains of 171 to 4,727 flops shift through the final netlists (`make scan-shift`) |
 | four-state traffic | (project check) | seven bench runs carry traffic in four states from an unknown start (`make four-state-traffic`) |
 | bus plan | every check passes | 23 of 23 (`make bus-plan`) |
 | CI | about 20 minutes | 17.4 minutes (1,044 s) on a clean clone of `feb73be`, beside the release run (`.ci/run`) |
@@ -124,11 +128,12 @@ record (`runs/closure.rst`, `runs/release_1_2.rst`):
 - The top's clock structure: a trunk with eight taps and one planned arrival
   for every group of sinks, built by `flow/azulene_cce/clock_trunk.tcl` and
   balanced by `clock_balance.tcl` (specification, Clock plan). The port
-  registers lie within 11.6 ps of their mean, and a new partition view
+  registers lie within 9.7 ps of their mean, and a new partition view
   changes only the pads, not the taps.
-- Hold buffers: 7,250 at the top, against 14,279, with each class counted
-  before and after (`make hold-classes`, run record of release 1.3). Half of
-  release 1.2's had come from repairs on estimated wires before routing.
+- Hold buffers: 7,522 at the top (7,250 in release 1.3), against 14,279 in
+  release 1.2, with each class counted (`make hold-classes`, run record of
+  release 1.3). Half of release 1.2's had come from repairs on estimated wires
+  before routing.
 - Flat timing against the top's own timing: the partitions' registers arrived
   13 ps before the top's at FF, so the two took their port budgets from
   different means; now every level's registers arrive within 8 ps of the
@@ -137,49 +142,50 @@ record (`runs/closure.rst`, `runs/release_1_2.rst`):
   re-derived at 200 ps from its cost on the boundary paths (specification,
   Clock plan).
 
+- The five RTL faults of release 1.3, each with its bench run (run record of
+  release 1.4): a head flit with its tail bit (`test=tail_on_head`), the stale
+  bad mark on root chunks (`test=root_stomp`), a fall of `ring_tx_up`
+  (`test=tx_up_fall`), the scatter count at a fall (`test=scatter_fall`) and the
+  root chunk overwritten while it waited for the ring order (`test=root_hold`).
+  The review of the repairs (design review, V1 to V13) and its runs
+  (`fall_burst`, `fall_count`, `fall_disable`, `root_disable`) found that a
+  waiting ring credit was still given out in a one-cycle low of `eg_up`; that is
+  mended too.
+- Flat setup at SS: +11.3 ps against the +5 ps target (+2.2 ps in release 1.3),
+  on the new layouts with the same settings.
+- The top's input ports keep their buffers through setup repair, and the
+  scheduler's outline takes an 8% placement allowance, so it places at 53.5%.
+
 Open:
 
-- The top's clock insertion is 452 ps at SS, mean at its registers (sign-off
-  `clocks`; about 414 ps in release 1.2). The trunk balances every group to
-  the latest one, which is the ring column's port gate of 768 registers, and
-  the derate on that
-  insertion is most of the hold that the ring and host inputs need (about
-  5,000 of the top's hold buffers). Copies of at most 192 registers a gate made
-  it later (run record, K8).
-- The scheduler's insertion is 195.6 ps against the 180 ps of the earlier
-  plan; three designed trees lost to the tree builder's own, and the budget is
-  now 200 ps, derived from its cost on the boundary paths.
-- Flat setup at SS is +2.2 ps on `ring_tx_data[0]`, under the +5 ps
-  target, where the top's own sign-off reads +31.1 ps. The port budgets'
-  reference register is `u_ring_tx.lane_data[496]` in the top's own timing and
-  `u_chunker.skid_data[81]` in flat timing, and the first shares 28 ps more
-  reconvergence credit with the ring outputs' registers. The ECO's setup aim of
-  35 ps had covered that, but left the ring inputs short of hold (K10), so it
-  aims 15 ps (run record of release 1.3).
+- The top holds 7,522 hold buffers, 422 over the target of half of release
+  1.2's (7,250 in release 1.3). The routed ECO's first round stops at the
+  repair's limit of a fifth of the instances, and most of them serve the ring
+  and host inputs (4,980 on those classes, `make hold-classes`), whose need is
+  the derate on the insertion below. The repairs added about 70 registers to
+  `cce_ring_tx` and moved the top's cells, and no layout setting changed for it.
+- The top's clock insertion is 468 ps at SS, mean at its registers (sign-off
+  `clocks`; 452 ps in release 1.3). The trunk balances every group to the latest
+  one, the ring column's port gate of 768 registers; copies of at most 192
+  registers a gate made it later (run record of release 1.3, K8).
 - The top's routed ECO keeps 9 ps of hold, not the flow's default of 5 ps: its
-  own timing reads the ring inputs 3 to 4 ps better than sign-off and flat
-  timing. With 5 ps it took as many hold buffers (K14).
-- Power rose by 1.4 mW to 148.4 mW: the top's hold buffers and logic save
-  0.7 mW, but its trunk, feeds and pads and the partitions' larger clock gates
-  add 2.1 mW (`make power-classes`, run record of release 1.3).
-- The top holds 7,250 hold buffers, 150 over the target of half of release
-  1.2's. The routed ECO's first round stops at the repair's limit of a fifth
-  of the instances (7,244), with a margin of 5 ps as with 9 ps (run record,
-  K13 and K14), and about 5,000 of them serve the ring and host inputs, whose
-  need is the derate on the insertion above.
-- The block places 143,909 cells with taps and fill apart, 33% over the
-  planned 108,000 (specification, Sizes and margins).
-- Mutant survivors with no test, in the release run's draws: slice 6, 12
-  and control 96, 99, 101 and 104, scheduler 4 and 24 and control 101, top 17
-  and control 102 (R5). All but slice control 101 and 104
-  are those of release 1.2 and keep its reasons (`runs/release_1_2.rst`);
-  `test=disable_map` catches scheduler 24. Slice control 104 holds
-  `ro_sel_changed` at its reset value and control 101 `ho_sel_changed` at 1
-  out of reset: each only reloads a lane register with the value it holds, so
-  no pin differs within the specification (run record of release 1.3; 104
-  applied to a copy of the RTL, 101 by reading the RTL). The bench is locked
-  for this release, so neither has a test; the slice's control draw scores
-  80% with them.
+  own timing on its working parasitics ended at +9.4 ps, where sign-off reads
+  +4.7 ps and flat timing +6.7 ps. With 5 ps it took as many hold buffers
+  (release 1.3, K14).
+- Power is 148.9 mW, 0.5 mW over release 1.3 and 2.0 mW over release 1.2, since
+  the top's clock cells cost more than its hold buffers save (`make
+  power-classes`).
+- The block places 141,996 cells with taps and fill apart, 31% over the planned
+  108,000 (specification, Sizes and margins).
+- The sign-off DRC ran on its sample of windows only; no further seed draws were
+  run on the layouts of release 1.4 (the top's of release 1.3 did not finish).
+- Mutant survivors with no test, in R9's draws: slice 6, 12 and control 96 and
+  99, scheduler 4 and control 101, top 17. They are those of release 1.2 and
+  keep its reasons (`runs/release_1_2.rst`). The new runs catch the earlier
+  survivors slice control 101 and 104, scheduler 24 and 32, and top 2 and 31.
+- Design review V6: the chunk abandoned at a fall of `ring_tx_up` is lost
+  downstream with no error bit, as the interface allows; and V10: the ownership
+  map model leaves out the end of a head with its tail bit.
 
 Noticed and left alone: the ready list never held its 32nd entry in any run,
 and the scheduler's error count never reached its saturation at 255; the drop
@@ -199,7 +205,12 @@ Closure of the partitions, The release runs); the sign-off command's mutants
 check set a slice mutant aside in one run and counted it as a survivor in
 another on the same RTL and bench while the machine was loaded; the routed
 ECO's hold repair puts in hold buffers up to its limit in its first round, so
-419 of the 1,036 host input chains still need nothing at FF.
+715 of the 1,336 host input chains still need nothing at FF; a head flit with
+its tail bit reaches the scheduler with the inverse of its link context, which
+keeps the scheduler's ports as they are but overloads that field (a port of its
+own would be cleaner at the next change of the scheduler's pins), and ring
+egress sees the chunker's take of a slot as the fall of `hi_slot_valid`, which
+holds because the pool never offers a slot in the cycle after a take.
 
 ## Layout of the repository
 
@@ -238,7 +249,7 @@ measurements `make hold-classes`, `make port-spread`, `make cell-counts` and
 (`lock`). `RELEASE=1` applies
 the sign-off command's release bars, under which an open item fails and the
 figures must match `runs/signoff.csv`; `RECORD=1` writes that file instead.
-The release run took 139 minutes (8,333 s) on this machine, beside other runs.
+R9 took 89 minutes (5,362 s) on this machine, beside CI and other runs.
 
 Other targets: `make flow` (every level through placement), `make finish-LEVEL`
 (a level to GDS), `make abstract-LEVEL` (its LEF and Liberty views),
