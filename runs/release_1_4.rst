@@ -108,12 +108,12 @@ R7, the first ``make signoff RECORD=1`` of these repairs, from a clean checkout 
      ring_tx_credit_ctx[0], ring_tx_credit_ctx[1], ring_tx_credit_ctx[2]
 
 Port buffering after global placement had given them buffers, and setup repair
-after placement removed them (``RSZ-0059 Removed 146 buffers``), since the three
+after placement removed them among 146 buffers it took out, since the three
 inputs now reach a multiplexer ahead of their register. The top's placement hook
 (``flow/azulene_cce/place_repair.tcl``) now notes the inputs that have a buffer,
 and puts a dont_touch buffer back on each input that lost its own in the repair.
-The rerun of the top then stopped in the routed ECO's clock balance
-(``ODB-0362 Attempt to destroy dont_touch instance clk_pad7634``): a pad that the
+The rerun of the top then stopped in the routed ECO's clock balance, where the
+database refused to destroy the dont_touch pad ``clk_pad7634``: a pad that the
 balance had trimmed and marked dont_touch was taken out again when no pad came
 nearer the target. The balance now releases a pad before it takes it out.
 
@@ -158,10 +158,8 @@ Flat setup moved from the ring outputs (+2.2 ps on ``ring_tx_data[0]``) to the
 scheduler's admission count (+11.3 ps on ``u_ready.admit[10]``), and the ring
 outputs no longer bind. The top's hold at FF fell to +4.7 ps in sign-off, and the
 flow's final report reads +5.0 ps, where the routed ECO's own timing ended at
-+9.4 ps on its working parasitics (``RCX-0911 Round 2 kept: ... hold slack
-9.442``); flat hold is +6.7 ps on the ring outputs and a scan output. The ECO's
-first round stopped at its limit (``RSZ-0508 ... hold repair stopped after
-inserting 7513 buffers``). The top's hold buffers rose by 272 to 7,522: the host inputs take 2,889
++9.4 ps on its working parasitics, after its second round; flat hold is +6.7 ps on the ring outputs and a scan output. The ECO's
+first round stopped at its limit of 7,513 hold buffers. The top's hold buffers rose by 272 to 7,522: the host inputs take 2,889
 (2,579 in R5) and the ring data inputs 2,091 (2,277). The scheduler's fell from
 1,379 to 900, on its wider outline.
 
