@@ -77,7 +77,7 @@ otherwise. `runs/*_signoff.txt` hold its verdict lines and
 | scan | every chain shifts | 16 chains of 171 to 4,727 flops shift through the final netlists (`make scan-shift`) |
 | four-state traffic | (project check) | seven bench runs carry traffic in four states from an unknown start (`make four-state-traffic`) |
 | bus plan | every check passes | 23 of 23 (`make bus-plan`) |
-| CI | about 20 minutes | 17.4 minutes (1,044 s) on a clean clone of `feb73be`, beside the release run (`.ci/run`) |
+| CI | about 20 minutes | 8.7 minutes (521 s) on a clean clone of `5e490fb`, beside other runs (`.ci/run`) |
 
 ## Status
 
@@ -235,7 +235,7 @@ bench checks at every level, coverage and mutants of the top, the flow of
 `cce_slice` through placement with its placement checks and its equivalence
 proof against the RTL, early sign-off of every level (the placed partitions and
 the top's synthesized netlist) and the floorplan check with its failing cases.
-A clean clone of commit `7cf97cc` took 9.7 minutes (`env -u HOME bash .ci/run`).
+A clean clone of commit `5e490fb` took 8.7 minutes (`env HOME= bash .ci/run`).
 
 `make signoff` runs outside CI. From a clean checkout it builds every level to
 GDS, writes the hand-off views (`make handoff`, under `build/handoff`), signs the
