@@ -176,5 +176,5 @@ R9 had written (``build/release``):
 ``record`` passed 16 of 16 in each partition and 18 of 18 at the top.
 
 Not run: further DRC draws on these layouts, and the hold classes before the
-routed ECO. CI passed on clean clones of ``8e24be1`` and of ``5e490fb``, which adds only
-records and documents (``.ci/run``, 521 s for the second).
+routed ECO. CI passed on a clean clone of ``5e490fb``, whose code and
+settings are those of ``8e24be1`` (``.ci/run``, 521 s).
